@@ -1,0 +1,144 @@
+// West port and C1 decode of work requests.
+// Accepted requests wait in a two-entry buffer behind a registered wr_ready, so a request in flight
+// always has room. In C1 the head is decoded: a message is admitted into the message table once a
+// table entry and a completion reservation are free, a configuration operation is handed to the config
+// unit, and a request of kind 3 is counted and dropped. Nothing is decoded while a configuration
+// operation is outstanding, so it takes effect between the requests around it.
+module txs_ingress
+  import txs_pkg::*;
+(
+  input logic clk,
+  input logic rst_n,
+  input logic sweep_busy,
+  input logic sweep_last,
+
+  // west port
+  input logic wr_valid,
+  output logic wr_ready,
+  input logic [REQUEST_WIDTH-1:0] wr_data,
+
+  // message admission
+  input logic table_has_free,
+  input logic completion_can_reserve,
+  input logic [1:0] mtu,
+  output logic admit,
+  output logic [QP_WIDTH-1:0] admit_qp,
+  output logic [3:0] admit_opcode,
+  output logic [5:0] admit_flags,
+  output logic [31:0] admit_handle,
+  output logic [1:0] admit_mtu,
+  output logic [COUNT_WIDTH-1:0] admit_last_index,
+  output logic [PACKET_LENGTH_WIDTH-1:0] admit_last_length,
+
+  // configuration operations
+  input logic config_busy,
+  output logic config_load,
+  output logic config_write,
+  output logic [15:0] config_address,
+  output logic [24:0] config_data,
+
+  output logic bad_request
+);
+
+  logic [REQUEST_WIDTH-1:0] slot_q [2];
+  logic write_pointer_q;
+  logic read_pointer_q;
+  logic [1:0] count_q;
+  logic [1:0] count_next;
+  logic ready_q;
+  logic accept;
+  logic pop;
+  logic head_valid;
+  message_request_t message;
+  config_request_t operation;
+  logic [23:0] length_minus_one;
+  logic [11:0] remainder;
+
+  assign wr_ready = ready_q;
+  assign accept = wr_valid & ready_q;
+
+  // skid buffer
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      slot_q[write_pointer_q] <= wr_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer_q <= 1'b0;
+      read_pointer_q <= 1'b0;
+      count_q <= '0;
+      ready_q <= 1'b0;
+    end else begin
+      if (accept) begin
+        write_pointer_q <= ~write_pointer_q;
+      end
+      if (pop) begin
+        read_pointer_q <= ~read_pointer_q;
+      end
+      count_q <= count_next;
+      ready_q <= (~sweep_busy | sweep_last) & (count_next != 2'd2);
+    end
+  end
+
+  always_comb begin
+    count_next = count_q;
+    if (accept & ~pop) begin
+      count_next = count_q + 2'd1;
+    end
+    if (pop & ~accept) begin
+      count_next = count_q - 2'd1;
+    end
+  end
+
+  // C1 decode
+  assign head_valid = (count_q != '0) & ~config_busy;
+  assign message = message_request_t'(slot_q[read_pointer_q]);
+  assign operation = config_request_t'(slot_q[read_pointer_q][$bits(config_request_t)-1:0]);
+
+  assign admit = head_valid & (message.kind == KIND_MESSAGE) & table_has_free & completion_can_reserve;
+  assign config_load = head_valid & ((message.kind == KIND_CONFIG_WRITE) | (message.kind == KIND_CONFIG_READ));
+  assign bad_request = head_valid & (message.kind == KIND_BAD);
+  assign pop = admit | config_load | bad_request;
+
+  assign config_write = operation.kind == KIND_CONFIG_WRITE;
+  assign config_address = operation.address;
+  assign config_data = operation.data[24:0];
+
+  // segmentation: N = max(1, ceil(L / MTU)) packets, the last one carrying the rest
+  assign length_minus_one = message.length - 24'd1;
+
+  always_comb begin
+    unique case (mtu)
+      2'd0: begin
+        admit_last_index = 16'(length_minus_one[23:9]);
+        remainder = 12'(length_minus_one[8:0]);
+      end
+      2'd1: begin
+        admit_last_index = 16'(length_minus_one[23:10]);
+        remainder = 12'(length_minus_one[9:0]);
+      end
+      2'd2: begin
+        admit_last_index = 16'(length_minus_one[23:11]);
+        remainder = 12'(length_minus_one[10:0]);
+      end
+      default: begin
+        admit_last_index = 16'(length_minus_one[23:12]);
+        remainder = length_minus_one[11:0];
+      end
+    endcase
+    admit_last_length = {1'b0, remainder} + 13'd1;
+    if (message.length == '0) begin
+      admit_last_index = '0;
+      admit_last_length = '0;
+    end
+  end
+
+  assign admit_qp = message.qp;
+  assign admit_opcode = message.opcode;
+  assign admit_flags = message.flags;
+  assign admit_handle = message.handle;
+  assign admit_mtu = mtu;
+
+endmodule
