@@ -107,7 +107,7 @@ module txs_config
           end
         end
         FLUSH_DRAIN: begin
-          if (pipe_empty) begin
+          if (mark_flush) begin
             state_q <= FLUSH_WAIT;
           end
         end
@@ -135,8 +135,8 @@ module txs_config
 
   assign busy = state_q != IDLE;
   assign stop_pick = (state_q == FLUSH_DRAIN) | (state_q == DRAIN) | (state_q == ISSUED);
-  assign stop_ack = (state_q == DRAIN) | (state_q == ISSUED);
-  assign mark_flush = (state_q == FLUSH_DRAIN) & pipe_empty;
+  assign stop_ack = (state_q == FLUSH_DRAIN) | (state_q == DRAIN) | (state_q == ISSUED);
+  assign mark_flush = (state_q == FLUSH_DRAIN) & pipe_empty & ack_empty;
   assign issue = (state_q == DRAIN) & pipe_empty & ack_empty & (operation_write | readback_can_reserve);
   assign readback_reserve = issue & ~operation_write;
   assign register_write = done & operation_write;

@@ -2,8 +2,10 @@
 // Each entry holds one message's fields and its issue position. Messages of one QP are chained in
 // arrival order through a predecessor pointer, and an entry may issue once its predecessor has issued
 // its last packet, so one QP can issue in consecutive cycles across messages. The pick takes one packet
-// per cycle from the eligible entries in round-robin order. A failed window check rewinds the QP's
-// entries to the failing packet and blocks them, and a base broadcast for the QP unblocks them.
+// per cycle from the eligible entries in round-robin order. A failed window check rewinds the failing
+// entry to the failing packet and blocks it, and every entry whose packet was squashed behind it goes back
+// to its first packet; those entries wait on the failing one through the chain. A base broadcast for the
+// QP unblocks it.
 module txs_message_table
   import txs_pkg::*;
 (
@@ -33,12 +35,16 @@ module txs_message_table
   output logic pick_last,
   output logic pick_flush,
 
-  // failed window check in C4: park, or flush of a regular packet
+  // failed window check in C4 (park, or flush of a regular packet) and the packets it squashes
   input logic check_fail,
   input logic check_park,
   input logic [QP_WIDTH-1:0] check_qp,
   input logic [ENTRY_WIDTH-1:0] check_entry,
   input logic [COUNT_WIDTH-1:0] check_index,
+  input logic squash_c3,
+  input logic [ENTRY_WIDTH-1:0] squash_c3_entry,
+  input logic squash_c2,
+  input logic [ENTRY_WIDTH-1:0] squash_c2_entry,
 
   // descriptor fields read in C4
   input logic [ENTRY_WIDTH-1:0] read_entry,
@@ -59,7 +65,7 @@ module txs_message_table
   input logic broadcast_valid,
   input logic [QP_WIDTH-1:0] broadcast_qp,
 
-  // configuration
+  // configuration, never in the cycle of a broadcast
   input logic mark_flush,
   input logic [QP_WIDTH-1:0] mark_qp,
   input logic unblock_all,
@@ -92,9 +98,12 @@ module txs_message_table
   logic [ENTRY_WIDTH-1:0] admit_pred;
   logic [ENTRIES-1:0] finishing;
   logic [ENTRIES-1:0] retiring;
-  logic [ENTRIES-1:0] check_match;
-  logic [ENTRIES-1:0] broadcast_match;
-  logic [ENTRIES-1:0] mark_match;
+  logic [QP_WIDTH-1:0] compare_qp;
+  logic [ENTRIES-1:0] compare_match;
+  logic [ENTRIES-1:0] failing;
+  logic [ENTRIES-1:0] rewind;
+  logic squash_pick;
+  logic [COUNT_WIDTH-1:0] pick_index_next;
   logic [ENTRIES-1:0] pred_retiring;
   logic [ENTRIES-1:0] eligible;
   logic [ENTRIES-1:0] upper;
@@ -102,15 +111,20 @@ module txs_message_table
   logic park_block;
 
   // entry matches
+  assign compare_qp = mark_flush ? mark_qp : broadcast_qp;
+  assign squash_pick = check_fail & pick_valid & (pick_qp == check_qp);
+
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       finishing[entry] = finish_entry == ENTRY_WIDTH'(entry);
       retiring[entry] = retire & finishing[entry];
       tail_match[entry] = valid_q[entry] & tail_q[entry] & ~retiring[entry] & (qp_q[entry] == admit_qp);
-      check_match[entry] = valid_q[entry] & (qp_q[entry] == check_qp);
-      broadcast_match[entry] = valid_q[entry] & (qp_q[entry] == broadcast_qp);
-      mark_match[entry] = valid_q[entry] & (qp_q[entry] == mark_qp);
+      compare_match[entry] = valid_q[entry] & (qp_q[entry] == compare_qp);
       pred_retiring[entry] = retire & (pred_q[entry] == finish_entry);
+      failing[entry] = check_fail & (check_entry == ENTRY_WIDTH'(entry));
+      rewind[entry] = (squash_c3 & (squash_c3_entry == ENTRY_WIDTH'(entry)))
+                    | (squash_c2 & (squash_c2_entry == ENTRY_WIDTH'(entry)))
+                    | (squash_pick & pick_one_hot[entry]);
     end
   end
 
@@ -157,6 +171,7 @@ module txs_message_table
 
   assign pick_flush = |(pick_one_hot & flush_pending_q);
   assign pick_last = pick_index == pick_last_index;
+  assign pick_index_next = pick_index + COUNT_WIDTH'(1);
 
   // a broadcast for the parking QP in the same cycle leaves it eligible
   assign park_block = check_fail & check_park & ~(broadcast_valid & (broadcast_qp == check_qp));
@@ -186,29 +201,27 @@ module txs_message_table
         tail_q[entry] <= 1'b1;
       end else begin
         // issue position
-        if (check_fail & check_match[entry]) begin
-          if (check_entry == ENTRY_WIDTH'(entry)) begin
-            if (check_park) begin
-              index_q[entry] <= check_index;
-            end
-            issue_done_q[entry] <= ~check_park;
-          end else begin
-            index_q[entry] <= '0;
-            issue_done_q[entry] <= 1'b0;
+        if (failing[entry]) begin
+          if (check_park) begin
+            index_q[entry] <= check_index;
           end
+          issue_done_q[entry] <= ~check_park;
+        end else if (rewind[entry]) begin
+          index_q[entry] <= '0;
+          issue_done_q[entry] <= 1'b0;
         end else if (pick_one_hot[entry]) begin
-          index_q[entry] <= index_q[entry] + COUNT_WIDTH'(1);
+          index_q[entry] <= pick_index_next;
           issue_done_q[entry] <= pick_last | pick_flush;
         end
 
         // parking
-        if (park_block & check_match[entry]) begin
+        if (park_block & failing[entry]) begin
           blocked_q[entry] <= 1'b1;
-        end else if ((broadcast_valid & broadcast_match[entry]) | unblock_all) begin
+        end else if ((broadcast_valid & compare_match[entry]) | unblock_all) begin
           blocked_q[entry] <= 1'b0;
         end
 
-        if (mark_flush & mark_match[entry]) begin
+        if (mark_flush & compare_match[entry]) begin
           flush_pending_q[entry] <= 1'b1;
         end
         if (pred_retiring[entry]) begin

@@ -58,6 +58,10 @@ module txs_window
   output logic [QP_WIDTH-1:0] check_qp,
   output logic [ENTRY_WIDTH-1:0] check_entry,
   output logic [COUNT_WIDTH-1:0] check_index,
+  output logic squash_c3,
+  output logic [ENTRY_WIDTH-1:0] squash_c3_entry,
+  output logic squash_c2,
+  output logic [ENTRY_WIDTH-1:0] squash_c2_entry,
   output logic [ENTRY_WIDTH-1:0] read_entry,
   input logic [3:0] read_opcode,
   input logic [5:0] read_flags,
@@ -321,6 +325,10 @@ module txs_window
   assign check_qp = c4_qp_q;
   assign check_entry = c4_entry_q;
   assign check_index = c4_index_q;
+  assign squash_c3 = c3_valid_q & c3_squash;
+  assign squash_c3_entry = c3_entry_q;
+  assign squash_c2 = c2_valid & c2_squash;
+  assign squash_c2_entry = c2_entry_q;
   assign take = pass;
 
   assign msn_now = c4_first_q ? context_now.msn : context_now.msn - MSN_WIDTH'(1);

@@ -96,6 +96,10 @@ module wakarusa_txs
   logic [QP_WIDTH-1:0] check_qp;
   logic [ENTRY_WIDTH-1:0] check_entry;
   logic [COUNT_WIDTH-1:0] check_index;
+  logic squash_c3;
+  logic [ENTRY_WIDTH-1:0] squash_c3_entry;
+  logic squash_c2;
+  logic [ENTRY_WIDTH-1:0] squash_c2_entry;
   logic [ENTRY_WIDTH-1:0] read_entry;
   logic [3:0] read_opcode;
   logic [5:0] read_flags;
@@ -249,6 +253,10 @@ module wakarusa_txs
     .check_qp(check_qp),
     .check_entry(check_entry),
     .check_index(check_index),
+    .squash_c3(squash_c3),
+    .squash_c3_entry(squash_c3_entry),
+    .squash_c2(squash_c2),
+    .squash_c2_entry(squash_c2_entry),
     .read_entry(read_entry),
     .read_opcode(read_opcode),
     .read_flags(read_flags),
@@ -354,6 +362,10 @@ module wakarusa_txs
     .check_qp(check_qp),
     .check_entry(check_entry),
     .check_index(check_index),
+    .squash_c3(squash_c3),
+    .squash_c3_entry(squash_c3_entry),
+    .squash_c2(squash_c2),
+    .squash_c2_entry(squash_c2_entry),
     .read_entry(read_entry),
     .read_opcode(read_opcode),
     .read_flags(read_flags),
