@@ -2,10 +2,10 @@
 // Each entry holds one message's fields and its issue position. Messages of one QP are chained in
 // arrival order through a predecessor pointer, and an entry may issue once its predecessor has issued
 // its last packet, so one QP can issue in consecutive cycles across messages. The pick takes one packet
-// per cycle from the eligible entries in round-robin order. A failed window check rewinds the failing
-// entry to the failing packet and blocks it, and every entry whose packet was squashed behind it goes back
-// to its first packet; those entries wait on the failing one through the chain. A base broadcast for the
-// QP unblocks it.
+// per cycle from the eligible entries in round-robin order, and every input of the choice is a flop so
+// that the pick fits in one cycle. A failed window check rewinds the failing entry to the failing packet
+// and blocks it, and sends every other entry of the QP back to its first packet; those wait on the
+// failing one through the chain. A base broadcast for the QP unblocks it.
 module txs_message_table
   import txs_pkg::*;
 (
@@ -31,27 +31,24 @@ module txs_message_table
   output logic [ENTRY_WIDTH-1:0] pick_entry,
   output logic [QP_WIDTH-1:0] pick_qp,
   output logic [COUNT_WIDTH-1:0] pick_index,
-  output logic [COUNT_WIDTH-1:0] pick_last_index,
   output logic pick_last,
   output logic pick_flush,
 
-  // failed window check in C4 (park, or flush of a regular packet) and the packets it squashes
+  // failed window check in C4: park, or flush of a regular packet
+  input logic [QP_WIDTH-1:0] c3_qp,
   input logic check_fail,
   input logic check_park,
   input logic [QP_WIDTH-1:0] check_qp,
   input logic [ENTRY_WIDTH-1:0] check_entry,
   input logic [COUNT_WIDTH-1:0] check_index,
-  input logic squash_c3,
-  input logic [ENTRY_WIDTH-1:0] squash_c3_entry,
-  input logic squash_c2,
-  input logic [ENTRY_WIDTH-1:0] squash_c2_entry,
 
-  // descriptor fields read in C4
+  // message fields read in C4
   input logic [ENTRY_WIDTH-1:0] read_entry,
   output logic [3:0] read_opcode,
   output logic [5:0] read_flags,
   output logic [31:0] read_handle,
   output logic [1:0] read_mtu,
+  output logic [COUNT_WIDTH-1:0] read_last_index,
   output logic [PACKET_LENGTH_WIDTH-1:0] read_last_length,
 
   // C5: keep the completion index, retire the message after its last packet
@@ -74,14 +71,16 @@ module txs_message_table
 
   logic [ENTRIES-1:0] valid_q;
   logic [ENTRIES-1:0] issue_done_q;
+  logic [ENTRIES-1:0] ready_q;
   logic [ENTRIES-1:0] blocked_q;
   logic [ENTRIES-1:0] flush_pending_q;
   logic [ENTRIES-1:0] has_pred_q;
   logic [ENTRIES-1:0] tail_q;
+  logic [ENTRIES-1:0] check_match_q;
+  logic [ENTRIES-1:0] round_robin_q;
   logic [ENTRY_WIDTH-1:0] pred_q [ENTRIES];
   logic [COUNT_WIDTH-1:0] index_q [ENTRIES];
   logic [COMPLETION_INDEX_WIDTH-1:0] completion_index_q [ENTRIES];
-  logic [ENTRY_WIDTH-1:0] round_robin_q;
 
   // written once at admission
   logic [QP_WIDTH-1:0] qp_q [ENTRIES];
@@ -96,23 +95,28 @@ module txs_message_table
   logic [ENTRIES-1:0] tail_match;
   logic admit_has_pred;
   logic [ENTRY_WIDTH-1:0] admit_pred;
+  logic admit_check_match;
   logic [ENTRIES-1:0] finishing;
   logic [ENTRIES-1:0] retiring;
   logic [QP_WIDTH-1:0] compare_qp;
   logic [ENTRIES-1:0] compare_match;
   logic [ENTRIES-1:0] failing;
   logic [ENTRIES-1:0] rewind;
-  logic squash_pick;
-  logic [COUNT_WIDTH-1:0] pick_index_next;
-  logic [ENTRIES-1:0] pred_retiring;
+  logic [ENTRIES-1:0] is_last;
   logic [ENTRIES-1:0] eligible;
   logic [ENTRIES-1:0] upper;
   logic [ENTRIES-1:0] pick_one_hot;
   logic park_block;
 
+  logic [ENTRIES-1:0] issue_done_next;
+  logic [ENTRIES-1:0] has_pred_next;
+  logic [ENTRY_WIDTH-1:0] pred_next [ENTRIES];
+  logic [COUNT_WIDTH-1:0] index_next [ENTRIES];
+  logic [ENTRIES-1:0] ready_next;
+
   // entry matches
   assign compare_qp = mark_flush ? mark_qp : broadcast_qp;
-  assign squash_pick = check_fail & pick_valid & (pick_qp == check_qp);
+  assign admit_check_match = admit_qp == c3_qp;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -120,11 +124,9 @@ module txs_message_table
       retiring[entry] = retire & finishing[entry];
       tail_match[entry] = valid_q[entry] & tail_q[entry] & ~retiring[entry] & (qp_q[entry] == admit_qp);
       compare_match[entry] = valid_q[entry] & (qp_q[entry] == compare_qp);
-      pred_retiring[entry] = retire & (pred_q[entry] == finish_entry);
       failing[entry] = check_fail & (check_entry == ENTRY_WIDTH'(entry));
-      rewind[entry] = (squash_c3 & (squash_c3_entry == ENTRY_WIDTH'(entry)))
-                    | (squash_c2 & (squash_c2_entry == ENTRY_WIDTH'(entry)))
-                    | (squash_pick & pick_one_hot[entry]);
+      rewind[entry] = check_fail & check_match_q[entry];
+      is_last[entry] = index_q[entry] == last_index_q[entry];
     end
   end
 
@@ -135,23 +137,14 @@ module txs_message_table
   assign admit_pred = encode_entry(tail_match);
 
   // eligibility: issue in arrival order per QP, parked entries wait, flushes need no descriptor slot
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      eligible[entry] = valid_q[entry]
-                      & ~issue_done_q[entry]
-                      & (~blocked_q[entry] | flush_pending_q[entry])
-                      & (~has_pred_q[entry] | issue_done_q[pred_q[entry]])
-                      & (flush_pending_q[entry] | descriptor_can_reserve);
-    end
-  end
+  assign eligible = valid_q
+                  & ~issue_done_q
+                  & ready_q
+                  & (~blocked_q | flush_pending_q)
+                  & (flush_pending_q | {ENTRIES{descriptor_can_reserve}});
 
-  // round-robin pick
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      upper[entry] = eligible[entry] & (ENTRY_WIDTH'(entry) >= round_robin_q);
-    end
-  end
-
+  // round-robin pick, starting above the last entry picked
+  assign upper = eligible & round_robin_q;
   assign pick_valid = pick_enable & (|eligible);
   assign pick_one_hot = !pick_enable ? '0 : (|upper) ? lowest_one(upper) : lowest_one(eligible);
   assign pick_entry = encode_entry(pick_one_hot);
@@ -159,22 +152,53 @@ module txs_message_table
   always_comb begin
     pick_qp = '0;
     pick_index = '0;
-    pick_last_index = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (pick_one_hot[entry]) begin
         pick_qp = pick_qp | qp_q[entry];
         pick_index = pick_index | index_q[entry];
-        pick_last_index = pick_last_index | last_index_q[entry];
       end
     end
   end
 
   assign pick_flush = |(pick_one_hot & flush_pending_q);
-  assign pick_last = pick_index == pick_last_index;
-  assign pick_index_next = pick_index + COUNT_WIDTH'(1);
+  assign pick_last = |(pick_one_hot & is_last);
 
   // a broadcast for the parking QP in the same cycle leaves it eligible
   assign park_block = check_fail & check_park & ~(broadcast_valid & (broadcast_qp == check_qp));
+
+  // issue position and chain
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      index_next[entry] = index_q[entry];
+      issue_done_next[entry] = issue_done_q[entry];
+      has_pred_next[entry] = has_pred_q[entry] & ~(retire & (pred_q[entry] == finish_entry));
+      pred_next[entry] = pred_q[entry];
+      if (admit_one_hot[entry]) begin
+        index_next[entry] = '0;
+        issue_done_next[entry] = 1'b0;
+        has_pred_next[entry] = admit_has_pred;
+        pred_next[entry] = admit_pred;
+      end else if (failing[entry]) begin
+        if (check_park) begin
+          index_next[entry] = check_index;
+        end
+        issue_done_next[entry] = ~check_park;
+      end else if (rewind[entry]) begin
+        index_next[entry] = '0;
+        issue_done_next[entry] = 1'b0;
+      end else if (pick_one_hot[entry]) begin
+        index_next[entry] = index_q[entry] + COUNT_WIDTH'(1);
+        issue_done_next[entry] = is_last[entry] | flush_pending_q[entry];
+      end
+    end
+  end
+
+  // the predecessor test is taken from next-state values so that the pick reads a flop
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      ready_next[entry] = ~has_pred_next[entry] | issue_done_next[pred_next[entry]];
+    end
+  end
 
   // entry state
   always_ff @(posedge clk) begin
@@ -184,48 +208,31 @@ module txs_message_table
     end else begin
       valid_q <= (valid_q & ~retiring) | admit_one_hot;
       if (pick_valid) begin
-        round_robin_q <= pick_entry + ENTRY_WIDTH'(1);
+        round_robin_q <= above_lowest(pick_one_hot);
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    issue_done_q <= issue_done_next;
+    has_pred_q <= has_pred_next;
+    ready_q <= ready_next;
     for (int entry = 0; entry < ENTRIES; entry++) begin
+      index_q[entry] <= index_next[entry];
+      pred_q[entry] <= pred_next[entry];
+      check_match_q[entry] <= admit_one_hot[entry] ? admit_check_match : (qp_q[entry] == c3_qp);
       if (admit_one_hot[entry]) begin
-        index_q[entry] <= '0;
-        issue_done_q[entry] <= 1'b0;
         blocked_q[entry] <= 1'b0;
         flush_pending_q[entry] <= 1'b0;
-        has_pred_q[entry] <= admit_has_pred;
-        pred_q[entry] <= admit_pred;
         tail_q[entry] <= 1'b1;
       end else begin
-        // issue position
-        if (failing[entry]) begin
-          if (check_park) begin
-            index_q[entry] <= check_index;
-          end
-          issue_done_q[entry] <= ~check_park;
-        end else if (rewind[entry]) begin
-          index_q[entry] <= '0;
-          issue_done_q[entry] <= 1'b0;
-        end else if (pick_one_hot[entry]) begin
-          index_q[entry] <= pick_index_next;
-          issue_done_q[entry] <= pick_last | pick_flush;
-        end
-
-        // parking
         if (park_block & failing[entry]) begin
           blocked_q[entry] <= 1'b1;
         end else if ((broadcast_valid & compare_match[entry]) | unblock_all) begin
           blocked_q[entry] <= 1'b0;
         end
-
         if (mark_flush & compare_match[entry]) begin
           flush_pending_q[entry] <= 1'b1;
-        end
-        if (pred_retiring[entry]) begin
-          has_pred_q[entry] <= 1'b0;
         end
         if (admit & tail_match[entry]) begin
           tail_q[entry] <= 1'b0;
@@ -280,6 +287,7 @@ module txs_message_table
   assign read_flags = flags_q[read_entry];
   assign read_handle = handle_q[read_entry];
   assign read_mtu = mtu_q[read_entry];
+  assign read_last_index = last_index_q[read_entry];
   assign read_last_length = last_length_q[read_entry];
   assign completion_index = completion_index_q[finish_entry];
 

@@ -124,14 +124,18 @@ package txs_pkg;
     return value;
   endfunction
 
-  // lowest set bit, with a log-depth prefix OR
-  function automatic logic [ENTRIES-1:0] lowest_one(input logic [ENTRIES-1:0] vector);
-    logic [ENTRIES-1:0] below;
-    below = vector << 1;
+  // positions above the lowest set bit, with a log-depth prefix OR
+  function automatic logic [ENTRIES-1:0] above_lowest(input logic [ENTRIES-1:0] vector);
+    logic [ENTRIES-1:0] above;
+    above = vector << 1;
     for (int shift = 1; shift < ENTRIES; shift = shift * 2) begin
-      below = below | (below << shift);
+      above = above | (above << shift);
     end
-    return vector & ~below;
+    return above;
+  endfunction
+
+  function automatic logic [ENTRIES-1:0] lowest_one(input logic [ENTRIES-1:0] vector);
+    return vector & ~above_lowest(vector);
   endfunction
 
   function automatic logic [ENTRY_WIDTH-1:0] encode_entry(input logic [ENTRIES-1:0] one_hot);

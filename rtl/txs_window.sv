@@ -20,7 +20,6 @@ module txs_window
   input logic [ENTRY_WIDTH-1:0] pick_entry,
   input logic [QP_WIDTH-1:0] pick_qp,
   input logic [COUNT_WIDTH-1:0] pick_index,
-  input logic [COUNT_WIDTH-1:0] pick_last_index,
   input logic pick_last,
   input logic pick_flush,
   output logic descriptor_reserve,
@@ -58,15 +57,13 @@ module txs_window
   output logic [QP_WIDTH-1:0] check_qp,
   output logic [ENTRY_WIDTH-1:0] check_entry,
   output logic [COUNT_WIDTH-1:0] check_index,
-  output logic squash_c3,
-  output logic [ENTRY_WIDTH-1:0] squash_c3_entry,
-  output logic squash_c2,
-  output logic [ENTRY_WIDTH-1:0] squash_c2_entry,
+  output logic [QP_WIDTH-1:0] c3_qp,
   output logic [ENTRY_WIDTH-1:0] read_entry,
   input logic [3:0] read_opcode,
   input logic [5:0] read_flags,
   input logic [31:0] read_handle,
   input logic [1:0] read_mtu,
+  input logic [COUNT_WIDTH-1:0] read_last_index,
   input logic [PACKET_LENGTH_WIDTH-1:0] read_last_length,
   output logic [ENTRY_WIDTH-1:0] finish_entry,
   output logic retire,
@@ -116,7 +113,6 @@ module txs_window
   logic [QP_WIDTH-1:0] c2_qp_q;
   logic [ENTRY_WIDTH-1:0] c2_entry_q;
   logic [COUNT_WIDTH-1:0] c2_index_q;
-  logic [COUNT_WIDTH-1:0] c2_last_index_q;
   logic c2_squash_early;
   logic c2_squash;
   logic check_fail_q;
@@ -132,7 +128,6 @@ module txs_window
   logic [QP_WIDTH-1:0] c3_qp_q;
   logic [ENTRY_WIDTH-1:0] c3_entry_q;
   logic [COUNT_WIDTH-1:0] c3_index_q;
-  logic [COUNT_WIDTH-1:0] c3_last_index_q;
   logic c3_squash;
   base_t c3_base;
   logic [31:0] c3_partner;
@@ -148,7 +143,6 @@ module txs_window
   logic [QP_WIDTH-1:0] c4_qp_q;
   logic [ENTRY_WIDTH-1:0] c4_entry_q;
   logic [COUNT_WIDTH-1:0] c4_index_q;
-  logic [COUNT_WIDTH-1:0] c4_last_index_q;
   context_t c4_context_q;
   base_t c4_base_q;
   logic [31:0] c4_partner_q;
@@ -244,7 +238,6 @@ module txs_window
       c2_qp_q <= config_issue ? config_address[12:3] : pick_qp;
       c2_entry_q <= pick_entry;
       c2_index_q <= pick_index;
-      c2_last_index_q <= pick_last_index;
     end
   end
 
@@ -272,7 +265,6 @@ module txs_window
     c3_qp_q <= c2_qp_q;
     c3_entry_q <= c2_entry_q;
     c3_index_q <= c2_index_q;
-    c3_last_index_q <= c2_last_index_q;
   end
 
   // C4 registers
@@ -296,7 +288,6 @@ module txs_window
     c4_qp_q <= c3_qp_q;
     c4_entry_q <= c3_entry_q;
     c4_index_q <= c3_index_q;
-    c4_last_index_q <= c3_last_index_q;
     c4_context_q <= c3_context;
     c4_base_q <= c3_base;
     c4_partner_q <= c3_partner;
@@ -325,10 +316,7 @@ module txs_window
   assign check_qp = c4_qp_q;
   assign check_entry = c4_entry_q;
   assign check_index = c4_index_q;
-  assign squash_c3 = c3_valid_q & c3_squash;
-  assign squash_c3_entry = c3_entry_q;
-  assign squash_c2 = c2_valid & c2_squash;
-  assign squash_c2_entry = c2_entry_q;
+  assign c3_qp = c3_qp_q;
   assign take = pass;
 
   assign msn_now = c4_first_q ? context_now.msn : context_now.msn - MSN_WIDTH'(1);
@@ -349,7 +337,7 @@ module txs_window
     context_next = context_now;
     if (pass) begin
       context_next.next_psn = context_now.next_psn + PSN_WIDTH'(1);
-      context_next.packets_left = c4_last_index_q - c4_index_q;
+      context_next.packets_left = read_last_index - c4_index_q;
     end
     if (flushed) begin
       context_next.packets_left = '0;

@@ -85,7 +85,6 @@ module wakarusa_txs
   logic [ENTRY_WIDTH-1:0] pick_entry;
   logic [QP_WIDTH-1:0] pick_qp;
   logic [COUNT_WIDTH-1:0] pick_index;
-  logic [COUNT_WIDTH-1:0] pick_last_index;
   logic pick_last;
   logic pick_flush;
 
@@ -96,15 +95,13 @@ module wakarusa_txs
   logic [QP_WIDTH-1:0] check_qp;
   logic [ENTRY_WIDTH-1:0] check_entry;
   logic [COUNT_WIDTH-1:0] check_index;
-  logic squash_c3;
-  logic [ENTRY_WIDTH-1:0] squash_c3_entry;
-  logic squash_c2;
-  logic [ENTRY_WIDTH-1:0] squash_c2_entry;
+  logic [QP_WIDTH-1:0] c3_qp;
   logic [ENTRY_WIDTH-1:0] read_entry;
   logic [3:0] read_opcode;
   logic [5:0] read_flags;
   logic [31:0] read_handle;
   logic [1:0] read_mtu;
+  logic [COUNT_WIDTH-1:0] read_last_index;
   logic [PACKET_LENGTH_WIDTH-1:0] read_last_length;
   logic [ENTRY_WIDTH-1:0] finish_entry;
   logic retire;
@@ -245,23 +242,20 @@ module wakarusa_txs
     .pick_entry(pick_entry),
     .pick_qp(pick_qp),
     .pick_index(pick_index),
-    .pick_last_index(pick_last_index),
     .pick_last(pick_last),
     .pick_flush(pick_flush),
+    .c3_qp(c3_qp),
     .check_fail(check_fail),
     .check_park(check_park),
     .check_qp(check_qp),
     .check_entry(check_entry),
     .check_index(check_index),
-    .squash_c3(squash_c3),
-    .squash_c3_entry(squash_c3_entry),
-    .squash_c2(squash_c2),
-    .squash_c2_entry(squash_c2_entry),
     .read_entry(read_entry),
     .read_opcode(read_opcode),
     .read_flags(read_flags),
     .read_handle(read_handle),
     .read_mtu(read_mtu),
+    .read_last_index(read_last_index),
     .read_last_length(read_last_length),
     .finish_entry(finish_entry),
     .retire(retire),
@@ -330,7 +324,6 @@ module wakarusa_txs
     .pick_entry(pick_entry),
     .pick_qp(pick_qp),
     .pick_index(pick_index),
-    .pick_last_index(pick_last_index),
     .pick_last(pick_last),
     .pick_flush(pick_flush),
     .descriptor_reserve(descriptor_reserve),
@@ -357,20 +350,18 @@ module wakarusa_txs
     .c5_bitmap_write(c5_bitmap_write),
     .c5_bitmap_data(c5_bitmap_data),
     .c5_bitmap_mask(c5_bitmap_mask),
+    .c3_qp(c3_qp),
     .check_fail(check_fail),
     .check_park(check_park),
     .check_qp(check_qp),
     .check_entry(check_entry),
     .check_index(check_index),
-    .squash_c3(squash_c3),
-    .squash_c3_entry(squash_c3_entry),
-    .squash_c2(squash_c2),
-    .squash_c2_entry(squash_c2_entry),
     .read_entry(read_entry),
     .read_opcode(read_opcode),
     .read_flags(read_flags),
     .read_handle(read_handle),
     .read_mtu(read_mtu),
+    .read_last_index(read_last_index),
     .read_last_length(read_last_length),
     .finish_entry(finish_entry),
     .retire(retire),
