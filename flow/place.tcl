@@ -1,0 +1,42 @@
+# Placement: timing-driven global placement, repair and legalisation
+source flow/settings.tcl
+source flow/kit.tcl
+set_thread_count $thread_count
+
+read_kit_liberty SS
+read_db $flow_dir/3_grid.odb
+read_sdc constraints/func.sdc
+source $rc_tcl
+set_dont_use $dont_use
+source flow/rules.tcl
+
+# Synthesis buffers out, port buffers in
+remove_buffers
+buffer_ports
+
+# Global placement
+# One timing-driven pass, late enough that the cells have spread. Each pass runs a virtual
+# repair_design over the whole netlist, which took ten minutes at 70,000 cells.
+global_placement -timing_driven -density $place_density \
+    -timing_driven_net_reweight_overflow $timing_reweight_overflow
+write_db $flow_dir/4_1_global.odb
+
+# Electrical repair
+estimate_parasitics -placement
+repair_design
+write_db $flow_dir/4_2_repaired.odb
+
+# Legalisation with the padding of the product rules
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Supplies of the buffers that placement added
+global_connect
+write_db $flow_dir/4_place.odb
+
+# Summary for the log
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
