@@ -18,7 +18,7 @@ FLOW_COMMON := flow/settings.tcl flow/kit.tcl
 RTL_FILES ?= $(shell jq -r '.files[]' design.json 2>/dev/null)
 RTL_INCLUDES ?= $(shell jq -r '.inc[]?' design.json 2>/dev/null)
 
-.PHONY: synth scan floorplan grid place place-report flow-ci check-floorplan check-floorplan-fault
+.PHONY: synth scan floorplan grid place place-report flow-ci flow-ci-fault check-floorplan check-floorplan-fault
 
 # Synthesis
 synth: $(FLOW_DIR)/synth.v
@@ -63,6 +63,14 @@ flow-ci: $(FLOW_DIR)/4_place.odb
 	MODE=func $(OPENROAD) -log $(FLOW_LOGS)/ci_func.log flow/ci.tcl
 	MODE=shift $(OPENROAD) -log $(FLOW_LOGS)/ci_shift.log flow/ci.tcl
 	$(OPENROAD) -log $(FLOW_LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+
+# The gate must fail on the constraint faults in tests/cases, each with its own line.
+flow-ci-fault: $(FLOW_DIR)/4_place.odb
+	MODE=func SDC=tests/cases/ci_faults.sdc $(OPENROAD) flow/ci.tcl > $(FLOW_LOGS)/ci_fault.log; test $$? -eq 1
+	for check in "func queries" "func exceptions" "func endpoints"; do \
+	    grep -q "^FAIL $$check:" $(FLOW_LOGS)/ci_fault.log || { echo "$$check not caught"; exit 1; }; \
+	done
+	@echo "flow-ci caught the constraint faults"
 
 check-floorplan: $(FLOW_DIR)/4_place.odb
 	$(OPENROAD) -log $(FLOW_LOGS)/check_floorplan.log scripts/check_floorplan.tcl

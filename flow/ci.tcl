@@ -1,4 +1,4 @@
-# Placed-database gate for CI: constraints that match nothing, unconstrained endpoints,
+# CI gate on the placed database: constraints that match nothing, unconstrained endpoints,
 # supplies and placement legality
 source flow/settings.tcl
 source flow/kit.tcl
@@ -10,11 +10,20 @@ read_db $flow_dir/4_place.odb
 source $rc_tcl
 
 set failed 0
+proc verdict {name problems detail} {
+    set count [llength $problems]
+    puts "[expr {$count ? {FAIL} : {PASS}}] $name: $count $detail[expr {$count ? { } : {}}][join [lrange $problems 0 4] {, }]"
+    if {$count} {
+        incr ::failed
+    }
+}
 
 # Object queries that come back empty
-# The queries of the SDC are counted while it is read; -quiet ones are left alone.
+# The queries of the SDC are counted while it is read; -quiet ones are left alone. OpenSTA
+# parses the calling frame's text for the SDC line, so the wrappers call through uplevel.
 set empty_queries {}
-foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+foreach command $queries {
     rename $command sdc_$command
     proc $command {args} [string map [list COMMAND $command] {
         set call [linsert $args 0 sdc_COMMAND]
@@ -26,10 +35,10 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     }]
 }
 
-# Exceptions, recorded so that each can be traced to a path after reading. OpenSTA parses
-# the calling frame's text for the SDC line, so the wrappers call through uplevel.
+# Exceptions, recorded so that each can be traced to a path after reading
 set exceptions {}
-foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path} {
+set exception_commands {set_max_delay set_min_delay set_false_path set_multicycle_path}
+foreach command $exception_commands {
     rename $command sdc_$command
     proc $command {args} [string map [list COMMAND $command] {
         lappend ::exceptions [list COMMAND $args]
@@ -38,25 +47,20 @@ foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path}
     }]
 }
 
-read_sdc constraints/$mode.sdc
+set sdc constraints/$mode.sdc
+if {[info exists ::env(SDC)]} {
+    set sdc $::env(SDC)
+}
+read_sdc $sdc
 
-foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+foreach command [concat $queries $exception_commands] {
     rename $command ""
     rename sdc_$command $command
 }
-foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path} {
-    rename $command ""
-    rename sdc_$command $command
-}
-
-puts "[expr {[llength $empty_queries] ? {FAIL} : {PASS}}] $mode empty queries: [llength $empty_queries] [join [lrange $empty_queries 0 4] {; }]"
-if {[llength $empty_queries]} {
-    incr failed
-}
-
-estimate_parasitics -placement
+verdict "$mode queries" $empty_queries "SDC queries match nothing"
 
 # Every exception must cover a timed path
+estimate_parasitics -placement
 set unmatched {}
 foreach exception $exceptions {
     lassign $exception command arguments
@@ -67,50 +71,53 @@ foreach exception $exceptions {
             lappend points $key [lindex $arguments [expr {$at + 1}]]
         }
     }
-    set delay [expr {"-hold" in $arguments ? "max" : "min_max"}]
     if {$command eq "set_false_path" && "-hold" ni $arguments && "-setup" ni $arguments} {
         set paths [find_timing_paths {*}$points -unconstrained -path_delay max]
+    } elseif {"-hold" in $arguments} {
+        set paths [find_timing_paths {*}$points -path_delay max]
     } else {
-        set paths [find_timing_paths {*}$points -path_delay $delay]
+        set paths [find_timing_paths {*}$points -path_delay min_max]
     }
     if {![llength $paths]} {
-        lappend unmatched "$command $arguments"
+        set readable {}
+        foreach argument $arguments {
+            if {[regexp {^_[0-9a-f]+_p_} $argument]} {
+                set argument [join [lmap object $argument {get_name $object}]]
+            }
+            lappend readable $argument
+        }
+        lappend unmatched "$command $readable"
     }
 }
-puts "[expr {[llength $unmatched] ? {FAIL} : {PASS}}] $mode exceptions: [llength $exceptions] traced, [llength $unmatched] cover no path [join $unmatched {; }]"
-if {[llength $unmatched]} {
-    incr failed
+verdict "$mode exceptions" $unmatched "of [llength $exceptions] exceptions cover no path"
+
+# The rest is checked once, in the functional mode. In shift, OpenSTA stops the clock at every
+# clock gate whose SE is held at 1, and the registers behind them count as unclocked.
+if {$mode ne "func"} {
+    puts "flow-ci $mode: $failed failed"
+    exit [expr {$failed > 0}]
 }
 
 # Unconstrained endpoints
 # Scan inputs stay open until the chains are stitched, so an endpoint pin with no net is
-# counted apart. In shift, OpenSTA stops the clock at every clock gate whose SE is held at 1,
-# and the registers behind them count as unclocked; that mode is left to sign-off.
-if {$mode eq "func"} {
-    sta::redirect_string_begin
-    check_setup -verbose -unconstrained_endpoints
-    set listing [sta::redirect_string_end]
-    set unconstrained {}
-    set open_inputs 0
-    foreach line [split $listing \n] {
-        if {![regexp {^\s+(\S+)$} $line -> name]} {
-            continue
-        }
-        set pin [get_pins -quiet $name]
-        if {[llength $pin]} {
-            set iterm [sta::sta_to_db_pin $pin]
-            if {[$iterm getNet] eq "NULL"} {
-                incr open_inputs
-                continue
-            }
-        }
-        lappend unconstrained $name
+# counted apart.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set listing [sta::redirect_string_end]
+set unconstrained {}
+set open_inputs 0
+foreach line [split $listing \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+        continue
     }
-    puts "[expr {[llength $unconstrained] ? {FAIL} : {PASS}}] $mode unconstrained endpoints: [llength $unconstrained] [join [lrange $unconstrained 0 4] {, }] ($open_inputs open scan inputs)"
-    if {[llength $unconstrained]} {
-        incr failed
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] && [[sta::sta_to_db_pin $pin] getNet] eq "NULL"} {
+        incr open_inputs
+        continue
     }
+    lappend unconstrained $name
 }
+verdict "$mode endpoints" $unconstrained "unconstrained endpoints besides $open_inputs open scan inputs"
 
 # Supplies
 set block [ord::get_db_block]
@@ -122,26 +129,21 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "[expr {[llength $loose] ? {FAIL} : {PASS}}] supply pins: [llength $loose] unconnected [join [lrange $loose 0 4] {, }]"
-if {[llength $loose]} {
-    incr failed
-}
+verdict "supply pins" $loose "supply pins unconnected"
 foreach net {VDD VSS} {
+    set broken {}
     if {[catch {check_power_grid -net $net} result]} {
-        puts "FAIL grid $net: $result"
-        incr failed
-    } else {
-        puts "PASS grid $net: every supply pin reaches the grid"
+        lappend broken $result
     }
+    verdict "grid $net" $broken "breaks in the grid"
 }
 
 # Placement legality, macros included
+set illegal {}
 if {[catch {check_placement -verbose} result]} {
-    puts "FAIL placement: $result"
-    incr failed
-} else {
-    puts "PASS placement: legal"
+    lappend illegal $result
 }
+verdict placement $illegal "placement errors"
 
-puts "[expr {$failed ? {flow-ci FAIL} : {flow-ci PASS}}] ($mode)"
+puts "flow-ci $mode: $failed failed"
 exit [expr {$failed > 0}]
