@@ -1,0 +1,222 @@
+Wakarusa-TXS design review
+==========================
+
+The plan was reviewed before any design work by reviewers who had no part in it and got only the
+requirements and the plan. They worked concrete cases through it (area and pin counts against the
+floorplan, timing budgets across boundaries and corners, clock and power plans, the design's own
+hazards), recomputed its budgets and reported only faults they could show with a failing case. The
+plan was fixed for R1 to R15. R16 onwards came from working further cases through the plan and the
+interface specification, and the protocol models' findings are listed under their own heading. Bench
+runs are named by their plusarg, flow runs by their make target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 7 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Forwarding only from C5, A3 and A4. QPs A, B, A: the second A reads before the first A's C5
+       write has settled and, at C4, no longer finds it in C5, so both get the same PSN.
+     - high
+     - Write history of the last four context and base writes, overlaid on the read data.
+     - pipeline model, ``+test=conflict_free`` (A,B,A and A,B,C,A, macro model unknown on a
+       same-edge read)
+   * - R2
+     - Two ACKs of one QP two cycles apart: the second reads base 0 before the first writes 20,
+       and an older cumulative 15 then moves the base back.
+     - high
+     - Same history at A2 and A3. Cumulative PSNs below the base are dropped.
+     - pipeline model, ``+test=ack_cases``
+   * - R3
+     - M1 fails at PSN 12 while M2 of the same QP is in C3. M2 is squashed but not parked, takes
+       PSN 12 and completes before M1.
+     - high
+     - A failed check parks the whole QP. The completion entry is reserved at admission and taken
+       when the first packet passes C5.
+     - message model, pipeline model, ``+test=window_park``
+   * - R4
+     - One QP streams with one ACK per 4 packets, each ACK hitting the base bank C2 reads:
+       d + d/4 = 1, so 0.8.
+     - high
+     - History hits free the bank, reads of one base word are shared, set and clear of one bitmap
+       row merge.
+     - ``+test=streaming_qp`` (one ACK per 2 and 4 packets, at least 0.9)
+   * - R5
+     - With ``desc_ready`` registered, ready falling in cycle 10 is seen in 11 and the output
+       register is overwritten.
+     - high
+     - Output queues with credit-counted issue, so nothing after C2 stalls.
+     - ``+test=backpressure`` (each PSN once)
+   * - R6
+     - The check of PSN 104 fails at C4 while A4 broadcasts cumulative 104. Nothing is parked yet
+       and nothing outstanding is left to wake the QP.
+     - high
+     - Wake-pending bit, set by a broadcast of the QP while its packets are in C2 to C5.
+     - pipeline model (this race), ``+test=window_park`` (windows 1 to 4, ACKs timed to the
+       check)
+   * - R7
+     - After a core reset alone, ``ack_ready`` rose during the sweep. A stale ACK with cumulative
+       40 set base 40 against next PSN 0.
+     - high
+     - No ACK read until the sweep ends, every QP disabled after it, ACKs for disabled QPs dropped,
+       a negative window difference puts the QP in error.
+     - ``+test=resets`` (core reset mid-traffic, stale ACKs, access in the first cycle after)
+   * - R8
+     - PSN 200 on path 2 and 201 on path 9, one ACK naming path 9 returns both credits there.
+       Rare paths starve, spraying stops and the weight fix cannot enter.
+     - high
+     - Credit refills from the weights. The ACK's path moves only its congestion level. All-zero
+       weights use path 0.
+     - ``+test=spray_shares`` (skewed ACK paths, weight change mid-traffic)
+   * - R9
+     - cwnd 1 halves to 0 on ECN and no check passes again. Additive increase wraps 127 to 0.
+     - medium
+     - Clamp to 1 to 64.
+     - ``+test=ack_cases`` (both limits)
+   * - R10
+     - Write pointer 6, read pointer 5. ``rx_rst_n`` alone clears the write pointer and the core
+       side reads words 6, 7 and on as new ACKs.
+     - high
+     - Pointers held through one domain's reset, the reader discards until they match, then
+       acknowledges the flush.
+     - ``+test=resets`` (each reset alone mid-traffic, both together)
+   * - R11
+     - 64 completion entries allow 64 messages per round trip: 0.9 with single-packet messages
+       needs a round trip under 71 cycles.
+     - high
+     - 256 compact entries. The round-trip bound is stated in the integration notes.
+     - ``+test=completion_bound`` (at the bound, and beyond it with the stall)
+   * - R12
+     - One ACK per packet on the streaming QP's own bank gives 0.5.
+     - high
+     - As R4.
+     - ``+test=streaming_qp`` (one ACK per packet, see R20)
+   * - R13
+     - A 20 um north gap cannot hold the rx side: 1,170 padded scan flops need 460 of 672 um2.
+     - medium
+     - 32 um gap with the input flops, write pointer and synchronisers, storage below it.
+     - ``make check-floorplan``, placed density map (``make place-report``)
+   * - R14
+     - Rows in the south 6 um band have no supply: via stacks from M8 need an M6 landing there.
+     - high
+     - M5 straps across the whole core feed the band's rails.
+     - sign-off grid and drop, rule-compliance report (no M6 shape in the band)
+   * - R15
+     - Outline sized from the synthesised area starts near 55%, and five hold buffers per macro
+       input push shared 8 um channels to 60-70%.
+     - high
+     - Size from the scan netlist, one 8 um channel per pin edge, macro clocks on the register
+       tree, hold buffers in the size table.
+     - ``make check-floorplan``, utilisation and cell figures of each run
+   * - R16
+     - The plan counts 6 cycles from work request to ``desc_valid``. The transfer cycle and the
+       pick's own cycle make it 7.
+     - low
+     - Plan corrected, 2 cycles spare against 9.
+     - ``+test=latency``
+   * - R17
+     - ``cpl_ready`` held low: the ring holds 256, the completion queue 4 more and the input buffer
+       2, so 262 messages lie between acceptance and completion at the ports. The interface
+       specification says at most 256.
+     - medium
+     - Open. The specification should say 256 in the ring and 262 at the ports.
+     - ``+test=completion_bound`` (``cpl_ready`` low)
+   * - R18
+     - QP 7 loses a packet, so its cumulative ACK stops. Its message holds the ring's head, and
+       255 later messages of other QPs fill the ring. ``wr_ready`` stays low for every QP and the
+       ``QP_CONTROL`` write that would flush QP 7 cannot enter. 32 queued messages of one stalled
+       QP fill the message table alike.
+     - high
+     - Open. Proposed: reuse any released ring entry (keeping an age for the oldest-done search),
+       have the queue-fetch block limit each QP's messages not yet completed, and state the limit
+       in the specification. A core reset is the only recovery until then.
+     - ``+test=completion_bound`` (one stalled message, 256 behind it)
+   * - R19
+     - QPs 0 and 8 share a bitmap bank. While one issues, ACKs of the other conflict three cycles
+       running and each costs a slot: ``k / (k + 1)``, 0.8 at one ACK per 4 packets.
+     - medium
+     - None in the block: one write port carries both writers. The 0.9 target holds for QPs spread
+       over ``qp[2:0]``, which the integration notes ask for.
+     - ``+test=streaming_qp`` (bank-concentrated case, rate reported, at least 0.8)
+   * - R20
+     - R12's run with one ACK per packet cannot reach 0.9: rx_clk carries at most 0.78 ACKs per
+       core cycle, and a closed window follows the ACK rate.
+     - low
+     - The run asserts 0.9 at one ACK per 2 and 4 packets, and 0.70 (0.9 of 0.78) at one per
+       packet.
+     - ``+test=streaming_qp``
+   * - R21
+     - The specification bounds an ACK to 8 cycles from transfer to leaving the synchroniser. A
+       burst of ACKs that each wait two cycles for a bank, or a configuration operation draining
+       the pipelines, holds the eighth ACK about 21 cycles. The 17-cycle figure inherits this.
+     - low
+     - Open. The specification should add the conditions (empty queue, no bank wait, no
+       configuration operation).
+     - ``+test=latency``, ``+test=ack_cases``
+   * - R22
+     - ``core_rst_n`` low in cycle 100 with ``wr_valid`` high: ``wr_ready`` still shows its flop and
+       the request transfers, then is lost. ``ack_ready`` stays high up to one core and three rx
+       cycles into a core reset. The specification says both are low from the start.
+     - medium
+     - Open. The specification should give the cycles (ports idle from the second reset cycle,
+       such ACKs discarded) and let an rx reset discard or process ACKs accepted just before it.
+     - ``+test=resets``
+   * - R23
+     - The plan registers ``desc_ready`` and ``cpl_ready``. A descriptor taken in cycle 10 would
+       still be shown in cycle 11 and be taken twice.
+     - low
+     - Ready drives the output register's load enable directly, within a 550 ps budget.
+     - ``+test=backpressure``
+   * - R24
+     - The ring's 256 entries of about 42 bits are 10,750 flops, 3,900 um2 as SDFHx1, against
+       16,000 cells for the unit and 9,300 um2 for the block. The planned outline would start far
+       above 50%.
+     - medium
+     - The outline is solved from the measured scan-netlist area. The size table is corrected
+       after the first synthesis.
+     - ``make floorplan`` (utilisation line), run table
+   * - R25
+     - The clock tree's double-spacing rule on M7: a free M7 track stands 32 nm from a reserved
+       track's wire, half the 64 nm the rule needs.
+     - low
+     - Trunk nets with the rule stay on M5 and M6.
+     - routing check, rule-compliance report (trunk length by layer)
+   * - R26
+     - Both resets at power-up: neither pointer is ever cleared, so in a four-state simulation
+       they stay unknown and ``ack_ready`` is unknown after reset.
+     - medium
+     - A pointer clears while its own reset and the other domain's synchronised reset flag are both
+       asserted. The integration notes ask for an overlap of 8 rx_clk cycles.
+     - four-state reset simulation, ``+test=resets`` (both together)
+   * - R27
+     - QP 5 at next PSN 20 is re-enabled with first PSN 0. A late ACK with cumulative 15 lies in
+       range, moves the base past the next PSN, and the QP enters its error state.
+     - low
+     - None in the block, since an ACK carries no epoch. The integration notes ask for a first PSN
+       above the old next PSN, so that stale ACKs drop by range.
+     - ``+test=qp_flush_error``
+
+Protocol models
+---------------
+
+**Pending.** The protocol models report is being written, and each of its counterexamples and
+decisions gets a row here, numbered M1 onwards, with the bench run that it became.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 7 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - pending
+     - pending
+     - pending
+     - pending
