@@ -1,0 +1,207 @@
+Wakarusa-TXS integration notes
+==============================
+
+Wakarusa-TXS is the transmit scheduler of one 800 Gb/s port, so the NIC carries two copies. It is a
+flat hardened block, ``wakarusa_txs``, with its own clock trees, scan chains and power grid up to M9.
+This note gives what the top level needs to place, connect, time and power it. The behaviour at the
+ports is specified in the Wakarusa-TXS interface, and the reasoning behind the figures here is in the
+Wakarusa-TXS plan.
+
+Ports and budgets
+-----------------
+
+Every stream is valid/ready, and every input ends in a flop and every output comes from a flop near
+its pin. The budgets are the time outside the block, counted from the mean clock arrival at the
+block's registers, with a BUFx4 driver and a 10 fF load at each port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 12 14 28
+
+   * - Interface
+     - Pins
+     - Edge, layer
+     - Clock
+     - Outside budget
+   * - Work request in
+     - ``wr_valid``, ``wr_ready``, ``wr_data[255:0]``
+     - west, M4
+     - core_clk
+     - 560 ps, both directions
+   * - Descriptor out
+     - ``desc_valid``, ``desc_ready``, ``desc_data[127:0]``
+     - east, M4
+     - core_clk
+     - 625 ps, both directions
+   * - ACK in
+     - ``ack_valid``, ``ack_ready``, ``ack_data[127:0]``
+     - north gap, M5
+     - rx_clk
+     - 640 ps, both directions
+   * - Completion out
+     - ``cpl_valid``, ``cpl_ready``, ``cpl_data[63:0]``
+     - north-east corner, M5
+     - core_clk
+     - 500 ps, both directions
+   * - Core clock and reset
+     - ``core_clk``, ``core_rst_n``
+     - south centre, M5
+     - core_clk
+     - reset: half a period (625 ps)
+   * - ACK clock and reset
+     - ``rx_clk``, ``rx_rst_n``
+     - north gap, M5
+     - rx_clk
+     - reset: half a period (800 ps)
+   * - Scan
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - south, M5
+     - both
+     - 40% of the 10 ns shift period
+
+The registers on port paths sit within 30 ps of the mean clock arrival, and hold at the ports is
+met for a minimum outside delay of 0.
+
+Pins and layers
+---------------
+
+``wr_*`` pins lie on the west edge and ``desc_*`` on the east edge, both in the band between the
+two macro rows and in bit order. The ACK pins, ``rx_clk`` and ``rx_rst_n`` lie in a 32 um gap in the
+middle of the north edge, and the ``cpl_*`` pins in the north-east corner beyond the last macro.
+``core_clk`` and ``core_rst_n`` lie within 8 um of the middle of the south edge, ``scan_en`` and
+``scan_in`` west of the south macro row and ``scan_out`` east of it. Signals use M1 to M7. Pins are
+on M4 on the west and east edges and on M5 on the north and south edges, at least two tracks apart.
+
+The block's own wiring leaves two resources to the chip:
+
+- Every third M7 track. The block's M7 tracks start 16 nm from its origin at a 64 nm pitch, and
+  tracks 0, 3, 6 and on (x = 16 nm + k x 192 nm) are blocked over the whole block. Each copy must be
+  placed so that these land on the chip's reserved tracks. In MY they lie at W - 16 nm - k x 192 nm
+  from the origin, W being the die width, so a mirrored copy needs its own check.
+- All of M6 in a 6 um band along the south edge. No block wire, pin or supply shape is there.
+
+The block has no M8 or M9 signal wiring.
+
+Clocks and resets
+-----------------
+
+``core_clk`` runs at 1.25 ns (800 MHz) and clocks everything but the ACK input side. ``rx_clk`` runs
+at 1.6 ns (625 MHz), asynchronous to ``core_clk``, and clocks only the ACK input registers and the
+write side of the ACK queue. In scan shift both clock ports must carry the same 10 ns tester clock in
+phase, and ``scan_en`` is high. Chains 0 to 13 hold core_clk flops and chains 14 and 15 hold the
+rx_clk flops.
+
+Both resets are synchronous and active low, and need their clock running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - What it does alone
+   * - ``core_rst_n``
+     - Clears all core state, the registers, counters and output queues, then clears all macros in
+       128 cycles and leaves every QP disabled. Descriptors and completions not yet sent are lost,
+       and ACKs accepted before it ends are discarded. ``wr_ready``, ``desc_valid`` and ``cpl_valid``
+       are low from the second cycle of the reset, and ``wr_ready`` rises 128 cycles after
+       ``core_rst_n`` is first high. ``ack_ready`` falls within one core and three rx_clk cycles of
+       the reset's start, so a few ACKs can be accepted in that time and are then discarded.
+   * - ``rx_rst_n``
+     - Clears the ACK input registers and discards ACKs not yet processed. Work requests,
+       descriptors and completions go on. ``ack_ready`` is low from the second rx_clk cycle of the
+       reset until the ACK queue has been flushed, a few cycles after the reset ends.
+
+Discarded ACKs are recovered by the next cumulative ACK of the same QP. At power-up, assert both
+resets together with both clocks running for at least 8 rx_clk cycles (the block needs 4), which
+also clears the ACK queue's pointers.
+
+Throughput and round trip
+-------------------------
+
+The block sends one descriptor per core cycle without bank conflicts and at least 0.9 with them,
+provided the active QPs are spread over the eight bitmap banks (``qp[2:0]``). When all active QPs
+share one bank the rate can fall to ``k / (k + 1)`` with one ACK per ``k`` packets, so the host
+should hand out QP numbers round-robin over ``qp[2:0]``. The ACK port takes one ACK per rx_clk cycle,
+0.78 per core cycle. With bank waits the ack unit can slow to one ACK per three core cycles, and
+``ack_ready`` then falls.
+
+The block holds 256 messages between admission and completion. At 0.9 descriptors per cycle that
+lasts 284 cycles (355 ns) for single-packet messages, of which the block itself uses about 22. The
+round trip outside the block, from a descriptor's transfer to the transfer of the ACK that covers
+it, may therefore be at most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packets per message
+     - Round trip at the ports
+   * - 1
+     - 262 cycles, 327 ns
+   * - 2
+     - 545 cycles, 681 ns
+   * - 4
+     - 1,112 cycles, 1.39 us
+   * - 8
+     - 2,246 cycles, 2.81 us
+
+Completion entries are freed in allocation order, so the bound applies to the oldest message in
+flight. A longer round trip slows admission (``wr_ready`` low) and loses nothing.
+
+To re-enable a QP, write ``QP_CONTROL`` with a first PSN above the QP's old next PSN (modulo 2^24).
+A late ACK of the old connection then lies below the new base and is dropped. With a lower first PSN
+such an ACK can pass the new next PSN and put the QP in its error state.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Content
+   * - GDS
+     - routed block with the kit's cells. The register files are empty cells, because the kit has
+       no layout for them.
+   * - LEF abstract
+     - outline, pins, obstructions on M1 to M7 with the reserved M7 tracks and the south M6 band
+       left open, supply pins on M9, from the routed database
+   * - Liberty, slow
+     - SS, 0.63 V, 100 C, written in a session with only that corner loaded
+   * - Liberty, fast
+     - FF, 0.77 V, 0 C, written in a session with only that corner loaded
+   * - Netlist
+     - final Verilog with scan and clock tree
+   * - SPEF
+     - extracted parasitics of the routed block
+   * - SDC
+     - one file for each mode, ``func`` and ``shift``, in ps and fF
+
+``make views`` builds them from the routed database into ``build/views/``. The register files have
+only a typical timing view, so every timing figure in the Liberty views that passes through a macro
+carries a 10% derate and is an estimate.
+
+Power
+-----
+
+The supply pins are ``VDD`` and ``VSS`` on M9, as 1.6 um straps that repeat every 21.6 um per net
+pair across the whole block. The block's own static drop is held within 2.5% per rail (17.5 mV at the
+typical 0.7 V), measured from its M9 pins with each macro counted at 1.5 mW. The estimate is about
+1.4% at a macro for 80 mW in all. The drop of the top-level grid down to those pins adds to the
+block's, so the NIC grid must keep its own share within what the chip's total allows beyond the
+block's 2.5%.
+
+Open items
+----------
+
+- The outline, cell counts, ``NUM_PATHS``, power, drop and timing figures wait for the first full
+  run and are marked pending in the plan.
+- The ``views`` target and its output folder are not in place yet. The names above are the planned
+  ones.
+- One QP that stops receiving ACKs can fill the completion ring or the message table and block every
+  QP, including the ``QP_CONTROL`` write that would flush it. Until that is fixed, a core reset is
+  the recovery, and the queue-fetch block should limit each QP's messages not yet completed.
+- The interface specification still says at most 256 messages between acceptance and completion.
+  At the ports up to 262 can be, while ``cpl_ready`` is low.
+- The protocol models' findings are not in yet.
+- The block is not signed off.
