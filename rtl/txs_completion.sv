@@ -239,9 +239,9 @@ module txs_completion (
   // youngest of all, and it is kept apart as the wrap part.
   logic [3:0]  head_group;
   logic [15:0] head_mask;
-  pair_t       group_pair [GROUPS];
+  pair_t [GROUPS-1:0] group_pair;
   pair_t       wrap_pair;
-  pair_t       group_pair_q [GROUPS];
+  pair_t [GROUPS-1:0] group_pair_q;
   pair_t       wrap_pair_q;
   logic [GROUPS-1:0] upper_region_q;
   logic [3:0]  head_group_q;
@@ -263,9 +263,7 @@ module txs_completion (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int group = 0; group < GROUPS; group++) begin
-        group_pair_q[group] <= '0;
-      end
+      group_pair_q <= '0;
       wrap_pair_q <= '0;
     end else begin
       group_pair_q <= group_pair;

@@ -29,19 +29,16 @@ module txs_spray #(
   localparam int QUAD_LEVELS = LEAF_BITS / 2;
   localparam bit PAIR_LEVEL = (LEAF_BITS % 2) == 1;
 
-  // Winner of a set of keys, lowest leaf on a tie, as an index and one-hot.
-  function automatic void choose(
-      input  logic [8:0]        key [LEAVES],
-      output logic [4:0]        index,
-      output logic [LEAVES-1:0] one_hot
-  );
-    logic [8:0] node_key [LEAVES];
-    logic [4:0] node_index [LEAVES];
+  // Winner of a set of nine-bit keys, lowest leaf on a tie, as {one-hot, index}
+  function automatic logic [LEAVES+4:0] choose(input logic [LEAVES*9-1:0] keys);
+    logic [LEAVES*9-1:0] node_key;
+    logic [LEAVES*5-1:0] node_index;
+    logic [LEAVES-1:0]   one_hot;
     int span;
+    node_key = keys;
     one_hot = '1;
     for (int leaf = 0; leaf < LEAVES; leaf++) begin
-      node_key[leaf] = key[leaf];
-      node_index[leaf] = 5'(leaf);
+      node_index[leaf*5 +: 5] = 5'(leaf);
     end
     span = 1;
     for (int stage = 0; stage < QUAD_LEVELS; stage++) begin
@@ -53,32 +50,32 @@ module txs_spray #(
           wins[child] = 1'b1;
           for (int other = 0; other < 4; other++) begin
             if (other < child) begin
-              wins[child] &= (node_key[4*node+child] > node_key[4*node+other]);
+              wins[child] &= (node_key[(4*node+child)*9 +: 9] > node_key[(4*node+other)*9 +: 9]);
             end
             if (other > child) begin
-              wins[child] &= (node_key[4*node+child] >= node_key[4*node+other]);
+              wins[child] &= (node_key[(4*node+child)*9 +: 9] >= node_key[(4*node+other)*9 +: 9]);
             end
           end
         end
         winner_key = '0;
         winner_index = '0;
         for (int child = 0; child < 4; child++) begin
-          winner_key |= wins[child] ? node_key[4*node+child] : 9'd0;
-          winner_index |= wins[child] ? node_index[4*node+child] : 5'd0;
+          winner_key |= wins[child] ? node_key[(4*node+child)*9 +: 9] : 9'd0;
+          winner_index |= wins[child] ? node_index[(4*node+child)*5 +: 5] : 5'd0;
           for (int leaf = 0; leaf < LEAVES; leaf++) begin
             if (leaf / span == 4 * node + child) begin
               one_hot[leaf] &= wins[child];
             end
           end
         end
-        node_key[node] = winner_key;
-        node_index[node] = winner_index;
+        node_key[node*9 +: 9] = winner_key;
+        node_index[node*5 +: 5] = winner_index;
       end
       span = span * 4;
     end
     if (PAIR_LEVEL) begin
       logic right;
-      right = (node_key[1] > node_key[0]);
+      right = (node_key[9 +: 9] > node_key[0 +: 9]);
       for (int leaf = 0; leaf < LEAVES; leaf++) begin
         if (leaf / span == 1) begin
           one_hot[leaf] &= right;
@@ -86,9 +83,9 @@ module txs_spray #(
           one_hot[leaf] &= !right;
         end
       end
-      node_index[0] = right ? node_index[1] : node_index[0];
+      node_index[0 +: 5] = right ? node_index[5 +: 5] : node_index[0 +: 5];
     end
-    index = node_index[0];
+    return {one_hot, node_index[0 +: 5]};
   endfunction
 
   logic [7:0]  credit_q [NUM_PATHS];
@@ -99,7 +96,7 @@ module txs_spray #(
   // Refill amounts, eligibility and the refill winner, registered. The refill
   // amount of a path that is not eligible is zero so that it never wins.
   logic [7:0]           refill_next [LEAVES];
-  logic [8:0]           refill_key [LEAVES];
+  logic [LEAVES*9-1:0]  refill_keys;
   logic [4:0]           refill_index;
   logic [LEAVES-1:0]    refill_one_hot;
   logic [7:0]           refill_q [NUM_PATHS];
@@ -117,10 +114,11 @@ module txs_spray #(
           refill_next[leaf] = (shifted == 8'd0) ? 8'd1 : shifted;
         end
       end
-      refill_key[leaf] = {1'b0, refill_next[leaf]};
+      refill_keys[leaf*9 +: 9] = {1'b0, refill_next[leaf]};
     end
-    choose(refill_key, refill_index, refill_one_hot);
   end
+
+  assign {refill_one_hot, refill_index} = choose(refill_keys);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -142,7 +140,7 @@ module txs_spray #(
 
   // Choice. Eligibility is the top bit of the credit key, which keeps the
   // masking off the loop through the credit tree.
-  logic [8:0]        credit_key [LEAVES];
+  logic [LEAVES*9-1:0] credit_keys;
   logic [4:0]        credit_index;
   logic [LEAVES-1:0] credit_one_hot;
   logic [LEAVES-1:0] chosen;
@@ -152,14 +150,15 @@ module txs_spray #(
   always_comb begin
     any_positive = 1'b0;
     for (int leaf = 0; leaf < LEAVES; leaf++) begin
-      credit_key[leaf] = 9'd0;
+      credit_keys[leaf*9 +: 9] = 9'd0;
       if (leaf < NUM_PATHS) begin
-        credit_key[leaf] = {eligible_q[leaf], credit_q[leaf]};
+        credit_keys[leaf*9 +: 9] = {eligible_q[leaf], credit_q[leaf]};
         any_positive |= eligible_q[leaf] && (credit_q[leaf] != 8'd0);
       end
     end
-    choose(credit_key, credit_index, credit_one_hot);
   end
+
+  assign {credit_one_hot, credit_index} = choose(credit_keys);
 
   assign any_eligible = |eligible_q;
 
