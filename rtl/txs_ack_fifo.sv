@@ -1,9 +1,9 @@
-// Eight-word ACK queue from rx_clk to core_clk.
+// ACK queue of eight words from rx_clk to core_clk.
 // Words are stored in rx_clk registers and cross under Gray-coded pointers,
-// each pointer passing through a two-flop synchroniser. A reset of either side
-// starts a flush: the rx side stops taking ACKs and raises a request, the core
-// side discards words up to the write pointer and acknowledges, and ack_ready
-// stays low until request and acknowledge have both fallen again.
+// each through a two-flop synchroniser. A reset of either side starts a flush,
+// in which the rx side stops taking ACKs and raises a request and the core
+// side discards words up to the write pointer before it acknowledges.
+// ack_ready stays low until request and acknowledge have both fallen again.
 module txs_ack_fifo (
     input  logic         rx_clk,
     input  logic         rx_rst_n,

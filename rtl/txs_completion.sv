@@ -1,11 +1,10 @@
 // Completion buffer of 256 entries, released oldest done first.
-// Entries are taken in allocation order around a ring, and one is done when a
-// base broadcast of its QP passes its last PSN or when it is flushed. The
-// search for the oldest done entry is split over two cycles: the first finds
-// the two oldest done entries of each group of sixteen, the second picks among
-// the groups, skipping the entry released in the cycle before, which the first
-// stage still counted. Released entries leave through their own output queue,
-// and a second queue holds read-back responses until the port takes them.
+// Entries are taken in allocation order around a ring and become done when a
+// base broadcast of their QP passes the last PSN or when they are flushed. The
+// search takes two cycles, the first finding the two oldest done entries in
+// each group of sixteen and the second picking the group while it skips the
+// entry released just before, which the first stage still counted. Releases
+// and read-back responses wait in their own queues in front of the port register.
 module txs_completion (
     input  logic        clk,
     input  logic        rst_n,
@@ -88,7 +87,7 @@ module txs_completion (
     return pair;
   endfunction
 
-  // Serial comparison of the low eight PSN bits: last < base
+  // Serial compare of the low PSN bits, true when last is below base
   function automatic logic passed(input logic [7:0] last, input logic [7:0] base);
     return base[7] ^ last[7] ^ (base[6:0] > last[6:0]);
   endfunction
@@ -234,9 +233,9 @@ module txs_completion (
     end
   end
 
-  // Search, first cycle: the two oldest done entries of each group. The
-  // group that holds the head is split, its part below the head being the
-  // youngest of all, and it is kept apart as the wrap part.
+  // Search, first cycle. The group that holds the head is split, because its
+  // entries below the head are the youngest of all, and that wrap part gets
+  // its own pair of candidates.
   logic [3:0]  head_group;
   logic [15:0] head_mask;
   pair_t [GROUPS-1:0] group_pair;
@@ -278,9 +277,9 @@ module txs_completion (
     head_group_q <= head_group;
   end
 
-  // Search, second cycle: pick the oldest group. The entry released in the
-  // cycle before is still done in the first stage's view, so a group whose
-  // first candidate is that entry offers its second one.
+  // Search, second cycle. The entry released in the cycle before is still done
+  // in the first stage's view, so a group whose first candidate is that entry
+  // offers its second one.
   logic              release_valid_q;
   logic [7:0]        release_index_q;
   logic              release_can_reserve;

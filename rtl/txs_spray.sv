@@ -1,11 +1,10 @@
-// Spray selector: weighted credit per path, congestion feedback and counters.
-// Each packet goes to the eligible path with the largest credit, and that
-// credit drops by one at the clock edge where take is high. When no eligible
-// credit is above zero the packet also refills every eligible path with
-// max(1, weight >> level). Two balanced trees of four-way nodes pick the winner
-// among the credits and among the refill amounts at once, and take only steers
-// the final credit update. Weights and levels reach the choice through
-// registered refill amounts, one cycle after they change.
+// Spray selector with weighted credit per path, congestion feedback and counters.
+// Each packet goes to the eligible path with the largest credit, and when no
+// eligible credit is above zero every eligible path is first refilled with
+// max(1, weight >> level). Two balanced trees of four-way nodes find the winner
+// among the credits and among the registered refill amounts, so take only
+// steers the final credit update. Weights and levels therefore reach the
+// choice one cycle after they change.
 module txs_spray #(
     parameter int NUM_PATHS = 16
 ) (
