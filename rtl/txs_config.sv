@@ -1,9 +1,10 @@
 // Configuration registers, event counters and the sequencing of configuration operations.
-// An operation waits in its slot until both pipelines are empty, then goes down C2 to C5 alone, and at C5
-// a register write takes effect and a read leaves for the completion buffer. A QP_CONTROL write first
-// flushes its QP: the QP's recorded completions are marked done as flushed, its messages still in the
-// table are flushed through the pipeline in order, and only then are its context, base and outstanding
-// bits rewritten.
+// When a configuration operation reaches the head of the work request buffer, issue and ACK processing
+// stop until both pipelines are empty. Operations then go down C2 to C5 at one per cycle: a register
+// write takes effect and a read samples its register in C4, and QP state is read in C2 and written in C5.
+// A QP_CONTROL write whose QP still has messages in the table first flushes them: the QP's recorded
+// completions are marked done as flushed, its messages are flushed through the pipeline in order, and the
+// write goes down afterwards. Messages are decoded again once the last operation has left C4.
 module txs_config
   import txs_pkg::*;
 #(
@@ -11,38 +12,42 @@ module txs_config
 ) (
   input logic clk,
   input logic rst_n,
-  input logic scan_en,
 
-  // operation from C1
-  input logic load,
-  input logic load_write,
-  input logic [15:0] load_address,
-  input logic [24:0] load_data,
+  // operation at the head of the work request buffer
+  input logic head_valid,
+  input logic head_write,
+  input logic [15:0] head_address,
+  output logic take,
   output logic busy,
-  output logic operation_write,
-  output logic [15:0] operation_address,
-  output logic [24:0] operation_data,
 
   // sequencing
   input logic pipe_empty,
   input logic ack_empty,
+  input logic config_in_flight,
+  input logic qp_present,
   input logic flush_pending_any,
   input logic readback_can_reserve,
-  input logic done,
   output logic stop_pick,
   output logic stop_ack,
+  output logic flow,
   output logic issue,
   output logic readback_reserve,
   output logic mark_flush,
   output logic [QP_WIDTH-1:0] mark_qp,
   output logic unblock_all,
 
+  // operation in C4
+  input logic apply,
+  input logic apply_write,
+  input logic [15:0] apply_address,
+  input logic [7:0] apply_data,
+  output logic [31:0] register_data,
+
   // registers
   output logic [NUM_PATHS*8-1:0] weights,
   output logic [WINDOW_WIDTH-1:0] window_limit,
   output logic [1:0] mtu,
   output logic [WINDOW_WIDTH-1:0] cwnd_init,
-  output logic [31:0] register_data,
 
   // path state for read-back
   input logic [NUM_PATHS*3-1:0] level,
@@ -61,38 +66,30 @@ module txs_config
 
   typedef enum logic [2:0] {
     IDLE,
-    FLUSH_DRAIN,
-    FLUSH_WAIT,
     DRAIN,
-    ISSUED
+    FLOW,
+    FLUSH_WAIT,
+    LEAVE
   } state_t;
 
   localparam int COUNTERS = 6;
 
   state_t state_q;
-  logic slot_clk;
-  logic register_clk;
+  logic head_qp_region;
+  logic head_control;
+  logic head_ready;
   logic register_write;
   logic [5:0] path_select;
   logic path_exists;
   logic [COUNTERS-1:0] counter_event;
   logic [31:0] counter_q [COUNTERS];
 
-  // operation slot
-  txs_clock_gate u_slot_gate (
-    .clk(clk),
-    .enable(load),
-    .test_enable(scan_en),
-    .gated_clk(slot_clk)
-  );
+  // the operation at the head
+  assign head_qp_region = head_address[15:13] == QP_REGION;
+  assign head_control = head_write & head_qp_region & (head_address[2:0] == OFFSET_CONTEXT_LOW);
 
-  always_ff @(posedge slot_clk) begin
-    operation_write <= load_write;
-    operation_address <= load_address;
-    operation_data <= load_data;
-  end
-
-  assign mark_qp = operation_address[12:3];
+  // a read needs a read-back slot, and a QP read also waits for the writes before it to settle
+  assign head_ready = head_write | (readback_can_reserve & (~head_qp_region | pipe_empty));
 
   // sequencing
   always_ff @(posedge clk) begin
@@ -101,13 +98,19 @@ module txs_config
     end else begin
       unique case (state_q)
         IDLE: begin
-          if (load) begin
-            state_q <= (load_write & (load_address[15:13] == QP_REGION) & (load_address[2:0] == OFFSET_CONTEXT_LOW))
-                     ? FLUSH_DRAIN : DRAIN;
+          if (head_valid) begin
+            state_q <= DRAIN;
           end
         end
-        FLUSH_DRAIN: begin
-          if (mark_flush) begin
+        DRAIN: begin
+          if (pipe_empty & ack_empty) begin
+            state_q <= FLOW;
+          end
+        end
+        FLOW: begin
+          if (!head_valid) begin
+            state_q <= LEAVE;
+          end else if (head_control & qp_present) begin
             state_q <= FLUSH_WAIT;
           end
         end
@@ -116,13 +119,8 @@ module txs_config
             state_q <= DRAIN;
           end
         end
-        DRAIN: begin
-          if (issue) begin
-            state_q <= ISSUED;
-          end
-        end
-        ISSUED: begin
-          if (done) begin
+        LEAVE: begin
+          if (!config_in_flight) begin
             state_q <= IDLE;
           end
         end
@@ -133,24 +131,23 @@ module txs_config
     end
   end
 
+  assign flow = state_q == FLOW;
   assign busy = state_q != IDLE;
-  assign stop_pick = (state_q == FLUSH_DRAIN) | (state_q == DRAIN) | (state_q == ISSUED);
-  assign stop_ack = (state_q == FLUSH_DRAIN) | (state_q == DRAIN) | (state_q == ISSUED);
-  assign mark_flush = (state_q == FLUSH_DRAIN) & pipe_empty & ack_empty;
-  assign issue = (state_q == DRAIN) & pipe_empty & ack_empty & (operation_write | readback_can_reserve);
-  assign readback_reserve = issue & ~operation_write;
-  assign register_write = done & operation_write;
-  assign unblock_all = register_write & (operation_address == ADDRESS_WINDOW_LIMIT);
+  assign stop_pick = (state_q == DRAIN) | flow;
+  assign stop_ack = (state_q == DRAIN) | flow | (state_q == FLUSH_WAIT) | config_in_flight;
+  assign issue = flow & head_valid & ~(head_control & qp_present) & head_ready;
+  assign take = issue;
+  assign readback_reserve = issue & ~head_write;
 
-  // registers
-  txs_clock_gate u_register_gate (
-    .clk(clk),
-    .enable(register_write | ~rst_n),
-    .test_enable(scan_en),
-    .gated_clk(register_clk)
-  );
+  // a QP_CONTROL write marks its QP in the table and in the completion buffer, whether it waits or not
+  assign mark_flush = flow & head_valid & head_control;
+  assign mark_qp = head_address[12:3];
 
-  always_ff @(posedge register_clk) begin
+  assign register_write = apply & apply_write;
+  assign unblock_all = register_write & (apply_address == ADDRESS_WINDOW_LIMIT);
+
+  // registers, written in C4
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int path = 0; path < NUM_PATHS; path++) begin
         weights[path*8 +: 8] <= PATH_WEIGHT_RESET;
@@ -158,20 +155,20 @@ module txs_config
       window_limit <= WINDOW_LIMIT_RESET;
       mtu <= MTU_RESET;
       cwnd_init <= CWND_INIT_RESET;
-    end else begin
+    end else if (register_write) begin
       for (int path = 0; path < NUM_PATHS; path++) begin
-        if (operation_address == ADDRESS_PATH_WEIGHT + 16'(path)) begin
-          weights[path*8 +: 8] <= operation_data[7:0];
+        if (apply_address == ADDRESS_PATH_WEIGHT + 16'(path)) begin
+          weights[path*8 +: 8] <= apply_data[7:0];
         end
       end
-      if (operation_address == ADDRESS_WINDOW_LIMIT) begin
-        window_limit <= clamp_window(operation_data[6:0]);
+      if (apply_address == ADDRESS_WINDOW_LIMIT) begin
+        window_limit <= clamp_window(apply_data[6:0]);
       end
-      if (operation_address == ADDRESS_MTU) begin
-        mtu <= operation_data[1:0];
+      if (apply_address == ADDRESS_MTU) begin
+        mtu <= apply_data[1:0];
       end
-      if (operation_address == ADDRESS_CWND_INIT) begin
-        cwnd_init <= clamp_window(operation_data[6:0]);
+      if (apply_address == ADDRESS_CWND_INIT) begin
+        cwnd_init <= clamp_window(apply_data[6:0]);
       end
     end
   end
@@ -189,15 +186,15 @@ module txs_config
     end
   end
 
-  // register read-back
-  assign path_select = operation_address[5:0];
+  // register read-back in C4
+  assign path_select = apply_address[5:0];
   assign path_exists = path_select < 6'(NUM_PATHS);
 
   always_comb begin
     register_data = '0;
-    if (operation_address[15:8] == 8'h00) begin
+    if (apply_address[15:8] == 8'h00) begin
       if (path_exists) begin
-        unique case ({operation_address[15:6], 6'd0})
+        unique case ({apply_address[15:6], 6'd0})
           ADDRESS_PATH_WEIGHT: register_data = {24'd0, weights[path_select*8 +: 8]};
           ADDRESS_PATH_STATE: register_data = {delay_estimate[path_select*16 +: 16], credit[path_select*8 +: 8], 5'd0, level[path_select*3 +: 3]};
           ADDRESS_PATH_PACKETS: register_data = packets[path_select*32 +: 32];
@@ -205,7 +202,7 @@ module txs_config
         endcase
       end
     end else begin
-      unique case (operation_address)
+      unique case (apply_address)
         ADDRESS_WINDOW_LIMIT: register_data = {25'd0, window_limit};
         ADDRESS_MTU: register_data = {30'd0, mtu};
         ADDRESS_CWND_INIT: register_data = {25'd0, cwnd_init};

@@ -1,9 +1,10 @@
 // West port and C1 decode of work requests.
 // Accepted requests wait in a two-entry buffer behind a registered wr_ready, so a request in flight
 // always has room. In C1 the head is decoded: a message is admitted into the message table once a
-// table entry and a completion reservation are free, a configuration operation is handed to the config
-// unit, and a request of kind 3 is counted and dropped. Nothing is decoded while a configuration
-// operation is outstanding, so it takes effect between the requests around it.
+// table entry and a completion reservation are free, a request of kind 3 is counted and dropped, and a
+// configuration operation is shown to the config unit, which takes it when the pipelines allow. No
+// message is decoded while configuration operations are outstanding, so they take effect between the
+// requests around them.
 module txs_ingress
   import txs_pkg::*;
 (
@@ -11,6 +12,7 @@ module txs_ingress
   input logic rst_n,
   input logic sweep_busy,
   input logic sweep_last,
+  input logic completion_sent,
 
   // west port
   input logic wr_valid,
@@ -32,7 +34,8 @@ module txs_ingress
 
   // configuration operations
   input logic config_busy,
-  output logic config_load,
+  input logic config_take,
+  output logic config_valid,
   output logic config_write,
   output logic [15:0] config_address,
   output logic [24:0] config_data,
@@ -46,9 +49,13 @@ module txs_ingress
   logic [1:0] count_q;
   logic [1:0] count_next;
   logic ready_q;
+  logic message_accepted_q;
+  logic [8:0] in_flight_q;
+  logic in_flight_room;
   logic accept;
   logic pop;
   logic head_valid;
+  logic head_config;
   message_request_t message;
   config_request_t operation;
   logic [23:0] length_minus_one;
@@ -64,13 +71,20 @@ module txs_ingress
     end
   end
 
+  // messages between acceptance and completion; a transfer in this cycle is assumed whenever ready is high
+  assign in_flight_room = (in_flight_q + 9'(message_accepted_q) + 9'(ready_q)) < 9'd256;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer_q <= 1'b0;
       read_pointer_q <= 1'b0;
       count_q <= '0;
       ready_q <= 1'b0;
+      message_accepted_q <= 1'b0;
+      in_flight_q <= '0;
     end else begin
+      message_accepted_q <= accept & (wr_data[1:0] == KIND_MESSAGE);
+      in_flight_q <= in_flight_q + 9'(message_accepted_q) - 9'(completion_sent);
       if (accept) begin
         write_pointer_q <= ~write_pointer_q;
       end
@@ -78,7 +92,7 @@ module txs_ingress
         read_pointer_q <= ~read_pointer_q;
       end
       count_q <= count_next;
-      ready_q <= (~sweep_busy | sweep_last) & (count_next != 2'd2);
+      ready_q <= (~sweep_busy | sweep_last) & (count_next != 2'd2) & in_flight_room;
     end
   end
 
@@ -93,14 +107,15 @@ module txs_ingress
   end
 
   // C1 decode
-  assign head_valid = (count_q != '0) & ~config_busy;
+  assign head_valid = count_q != '0;
   assign message = message_request_t'(slot_q[read_pointer_q]);
   assign operation = config_request_t'(slot_q[read_pointer_q][$bits(config_request_t)-1:0]);
+  assign head_config = (message.kind == KIND_CONFIG_WRITE) | (message.kind == KIND_CONFIG_READ);
 
-  assign admit = head_valid & (message.kind == KIND_MESSAGE) & table_has_free & completion_can_reserve;
-  assign config_load = head_valid & ((message.kind == KIND_CONFIG_WRITE) | (message.kind == KIND_CONFIG_READ));
-  assign bad_request = head_valid & (message.kind == KIND_BAD);
-  assign pop = admit | config_load | bad_request;
+  assign admit = head_valid & ~config_busy & (message.kind == KIND_MESSAGE) & table_has_free & completion_can_reserve;
+  assign bad_request = head_valid & ~config_busy & (message.kind == KIND_BAD);
+  assign config_valid = head_valid & head_config;
+  assign pop = admit | bad_request | config_take;
 
   assign config_write = operation.kind == KIND_CONFIG_WRITE;
   assign config_address = operation.address;

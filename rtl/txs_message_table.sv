@@ -62,10 +62,12 @@ module txs_message_table
   input logic broadcast_valid,
   input logic [QP_WIDTH-1:0] broadcast_qp,
 
-  // configuration, never in the cycle of a broadcast
+  // configuration, only while the ack pipeline is empty
+  input logic config_compare,
   input logic mark_flush,
   input logic [QP_WIDTH-1:0] mark_qp,
   input logic unblock_all,
+  output logic qp_present,
   output logic flush_pending_any
 );
 
@@ -115,7 +117,7 @@ module txs_message_table
   logic [ENTRIES-1:0] ready_next;
 
   // entry matches
-  assign compare_qp = mark_flush ? mark_qp : broadcast_qp;
+  assign compare_qp = config_compare ? mark_qp : broadcast_qp;
   assign admit_check_match = admit_qp == c3_qp;
 
   always_comb begin
@@ -292,5 +294,6 @@ module txs_message_table
   assign completion_index = completion_index_q[finish_entry];
 
   assign flush_pending_any = |(valid_q & flush_pending_q);
+  assign qp_present = |compare_match;
 
 endmodule

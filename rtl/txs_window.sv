@@ -24,13 +24,17 @@ module txs_window
   input logic pick_flush,
   output logic descriptor_reserve,
 
-  // configuration operation, held by the config unit until it leaves C5
+  // configuration operations, one per cycle
   input logic config_issue,
   input logic config_write,
   input logic [15:0] config_address,
   input logic [24:0] config_data,
+  output logic config_in_flight,
+  output logic apply,
+  output logic apply_write,
+  output logic [15:0] apply_address,
+  output logic [7:0] apply_data,
   input logic [31:0] register_data,
-  output logic config_done,
   output logic pipe_empty,
 
   // banks
@@ -113,6 +117,9 @@ module txs_window
   logic [QP_WIDTH-1:0] c2_qp_q;
   logic [ENTRY_WIDTH-1:0] c2_entry_q;
   logic [COUNT_WIDTH-1:0] c2_index_q;
+  logic c2_write_q;
+  logic [15:0] c2_address_q;
+  logic [24:0] c2_data_q;
   logic c2_squash_early;
   logic c2_squash;
   logic check_fail_q;
@@ -128,6 +135,9 @@ module txs_window
   logic [QP_WIDTH-1:0] c3_qp_q;
   logic [ENTRY_WIDTH-1:0] c3_entry_q;
   logic [COUNT_WIDTH-1:0] c3_index_q;
+  logic c3_write_q;
+  logic [15:0] c3_address_q;
+  logic [24:0] c3_data_q;
   logic c3_squash;
   base_t c3_base;
   logic [31:0] c3_partner;
@@ -143,6 +153,10 @@ module txs_window
   logic [QP_WIDTH-1:0] c4_qp_q;
   logic [ENTRY_WIDTH-1:0] c4_entry_q;
   logic [COUNT_WIDTH-1:0] c4_index_q;
+  logic c4_write_q;
+  logic [15:0] c4_address_q;
+  logic [24:0] c4_data_q;
+  logic c4_same_word_q;
   context_t c4_context_q;
   base_t c4_base_q;
   logic [31:0] c4_partner_q;
@@ -169,6 +183,9 @@ module txs_window
   logic context_next_write;
   base_t control_base;
   logic [WORD_WIDTH-1:0] base_word_next;
+  logic [WORD_WIDTH-1:0] config_word;
+  base_t config_base;
+  logic [31:0] config_partner;
   logic [MSN_WIDTH-1:0] msn_now;
   logic [PACKET_LENGTH_WIDTH-1:0] length_now;
   logic [31:0] readback_next;
@@ -177,7 +194,8 @@ module txs_window
   logic c5_valid_q;
   logic c5_pass_q;
   logic c5_flushed_q;
-  logic c5_config_q;
+  logic c5_read_q;
+  logic [15:0] c5_address_q;
   logic c5_control_q;
   logic c5_reserved_q;
   logic c5_first_q;
@@ -238,6 +256,9 @@ module txs_window
       c2_qp_q <= config_issue ? config_address[12:3] : pick_qp;
       c2_entry_q <= pick_entry;
       c2_index_q <= pick_index;
+      c2_write_q <= config_write;
+      c2_address_q <= config_address;
+      c2_data_q <= config_data;
     end
   end
 
@@ -265,6 +286,9 @@ module txs_window
     c3_qp_q <= c2_qp_q;
     c3_entry_q <= c2_entry_q;
     c3_index_q <= c2_index_q;
+    c3_write_q <= c2_write_q;
+    c3_address_q <= c2_address_q;
+    c3_data_q <= c2_data_q;
   end
 
   // C4 registers
@@ -288,11 +312,15 @@ module txs_window
     c4_qp_q <= c3_qp_q;
     c4_entry_q <= c3_entry_q;
     c4_index_q <= c3_index_q;
+    c4_write_q <= c3_write_q;
+    c4_address_q <= c3_address_q;
+    c4_data_q <= c3_data_q;
+    c4_same_word_q <= c3_qp_q[QP_WIDTH-1:1] == c4_qp_q[QP_WIDTH-1:1];
     c4_context_q <= c3_context;
     c4_base_q <= c3_base;
     c4_partner_q <= c3_partner;
     c4_window_q <= (c3_base.cwnd < window_limit) ? c3_base.cwnd : window_limit;
-    c4_outstanding_q <= (config_address[2:0] == OFFSET_OUTSTANDING_HIGH) ? c3_bitmap[63:32] : c3_bitmap[31:0];
+    c4_outstanding_q <= (c3_address_q[2:0] == OFFSET_OUTSTANDING_HIGH) ? c3_bitmap[63:32] : c3_bitmap[31:0];
   end
 
   // C4 window check, with the context that C5 writes for the same QP
@@ -321,16 +349,26 @@ module txs_window
 
   assign msn_now = c4_first_q ? context_now.msn : context_now.msn - MSN_WIDTH'(1);
 
-  // configuration operation in C4
-  assign c4_qp_region = config_address[15:13] == QP_REGION;
-  assign c4_offset = config_address[2:0];
-  assign config_control = c4_valid_q & c4_config_q & config_write & c4_qp_region & (c4_offset == OFFSET_CONTEXT_LOW);
+  // configuration operation in C4, with the base word that a QP_CONTROL write one cycle ahead is writing
+  assign c4_qp_region = c4_address_q[15:13] == QP_REGION;
+  assign c4_offset = c4_address_q[2:0];
+  assign config_control = c4_valid_q & c4_config_q & c4_write_q & c4_qp_region & (c4_offset == OFFSET_CONTEXT_LOW);
 
-  assign control_base.enabled = config_data[0];
+  assign config_word = (c4_same_word_q & c5_control_q) ? c5_base_word_q
+                     : c4_qp_q[0] ? {c4_base_q, c4_partner_q} : {c4_partner_q, c4_base_q};
+  assign config_base = c4_qp_q[0] ? base_t'(config_word[63:32]) : base_t'(config_word[31:0]);
+  assign config_partner = c4_qp_q[0] ? config_word[31:0] : config_word[63:32];
+
+  assign control_base.enabled = c4_data_q[0];
   assign control_base.cwnd = cwnd_init;
-  assign control_base.base = config_data[24:1];
+  assign control_base.base = c4_data_q[24:1];
 
-  assign base_word_next = c4_qp_q[0] ? {control_base, c4_partner_q} : {c4_partner_q, control_base};
+  assign base_word_next = c4_qp_q[0] ? {control_base, config_partner} : {config_partner, control_base};
+
+  assign apply = c4_valid_q & c4_config_q;
+  assign apply_write = c4_write_q;
+  assign apply_address = c4_address_q;
+  assign apply_data = c4_data_q[7:0];
 
   // new context
   always_comb begin
@@ -350,8 +388,8 @@ module txs_window
     end
     if (config_control) begin
       context_next = '0;
-      context_next.enabled = config_data[0];
-      context_next.next_psn = config_data[24:1];
+      context_next.enabled = c4_data_q[0];
+      context_next.next_psn = c4_data_q[24:1];
     end
   end
 
@@ -362,9 +400,9 @@ module txs_window
     readback_next = register_data;
     if (c4_qp_region) begin
       unique case (c4_offset)
-        OFFSET_CONTEXT_LOW: readback_next = {6'd0, c4_context_q.error, c4_context_q.enabled, c4_context_q.next_psn};
-        OFFSET_CONTEXT_HIGH: readback_next = {c4_context_q.packets_left, c4_context_q.msn};
-        OFFSET_BASE: readback_next = c4_base_q;
+        OFFSET_CONTEXT_LOW: readback_next = {6'd0, context_now.error, context_now.enabled, context_now.next_psn};
+        OFFSET_CONTEXT_HIGH: readback_next = {context_now.packets_left, context_now.msn};
+        OFFSET_BASE: readback_next = config_base;
         OFFSET_OUTSTANDING_LOW: readback_next = c4_outstanding_q;
         OFFSET_OUTSTANDING_HIGH: readback_next = c4_outstanding_q;
         default: readback_next = '0;
@@ -382,7 +420,7 @@ module txs_window
       c5_valid_q <= 1'b0;
       c5_pass_q <= 1'b0;
       c5_flushed_q <= 1'b0;
-      c5_config_q <= 1'b0;
+      c5_read_q <= 1'b0;
       c5_control_q <= 1'b0;
       c5_reserved_q <= 1'b0;
       c5_error_q <= 1'b0;
@@ -391,7 +429,7 @@ module txs_window
       c5_valid_q <= c4_valid_q;
       c5_pass_q <= pass;
       c5_flushed_q <= flushed;
-      c5_config_q <= c4_valid_q & c4_config_q;
+      c5_read_q <= c4_valid_q & c4_config_q & ~c4_write_q;
       c5_control_q <= config_control;
       c5_reserved_q <= c4_reserved_q;
       c5_error_q <= error_now;
@@ -415,6 +453,7 @@ module txs_window
     c5_context_q <= context_next;
     c5_base_word_q <= base_word_next;
     c5_readback_q <= readback_next;
+    c5_address_q <= c4_address_q;
   end
 
   // C5 writes
@@ -465,10 +504,10 @@ module txs_window
   assign completion_write_index = allocate_index;
 
   // configuration results
-  assign config_done = c5_config_q;
-  assign readback_push = c5_config_q & ~config_write;
-  assign readback_address = config_address;
+  assign readback_push = c5_read_q;
+  assign readback_address = c5_address_q;
   assign readback_data = c5_readback_q;
+  assign config_in_flight = (c2_valid_q & c2_config_q) | (c3_valid_q & c3_config_q) | (c4_valid_q & c4_config_q);
   assign pipe_empty = ~(c2_valid_q | c3_valid_q | c4_valid_q | c5_valid_q);
 
   assign count_descriptor = c5_pass_q;

@@ -58,20 +58,24 @@ module wakarusa_txs
 
   // configuration
   logic config_busy;
-  logic config_load;
-  logic config_load_write;
-  logic [15:0] config_load_address;
-  logic [24:0] config_load_data;
-  logic operation_write;
-  logic [15:0] operation_address;
-  logic [24:0] operation_data;
+  logic config_valid;
+  logic config_take;
+  logic config_write;
+  logic [15:0] config_address;
+  logic [24:0] config_data;
+  logic config_flow;
+  logic config_issue;
+  logic config_in_flight;
+  logic apply;
+  logic apply_write;
+  logic [15:0] apply_address;
+  logic [7:0] apply_data;
   logic stop_pick;
   logic stop_ack;
-  logic config_issue;
-  logic config_done;
   logic mark_flush;
   logic [QP_WIDTH-1:0] mark_qp;
   logic unblock_all;
+  logic qp_present;
   logic flush_pending_any;
   logic [NUM_PATHS*8-1:0] weights;
   logic [WINDOW_WIDTH-1:0] window_limit;
@@ -192,6 +196,7 @@ module wakarusa_txs
   logic count_qp_error;
   logic count_descriptor;
   logic flushed_sent_q;
+  logic completion_sent_q;
 
   // scan chains are stitched after synthesis
   assign scan_out = '0;
@@ -201,6 +206,7 @@ module wakarusa_txs
     .rst_n(core_rst_n),
     .sweep_busy(sweep_busy),
     .sweep_last(sweep_last),
+    .completion_sent(completion_sent_q),
     .wr_valid(wr_valid),
     .wr_ready(wr_ready),
     .wr_data(wr_data[REQUEST_WIDTH-1:0]),
@@ -216,10 +222,11 @@ module wakarusa_txs
     .admit_last_index(admit_last_index),
     .admit_last_length(admit_last_length),
     .config_busy(config_busy),
-    .config_load(config_load),
-    .config_write(config_load_write),
-    .config_address(config_load_address),
-    .config_data(config_load_data),
+    .config_take(config_take),
+    .config_valid(config_valid),
+    .config_write(config_write),
+    .config_address(config_address),
+    .config_data(config_data),
     .bad_request(bad_request)
   );
 
@@ -264,9 +271,11 @@ module wakarusa_txs
     .completion_index(completion_index),
     .broadcast_valid(broadcast_valid),
     .broadcast_qp(broadcast_qp),
+    .config_compare(config_flow),
     .mark_flush(mark_flush),
     .mark_qp(mark_qp),
     .unblock_all(unblock_all),
+    .qp_present(qp_present),
     .flush_pending_any(flush_pending_any)
   );
 
@@ -275,32 +284,34 @@ module wakarusa_txs
   ) u_config (
     .clk(core_clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
-    .load(config_load),
-    .load_write(config_load_write),
-    .load_address(config_load_address),
-    .load_data(config_load_data),
+    .head_valid(config_valid),
+    .head_write(config_write),
+    .head_address(config_address),
+    .take(config_take),
     .busy(config_busy),
-    .operation_write(operation_write),
-    .operation_address(operation_address),
-    .operation_data(operation_data),
     .pipe_empty(pipe_empty),
     .ack_empty(ack_empty),
+    .config_in_flight(config_in_flight),
+    .qp_present(qp_present),
     .flush_pending_any(flush_pending_any),
     .readback_can_reserve(readback_can_reserve),
-    .done(config_done),
     .stop_pick(stop_pick),
     .stop_ack(stop_ack),
+    .flow(config_flow),
     .issue(config_issue),
     .readback_reserve(readback_reserve),
     .mark_flush(mark_flush),
     .mark_qp(mark_qp),
     .unblock_all(unblock_all),
+    .apply(apply),
+    .apply_write(apply_write),
+    .apply_address(apply_address),
+    .apply_data(apply_data),
+    .register_data(register_data),
     .weights(weights),
     .window_limit(window_limit),
     .mtu(mtu),
     .cwnd_init(cwnd_init),
-    .register_data(register_data),
     .level(path_level),
     .credit(path_credit),
     .delay_estimate(path_delay),
@@ -328,11 +339,15 @@ module wakarusa_txs
     .pick_flush(pick_flush),
     .descriptor_reserve(descriptor_reserve),
     .config_issue(config_issue),
-    .config_write(operation_write),
-    .config_address(operation_address),
-    .config_data(operation_data),
+    .config_write(config_write),
+    .config_address(config_address),
+    .config_data(config_data),
+    .config_in_flight(config_in_flight),
+    .apply(apply),
+    .apply_write(apply_write),
+    .apply_address(apply_address),
+    .apply_data(apply_data),
     .register_data(register_data),
-    .config_done(config_done),
     .pipe_empty(pipe_empty),
     .c2_valid(c2_valid),
     .c2_qp(c2_qp),
@@ -539,11 +554,13 @@ module wakarusa_txs
     .cpl_ready(cpl_ready)
   );
 
-  // flushed completions are counted as they leave
+  // message completions as they leave: the in-flight limit and the count of flushed messages
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      completion_sent_q <= 1'b0;
       flushed_sent_q <= 1'b0;
     end else begin
+      completion_sent_q <= cpl_valid & cpl_ready & ~cpl_data[1];
       flushed_sent_q <= cpl_valid & cpl_ready & (cpl_data[1:0] == COMPLETION_FLUSHED);
     end
   end
