@@ -1,0 +1,1547 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of wakarusa_txs
+module wakarusa_txs_tb;
+
+  import txs_model_pkg::*;
+  import txs_network_pkg::*;
+
+  localparam int SWEEP_CYCLES = 128;
+
+  // Design ports
+  logic core_clk = 1'b0;
+  logic rx_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic rx_rst_n = 1'b0;
+  logic wr_valid = 1'b0;
+  wire wr_ready;
+  logic [255:0] wr_data = '0;
+  wire desc_valid;
+  logic desc_ready = 1'b0;
+  wire [127:0] desc_data;
+  logic ack_valid = 1'b0;
+  wire ack_ready;
+  logic [127:0] ack_data = '0;
+  wire cpl_valid;
+  logic cpl_ready = 1'b0;
+  wire [63:0] cpl_data;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  wakarusa_txs dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .rx_clk(rx_clk),
+    .rx_rst_n(rx_rst_n),
+    .wr_valid(wr_valid),
+    .wr_ready(wr_ready),
+    .wr_data(wr_data),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .desc_data(desc_data),
+    .ack_valid(ack_valid),
+    .ack_ready(ack_ready),
+    .ack_data(ack_data),
+    .cpl_valid(cpl_valid),
+    .cpl_ready(cpl_ready),
+    .cpl_data(cpl_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  typedef struct {
+    bit [255:0] data;
+    bit idle;
+    bit settled;
+    int adopt_path;
+  } request_t;
+
+  typedef struct {
+    bit [127:0] data;
+    bit idle;
+    longint not_before;
+  } ack_item_t;
+
+  txs_random rng;
+  txs_model model;
+  txs_receiver receiver;
+
+  string test_name = "";
+  int seed = 1;
+  real core_period = 1.25;
+  real rx_phase = 0.037;
+  longint cycle = 0;
+  longint ready_cycles = 0;
+  longint max_cycles = 100000;
+  bit finished = 1'b0;
+  bit trace = 1'b0;
+
+  // West requests
+  request_t requests[$];
+  request_t presented;
+  longint wr_count = 0;
+  longint wr_blocked_full = 0;
+
+  // North ACKs
+  ack_item_t directed_acks[$];
+  longint disabled_ack_cycles[$];
+  bit decoy_turn = 1'b0;
+  int decoy_qp = -1;
+  longint acks_taken = 0;
+  longint last_ack_cycle = 0;
+
+  // Output readiness
+  int desc_ready_permille = 1000;
+  int cpl_ready_permille = 1000;
+  longint desc_low_until = 0;
+  longint cpl_low_until = 0;
+  bit desc_toggle = 1'b0;
+  bit cpl_toggle = 1'b0;
+
+  // Observed traffic
+  longint desc_count = 0;
+  longint cpl_count = 0;
+  longint path_count[NUM_PATHS];
+  longint last_desc_cycle = 0;
+  longint last_activity = 0;
+  bit expect_path0 = 1'b0;
+
+  // Handshake history
+  bit prev_desc_valid = 1'b0;
+  bit prev_desc_ready = 1'b0;
+  bit [127:0] prev_desc_data = '0;
+  bit prev_cpl_valid = 1'b0;
+  bit prev_cpl_ready = 1'b0;
+  bit [63:0] prev_cpl_data = '0;
+
+  // Resets
+  bit reset_acted = 1'b0;
+  bit core_in_reset = 1'b0;
+  bit prev_core_reset = 1'b0;
+  bit sweep_waiting = 1'b0;
+  longint release_cycle = 0;
+  longint sweep_done_cycle = 0;
+  longint first_accept_after_reset = -1;
+  int rx_edges_in_core_reset = 0;
+  bit rx_reset_acted = 1'b0;
+  bit prev_rx_reset = 1'b0;
+
+  // Traffic generator
+  bit generate_on = 1'b0;
+  int generate_qps[$];
+  int single_permille = 700;
+  int most_packets = 4;
+  int small_bytes = 0;
+  int repeat_permille = 0;
+  int idle_permille = 0;
+  int last_generated_qp = -1;
+
+  // Failure and verdict
+
+  function automatic void fail(string reason);
+    if (finished) return;
+    finished = 1'b1;
+    $display("BENCH FAIL %s: %s (cycle %0d)", test_name, reason, cycle);
+    $finish;
+  endfunction
+
+  task automatic pass();
+    $display("FIGURE cycles %0d", cycle);
+    $display("test %s: %0d work requests, %0d descriptors, %0d completions, %0d ACKs",
+             test_name, wr_count, desc_count, cpl_count, acks_taken);
+    finished = 1'b1;
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Request builders
+
+  function automatic void push_request(bit [255:0] data, bit settled = 1'b0, int adopt_path = -1);
+    request_t r;
+    r.data = data;
+    r.idle = 1'b0;
+    r.settled = settled;
+    r.adopt_path = adopt_path;
+    requests.push_back(r);
+  endfunction
+
+  function automatic void push_idle(int count);
+    request_t r;
+    r.data = '0;
+    r.idle = 1'b1;
+    r.settled = 1'b0;
+    r.adopt_path = -1;
+    repeat (count) requests.push_back(r);
+  endfunction
+
+  function automatic void write_reg(bit [15:0] address, bit [31:0] data);
+    bit [177:0] filler;
+    filler = rng.filler();
+    push_request(config_request(KIND_WRITE, address, data, {filler, 28'(rng.next())}));
+  endfunction
+
+  function automatic void read_reg(bit [15:0] address, bit settled = 1'b0, int adopt_path = -1);
+    bit [177:0] filler;
+    bit [255:0] word;
+    filler = rng.filler();
+    word = config_request(KIND_READ, address, rng.next(), {filler, 28'(rng.next())});
+    push_request(word, settled, adopt_path);
+  endfunction
+
+  function automatic void bad_request();
+    bit [177:0] filler;
+    bit [255:0] word;
+    filler = rng.filler();
+    word = {filler, 46'(rng.next()), 32'(rng.next())};
+    word[1:0] = KIND_BAD;
+    push_request(word);
+  endfunction
+
+  function automatic void message(int qp, int length);
+    push_request(message_request(qp, rng.below(16), rng.below(64), length, rng.next(), rng.filler()));
+  endfunction
+
+  function automatic int mtu_now();
+    return model.mtu_bytes();
+  endfunction
+
+  function automatic void enable_qp(int qp, bit [23:0] first);
+    write_reg(REG_QP + 16'(qp * 8), {7'd0, first, 1'b1});
+    receiver.start_qp(qp, first);
+  endfunction
+
+  function automatic void disable_qp(int qp, bit [23:0] first);
+    write_reg(REG_QP + 16'(qp * 8), {7'd0, first, 1'b0});
+    receiver.stop_qp(qp);
+  endfunction
+
+  function automatic void send_ack(int qp, bit [23:0] cumulative, bit [31:0] selective = '0, int path = 20,
+                                   bit ecn = 1'b0, int delay = 100);
+    ack_item_t a;
+    bit [177:0] filler;
+    filler = rng.filler();
+    a.data = ack_word(qp, cumulative, selective, path, ecn, 16'(delay), filler[39:0]);
+    a.idle = 1'b0;
+    a.not_before = 0;
+    directed_acks.push_back(a);
+  endfunction
+
+  function automatic void ack_gap(int rx_cycles);
+    ack_item_t a;
+    a.data = '0;
+    a.idle = 1'b1;
+    a.not_before = 0;
+    repeat (rx_cycles) directed_acks.push_back(a);
+  endfunction
+
+  function automatic bit [23:0] base_of(int qp);
+    return model.base_abs[qp][23:0];
+  endfunction
+
+  function automatic bit [23:0] next_of(int qp);
+    return model.next_abs[qp][23:0];
+  endfunction
+
+  // A cumulative PSN up to step above the base, never past the next PSN
+  function automatic bit [23:0] ahead_of(int qp, int step);
+    longint room;
+    room = model.next_abs[qp] - model.base_abs[qp];
+    return base_of(qp) + 24'(room < step ? room : step);
+  endfunction
+
+  // Distinct QPs spread over every bank
+  function automatic void pick_qps(int count, ref int picked[$]);
+    bit used[QPS];
+    for (int q = 0; q < QPS; q++) used[q] = 1'b0;
+    foreach (picked[i]) used[picked[i]] = 1'b1;
+    for (int i = 0; i < count; i++) begin
+      int q;
+      do q = (rng.below(128) << 3) | (i & 7); while (used[q]);
+      used[q] = 1'b1;
+      picked.push_back(q);
+    end
+  endfunction
+
+  function automatic bit [23:0] random_first();
+    if (rng.chance(250)) return 24'hFFFFFF - 24'(rng.below(48));
+    return 24'(rng.next());
+  endfunction
+
+  function automatic bit [255:0] random_message();
+    int q;
+    int length;
+    int mtu;
+    if (last_generated_qp >= 0 && rng.chance(repeat_permille)) q = last_generated_qp;
+    else q = generate_qps[rng.below(generate_qps.size())];
+    last_generated_qp = q;
+    mtu = mtu_now();
+    if (rng.chance(single_permille)) begin
+      length = rng.below((small_bytes > 0 ? small_bytes : mtu) + 1);
+    end else begin
+      int packets;
+      packets = rng.between(2, most_packets);
+      length = (packets - 1) * mtu + rng.between(1, mtu);
+    end
+    return message_request(q, rng.below(16), rng.below(64), length, rng.next(), rng.filler());
+  endfunction
+
+  function automatic void generate_traffic();
+    while (generate_on && requests.size() < 4) begin
+      if (rng.chance(idle_permille)) push_idle(1);
+      else push_request(random_message());
+    end
+  endfunction
+
+  function automatic bit next_ready(int permille, longint low_until, ref bit toggle);
+    if (cycle < low_until) return 1'b0;
+    if (permille < 0) begin
+      toggle = !toggle;
+      return toggle;
+    end
+    return rng.chance(permille);
+  endfunction
+
+  // Core clock domain: transfers, checks and drive
+
+  always @(posedge core_clk) begin
+    bit in_reset;
+    bit desc_taken;
+    bit cpl_taken;
+    bit wr_taken;
+    string problem;
+    int adopt_path;
+    int adopt_credit;
+
+    cycle++;
+    if (desc_ready) ready_cycles++;
+    in_reset = !core_rst_n;
+    desc_taken = reset_acted && desc_valid && desc_ready;
+    cpl_taken = reset_acted && cpl_valid && cpl_ready;
+    wr_taken = reset_acted && wr_valid && wr_ready;
+
+    // East descriptors
+    if (trace && desc_taken) $display("%0d desc %032h", cycle, desc_data);
+    if (trace && cpl_taken) $display("%0d cpl %016h", cycle, cpl_data);
+    if (trace && wr_taken) $display("%0d wr %064h", cycle, wr_data);
+    if (desc_taken) begin
+      problem = model.take_descriptor(desc_data, cycle, ready_cycles);
+      if (problem != "") fail(problem);
+      if (expect_path0 && desc_data[38:34] != 0)
+        fail($sformatf("descriptor qp %0d psn %06h on path %0d with every weight 0", desc_data[9:0], desc_data[33:10], desc_data[38:34]));
+      receiver.send(cycle, int'(desc_data[9:0]), desc_data[33:10], int'(desc_data[38:34]));
+      desc_count++;
+      path_count[desc_data[37:34]]++;
+      last_desc_cycle = cycle;
+      last_activity = cycle;
+    end
+
+    // North completions and read-back
+    if (cpl_taken) begin
+      problem = model.take_completion(cpl_data, cycle, adopt_path, adopt_credit);
+      if (problem != "") fail(problem);
+      if (adopt_path >= 0) model.credit[adopt_path] = adopt_credit;
+      cpl_count++;
+      last_activity = cycle;
+    end
+
+    // West requests
+    if (wr_taken) begin
+      problem = model.accept(wr_data, cycle, ready_cycles, presented.settled, presented.adopt_path);
+      if (problem != "") fail(problem);
+      if (first_accept_after_reset < 0) first_accept_after_reset = cycle;
+      wr_count++;
+      last_activity = cycle;
+    end
+    if (reset_acted && !in_reset && wr_valid && !wr_ready && model.in_flight >= MAX_IN_FLIGHT - 4) wr_blocked_full++;
+
+    // Outputs hold until taken
+    if (reset_acted && !prev_core_reset) begin
+      if (prev_desc_valid && !prev_desc_ready && (!desc_valid || desc_data != prev_desc_data))
+        fail($sformatf("descriptor %032h withdrawn or changed before its transfer", prev_desc_data));
+      if (prev_cpl_valid && !prev_cpl_ready && (!cpl_valid || cpl_data != prev_cpl_data))
+        fail($sformatf("completion %016h withdrawn or changed before its transfer", prev_cpl_data));
+    end
+    prev_desc_valid = desc_valid;
+    prev_desc_ready = desc_ready;
+    prev_desc_data = desc_data;
+    prev_cpl_valid = cpl_valid;
+    prev_cpl_ready = cpl_ready;
+    prev_cpl_data = cpl_data;
+
+    // Core reset and the memory sweep after it
+    if (in_reset) begin
+      if (reset_acted && prev_core_reset && (desc_valid || cpl_valid || wr_ready))
+        fail($sformatf("desc_valid %0b cpl_valid %0b wr_ready %0b during core reset", desc_valid, cpl_valid, wr_ready));
+      if (!core_in_reset) begin
+        core_in_reset = 1'b1;
+        model.reset_core();
+        receiver.reset_all();
+      end
+      sweep_waiting = 1'b0;
+      reset_acted = 1'b1;
+    end else if (core_in_reset) begin
+      core_in_reset = 1'b0;
+      release_cycle = cycle;
+      sweep_waiting = 1'b1;
+      first_accept_after_reset = -1;
+    end
+    if (sweep_waiting) begin
+      if (wr_ready) begin
+        if (cycle - release_cycle < SWEEP_CYCLES)
+          fail($sformatf("wr_ready high %0d cycles after core reset, before the sweep ends", cycle - release_cycle));
+        sweep_waiting = 1'b0;
+        sweep_done_cycle = cycle;
+        $display("core reset released at cycle %0d, wr_ready seen high %0d cycles later", release_cycle, cycle - release_cycle);
+      end else if (cycle - release_cycle > SWEEP_CYCLES + 2) begin
+        fail($sformatf("wr_ready still low %0d cycles after core reset", cycle - release_cycle));
+      end
+    end
+    prev_core_reset = in_reset;
+
+    // One descriptor per cycle while packets are due
+    if (model.strict_rate && !in_reset && !desc_taken && model.packet_due(cycle))
+      fail("no descriptor in a cycle with packets due and no window stall");
+
+    if (receiver.trouble != "") fail(receiver.trouble);
+    if (cycle > max_cycles) fail($sformatf("watchdog: run longer than %0d cycles", max_cycles));
+    if (cycle - last_activity > 4000 && (!model.idle() || requests.size() != 0))
+      fail("watchdog: no transfer on any port for 4000 cycles with work outstanding");
+
+    receiver.tick(cycle);
+    generate_traffic();
+
+    // Next west request
+    if (!wr_valid || wr_taken) begin
+      if (requests.size() != 0) begin
+        presented = requests.pop_front();
+        wr_valid <= !presented.idle;
+        wr_data <= presented.data;
+      end else begin
+        wr_valid <= 1'b0;
+      end
+    end
+
+    desc_ready <= next_ready(desc_ready_permille, desc_low_until, desc_toggle);
+    cpl_ready <= next_ready(cpl_ready_permille, cpl_low_until, cpl_toggle);
+  end
+
+  // ACK clock domain
+
+  always @(posedge rx_clk) begin
+    bit in_reset;
+    bit taken;
+    bit [127:0] word;
+
+    in_reset = !rx_rst_n;
+    taken = rx_reset_acted && ack_valid && ack_ready;
+    if (trace && taken) $display("%0d ack %032h", cycle, ack_data);
+    if (taken) begin
+      // ACKs taken while the core is in reset are discarded by the block
+      if (!core_in_reset) begin
+        if (!model.enabled[ack_data[9:0]]) disabled_ack_cycles.push_back(cycle);
+        if (disabled_ack_cycles.size() > 64) void'(disabled_ack_cycles.pop_front());
+        model.take_ack(ack_data, cycle, ready_cycles);
+      end
+      acks_taken++;
+      last_ack_cycle = cycle;
+      last_activity = cycle;
+    end
+
+    if (in_reset) begin
+      if (rx_reset_acted && prev_rx_reset && ack_ready) fail("ack_ready high during rx reset");
+      // ACKs taken shortly before an rx reset may be lost, so their drop counts may be missing
+      if (rx_reset_acted && !prev_rx_reset)
+        foreach (disabled_ack_cycles[i]) if (disabled_ack_cycles[i] + 24 >= cycle) model.drops_disabled_slack++;
+      rx_reset_acted = 1'b1;
+    end
+    // The core reset reaches the ACK side through a synchroniser, so allow it a few rx cycles
+    if (core_in_reset && reset_acted) begin
+      rx_edges_in_core_reset++;
+      if (rx_edges_in_core_reset > 4 && ack_ready) fail("ack_ready high during core reset");
+    end else begin
+      rx_edges_in_core_reset = 0;
+    end
+    prev_rx_reset = in_reset;
+
+    if (!ack_valid || taken) begin
+      decoy_turn = !decoy_turn;
+      if (directed_acks.size() != 0 && directed_acks[0].not_before <= cycle) begin
+        ack_item_t a;
+        a = directed_acks.pop_front();
+        ack_valid <= !a.idle;
+        ack_data <= a.data;
+      end else if (receiver.harmless && decoy_qp >= 0 && decoy_turn) begin
+        // Every other ACK near an rx reset is for a QP never enabled: one replayed by the block shows in its drop count
+        ack_valid <= 1'b1;
+        ack_data <= ack_word(decoy_qp, 24'(rng.next()), '0, NUM_PATHS + 1, 1'b0, 16'd0, 40'd0);
+      end else if (receiver.next_ack(cycle, word)) begin
+        ack_valid <= 1'b1;
+        ack_data <= word;
+      end else begin
+        ack_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Waiting helpers
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_taken(int limit);
+    longint start;
+    start = cycle;
+    while (requests.size() != 0 || wr_valid) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) fail("work requests not taken in time");
+    end
+  endtask
+
+  // Every accepted packet has left, or waits for its window
+  task automatic wait_sent(int limit);
+    longint start;
+    start = cycle;
+    wait_taken(limit);
+    while (!model.stalled() || cycle - last_desc_cycle < 20) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) fail("packets not sent in time");
+    end
+  endtask
+
+  task automatic wait_stalled(int limit);
+    longint start;
+    start = cycle;
+    wait_taken(limit);
+    while (!model.stalled() || !receiver.idle() || directed_acks.size() != 0 || ack_valid
+           || cycle - last_ack_cycle < 40 || cycle - last_desc_cycle < 40) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) fail("block did not come to rest with its windows full");
+    end
+  endtask
+
+  task automatic wait_idle(int limit);
+    longint start;
+    start = cycle;
+    wait_taken(limit);
+    while (!model.idle() || !receiver.idle() || directed_acks.size() != 0 || ack_valid || cycle - last_ack_cycle < 40) begin
+      @(posedge core_clk);
+      if (cycle - start > limit)
+        fail($sformatf("block did not drain: %0d messages in flight, %0d reads outstanding", model.in_flight, model.reads.size()));
+    end
+  endtask
+
+  task automatic wait_reads(int limit);
+    longint start;
+    start = cycle;
+    wait_taken(limit);
+    while (model.reads.size() != 0) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) fail("read-back responses missing");
+    end
+  endtask
+
+  task automatic wait_ready_after_reset(int limit);
+    longint start;
+    start = cycle;
+    do begin
+      @(posedge core_clk);
+      if (cycle - start > limit) fail("block never left reset");
+    end while (core_in_reset || sweep_waiting);
+  endtask
+
+  // Reads every register kind at a quiet point, and takes the path credits as the spray state from here on
+  task automatic audit(int qps[$]);
+    bit [15:0] unlisted[$];
+    unlisted = '{16'h0010, 16'h003F, 16'h0050, 16'h0090, 16'h00C0, 16'h0103, 16'h0116, 16'h1FFF, 16'h2005, 16'h3FFF, 16'h4000, 16'hFFFF};
+    for (int p = 0; p < NUM_PATHS; p++) begin
+      read_reg(REG_PATH_WEIGHT + 16'(p), 1'b1);
+      read_reg(REG_PATH_STATE + 16'(p), 1'b1, p);
+      read_reg(REG_PATH_PACKETS + 16'(p), 1'b1);
+    end
+    foreach (unlisted[i]) read_reg(unlisted[i], 1'b1);
+    read_reg(REG_WINDOW_LIMIT, 1'b1);
+    read_reg(REG_MTU, 1'b1);
+    read_reg(REG_CWND_INIT, 1'b1);
+    for (int address = REG_BAD_REQUEST; address <= REG_DESCRIPTORS; address++) read_reg(16'(address), 1'b1);
+    foreach (qps[i]) for (int offset = 0; offset < 6; offset++) read_reg(REG_QP + 16'(qps[i] * 8 + offset), 1'b1);
+    wait_reads(3000);
+    model.spray_exact = 1'b1;
+  endtask
+
+  function automatic longint descriptors_on(int p);
+    return path_count[p];
+  endfunction
+
+  task automatic measure(int window, output int permille);
+    longint start;
+    start = desc_count;
+    cycles(window);
+    permille = int'((desc_count - start) * 1000 / window);
+  endtask
+
+  // Both resets from time 0 up to the first sweep
+  task automatic start_block();
+    cycles(6);
+    @(posedge rx_clk);
+    rx_rst_n <= 1'b1;
+    @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    wait_ready_after_reset(400);
+    desc_ready_permille = 1000;
+    cpl_ready_permille = 1000;
+    cycles(2);
+  endtask
+
+  task automatic core_reset(int length);
+    @(posedge core_clk);
+    core_rst_n <= 1'b0;
+    cycles(length);
+    core_rst_n <= 1'b1;
+  endtask
+
+  task automatic rx_reset(int length);
+    @(posedge rx_clk);
+    rx_rst_n <= 1'b0;
+    repeat (length) @(posedge rx_clk);
+    rx_rst_n <= 1'b1;
+  endtask
+
+  function automatic void generate_from(int qps[$]);
+    generate_qps = qps;
+    last_generated_qp = -1;
+  endfunction
+
+  function automatic void enable_all(int qps[$]);
+    foreach (qps[i]) enable_qp(qps[i], random_first());
+  endfunction
+
+  // Shares of the last window of packets against the spray rule, within two refills of each path
+  task automatic check_shares(longint earlier[NUM_PATHS], string phase);
+    longint total;
+    int sum;
+    total = 0;
+    sum = 0;
+    for (int p = 0; p < NUM_PATHS; p++) begin
+      total += path_count[p] - earlier[p];
+      sum += model.share_of(p);
+    end
+    for (int p = 0; p < NUM_PATHS; p++) begin
+      longint expected;
+      longint seen;
+      longint slack;
+      expected = total * model.share_of(p) / sum;
+      seen = path_count[p] - earlier[p];
+      slack = 2 * model.share_of(p) + 2;
+      $display("%s: path %0d carried %0d of %0d packets, share rule gives %0d", phase, p, seen, total, expected);
+      if (seen > expected + slack || seen + slack < expected)
+        fail($sformatf("%s: path %0d carried %0d of %0d packets, share rule gives %0d", phase, p, seen, total, expected));
+    end
+  endtask
+
+  // Runs
+
+  // Sustained traffic over many QPs with ACKs, which gives the descriptor rate and the activity for power
+  task automatic run_workload();
+    int qps[$];
+    int permille;
+    real started;
+    max_cycles = 40000;
+    start_block();
+    write_reg(REG_CWND_INIT, 32);
+    pick_qps(96, qps);
+    // Two QPs of one base word, so ACKs and window reads meet on it
+    qps[1] = qps[0] ^ 1;
+    enable_all(qps);
+    receiver.set_delay(70, 90);
+    receiver.jitter = 24;
+    receiver.coalesce = 6;
+    receiver.ack_every = 2;
+    receiver.ecn_permille[5] = 20;
+    receiver.ecn_permille[11] = 20;
+    wait_taken(200);
+    cycles(20);
+    generate_from(qps);
+    single_permille = 750;
+    most_packets = 4;
+    generate_on = 1'b1;
+    cycles(1500);
+    started = $realtime;
+    $display("FIGURE window_start_ns %0.1f", started);
+    measure(10000, permille);
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    $display("FIGURE desc_rate_permille %0d", permille);
+    $display("workload: %0d descriptors per 1000 cycles over 10000 cycles, peak %0d messages in flight, mean round trip %0d cycles",
+             permille, model.in_flight_peak, model.round_trip_sum / (model.round_trip_count + 1));
+    generate_on = 1'b0;
+    wait_idle(4000);
+    qps = qps[0:7];
+    audit(qps);
+    pass();
+  endtask
+
+  // Conflict-free traffic: latency, one descriptor per cycle, one QP on consecutive cycles, A,B,A forwarding
+  task automatic run_pipeline();
+    int qps[$];
+    int a;
+    int b;
+    int c;
+    max_cycles = 20000;
+    start_block();
+    write_reg(REG_CWND_INIT, 64);
+    pick_qps(64, qps);
+    enable_all(qps);
+    receiver.auto_ack = 1'b0;
+    receiver.set_delay(20, 0);
+    wait_taken(200);
+    cycles(30);
+
+    // Lone messages, each within 9 cycles
+    model.latency_checks = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      message(qps[rng.below(64)], (i % 4 == 0) ? 3 * mtu_now() : rng.below(mtu_now()));
+      cycles(20);
+    end
+    wait_sent(500);
+
+    // Back-to-back single-packet messages, some to one QP in a row
+    model.strict_rate = 1'b1;
+    for (int i = 0; i < 200; i++) begin
+      int q;
+      q = (i % 25 < 6) ? qps[i / 25] : qps[8 + rng.below(56)];
+      message(q, rng.below(mtu_now() + 1));
+    end
+    wait_sent(2000);
+    model.strict_rate = 1'b0;
+    drain_with_acks();
+
+    // A,B,A and A,B,C,A with A and B in one base word and C on A's context bank
+    model.strict_rate = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      a = qps[round * 3];
+      b = a ^ 1;
+      c = a ^ 8;
+      enable_qp(b, random_first());
+      enable_qp(c, random_first());
+      model.strict_rate = 1'b0;
+      wait_sent(200);
+      cycles(10);
+      model.strict_rate = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        message(a, 64);
+        message(b, 64);
+        message(a, 64);
+        message(a, 64);
+        message(b, 64);
+        message(c, 64);
+        message(a, 64);
+        message(b, 64);
+        message(a, 64);
+        message(b, 64);
+      end
+      wait_sent(500);
+    end
+    model.strict_rate = 1'b0;
+    drain_with_acks();
+
+    // Long messages back to back, one of them alone on its QP for 48 packets
+    write_reg(REG_MTU, 0);
+    wait_taken(100);
+    cycles(10);
+    model.latency_checks = 1'b0;
+    model.strict_rate = 1'b1;
+    for (int i = 0; i < 6; i++) message(qps[40 + i], 24 * 512);
+    message(qps[50], 48 * 512 - 100);
+    for (int i = 0; i < 6; i++) message(qps[40 + i], 24 * 512);
+    wait_sent(2000);
+    model.strict_rate = 1'b0;
+    drain_with_acks();
+    audit(qps[0:5]);
+    pass();
+  endtask
+
+  task automatic drain_with_acks();
+    receiver.auto_ack = 1'b1;
+    receiver.recover(cycle);
+    wait_idle(3000);
+    receiver.auto_ack = 1'b0;
+  endtask
+
+  // Window stalls, parking with several messages per QP, ACKs timed to the check
+  task automatic run_window();
+    int qps[$];
+    int lone;
+    int windows[$];
+    longint started;
+    max_cycles = 30000;
+    start_block();
+    write_reg(REG_CWND_INIT, 64);
+    write_reg(REG_MTU, 0);
+    pick_qps(8, qps);
+    enable_all(qps);
+    lone = qps[0];
+    receiver.coalesce = 0;
+    receiver.ack_every = 1;
+    wait_taken(100);
+    cycles(20);
+
+    // One QP, window 1, 2 or 4, the ACK of each packet sent after 1 to 16 cycles
+    model.wake_checks = 1'b1;
+    windows = '{1, 2, 4};
+    foreach (windows[w]) begin
+      write_reg(REG_WINDOW_LIMIT, windows[w]);
+      for (int delay = 1; delay <= 16; delay++) begin
+        receiver.set_delay(delay, 0);
+        message(lone, 4 * 512);
+        message(lone, 100);
+        wait_sent(1000);
+      end
+      wait_idle(1000);
+    end
+    model.wake_checks = 1'b0;
+
+    // Several QPs, several messages each, parking at window 4 with ACKs at random times
+    write_reg(REG_WINDOW_LIMIT, 4);
+    receiver.set_delay(8, 24);
+    receiver.jitter = 12;
+    receiver.ack_every = 2;
+    receiver.coalesce = 5;
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 4; i++) begin
+        message(qps[1 + i], 6 * 512);
+        message(qps[1 + i], 1);
+        message(qps[1 + i], 3 * 512 - 7);
+      end
+      message(qps[1], 1);
+      message(qps[2], 9 * 512);
+      message(qps[1], 2 * 512);
+      wait_idle(4000);
+    end
+
+    // Window limit lowered below the packets outstanding, then raised
+    write_reg(REG_WINDOW_LIMIT, 64);
+    receiver.set_delay(50, 0);
+    receiver.jitter = 0;
+    receiver.ack_every = 1;
+    receiver.coalesce = 0;
+    wait_taken(100);
+    cycles(20);
+    for (int i = 0; i < 4; i++) message(qps[6], 32 * 512);
+    cycles(90);
+    write_reg(REG_WINDOW_LIMIT, 3);
+    started = cycle;
+    cycles(300);
+    write_reg(REG_WINDOW_LIMIT, 64);
+    wait_idle(4000);
+    audit(qps);
+    pass();
+  endtask
+
+  // ACK rules: duplicates, stale, reordered, out of range, back to back, selective, congestion window limits
+  task automatic run_acks();
+    int qps[$];
+    int a;
+    int b;
+    int one;
+    int full;
+    int idle_qp;
+    max_cycles = 30000;
+    start_block();
+    write_reg(REG_MTU, 0);
+    pick_qps(4, qps);
+    a = qps[0];
+    b = a ^ 1;
+    idle_qp = qps[3];
+    receiver.auto_ack = 1'b0;
+    receiver.set_delay(10, 0);
+    enable_qp(a, 24'hFFFFF2);
+    enable_qp(b, 24'd100);
+    message(a, 90 * 512);
+    message(b, 40 * 512);
+    wait_stalled(500);
+    audit('{a, b});
+
+    // In order, then a duplicate
+    send_ack(a, base_of(a) + 4, '0, 3, 1'b0, 300);
+    send_ack(a, base_of(a) + 4, '0, 3, 1'b0, 310);
+    wait_stalled(500);
+    send_ack(a, base_of(a), '0, 4, 1'b0, 50);
+    wait_stalled(500);
+    audit('{a});
+
+    // Back to back in consecutive rx cycles, and with 1 to 4 cycles between, with B's ACKs between A's
+    for (int gap = 0; gap <= 4; gap++) begin
+      send_ack(a, base_of(a) + 2);
+      ack_gap(gap);
+      send_ack(a, base_of(a) + 5, 32'h5);
+      send_ack(b, base_of(b) + 3);
+      send_ack(a, base_of(a) + 9);
+      wait_stalled(500);
+      audit('{a, b});
+    end
+
+    // Reordered: the older cumulative arrives second and is dropped
+    send_ack(a, base_of(a) + 6, '0, 7, 1'b1, 900);
+    send_ack(a, base_of(a) + 3, '0, 7, 1'b0, 20);
+    wait_stalled(500);
+    // Stale, far below, beyond 64 above, and exactly at the base with selective bits
+    send_ack(a, base_of(a) - 1);
+    send_ack(a, base_of(a) - 24'h40_0000);
+    send_ack(a, base_of(a) + 65);
+    send_ack(a, base_of(a) + 24'h7F_FFFF);
+    send_ack(a, base_of(a), 32'h0000_0025);
+    wait_stalled(500);
+    audit('{a});
+    // Selective bits past base + 64
+    send_ack(a, base_of(a) + 3, 32'hC000_0001);
+    wait_stalled(500);
+    audit('{a});
+
+    // ACKs for a disabled QP, and path fields at and above NUM_PATHS
+    send_ack(idle_qp, 24'd5, '0, 2, 1'b1, 4000);
+    send_ack(idle_qp, 24'd0, '0, 16, 1'b1, 100);
+    send_ack(idle_qp, 24'd0, '0, 31, 1'b0, 100);
+    send_ack(a, base_of(a), '0, 15, 1'b1, 60000);
+    wait_stalled(500);
+    audit('{a, idle_qp});
+
+    // ECN at a congestion window of 1
+    write_reg(REG_CWND_INIT, 1);
+    one = qps[1];
+    enable_qp(one, 24'hFFFFFD);
+    message(one, 12 * 512);
+    wait_stalled(500);
+    for (int i = 0; i < 8; i++) begin
+      send_ack(one, ahead_of(one, 1), '0, 6, (i % 3) != 2, 10);
+      wait_stalled(500);
+      audit('{one});
+    end
+
+    // Growth stops at 64
+    write_reg(REG_CWND_INIT, 62);
+    full = qps[2];
+    enable_qp(full, 24'hFFFF80);
+    for (int i = 0; i < 4; i++) message(full, 60 * 512);
+    wait_stalled(500);
+    for (int i = 0; i < 12; i++) begin
+      send_ack(full, ahead_of(full, i == 5 ? 64 : 20 + i));
+      wait_stalled(500);
+      audit('{full});
+    end
+    send_ack(full, ahead_of(full, 10), '0, 6, 1'b1);
+    wait_stalled(500);
+    audit('{full});
+
+    // The rest acknowledged by the receiver
+    receiver.coalesce = 4;
+    drain_with_acks();
+    audit('{a, b, one, full});
+    pass();
+  endtask
+
+  // One streaming QP acknowledged every 1, 2 or 4 packets, then two QPs of one base word
+  task automatic run_stream();
+    int qps[$];
+    int pace[$];
+    int permille;
+    max_cycles = 20000;
+    start_block();
+    write_reg(REG_MTU, 0);
+    write_reg(REG_CWND_INIT, 64);
+    pick_qps(1, qps);
+    qps.push_back(qps[0] ^ 1);
+    enable_all(qps);
+    receiver.set_delay(12, 0);
+    receiver.coalesce = 24;
+    wait_taken(100);
+    cycles(20);
+    single_permille = 0;
+    most_packets = 64;
+    pace = '{1, 2, 4, 1};
+    foreach (pace[i]) begin
+      receiver.ack_every = pace[i];
+      generate_from(i < 3 ? qps[0:0] : qps);
+      generate_on = 1'b1;
+      cycles(300);
+      measure(1200, permille);
+      generate_on = 1'b0;
+      $display("stream: %0d descriptors per 1000 cycles with one ACK per %0d packets on %0d QP(s)", permille, pace[i], i < 3 ? 1 : 2);
+      $display("FIGURE stream_%0d_permille %0d", i, permille);
+      if (permille < 900)
+        fail($sformatf("streaming rate %0d per 1000 cycles with one ACK per %0d packets, below 900", permille, pace[i]));
+      wait_idle(3000);
+    end
+    audit(qps);
+    pass();
+  endtask
+
+  // Register map, clamps, read-back, config writes in mid-traffic and the exact spray sequence
+  task automatic run_config();
+    int qps[$];
+    int more[$];
+    int weights[NUM_PATHS];
+    bit [15:0] read_only[$];
+    max_cycles = 30000;
+    start_block();
+    audit('{0, 1, 511, 1023});
+
+    // Clamps, unused bits, addresses of no register
+    write_reg(REG_WINDOW_LIMIT, 0);
+    read_reg(REG_WINDOW_LIMIT);
+    write_reg(REG_WINDOW_LIMIT, 100);
+    read_reg(REG_WINDOW_LIMIT);
+    write_reg(REG_WINDOW_LIMIT, 32'hFFFF_FF21);
+    read_reg(REG_WINDOW_LIMIT);
+    write_reg(REG_WINDOW_LIMIT, 127);
+    read_reg(REG_WINDOW_LIMIT);
+    write_reg(REG_CWND_INIT, 0);
+    read_reg(REG_CWND_INIT);
+    write_reg(REG_CWND_INIT, 90);
+    read_reg(REG_CWND_INIT);
+    write_reg(REG_CWND_INIT, 20);
+    read_reg(REG_CWND_INIT);
+    for (int code = 0; code < 4; code++) begin
+      write_reg(REG_MTU, 32'hFFFF_FFFC | code);
+      read_reg(REG_MTU);
+    end
+    write_reg(REG_PATH_WEIGHT + 16, 5);
+    write_reg(REG_PATH_WEIGHT + 40, 7);
+    write_reg(REG_PATH_WEIGHT + 2, 32'hFFFF_FF03);
+    read_reg(REG_PATH_WEIGHT + 2);
+    read_reg(REG_PATH_WEIGHT + 16);
+    read_reg(REG_PATH_WEIGHT + 40);
+
+    // Writes to read-only registers change nothing
+    read_only = '{REG_PATH_STATE + 2, REG_PATH_PACKETS + 3, REG_BAD_REQUEST, REG_ACK_DROP_DISABLED, REG_ACK_DROP_RANGE,
+                  REG_QP_ERROR, REG_FLUSHED, REG_DESCRIPTORS, REG_QP + 41, REG_QP + 42, REG_QP + 43, REG_QP + 44,
+                  16'h0103, 16'h4000};
+    foreach (read_only[i]) write_reg(read_only[i], rng.next());
+    for (int i = 0; i < 5; i++) bad_request();
+    read_reg(REG_BAD_REQUEST);
+    wait_reads(500);
+    audit('{5, 1023});
+
+    // Spray weights set at a quiet point, so every path choice can be predicted
+    weights = '{3, 1, 0, 5, 2, 1, 1, 0, 4, 1, 1, 1, 2, 1, 1, 6};
+    for (int p = 0; p < NUM_PATHS; p++) write_reg(REG_PATH_WEIGHT + 16'(p), weights[p]);
+    write_reg(REG_MTU, 3);
+    write_reg(REG_WINDOW_LIMIT, 64);
+    pick_qps(24, qps);
+    enable_all(qps);
+    receiver.set_delay(30, 40);
+    receiver.jitter = 10;
+    wait_taken(200);
+    cycles(20);
+    generate_from(qps);
+    single_permille = 600;
+    most_packets = 5;
+    generate_on = 1'b1;
+    cycles(150);
+    write_reg(REG_MTU, 1);
+    read_reg(REG_MTU);
+    cycles(150);
+    write_reg(REG_WINDOW_LIMIT, 8);
+    read_reg(REG_WINDOW_LIMIT);
+    read_reg(REG_PATH_WEIGHT + 3);
+    read_reg(16'h0117);
+    cycles(150);
+    write_reg(REG_MTU, 2);
+    write_reg(REG_CWND_INIT, 12);
+    pick_qps(2, more);
+    enable_all(more);
+    foreach (more[i]) generate_qps.push_back(more[i]);
+    cycles(150);
+    write_reg(REG_WINDOW_LIMIT, 64);
+    write_reg(REG_MTU, 0);
+    read_reg(REG_CWND_INIT);
+    cycles(200);
+    generate_on = 1'b0;
+    wait_idle(4000);
+    if (!model.spray_exact) fail("spray prediction lost without a weight change");
+    audit(qps[0:3]);
+
+    // Weight change in mid-traffic, then taken up again at the next audit
+    generate_on = 1'b1;
+    cycles(100);
+    weights = '{1, 1, 1, 1, 8, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1};
+    for (int p = 0; p < NUM_PATHS; p++) write_reg(REG_PATH_WEIGHT + 16'(p), weights[p]);
+    cycles(400);
+    generate_on = 1'b0;
+    wait_idle(4000);
+    audit(more);
+    all_weights_zero(qps);
+    audit('{qps[0]});
+    pass();
+  endtask
+
+  // Spends the credit left, sets every weight to 0, checks that everything goes on path 0, then restores the weights
+  task automatic all_weights_zero(int qps[$]);
+    int left;
+    left = 0;
+    for (int p = 0; p < NUM_PATHS; p++) left += model.credit[p];
+    for (int i = 0; i < left; i++) message(qps[i % qps.size()], 1);
+    wait_idle(3000);
+    for (int p = 0; p < NUM_PATHS; p++) if (model.credit[p] != 0) fail("credit left after spending it");
+    for (int p = 0; p < NUM_PATHS; p++) write_reg(REG_PATH_WEIGHT + 16'(p), 0);
+    wait_taken(100);
+    expect_path0 = 1'b1;
+    generate_from(qps);
+    generate_on = 1'b1;
+    cycles(200);
+    generate_on = 1'b0;
+    wait_idle(3000);
+    expect_path0 = 1'b0;
+    for (int p = 0; p < NUM_PATHS; p++) write_reg(REG_PATH_WEIGHT + 16'(p), 1 + p % 3);
+    generate_on = 1'b1;
+    cycles(200);
+    generate_on = 1'b0;
+    wait_idle(3000);
+  endtask
+
+  // Path shares with skewed ACK path fields, a weight change and congestion on one path
+  task automatic run_paths();
+    int qps[$];
+    int weights[NUM_PATHS];
+    longint earlier[NUM_PATHS];
+    max_cycles = 40000;
+    start_block();
+    write_reg(REG_CWND_INIT, 64);
+    pick_qps(48, qps);
+    enable_all(qps);
+    receiver.set_delay(40, 40);
+    receiver.jitter = 10;
+    receiver.coalesce = 4;
+    receiver.skew_path = 9;
+    wait_taken(200);
+    cycles(20);
+    generate_from(qps);
+    single_permille = 800;
+    most_packets = 3;
+
+    // Every ACK names path 9: the spray sequence stays exact and even
+    generate_on = 1'b1;
+    for (int p = 0; p < NUM_PATHS; p++) earlier[p] = path_count[p];
+    cycles(1500);
+    if (!model.spray_exact) fail("spray prediction lost with levels at 0");
+    check_shares(earlier, "ACKs naming path 9");
+
+    // New weights in mid-traffic
+    weights = '{8, 1, 1, 4, 1, 1, 1, 1, 2, 1, 1, 1, 1, 1, 1, 1};
+    for (int p = 0; p < NUM_PATHS; p++) write_reg(REG_PATH_WEIGHT + 16'(p), weights[p]);
+    cycles(150);
+    for (int p = 0; p < NUM_PATHS; p++) earlier[p] = path_count[p];
+    cycles(2000);
+    check_shares(earlier, "weights 8,1,1,4,...");
+
+    // Congestion reported on path 3 only
+    receiver.skew_path = 3;
+    receiver.ecn_permille[3] = 1000;
+    cycles(300);
+    for (int p = 0; p < NUM_PATHS; p++) earlier[p] = path_count[p];
+    cycles(2000);
+    if (model.level[3] != 7) fail("path 3 congestion level did not reach 7 in the model");
+    check_shares(earlier, "path 3 congested");
+
+    // Congestion clears
+    receiver.ecn_permille[3] = 0;
+    receiver.skew_path = -1;
+    cycles(300);
+    generate_on = 1'b0;
+    wait_idle(4000);
+    audit(qps[0:3]);
+
+    // ACK path fields past NUM_PATHS move nothing
+    receiver.skew_path = 20;
+    receiver.ecn_permille[4] = 1000;
+    generate_on = 1'b1;
+    cycles(600);
+    generate_on = 1'b0;
+    wait_idle(4000);
+    audit(qps[4:5]);
+    receiver.skew_path = -1;
+    all_weights_zero(qps);
+    audit(qps[0:1]);
+    pass();
+  endtask
+
+  // Random and long backpressure on the east and north outputs
+  task automatic run_backpressure();
+    int qps[$];
+    max_cycles = 40000;
+    start_block();
+    write_reg(REG_CWND_INIT, 32);
+    pick_qps(40, qps);
+    enable_all(qps);
+    receiver.set_delay(60, 60);
+    receiver.jitter = 20;
+    receiver.ack_every = 2;
+    receiver.coalesce = 10;
+    wait_taken(200);
+    cycles(20);
+    generate_from(qps);
+    single_permille = 600;
+    most_packets = 6;
+    generate_on = 1'b1;
+
+    desc_ready_permille = 500;
+    cpl_ready_permille = 700;
+    cycles(1500);
+    desc_ready_permille = 1000;
+    desc_low_until = cycle + 600;
+    cycles(900);
+    cpl_ready_permille = 1000;
+    cpl_low_until = cycle + 1500;
+    cycles(1800);
+    if (model.in_flight_peak < MAX_IN_FLIGHT || wr_blocked_full == 0)
+      fail($sformatf("completion backpressure reached only %0d messages in flight", model.in_flight_peak));
+    desc_ready_permille = -1;
+    cpl_ready_permille = -1;
+    cycles(800);
+    desc_ready_permille = 100;
+    cpl_ready_permille = 100;
+    cycles(800);
+    desc_ready_permille = 900;
+    cpl_ready_permille = 300;
+    desc_low_until = cycle + 50;
+    cycles(800);
+    generate_on = 1'b0;
+    desc_ready_permille = 1000;
+    cpl_ready_permille = 1000;
+    wait_idle(6000);
+    audit(qps[0:3]);
+    pass();
+  endtask
+
+  // Core reset alone in mid-traffic, with stale ACKs after it and transfers in the first cycle after the sweep
+  task automatic run_core_reset();
+    int qps[$];
+    int stale[$];
+    bit [23:0] stale_cumulative[$];
+    max_cycles = 40000;
+    start_block();
+    write_reg(REG_CWND_INIT, 64);
+    pick_qps(32, qps);
+    enable_all(qps);
+    receiver.set_delay(50, 40);
+    receiver.jitter = 8;
+    // Congestion on two paths, so that the reset has levels to clear
+    receiver.ecn_permille[2] = 300;
+    receiver.ecn_permille[13] = 600;
+    wait_taken(200);
+    cycles(20);
+    generate_from(qps);
+    single_permille = 700;
+    generate_on = 1'b1;
+    cycles(1200);
+
+    for (int round = 0; round < 2; round++) begin
+      stale.delete();
+      stale_cumulative.delete();
+      for (int i = 0; i < 6; i++) begin
+        stale.push_back(qps[i]);
+        stale_cumulative.push_back(receiver.cumulative[qps[i]]);
+      end
+      // An ACK is presented through the reset and taken when ack_ready rises again
+      send_ack(qps[7], receiver.cumulative[qps[7]], '0, 2, 1'b0, 77);
+      core_reset(round == 0 ? 5 : 2);
+      wait_ready_after_reset(400);
+      if (first_accept_after_reset != sweep_done_cycle)
+        fail($sformatf("first work request after the sweep taken at cycle %0d, wr_ready rose at %0d", first_accept_after_reset, sweep_done_cycle));
+      // Stale ACKs for QPs that the reset disabled
+      foreach (stale[i]) send_ack(stale[i], stale_cumulative[i], '0, i, 1'b0, 200 + i);
+      cycles(200);
+      generate_on = 1'b0;
+      wait_idle(3000);
+      audit(stale);
+
+      // Traffic again, starting the stale QPs at PSN 0
+      foreach (qps[i]) enable_qp(qps[i], i < 6 ? 24'd0 : random_first());
+      wait_taken(200);
+      cycles(60);
+      generate_on = 1'b1;
+      cycles(800);
+    end
+    generate_on = 1'b0;
+    wait_idle(4000);
+    audit(stale);
+    pass();
+  endtask
+
+  // rx reset alone in mid-traffic, then both resets together
+  task automatic run_rx_reset();
+    int qps[$];
+    int lengths[$];
+    max_cycles = 40000;
+    start_block();
+    write_reg(REG_CWND_INIT, 64);
+    pick_qps(32, qps);
+    enable_all(qps);
+    receiver.set_delay(50, 40);
+    receiver.jitter = 8;
+    wait_taken(200);
+    cycles(20);
+    generate_from(qps);
+    single_permille = 700;
+    generate_on = 1'b1;
+    cycles(1000);
+
+    // ACKs near the reset may be lost, so they carry no path and no ECN, and a cumulative ACK of every QP follows
+    pick_qps(1, qps);
+    decoy_qp = qps.pop_back();
+    lengths = '{5, 20, 1};
+    foreach (lengths[i]) begin
+      receiver.harmless = 1'b1;
+      cycles(48);
+      rx_reset(lengths[i]);
+      receiver.harmless = 1'b0;
+      receiver.recover(cycle);
+      cycles(600);
+    end
+    generate_on = 1'b0;
+    wait_idle(4000);
+    audit(qps[0:3]);
+
+    // Both resets, rx released first, then core first
+    for (int round = 0; round < 2; round++) begin
+      generate_on = 1'b1;
+      cycles(500);
+      fork
+        core_reset(8);
+        rx_reset(round == 0 ? 3 : 12);
+      join
+      wait_ready_after_reset(400);
+      if (first_accept_after_reset != sweep_done_cycle)
+        fail($sformatf("first work request after the sweep taken at cycle %0d, wr_ready rose at %0d", first_accept_after_reset, sweep_done_cycle));
+      send_ack(qps[0], 24'd3, '0, 1, 1'b1, 500);
+      cycles(100);
+      generate_on = 1'b0;
+      wait_idle(3000);
+      audit(qps[0:1]);
+      foreach (qps[i]) enable_qp(qps[i], random_first());
+      wait_taken(200);
+      cycles(60);
+    end
+    generate_on = 1'b1;
+    cycles(600);
+    generate_on = 1'b0;
+    wait_idle(4000);
+    audit(qps[0:3]);
+    pass();
+  endtask
+
+  // The 256-message bound: full rate at the stated round trip, and the stall beyond it
+  task automatic run_inflight();
+    int qps[$];
+    int permille;
+    int round_trip;
+    int delay;
+    longint sum;
+    longint count;
+    longint blocked;
+    max_cycles = 30000;
+    start_block();
+    write_reg(REG_CWND_INIT, 64);
+    pick_qps(32, qps);
+    enable_all(qps);
+    delay = 220;
+    receiver.set_delay(delay, 0);
+    receiver.jitter = 8;
+    receiver.coalesce = 4;
+    wait_taken(200);
+    cycles(20);
+    generate_from(qps);
+    single_permille = 1000;
+    small_bytes = 160;
+    generate_on = 1'b1;
+
+    // Settle the network delay so that a message takes about 260 cycles from acceptance to completion
+    cycles(900);
+    for (int step = 0; step < 2; step++) begin
+      sum = model.round_trip_sum;
+      count = model.round_trip_count;
+      cycles(500);
+      round_trip = int'((model.round_trip_sum - sum) / (model.round_trip_count - count + 1));
+      delay = delay + 260 - round_trip;
+      receiver.set_delay(delay, 0);
+      receiver.jitter = 8;
+      cycles(400);
+    end
+
+    sum = model.round_trip_sum;
+    count = model.round_trip_count;
+    measure(3000, permille);
+    round_trip = int'((model.round_trip_sum - sum) / (model.round_trip_count - count + 1));
+    $display("inflight: %0d descriptors per 1000 cycles at a round trip of %0d cycles, peak %0d messages in flight",
+             permille, round_trip, model.in_flight_peak);
+    $display("FIGURE bound_round_trip_cycles %0d", round_trip);
+    $display("FIGURE bound_rate_permille %0d", permille);
+    if (round_trip > 284) fail($sformatf("round trip %0d cycles, above the stated 284", round_trip));
+    if (permille < 900) fail($sformatf("rate %0d per 1000 cycles at a round trip of %0d cycles", permille, round_trip));
+
+    // 200 cycles more: the completion buffer fills and work requests wait
+    delay = delay + 200;
+    receiver.set_delay(delay, 0);
+    receiver.jitter = 8;
+    cycles(800);
+    sum = model.round_trip_sum;
+    count = model.round_trip_count;
+    blocked = wr_blocked_full;
+    measure(3000, permille);
+    round_trip = int'((model.round_trip_sum - sum) / (model.round_trip_count - count + 1));
+    $display("inflight: %0d descriptors per 1000 cycles at a round trip of %0d cycles, %0d cycles held by the 256 bound",
+             permille, round_trip, wr_blocked_full - blocked);
+    $display("FIGURE beyond_round_trip_cycles %0d", round_trip);
+    $display("FIGURE beyond_rate_permille %0d", permille);
+    if (model.in_flight_peak < MAX_IN_FLIGHT || wr_blocked_full == blocked)
+      fail("the completion bound was never reached beyond the stated round trip");
+    if (permille > 256000 / round_trip + 20 || permille < 256000 / round_trip - 60)
+      fail($sformatf("rate %0d per 1000 cycles at a round trip of %0d cycles, 256 messages allow %0d",
+                     permille, round_trip, 256000 / round_trip));
+    generate_on = 1'b0;
+    wait_idle(4000);
+    audit(qps[0:3]);
+    pass();
+  endtask
+
+  // QP enable and disable, flushes, error state, PSN wrap
+  task automatic run_qp();
+    int qps[$];
+    int wrap;
+    int parked;
+    int again;
+    int broken;
+    int stuck;
+    int never;
+    max_cycles = 30000;
+    start_block();
+    write_reg(REG_MTU, 0);
+    pick_qps(8, qps);
+    wrap = qps[0];
+    parked = qps[1];
+    again = qps[2];
+    broken = qps[3];
+    stuck = qps[4];
+    never = qps[5];
+    receiver.set_delay(30, 20);
+    receiver.jitter = 6;
+
+    // Across the PSN wrap
+    enable_qp(wrap, 24'hFFFFF0);
+    for (int i = 0; i < 3; i++) message(wrap, 20 * 512);
+    wait_idle(3000);
+    audit('{wrap});
+
+    // Disabled while parked with three messages
+    write_reg(REG_WINDOW_LIMIT, 4);
+    receiver.auto_ack = 1'b0;
+    enable_qp(parked, 24'h00_1000);
+    message(parked, 6 * 512);
+    message(parked, 10);
+    message(parked, 2 * 512);
+    wait_stalled(500);
+    disable_qp(parked, 24'h12_3456);
+    message(parked, 512);
+    message(parked, 0);
+    send_ack(parked, 24'h00_1002);
+    wait_idle(1000);
+    audit('{parked});
+    receiver.auto_ack = 1'b1;
+    enable_qp(parked, 24'h00_0100);
+    message(parked, 3 * 512);
+    wait_idle(1000);
+    audit('{parked});
+
+    // Enabled again with packets sent and not acknowledged
+    receiver.auto_ack = 1'b0;
+    enable_qp(again, 24'h77_0000);
+    message(again, 3 * 512);
+    message(again, 1);
+    wait_stalled(500);
+    receiver.auto_ack = 1'b1;
+    enable_qp(again, 24'h00_0040);
+    message(again, 2 * 512);
+    wait_idle(1000);
+    audit('{again});
+
+    // An ACK past the next PSN, with the QP idle
+    receiver.auto_ack = 1'b0;
+    enable_qp(broken, 24'h20_0000);
+    message(broken, 3 * 512);
+    wait_stalled(500);
+    send_ack(broken, next_of(broken) + 2);
+    wait_stalled(500);
+    message(broken, 512);
+    message(broken, 3 * 512);
+    wait_idle(1000);
+    audit('{broken});
+    receiver.auto_ack = 1'b1;
+    enable_qp(broken, 24'h30_0000);
+    message(broken, 2 * 512);
+    wait_idle(1000);
+    audit('{broken});
+
+    // An ACK past the next PSN, with the QP parked
+    receiver.auto_ack = 1'b0;
+    enable_qp(stuck, 24'hFFFFFE);
+    message(stuck, 10 * 512);
+    message(stuck, 512);
+    wait_stalled(500);
+    send_ack(stuck, next_of(stuck) + 1);
+    wait_idle(1000);
+    audit('{stuck});
+
+    // Messages for a QP never enabled
+    message(never, 100);
+    message(never, 5000);
+    receiver.auto_ack = 1'b1;
+    wait_idle(1000);
+    audit('{never, stuck, broken});
+    pass();
+  endtask
+
+  // Setup and dispatch
+
+  initial begin
+    for (int p = 0; p < NUM_PATHS; p++) path_count[p] = 0;
+    presented.data = '0;
+    presented.idle = 1'b1;
+    presented.settled = 1'b0;
+    presented.adopt_path = -1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.25;
+    trace = $test$plusargs("trace");
+    // rx edges never meet core edges, whatever the seed
+    rx_phase = 0.037 + 0.05 * (seed % 16);
+    rng = new(seed);
+    model = new();
+    receiver = new(rng);
+    $display("test %s seed %0d core period %0.3f ns rx phase %0.3f ns", test_name, seed, core_period, rx_phase);
+
+    fork
+      forever #(core_period / 2.0) core_clk = !core_clk;
+      begin
+        #(rx_phase);
+        forever #(0.8) rx_clk = !rx_clk;
+      end
+    join_none
+
+    case (test_name)
+      "workload": run_workload();
+      "pipeline": run_pipeline();
+      "window": run_window();
+      "acks": run_acks();
+      "stream": run_stream();
+      "config": run_config();
+      "paths": run_paths();
+      "backpressure": run_backpressure();
+      "core_reset": run_core_reset();
+      "rx_reset": run_rx_reset();
+      "inflight": run_inflight();
+      "qp": run_qp();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+  end
+
+endmodule
