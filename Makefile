@@ -15,15 +15,16 @@ FLOW_LOGS := $(FLOW_DIR)/logs
 FLOW_COMMON := flow/settings.tcl flow/kit.tcl
 
 # RTL list, shared with design.json
-RTL_FILES ?= $(shell jq -r '.files[]' design.json 2>/dev/null)
-RTL_INCLUDES ?= $(shell jq -r '.inc[]?' design.json 2>/dev/null)
+DESIGN_LIST = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("design.json"))[sys.argv[1]] or []))' $(1) 2>/dev/null)
+RTL_FILES ?= $(call DESIGN_LIST,files)
+RTL_INCLUDES ?= $(call DESIGN_LIST,inc)
 
 .PHONY: synth scan floorplan grid place place-report flow-ci flow-ci-fault check-floorplan check-floorplan-fault
 
 # Synthesis
 synth: $(FLOW_DIR)/synth.v
 
-$(FLOW_DIR)/synth.v: $(RTL_FILES) flow/synth.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/synth.v: $(wildcard design.json) $(RTL_FILES) flow/synth.tcl $(FLOW_COMMON)
 	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
 	mkdir -p $(FLOW_LOGS)
 	RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \

@@ -52,3 +52,6 @@ set m7_strap_pitch_tracks 42
 # Placement
 set place_density 0.62
 set timing_reweight_overflow {30}
+
+# Routing
+set layer_adjustment 0.25
