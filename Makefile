@@ -22,66 +22,66 @@ RTL_INCLUDES ?= $(call DESIGN_LIST,inc)
 .PHONY: synth scan floorplan grid place place-report flow-ci flow-ci-fault check-floorplan check-floorplan-fault
 
 # Synthesis
-synth: $(FLOW_DIR)/synth.v
+synth: $(FLOW_DIR)/1_synth.v
 
-$(FLOW_DIR)/synth.v: $(wildcard design.json) $(RTL_FILES) flow/synth.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/1_synth.v: $(wildcard design.json) $(RTL_FILES) flow/synth.tcl $(FLOW_COMMON)
 	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
 	mkdir -p $(FLOW_LOGS)
 	RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
 	    $(YOSYS) -q -l $(FLOW_LOGS)/synth.log -c flow/synth.tcl
 
 # Scan flop swap
-scan: $(FLOW_DIR)/1_scan.odb
+scan: $(FLOW_DIR)/2_1_scan.odb
 
-$(FLOW_DIR)/1_scan.odb: $(FLOW_DIR)/synth.v flow/scan.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/2_1_scan.odb: $(FLOW_DIR)/1_synth.v flow/scan.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_LOGS)/scan.log flow/scan.tcl
 
 # Floorplan
-floorplan: $(FLOW_DIR)/2_floorplan.odb
+floorplan: $(FLOW_DIR)/2_2_floorplan.odb
 
-$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_scan.odb flow/floorplan.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/2_2_floorplan.odb: $(FLOW_DIR)/2_1_scan.odb flow/floorplan.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_LOGS)/floorplan.log flow/floorplan.tcl
 
 # Power grid and product-rule blockages
-grid: $(FLOW_DIR)/3_grid.odb
+grid: $(FLOW_DIR)/2_3_grid.odb
 
-$(FLOW_DIR)/3_grid.odb: $(FLOW_DIR)/2_floorplan.odb flow/grid.tcl flow/rules.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/2_3_grid.odb: $(FLOW_DIR)/2_2_floorplan.odb flow/grid.tcl flow/rules.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_LOGS)/grid.log flow/grid.tcl
 
 # Placement
-place: $(FLOW_DIR)/4_place.odb
+place: $(FLOW_DIR)/3_place.odb
 
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_grid.odb flow/place.tcl flow/rules.tcl constraints/func.sdc $(FLOW_COMMON)
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_3_grid.odb flow/place.tcl flow/rules.tcl constraints/func.sdc $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_LOGS)/place.log flow/place.tcl
 
 # Figures, worst paths by unit and a picture of the placed design
-place-report: $(FLOW_DIR)/4_place.odb flow/report.tcl
+place-report: $(FLOW_DIR)/3_place.odb flow/report.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_LOGS)/report.log flow/report.tcl
 	cat $(FLOW_DIR)/reports/place_summary.txt
 
 # CI gate on the placed database
-flow-ci: $(FLOW_DIR)/4_place.odb
+flow-ci: $(FLOW_DIR)/3_place.odb
 	MODE=func $(OPENROAD) -log $(FLOW_LOGS)/ci_func.log flow/ci.tcl
 	MODE=shift $(OPENROAD) -log $(FLOW_LOGS)/ci_shift.log flow/ci.tcl
 	$(OPENROAD) -log $(FLOW_LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 
 # The gate must fail on the constraint faults in tests/cases, each with its own line.
-flow-ci-fault: $(FLOW_DIR)/4_place.odb
+flow-ci-fault: $(FLOW_DIR)/3_place.odb
 	MODE=func SDC=tests/cases/ci_faults.sdc $(OPENROAD) flow/ci.tcl > $(FLOW_LOGS)/ci_fault.log; test $$? -eq 1
 	for check in "func queries" "func exceptions" "func endpoints"; do \
 	    grep -q "^FAIL $$check:" $(FLOW_LOGS)/ci_fault.log || { echo "$$check not caught"; exit 1; }; \
 	done
 	@echo "flow-ci caught the constraint faults"
 
-check-floorplan: $(FLOW_DIR)/4_place.odb
+check-floorplan: $(FLOW_DIR)/3_place.odb
 	$(OPENROAD) -log $(FLOW_LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 
 # The check must fail on a database damaged by the faults in tests/cases, each with its own line.
 FLOORPLAN_FAULTS := macro_orientation macro_channels pins padding reserved_tracks scan_flops
 
-check-floorplan-fault: $(FLOW_DIR)/4_place.odb
+check-floorplan-fault: $(FLOW_DIR)/3_place.odb
 	$(OPENROAD) -log $(FLOW_LOGS)/floorplan_faults.log tests/cases/floorplan_faults.tcl
-	CHECK_DB=$(FLOW_DIR)/faults/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	CHECK_DB=$(FLOW_DIR)/faults/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl \
 	    > $(FLOW_LOGS)/check_floorplan_fault.log; test $$? -eq 1
 	grep -q ' passed, .* failed$$' $(FLOW_LOGS)/check_floorplan_fault.log
 	for check in $(FLOORPLAN_FAULTS); do \

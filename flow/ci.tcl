@@ -6,7 +6,7 @@ set_thread_count $thread_count
 
 set mode $::env(MODE)
 read_kit_liberty SS
-read_db $flow_dir/4_place.odb
+read_db $flow_dir/3_place.odb
 source $rc_tcl
 
 set failed 0

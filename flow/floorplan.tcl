@@ -3,7 +3,7 @@ source flow/settings.tcl
 source flow/kit.tcl
 set_thread_count $thread_count
 
-read_db $flow_dir/1_scan.odb
+read_db $flow_dir/2_1_scan.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -159,4 +159,4 @@ place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1]
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-write_db $flow_dir/2_floorplan.odb
+write_db $flow_dir/2_2_floorplan.odb

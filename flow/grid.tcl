@@ -3,7 +3,7 @@ source flow/settings.tcl
 source flow/kit.tcl
 set_thread_count $thread_count
 
-read_db $flow_dir/2_floorplan.odb
+read_db $flow_dir/2_2_floorplan.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -82,4 +82,4 @@ pdngen
 # straps near an existing blockage.
 source flow/rules.tcl
 
-write_db $flow_dir/3_grid.odb
+write_db $flow_dir/2_3_grid.odb

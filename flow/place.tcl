@@ -4,7 +4,7 @@ source flow/kit.tcl
 set_thread_count $thread_count
 
 read_kit_liberty SS
-read_db $flow_dir/3_grid.odb
+read_db $flow_dir/2_3_grid.odb
 read_sdc constraints/func.sdc
 source $rc_tcl
 set_dont_use $dont_use
@@ -19,12 +19,12 @@ buffer_ports
 # repair_design over the whole netlist, which took ten minutes at 70,000 cells.
 global_placement -timing_driven -density $place_density \
     -timing_driven_net_reweight_overflow $timing_reweight_overflow
-write_db $flow_dir/4_1_global.odb
+write_db $flow_dir/3_1_global.odb
 
 # Electrical repair
 estimate_parasitics -placement
 repair_design
-write_db $flow_dir/4_2_repaired.odb
+write_db $flow_dir/3_2_repaired.odb
 
 # Legalisation with the padding of the product rules
 detailed_placement
@@ -33,7 +33,7 @@ check_placement -verbose
 
 # Supplies of the buffers that placement added
 global_connect
-write_db $flow_dir/4_place.odb
+write_db $flow_dir/3_place.odb
 
 # Summary for the log
 estimate_parasitics -placement

@@ -4,7 +4,7 @@ source flow/kit.tcl
 set_thread_count $thread_count
 
 read_kit_liberty SS
-read_db $flow_dir/4_place.odb
+read_db $flow_dir/3_place.odb
 read_sdc constraints/func.sdc
 source $rc_tcl
 set_dont_use $dont_use

@@ -9,7 +9,7 @@ foreach lef $cell_lefs {
 }
 read_lef $macro_lef
 read_kit_liberty SS
-read_verilog $flow_dir/synth.v
+read_verilog $flow_dir/1_synth.v
 link_design $design
 
 set db [ord::get_db]
@@ -81,5 +81,5 @@ if {$left} {
 }
 puts "scan: $swapped flops swapped to SDFH"
 
-write_db $flow_dir/1_scan.odb
-write_verilog $flow_dir/1_scan.v
+write_db $flow_dir/2_1_scan.odb
+write_verilog $flow_dir/2_1_scan.v

@@ -70,4 +70,4 @@ tee -o $report_dir/synth_check.txt check -mapped
 tee -o $report_dir/synth_stat.txt stat -top $design {*}$lib_args -liberty $macro_lib
 check -assert -mapped
 
-write_verilog -noattr -noexpr -nohex -nodec $flow_dir/synth.v
+write_verilog -noattr -noexpr -nohex -nodec $flow_dir/1_synth.v

@@ -2,7 +2,7 @@
 source flow/settings.tcl
 source flow/kit.tcl
 
-set database $flow_dir/4_place.odb
+set database $flow_dir/3_place.odb
 if {[info exists ::env(CHECK_DB)]} {
     set database $::env(CHECK_DB)
 }

@@ -1,6 +1,6 @@
 # Faults that the floorplan check must catch, planted in a copy of the placed database
 source flow/settings.tcl
-read_db $flow_dir/4_place.odb
+read_db $flow_dir/3_place.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -76,4 +76,4 @@ $plain setLocation [[$block getCoreArea] xMin] [[$block getCoreArea] yMin]
 $plain setPlacementStatus PLACED
 
 file mkdir $flow_dir/faults
-write_db $flow_dir/faults/4_place.odb
+write_db $flow_dir/faults/3_place.odb
