@@ -1,9 +1,8 @@
 // Ack pipeline A1 to A4 behind the ACK queue.
-// A1 holds the ACK while it waits for its base bank, A2 takes the base word overlaid with the write
-// history, A3 applies the drop rules, builds the mask of acknowledged outstanding bits, moves the base and
-// updates the congestion window, and A4 writes the base and bitmap banks and broadcasts the new base. An
-// ACK in A3 takes the word that A4 is writing for the same base word, so two ACKs of one QP back to back
-// are processed in order. Every ACK, dropped or not, moves its path's congestion level.
+// A1 waits for the base bank, A2 takes the base word overlaid with the write history, A3 applies the drop
+// rules, clears the acknowledged bits, moves the base and updates the congestion window, and A4 writes the
+// banks and broadcasts the new base. An ACK in A3 takes the word that A4 is writing for the same base word,
+// so two ACKs of one QP back to back are processed in order.
 module txs_ack
   import txs_pkg::*;
 #(
@@ -72,6 +71,9 @@ module txs_ack
   logic [WORD_WIDTH-1:0] a4_mask_q;
 
   logic [WORD_WIDTH-1:0] word;
+  logic forward;
+  base_t state_forward;
+  base_t state_read;
   base_t state;
   base_t state_next;
   logic [WORD_WIDTH-1:0] word_next;
@@ -173,10 +175,13 @@ module txs_ack
     a3_same_word_q <= a2_ack_q.qp[QP_WIDTH-1:1] == a3_ack_q.qp[QP_WIDTH-1:1];
   end
 
-  // A3: drop rules
-  assign word = (a3_same_word_q & a4_accept_q) ? a4_word_q : a3_word_q;
-  assign state = a3_ack_q.qp[0] ? base_t'(word[63:32]) : base_t'(word[31:0]);
-  assign distance = a3_ack_q.cumulative - state.base;
+  // A3: drop rules, with the distance to both candidate bases taken at once
+  assign forward = a3_same_word_q & a4_accept_q;
+  assign word = forward ? a4_word_q : a3_word_q;
+  assign state_forward = a3_ack_q.qp[0] ? base_t'(a4_word_q[63:32]) : base_t'(a4_word_q[31:0]);
+  assign state_read = a3_ack_q.qp[0] ? base_t'(a3_word_q[63:32]) : base_t'(a3_word_q[31:0]);
+  assign state = forward ? state_forward : state_read;
+  assign distance = forward ? a3_ack_q.cumulative - state_forward.base : a3_ack_q.cumulative - state_read.base;
   assign in_range = ~distance[PSN_WIDTH-1] & (distance[PSN_WIDTH-2:7] == '0) & (~distance[6] | (distance[5:0] == '0));
   assign drop_disabled = ~state.enabled;
   assign drop_range = state.enabled & ~in_range;

@@ -1,10 +1,8 @@
-// QP state banks: eight context, four base and eight outstanding-bitmap macros.
-// A macro read does not see a write of the same edge, so every context and base write also enters a
-// write history, and the words handed to C3 and A2 are the newest of the incoming write, the history and
-// the macro data. The window and ack units share the base read ports and the bitmap write ports: a read
-// that hits the history needs no port, reads of one base word are shared, and a bitmap set and clear of one
-// row merge. Any other conflict goes to the window unless the ACK has waited two cycles. After a core reset
-// every row of every bank is cleared in 128 cycles.
+// Context, base and outstanding-bitmap banks with their write history, arbitration and reset sweep.
+// A macro read does not see a write of the same edge, so every context and base write also enters a history,
+// and the words handed to C3 and A2 are the newest of the incoming write, the history and the macro. The
+// window and ack units share the base read and bitmap write ports, and a conflict that sharing or merging
+// cannot remove goes to the window unless the ACK has waited two cycles.
 module txs_banks
   import txs_pkg::*;
 (

@@ -1,10 +1,8 @@
 // Configuration registers, event counters and the sequencing of configuration operations.
-// When a configuration operation reaches the head of the work request buffer, issue and ACK processing
-// stop until both pipelines are empty. Operations then go down C2 to C5 at one per cycle: a register
-// write takes effect and a read samples its register in C4, and QP state is read in C2 and written in C5.
-// A QP_CONTROL write whose QP still has messages in the table first flushes them: the QP's recorded
-// completions are marked done as flushed, its messages are flushed through the pipeline in order, and the
-// write goes down afterwards. Messages are decoded again once the last operation has left C4.
+// Once an operation reaches decode and both pipelines are empty, operations go down C2 to C5 at one per
+// cycle, with register writes and reads in C4 and QP state read in C2 and written in C5. A QP_CONTROL write
+// whose QP still has messages in the table waits while they are flushed through the pipeline in order.
+// Messages are decoded again once the last operation has left C4.
 module txs_config
   import txs_pkg::*;
 #(

@@ -1,10 +1,8 @@
 // West port and C1 decode of work requests.
-// Accepted requests wait in a two-entry buffer behind a registered wr_ready, so a request in flight
-// always has room. In C1 the head is decoded: a message is admitted into the message table once a
-// table entry and a completion reservation are free, a request of kind 3 is counted and dropped, and a
-// configuration operation is shown to the config unit, which takes it when the pipelines allow. No
-// message is decoded while configuration operations are outstanding, so they take effect between the
-// requests around them.
+// Accepted requests wait in a three-entry buffer behind a registered wr_ready, which does not depend on
+// the decode and also drops before a 257th message could be in flight. In C1 a message is admitted into the message table once an entry and a
+// completion reservation are free, a request of kind 3 is counted and dropped, and a configuration operation
+// waits for the config unit to take it.
 module txs_ingress
   import txs_pkg::*;
 (
@@ -43,11 +41,12 @@ module txs_ingress
   output logic bad_request
 );
 
-  logic [REQUEST_WIDTH-1:0] slot_q [2];
-  logic write_pointer_q;
-  logic read_pointer_q;
+  localparam int SLOTS = 3;
+
+  logic [REQUEST_WIDTH-1:0] slot_q [SLOTS];
+  logic [1:0] write_pointer_q;
+  logic [1:0] read_pointer_q;
   logic [1:0] count_q;
-  logic [1:0] count_next;
   logic ready_q;
   logic message_accepted_q;
   logic [8:0] in_flight_q;
@@ -64,7 +63,7 @@ module txs_ingress
   assign wr_ready = ready_q;
   assign accept = wr_valid & ready_q;
 
-  // skid buffer
+  // skid buffer: with three slots, ready needs this cycle's transfer but not this cycle's decode
   always_ff @(posedge clk) begin
     if (accept) begin
       slot_q[write_pointer_q] <= wr_data;
@@ -76,8 +75,8 @@ module txs_ingress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer_q <= 1'b0;
-      read_pointer_q <= 1'b0;
+      write_pointer_q <= '0;
+      read_pointer_q <= '0;
       count_q <= '0;
       ready_q <= 1'b0;
       message_accepted_q <= 1'b0;
@@ -86,23 +85,13 @@ module txs_ingress
       message_accepted_q <= accept & (wr_data[1:0] == KIND_MESSAGE);
       in_flight_q <= in_flight_q + 9'(message_accepted_q) - 9'(completion_sent);
       if (accept) begin
-        write_pointer_q <= ~write_pointer_q;
+        write_pointer_q <= (write_pointer_q == 2'(SLOTS - 1)) ? '0 : write_pointer_q + 2'd1;
       end
       if (pop) begin
-        read_pointer_q <= ~read_pointer_q;
+        read_pointer_q <= (read_pointer_q == 2'(SLOTS - 1)) ? '0 : read_pointer_q + 2'd1;
       end
-      count_q <= count_next;
-      ready_q <= (~sweep_busy | sweep_last) & (count_next != 2'd2) & in_flight_room;
-    end
-  end
-
-  always_comb begin
-    count_next = count_q;
-    if (accept & ~pop) begin
-      count_next = count_q + 2'd1;
-    end
-    if (pop & ~accept) begin
-      count_next = count_q - 2'd1;
+      count_q <= count_q + 2'(accept) - 2'(pop);
+      ready_q <= (~sweep_busy | sweep_last) & ((count_q < 2'd2) | ((count_q == 2'd2) & ~accept)) & in_flight_room;
     end
   end
 

@@ -1,11 +1,8 @@
 // Message table of 32 admitted messages and the issue pick that feeds C2.
-// Each entry holds one message's fields and its issue position. Messages of one QP are chained in
-// arrival order through a predecessor pointer, and an entry may issue once its predecessor has issued
-// its last packet, so one QP can issue in consecutive cycles across messages. The pick takes one packet
-// per cycle from the eligible entries in round-robin order, and every input of the choice is a flop so
-// that the pick fits in one cycle. A failed window check rewinds the failing entry to the failing packet
-// and blocks it, and sends every other entry of the QP back to its first packet; those wait on the
-// failing one through the chain. A base broadcast for the QP unblocks it.
+// Messages of one QP are chained in arrival order through a predecessor pointer, and an entry may issue once
+// its predecessor has issued its last packet, so one QP can issue in consecutive cycles across messages. The
+// pick takes one packet per cycle in round-robin order and reads only flops. A failed window check rewinds
+// the QP's entries and blocks the failing one until a base broadcast for its QP.
 module txs_message_table
   import txs_pkg::*;
 (
@@ -76,11 +73,11 @@ module txs_message_table
   logic [ENTRIES-1:0] ready_q;
   logic [ENTRIES-1:0] blocked_q;
   logic [ENTRIES-1:0] flush_pending_q;
-  logic [ENTRIES-1:0] has_pred_q;
+  logic [ENTRIES-1:0] has_predecessor_q;
   logic [ENTRIES-1:0] tail_q;
   logic [ENTRIES-1:0] check_match_q;
   logic [ENTRIES-1:0] round_robin_q;
-  logic [ENTRY_WIDTH-1:0] pred_q [ENTRIES];
+  logic [ENTRY_WIDTH-1:0] predecessor_q [ENTRIES];
   logic [COUNT_WIDTH-1:0] index_q [ENTRIES];
   logic [COMPLETION_INDEX_WIDTH-1:0] completion_index_q [ENTRIES];
 
@@ -95,8 +92,8 @@ module txs_message_table
 
   logic [ENTRIES-1:0] admit_one_hot;
   logic [ENTRIES-1:0] tail_match;
-  logic admit_has_pred;
-  logic [ENTRY_WIDTH-1:0] admit_pred;
+  logic admit_has_predecessor;
+  logic [ENTRY_WIDTH-1:0] admit_predecessor;
   logic admit_check_match;
   logic [ENTRIES-1:0] finishing;
   logic [ENTRIES-1:0] retiring;
@@ -111,8 +108,12 @@ module txs_message_table
   logic park_block;
 
   logic [ENTRIES-1:0] issue_done_next;
-  logic [ENTRIES-1:0] has_pred_next;
-  logic [ENTRY_WIDTH-1:0] pred_next [ENTRIES];
+  logic [ENTRIES-1:0] finish_now;
+  logic [ENTRIES-1:0] issue_done_quiet;
+  logic [ENTRIES-1:0] predecessor_failing;
+  logic [ENTRIES-1:0] predecessor_rewound;
+  logic [ENTRIES-1:0] has_predecessor_next;
+  logic [ENTRY_WIDTH-1:0] predecessor_next [ENTRIES];
   logic [COUNT_WIDTH-1:0] index_next [ENTRIES];
   logic [ENTRIES-1:0] ready_next;
 
@@ -135,15 +136,15 @@ module txs_message_table
   // admission
   assign has_free = ~&valid_q;
   assign admit_one_hot = admit ? lowest_one(~valid_q) : '0;
-  assign admit_has_pred = |tail_match;
-  assign admit_pred = encode_entry(tail_match);
+  assign admit_has_predecessor = |tail_match;
+  assign admit_predecessor = encode_entry(tail_match);
 
-  // eligibility: issue in arrival order per QP, parked entries wait, flushes need no descriptor slot
+  // eligibility: issue in arrival order per QP, parked entries wait, every pick takes a descriptor slot
   assign eligible = valid_q
                   & ~issue_done_q
                   & ready_q
                   & (~blocked_q | flush_pending_q)
-                  & (flush_pending_q | {ENTRIES{descriptor_can_reserve}});
+                  & {ENTRIES{descriptor_can_reserve}};
 
   // round-robin pick, starting above the last entry picked
   assign upper = eligible & round_robin_q;
@@ -173,13 +174,13 @@ module txs_message_table
     for (int entry = 0; entry < ENTRIES; entry++) begin
       index_next[entry] = index_q[entry];
       issue_done_next[entry] = issue_done_q[entry];
-      has_pred_next[entry] = has_pred_q[entry] & ~(retire & (pred_q[entry] == finish_entry));
-      pred_next[entry] = pred_q[entry];
+      has_predecessor_next[entry] = has_predecessor_q[entry] & ~(retire & (predecessor_q[entry] == finish_entry));
+      predecessor_next[entry] = predecessor_q[entry];
       if (admit_one_hot[entry]) begin
         index_next[entry] = '0;
         issue_done_next[entry] = 1'b0;
-        has_pred_next[entry] = admit_has_pred;
-        pred_next[entry] = admit_pred;
+        has_predecessor_next[entry] = admit_has_predecessor;
+        predecessor_next[entry] = admit_predecessor;
       end else if (failing[entry]) begin
         if (check_park) begin
           index_next[entry] = check_index;
@@ -195,10 +196,22 @@ module txs_message_table
     end
   end
 
-  // the predecessor test is taken from next-state values so that the pick reads a flop
+  // the predecessor test is taken from next-state values so that the pick reads a flop; the check outcome
+  // arrives late, so it selects between precomputed results
+  assign finish_now = pick_one_hot & (is_last | flush_pending_q);
+  assign issue_done_quiet = issue_done_q | finish_now;
+
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      ready_next[entry] = ~has_pred_next[entry] | issue_done_next[pred_next[entry]];
+      predecessor_failing[entry] = predecessor_next[entry] == check_entry;
+      predecessor_rewound[entry] = check_match_q[predecessor_next[entry]];
+      if (check_fail & predecessor_failing[entry]) begin
+        ready_next[entry] = ~has_predecessor_next[entry] | ~check_park;
+      end else if (check_fail & predecessor_rewound[entry]) begin
+        ready_next[entry] = ~has_predecessor_next[entry];
+      end else begin
+        ready_next[entry] = ~has_predecessor_next[entry] | issue_done_quiet[predecessor_next[entry]];
+      end
     end
   end
 
@@ -217,11 +230,11 @@ module txs_message_table
 
   always_ff @(posedge clk) begin
     issue_done_q <= issue_done_next;
-    has_pred_q <= has_pred_next;
+    has_predecessor_q <= has_predecessor_next;
     ready_q <= ready_next;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       index_q[entry] <= index_next[entry];
-      pred_q[entry] <= pred_next[entry];
+      predecessor_q[entry] <= predecessor_next[entry];
       check_match_q[entry] <= admit_one_hot[entry] ? admit_check_match : (qp_q[entry] == c3_qp);
       if (admit_one_hot[entry]) begin
         blocked_q[entry] <= 1'b0;

@@ -1,10 +1,9 @@
-// Window pipeline C2 to C5: one packet, message flush or configuration operation per cycle.
-// C2 holds the picked packet and reads its context and base words, C3 takes the macro data overlaid with
-// the write history, C4 checks the window, assigns PSN and MSN and chooses the path, and C5 writes the new
-// context, sets the outstanding bit, updates the completion buffer and pushes the descriptor into a slot
-// reserved at the pick. Back-to-back packets of one QP take the context that C5 is writing, which is the
-// only one-cycle loop here. A packet that fails its check parks its QP and squashes the younger packets of
-// that QP; a packet of a disabled or failed QP flushes its whole message instead.
+// Window pipeline C2 to C5 for packets, message flushes and configuration operations.
+// C2 reads the context and base words, C3 overlays the write history on the macro data, C4 checks the window,
+// assigns PSN and MSN and takes the path, and C5 writes the context and outstanding bit, updates the
+// completion buffer and pushes the descriptor into the slot reserved at the pick. Back-to-back packets of one
+// QP take the context that C5 is writing, the one one-cycle loop here. A failed check parks the QP and
+// squashes its younger packets, and a packet of a disabled or failed QP flushes its whole message.
 module txs_window
   import txs_pkg::*;
 (
@@ -165,11 +164,11 @@ module txs_window
 
   logic c4_forward;
   context_t context_now;
-  logic [PSN_WIDTH-1:0] difference_forward;
-  logic [PSN_WIDTH-1:0] difference_read;
-  logic [PSN_WIDTH-1:0] difference;
+  logic [1:0] outcome_forward;
+  logic [1:0] outcome_read;
   logic negative;
   logic in_window;
+  logic [PSN_WIDTH-1:0] psn_plus_one;
   logic c4_packet;
   logic pass;
   logic park;
@@ -227,7 +226,7 @@ module txs_window
   assign c2_squash = check_fail & (c4_qp_q == c2_qp_q) & ~c2_config_q;
 
   assign pick_enable = ~stop_pick & ~c2_stall & ~config_issue;
-  assign descriptor_reserve = pick_valid & ~pick_flush;
+  assign descriptor_reserve = pick_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -323,14 +322,21 @@ module txs_window
     c4_outstanding_q <= (c3_address_q[2:0] == OFFSET_OUTSTANDING_HIGH) ? c3_bitmap[63:32] : c3_bitmap[31:0];
   end
 
-  // C4 window check, with the context that C5 writes for the same QP
+  // C4 window check, with the context that C5 writes for the same QP; both candidates are checked at once
+  // and the choice is made on the results, so the next-PSN loop is a compare, an increment and a mux
+  function automatic logic [1:0] window_check(input logic [PSN_WIDTH-1:0] psn);
+    logic [PSN_WIDTH-1:0] difference;
+    difference = psn - c4_base_q.base;
+    return {difference[PSN_WIDTH-1],
+            ~difference[PSN_WIDTH-1] & (difference[PSN_WIDTH-2:WINDOW_WIDTH] == '0) & (difference[WINDOW_WIDTH-1:0] < c4_window_q)};
+  endfunction
+
   assign c4_forward = c4_same_qp_q & c5_context_write_q;
   assign context_now = c4_forward ? c5_context_q : c4_context_q;
-  assign difference_forward = c5_context_q.next_psn - c4_base_q.base;
-  assign difference_read = c4_context_q.next_psn - c4_base_q.base;
-  assign difference = c4_forward ? difference_forward : difference_read;
-  assign negative = difference[PSN_WIDTH-1];
-  assign in_window = ~negative & (difference[PSN_WIDTH-2:WINDOW_WIDTH] == '0) & (difference[WINDOW_WIDTH-1:0] < c4_window_q);
+  assign outcome_forward = window_check(c5_context_q.next_psn);
+  assign outcome_read = window_check(c4_context_q.next_psn);
+  assign {negative, in_window} = c4_forward ? outcome_forward : outcome_read;
+  assign psn_plus_one = c4_forward ? c5_context_q.next_psn + PSN_WIDTH'(1) : c4_context_q.next_psn + PSN_WIDTH'(1);
 
   assign c4_packet = c4_valid_q & ~c4_flush_q & ~c4_config_q;
   assign packet_flush = c4_packet & (~context_now.enabled | context_now.error | negative);
@@ -374,7 +380,7 @@ module txs_window
   always_comb begin
     context_next = context_now;
     if (pass) begin
-      context_next.next_psn = context_now.next_psn + PSN_WIDTH'(1);
+      context_next.next_psn = psn_plus_one;
       context_next.packets_left = read_last_index - c4_index_q;
     end
     if (flushed) begin
