@@ -176,6 +176,11 @@ package txs_model_pkg;
     bit strict_rate;
     longint round_trip_sum;
     longint round_trip_count;
+    longint paths_predicted;
+    longint latency_checked;
+    longint latency_worst;
+    longint wakes_checked;
+    longint wake_worst;
 
     function new();
       for (int q = 0; q < QPS; q++) epoch[q] = 0;
@@ -188,6 +193,11 @@ package txs_model_pkg;
       strict_rate = 0;
       round_trip_sum = 0;
       round_trip_count = 0;
+      paths_predicted = 0;
+      latency_checked = 0;
+      latency_worst = 0;
+      wakes_checked = 0;
+      wake_worst = 0;
       reset_core();
     endfunction
 
@@ -580,6 +590,7 @@ package txs_model_pkg;
       if (spray_exact) begin
         int expected_path;
         expected_path = spray_next();
+        paths_predicted++;
         if (path != expected_path)
           problem = $sformatf("descriptor qp %0d psn %06h on path %0d, spray rule gives path %0d", q, d[33:10], path, expected_path);
       end
@@ -587,11 +598,19 @@ package txs_model_pkg;
         if (abs_psn >= edge_of(q, ready_now))
           problem = $sformatf("descriptor qp %0d psn %06h outside the window (base %06h, cwnd %0d, limit %0d)",
                               q, d[33:10], base_abs[q][23:0], cwnd[q], window_limit);
-        if (latency_checks && m.sent == 0 && now - m.accepted > DESC_LATENCY)
-          problem = $sformatf("first descriptor of qp %0d msn %0d %0d cycles after its work request", q, m.msn, now - m.accepted);
-        if (wake_deadline[q] >= 0 && now > wake_deadline[q])
-          problem = $sformatf("qp %0d psn %06h sent %0d cycles after the ACK that opened its window",
-                              q, d[33:10], now - wake_deadline[q] + WAKE_LATENCY);
+        if (latency_checks && m.sent == 0) begin
+          latency_checked++;
+          if (now - m.accepted > latency_worst) latency_worst = now - m.accepted;
+          if (now - m.accepted > DESC_LATENCY)
+            problem = $sformatf("first descriptor of qp %0d msn %0d %0d cycles after its work request", q, m.msn, now - m.accepted);
+        end
+        if (wake_deadline[q] >= 0) begin
+          wakes_checked++;
+          if (now - wake_deadline[q] + WAKE_LATENCY > wake_worst) wake_worst = now - wake_deadline[q] + WAKE_LATENCY;
+          if (now > wake_deadline[q])
+            problem = $sformatf("qp %0d psn %06h sent %0d cycles after the ACK that opened its window",
+                                q, d[33:10], now - wake_deadline[q] + WAKE_LATENCY);
+        end
         wake_deadline[q] = -1;
         outstanding[q][abs_psn % 64] = 1'b1;
         next_abs[q]++;
@@ -737,8 +756,8 @@ package txs_model_pkg;
         wake_deadline[q] = now + WAKE_LATENCY;
     endfunction
 
-    // Whether the block has a packet it must be sending, for runs free of ACKs and config operations
-    function bit packet_due(longint now);
+    // A QP with a packet the block must be sending, or -1
+    function int due_qp(longint now);
       for (int i = 0; i < pending_qps.size(); i++) begin
         int q;
         q = pending_qps[i];
@@ -747,10 +766,10 @@ package txs_model_pkg;
           pending_qps.delete(i);
           i--;
         end else if (send_list[q][0].epoch == epoch[q] && window_open(q) && now - send_list[q][0].accepted >= DESC_LATENCY) begin
-          return 1;
+          return q;
         end
       end
-      return 0;
+      return -1;
     endfunction
 
     function bit idle();
