@@ -88,3 +88,28 @@ check-floorplan-fault: $(FLOW_DIR)/3_place.odb
 	    grep -q "^FAIL $$check:" $(FLOW_LOGS)/check_floorplan_fault.log || { echo "$$check not caught"; exit 1; }; \
 	done
 	@echo "check_floorplan caught: $(FLOORPLAN_FAULTS)"
+
+# ---------------------------------------------------------------------------
+# Protocol models (outside CI)
+# ---------------------------------------------------------------------------
+
+include models/model.mk
+
+# ---------------------------------------------------------------------------
+# Sign-off and CI
+# ---------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/wakarusa_txs.toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci signoff-ci signoff-early
+
+# Lock, design, bench and mutants on the sources
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
+
+# Constraints and taps on the placed database in every mode and corner
+signoff-early: $(FLOW_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+ci: signoff-ci flow-ci flow-ci-fault check-floorplan-fault signoff-early
