@@ -11,6 +11,7 @@ module txs_ingress
   input logic sweep_busy,
   input logic sweep_last,
   input logic completion_sent,
+  input logic completion_room,
 
   // west port
   input logic wr_valid,
@@ -44,9 +45,8 @@ module txs_ingress
   localparam int SLOTS = 3;
 
   logic [REQUEST_WIDTH-1:0] slot_q [SLOTS];
-  logic [1:0] write_pointer_q;
-  logic [1:0] read_pointer_q;
   logic [1:0] count_q;
+  logic [1:0] write_slot;
   logic ready_q;
   logic message_accepted_q;
   logic [8:0] in_flight_q;
@@ -63,10 +63,17 @@ module txs_ingress
   assign wr_ready = ready_q;
   assign accept = wr_valid & ready_q;
 
-  // skid buffer: with three slots, ready needs this cycle's transfer but not this cycle's decode
+  // skid buffer: the head always sits in slot 0, so the decode reads flops; with three slots, ready needs
+  // this cycle's transfer but not this cycle's decode
+  assign write_slot = count_q - 2'(pop);
+
   always_ff @(posedge clk) begin
-    if (accept) begin
-      slot_q[write_pointer_q] <= wr_data;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (accept & (write_slot == 2'(slot))) begin
+        slot_q[slot] <= wr_data;
+      end else if (pop & (slot < SLOTS - 1)) begin
+        slot_q[slot] <= slot_q[(slot < SLOTS - 1) ? slot + 1 : slot];
+      end
     end
   end
 
@@ -75,8 +82,6 @@ module txs_ingress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer_q <= '0;
-      read_pointer_q <= '0;
       count_q <= '0;
       ready_q <= 1'b0;
       message_accepted_q <= 1'b0;
@@ -84,21 +89,15 @@ module txs_ingress
     end else begin
       message_accepted_q <= accept & (wr_data[1:0] == KIND_MESSAGE);
       in_flight_q <= in_flight_q + 9'(message_accepted_q) - 9'(completion_sent);
-      if (accept) begin
-        write_pointer_q <= (write_pointer_q == 2'(SLOTS - 1)) ? '0 : write_pointer_q + 2'd1;
-      end
-      if (pop) begin
-        read_pointer_q <= (read_pointer_q == 2'(SLOTS - 1)) ? '0 : read_pointer_q + 2'd1;
-      end
       count_q <= count_q + 2'(accept) - 2'(pop);
-      ready_q <= (~sweep_busy | sweep_last) & ((count_q < 2'd2) | ((count_q == 2'd2) & ~accept)) & in_flight_room;
+      ready_q <= (~sweep_busy | sweep_last) & ((count_q < 2'd2) | ((count_q == 2'd2) & ~accept)) & in_flight_room & completion_room;
     end
   end
 
   // C1 decode
   assign head_valid = count_q != '0;
-  assign message = message_request_t'(slot_q[read_pointer_q]);
-  assign operation = config_request_t'(slot_q[read_pointer_q][$bits(config_request_t)-1:0]);
+  assign message = message_request_t'(slot_q[0]);
+  assign operation = config_request_t'(slot_q[0][$bits(config_request_t)-1:0]);
   assign head_config = (message.kind == KIND_CONFIG_WRITE) | (message.kind == KIND_CONFIG_READ);
 
   assign admit = head_valid & ~config_busy & (message.kind == KIND_MESSAGE) & table_has_free & completion_can_reserve;

@@ -112,6 +112,10 @@ module txs_message_table
   logic [ENTRIES-1:0] issue_done_quiet;
   logic [ENTRIES-1:0] predecessor_failing;
   logic [ENTRIES-1:0] predecessor_rewound;
+  logic [ENTRIES-1:0] has_predecessor_kept;
+  logic ready_admitted_quiet;
+  logic ready_admitted_failing;
+  logic ready_admitted_rewound;
   logic [ENTRIES-1:0] has_predecessor_next;
   logic [ENTRY_WIDTH-1:0] predecessor_next [ENTRIES];
   logic [COUNT_WIDTH-1:0] index_next [ENTRIES];
@@ -197,20 +201,33 @@ module txs_message_table
   end
 
   // the predecessor test is taken from next-state values so that the pick reads a flop; the check outcome
-  // arrives late, so it selects between precomputed results
+  // arrives late, so it selects between precomputed results, and an entry admitted now finds its
+  // predecessor through the one-hot tail match rather than through an encoded index
   assign finish_now = pick_one_hot & (is_last | flush_pending_q);
   assign issue_done_quiet = issue_done_q | finish_now;
+  assign ready_admitted_quiet = |(tail_match & issue_done_quiet);
+  assign ready_admitted_failing = |(tail_match & failing);
+  assign ready_admitted_rewound = |(tail_match & check_match_q);
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      predecessor_failing[entry] = predecessor_next[entry] == check_entry;
-      predecessor_rewound[entry] = check_match_q[predecessor_next[entry]];
-      if (check_fail & predecessor_failing[entry]) begin
-        ready_next[entry] = ~has_predecessor_next[entry] | ~check_park;
+      has_predecessor_kept[entry] = has_predecessor_q[entry] & ~(retire & (predecessor_q[entry] == finish_entry));
+      predecessor_failing[entry] = predecessor_q[entry] == check_entry;
+      predecessor_rewound[entry] = check_match_q[predecessor_q[entry]];
+      if (admit_one_hot[entry]) begin
+        if (ready_admitted_failing) begin
+          ready_next[entry] = ~check_park;
+        end else if (check_fail & ready_admitted_rewound) begin
+          ready_next[entry] = 1'b0;
+        end else begin
+          ready_next[entry] = ~admit_has_predecessor | ready_admitted_quiet;
+        end
+      end else if (check_fail & predecessor_failing[entry]) begin
+        ready_next[entry] = ~has_predecessor_kept[entry] | ~check_park;
       end else if (check_fail & predecessor_rewound[entry]) begin
-        ready_next[entry] = ~has_predecessor_next[entry];
+        ready_next[entry] = ~has_predecessor_kept[entry];
       end else begin
-        ready_next[entry] = ~has_predecessor_next[entry] | issue_done_quiet[predecessor_next[entry]];
+        ready_next[entry] = ~has_predecessor_kept[entry] | issue_done_quiet[predecessor_q[entry]];
       end
     end
   end

@@ -193,6 +193,7 @@ module txs_window
   logic c5_valid_q;
   logic c5_pass_q;
   logic c5_flushed_q;
+  logic c5_packet_flushed_q;
   logic c5_read_q;
   logic [15:0] c5_address_q;
   logic c5_control_q;
@@ -426,6 +427,7 @@ module txs_window
       c5_valid_q <= 1'b0;
       c5_pass_q <= 1'b0;
       c5_flushed_q <= 1'b0;
+      c5_packet_flushed_q <= 1'b0;
       c5_read_q <= 1'b0;
       c5_control_q <= 1'b0;
       c5_reserved_q <= 1'b0;
@@ -435,6 +437,7 @@ module txs_window
       c5_valid_q <= c4_valid_q;
       c5_pass_q <= pass;
       c5_flushed_q <= flushed;
+      c5_packet_flushed_q <= packet_flush;
       c5_read_q <= c4_valid_q & c4_config_q & ~c4_write_q;
       c5_control_q <= config_control;
       c5_reserved_q <= c4_reserved_q;
@@ -501,7 +504,8 @@ module txs_window
   assign record = c5_pass_q & c5_last_q & ~c5_first_q;
   assign record_index = completion_index;
   assign record_last_psn = c5_psn_q[7:0];
-  assign flush_index_valid = c5_flushed_q & ~c5_first_q;
+  // a started message flushed for QP_CONTROL was already marked by the QP flush in the completion buffer
+  assign flush_index_valid = c5_packet_flushed_q & ~c5_first_q;
   assign flush_index = completion_index;
 
   assign finish_entry = c5_entry_q;

@@ -207,6 +207,7 @@ module wakarusa_txs
     .sweep_busy(sweep_busy),
     .sweep_last(sweep_last),
     .completion_sent(completion_sent_q),
+    .completion_room(completion_can_reserve),
     .wr_valid(wr_valid),
     .wr_ready(wr_ready),
     .wr_data(wr_data[REQUEST_WIDTH-1:0]),
