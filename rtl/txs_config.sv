@@ -1,8 +1,8 @@
 // Configuration registers, event counters and the sequencing of configuration operations.
 // Once an operation reaches decode and both pipelines are empty, operations go down C2 to C5 at one per
 // cycle, with register writes and reads in C4 and QP state read in C2 and written in C5. A QP_CONTROL write
-// whose QP still has messages in the table waits while they are flushed through the pipeline in order.
-// Messages are decoded again once the last operation has left C4.
+// whose QP still has messages in the table waits in a register of its own while they are flushed through
+// the pipeline in order. Messages are decoded again once the last operation has left C4.
 module txs_config
   import txs_pkg::*;
 #(
@@ -15,6 +15,7 @@ module txs_config
   input logic head_valid,
   input logic head_write,
   input logic [15:0] head_address,
+  input logic [24:0] head_data,
   output logic take,
   output logic busy,
 
@@ -29,6 +30,9 @@ module txs_config
   output logic stop_ack,
   output logic flow,
   output logic issue,
+  output logic issue_write,
+  output logic [15:0] issue_address,
+  output logic [24:0] issue_data,
   output logic readback_reserve,
   output logic mark_flush,
   output logic [QP_WIDTH-1:0] mark_qp,
@@ -73,6 +77,10 @@ module txs_config
   localparam int COUNTERS = 6;
 
   state_t state_q;
+  logic deferred_q;
+  logic [15:0] deferred_address_q;
+  logic [24:0] deferred_data_q;
+  logic defer;
   logic head_qp_region;
   logic head_control;
   logic head_ready;
@@ -106,10 +114,10 @@ module txs_config
           end
         end
         FLOW: begin
-          if (!head_valid) begin
-            state_q <= LEAVE;
-          end else if (head_control & qp_present) begin
+          if (defer) begin
             state_q <= FLUSH_WAIT;
+          end else if (!deferred_q & !head_valid) begin
+            state_q <= LEAVE;
           end
         end
         FLUSH_WAIT: begin
@@ -122,9 +130,6 @@ module txs_config
             state_q <= IDLE;
           end
         end
-        default: begin
-          state_q <= IDLE;
-        end
       endcase
     end
   end
@@ -133,12 +138,34 @@ module txs_config
   assign busy = state_q != IDLE;
   assign stop_pick = (state_q == DRAIN) | flow;
   assign stop_ack = (state_q == DRAIN) | flow | (state_q == FLUSH_WAIT) | config_in_flight;
-  assign issue = flow & head_valid & ~(head_control & qp_present) & head_ready;
-  assign take = issue;
-  assign readback_reserve = issue & ~head_write;
+  // the head is taken without waiting for the table compare, which only decides where it goes
+  assign take = flow & ~deferred_q & head_valid & head_ready;
+  assign defer = take & head_control & qp_present;
+  assign issue = flow & (deferred_q | (take & ~(head_control & qp_present)));
+  assign issue_write = deferred_q | head_write;
+  assign issue_address = deferred_q ? deferred_address_q : head_address;
+  assign issue_data = deferred_q ? deferred_data_q : head_data;
+  assign readback_reserve = take & ~head_write;
 
-  // a QP_CONTROL write marks its QP in the table and in the completion buffer, whether it waits or not
-  assign mark_flush = flow & head_valid & head_control;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deferred_q <= 1'b0;
+    end else if (defer) begin
+      deferred_q <= 1'b1;
+    end else if (flow) begin
+      deferred_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (defer) begin
+      deferred_address_q <= head_address;
+      deferred_data_q <= head_data;
+    end
+  end
+
+  // a QP_CONTROL write marks its QP in the table and in the completion buffer when it is taken
+  assign mark_flush = take & head_control;
   assign mark_qp = head_address[12:3];
 
   assign register_write = apply & apply_write;

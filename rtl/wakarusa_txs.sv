@@ -65,6 +65,9 @@ module wakarusa_txs
   logic [24:0] config_data;
   logic config_flow;
   logic config_issue;
+  logic issue_write;
+  logic [15:0] issue_address;
+  logic [24:0] issue_data;
   logic config_in_flight;
   logic apply;
   logic apply_write;
@@ -114,7 +117,7 @@ module wakarusa_txs
   logic [COMPLETION_INDEX_WIDTH-1:0] completion_index;
 
   // banks
-  logic c2_valid;
+  logic c2_request;
   logic [QP_WIDTH-1:0] c2_qp;
   logic c2_packet;
   logic c2_config;
@@ -288,6 +291,7 @@ module wakarusa_txs
     .head_valid(config_valid),
     .head_write(config_write),
     .head_address(config_address),
+    .head_data(config_data),
     .take(config_take),
     .busy(config_busy),
     .pipe_empty(pipe_empty),
@@ -300,6 +304,9 @@ module wakarusa_txs
     .stop_ack(stop_ack),
     .flow(config_flow),
     .issue(config_issue),
+    .issue_write(issue_write),
+    .issue_address(issue_address),
+    .issue_data(issue_data),
     .readback_reserve(readback_reserve),
     .mark_flush(mark_flush),
     .mark_qp(mark_qp),
@@ -340,9 +347,9 @@ module wakarusa_txs
     .pick_flush(pick_flush),
     .descriptor_reserve(descriptor_reserve),
     .config_issue(config_issue),
-    .config_write(config_write),
-    .config_address(config_address),
-    .config_data(config_data),
+    .config_write(issue_write),
+    .config_address(issue_address),
+    .config_data(issue_data),
     .config_in_flight(config_in_flight),
     .apply(apply),
     .apply_write(apply_write),
@@ -350,7 +357,7 @@ module wakarusa_txs
     .apply_data(apply_data),
     .register_data(register_data),
     .pipe_empty(pipe_empty),
-    .c2_valid(c2_valid),
+    .c2_request(c2_request),
     .c2_qp(c2_qp),
     .c2_packet(c2_packet),
     .c2_config(c2_config),
@@ -415,7 +422,7 @@ module wakarusa_txs
     .scan_en(scan_en),
     .sweep_busy(sweep_busy),
     .sweep_last(sweep_last),
-    .c2_valid(c2_valid),
+    .c2_valid(c2_request),
     .c2_qp(c2_qp),
     .c2_packet(c2_packet),
     .c2_config(c2_config),
