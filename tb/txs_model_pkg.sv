@@ -167,8 +167,6 @@ package txs_model_pkg;
     int in_flight;
     int in_flight_peak;
     int next_id;
-    longint messages_accepted;
-    longint completions;
 
     // Checks switched on by the test in phases that meet their conditions
     bit latency_checks;
@@ -185,8 +183,6 @@ package txs_model_pkg;
     function new();
       for (int q = 0; q < QPS; q++) epoch[q] = 0;
       next_id = 0;
-      messages_accepted = 0;
-      completions = 0;
       in_flight_peak = 0;
       latency_checks = 0;
       wake_checks = 0;
@@ -340,7 +336,6 @@ package txs_model_pkg;
       m.last_abs = -1;
       msn[q] = (msn[q] + 1) & 16'hFFFF;
       cpl_list[q].push_back(m);
-      messages_accepted++;
       in_flight++;
       open_messages++;
       if (in_flight > in_flight_peak) in_flight_peak = in_flight;
@@ -678,7 +673,6 @@ package txs_model_pkg;
       round_trip_sum += now - m.accepted;
       round_trip_count++;
       in_flight--;
-      completions++;
       return "";
     endfunction
 
@@ -697,15 +691,15 @@ package txs_model_pkg;
       path = int'(a[70:66]);
 
       if (path < NUM_PATHS) begin
-        int earlier;
+        int share;
         int difference;
-        earlier = share_of(path);
+        share = share_of(path);
         if (a[71]) begin
           if (level[path] < 7) level[path]++;
         end else begin
           if (level[path] > 0) level[path]--;
         end
-        if (share_of(path) != earlier) spray_exact = 0;
+        if (share_of(path) != share) spray_exact = 0;
         difference = int'(a[87:72]) - delay_estimate[path];
         delay_estimate[path] = delay_estimate[path] + (difference >>> 3);
       end
@@ -784,13 +778,6 @@ package txs_model_pkg;
         if (send_list[q].size() != 0 && (send_list[q][0].epoch != epoch[q] || window_open(q))) return 0;
       end
       return 1;
-    endfunction
-
-    function int unsent_packets(int q);
-      int count;
-      count = 0;
-      foreach (send_list[q][i]) count += send_list[q][i].packets - send_list[q][i].sent;
-      return count;
     endfunction
 
   endclass

@@ -79,7 +79,6 @@ package txs_network_pkg;
 
     arrival_t wheel[WHEEL][$];
     int in_network;
-    longint acks_built;
     string trouble;
 
     function new(txs_random source);
@@ -92,7 +91,6 @@ package txs_network_pkg;
       skew_path = -1;
       harmless = 0;
       auto_ack = 1;
-      acks_built = 0;
       trouble = "";
     endfunction
 
@@ -209,7 +207,6 @@ package txs_network_pkg;
       end
       selective = received[q][32:1];
       filler = rng.filler();
-      acks_built++;
       return ack_word(q, cumulative[q], selective, path, ecn, 16'(last_delay[q] * 4 + rng.below(8)), filler[39:0]);
     endfunction
 

@@ -603,10 +603,6 @@ module wakarusa_txs_tb;
     model.spray_exact = 1'b1;
   endtask
 
-  function automatic longint descriptors_on(int p);
-    return path_count[p];
-  endfunction
-
   task automatic measure(int window, output int permille);
     longint start;
     start = desc_count;
@@ -651,13 +647,13 @@ module wakarusa_txs_tb;
   endfunction
 
   // Shares of the last window of packets against the spray rule, within two refills of each path
-  task automatic check_shares(longint earlier[NUM_PATHS], string phase);
+  task automatic check_shares(longint counted[NUM_PATHS], string phase);
     longint total;
     int sum;
     total = 0;
     sum = 0;
     for (int p = 0; p < NUM_PATHS; p++) begin
-      total += path_count[p] - earlier[p];
+      total += path_count[p] - counted[p];
       sum += model.share_of(p);
     end
     for (int p = 0; p < NUM_PATHS; p++) begin
@@ -665,7 +661,7 @@ module wakarusa_txs_tb;
       longint seen;
       longint slack;
       expected = total * model.share_of(p) / sum;
-      seen = path_count[p] - earlier[p];
+      seen = path_count[p] - counted[p];
       slack = 2 * model.share_of(p) + 2;
       $display("%s: path %0d carried %0d of %0d packets, share rule gives %0d", phase, p, seen, total, expected);
       if (seen > expected + slack || seen + slack < expected)
@@ -717,6 +713,7 @@ module wakarusa_txs_tb;
   // Conflict-free traffic: latency, one descriptor per cycle, one QP on consecutive cycles, A,B,A forwarding
   task automatic run_pipeline();
     int qps[$];
+    int lengths[$];
     int a;
     int b;
     int c;
@@ -730,8 +727,13 @@ module wakarusa_txs_tb;
     wait_taken(200);
     cycles(30);
 
-    // Lone messages, each within 9 cycles
+    // Lone messages, each within 9 cycles, with lengths at the packet boundaries
     model.latency_checks = 1'b1;
+    lengths = '{0, 1, 4095, 4096, 4097, 8192, 12287, 100};
+    foreach (lengths[i]) begin
+      message(qps[rng.below(64)], lengths[i]);
+      cycles(20);
+    end
     for (int i = 0; i < 16; i++) begin
       message(qps[rng.below(64)], (i % 4 == 0) ? 3 * mtu_now() : rng.below(mtu_now()));
       cycles(20);
@@ -806,7 +808,6 @@ module wakarusa_txs_tb;
     int qps[$];
     int lone;
     int windows[$];
-    longint started;
     max_cycles = 30000;
     start_block();
     write_reg(REG_CWND_INIT, 64);
@@ -863,7 +864,6 @@ module wakarusa_txs_tb;
     for (int i = 0; i < 4; i++) message(qps[6], 32 * 512);
     cycles(90);
     write_reg(REG_WINDOW_LIMIT, 3);
-    started = cycle;
     cycles(300);
     write_reg(REG_WINDOW_LIMIT, 64);
     wait_idle(4000);
@@ -1005,6 +1005,11 @@ module wakarusa_txs_tb;
         fail($sformatf("streaming rate %0d per 1000 cycles with one ACK per %0d packets, below 900", permille, pace[i]));
       wait_idle(3000);
     end
+
+    // One message of 700 packets, so that the packet index passes 8 bits
+    receiver.ack_every = 2;
+    message(qps[0], 700 * 512 - 33);
+    wait_idle(3000);
     audit(qps);
     pass();
   endtask
@@ -1136,7 +1141,7 @@ module wakarusa_txs_tb;
   task automatic run_paths();
     int qps[$];
     int weights[NUM_PATHS];
-    longint earlier[NUM_PATHS];
+    longint counted[NUM_PATHS];
     max_cycles = 40000;
     start_block();
     write_reg(REG_CWND_INIT, 64);
@@ -1154,27 +1159,27 @@ module wakarusa_txs_tb;
 
     // Every ACK names path 9: the spray sequence stays exact and even
     generate_on = 1'b1;
-    for (int p = 0; p < NUM_PATHS; p++) earlier[p] = path_count[p];
+    for (int p = 0; p < NUM_PATHS; p++) counted[p] = path_count[p];
     cycles(1500);
     if (!model.spray_exact) fail("spray prediction lost with levels at 0");
-    check_shares(earlier, "ACKs naming path 9");
+    check_shares(counted, "ACKs naming path 9");
 
     // New weights in mid-traffic
     weights = '{8, 1, 1, 4, 1, 1, 1, 1, 2, 1, 1, 1, 1, 1, 1, 1};
     for (int p = 0; p < NUM_PATHS; p++) write_reg(REG_PATH_WEIGHT + 16'(p), weights[p]);
     cycles(150);
-    for (int p = 0; p < NUM_PATHS; p++) earlier[p] = path_count[p];
+    for (int p = 0; p < NUM_PATHS; p++) counted[p] = path_count[p];
     cycles(2000);
-    check_shares(earlier, "weights 8,1,1,4,...");
+    check_shares(counted, "weights 8,1,1,4,...");
 
     // Congestion reported on path 3 only
     receiver.skew_path = 3;
     receiver.ecn_permille[3] = 1000;
     cycles(300);
-    for (int p = 0; p < NUM_PATHS; p++) earlier[p] = path_count[p];
+    for (int p = 0; p < NUM_PATHS; p++) counted[p] = path_count[p];
     cycles(2000);
     if (model.level[3] != 7) fail("path 3 congestion level did not reach 7 in the model");
-    check_shares(earlier, "path 3 congested");
+    check_shares(counted, "path 3 congested");
 
     // Congestion clears
     receiver.ecn_permille[3] = 0;
@@ -1323,9 +1328,12 @@ module wakarusa_txs_tb;
     decoy_qp = qps.pop_back();
     lengths = '{5, 20, 1};
     foreach (lengths[i]) begin
+      longint sent;
       receiver.harmless = 1'b1;
       cycles(48);
+      sent = desc_count;
       rx_reset(lengths[i]);
+      if (desc_count == sent) fail("no descriptor sent while the rx side was in reset");
       receiver.harmless = 1'b0;
       receiver.recover(cycle);
       cycles(600);
