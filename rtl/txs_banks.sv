@@ -78,6 +78,7 @@ module txs_banks
   logic base_conflict;
   logic bitmap_conflict;
   logic conflict;
+  logic bank_conflict;
   logic c2_go;
   logic [QP_WIDTH-1:0] c3_qp_q;
   logic [TAG_WIDTH-1:0] a2_tag_q;
@@ -191,7 +192,12 @@ module txs_banks
                          & (c2_qp[2:0] == a1_qp[2:0])
                          & (c2_qp[QP_WIDTH-1:3] != a1_qp[QP_WIDTH-1:3]);
   assign conflict = base_conflict | bitmap_conflict;
-  assign c2_stall = conflict & a1_urgent;
+
+  // an ACK that has waited two cycles takes the ports when the bank indices alone conflict, which keeps
+  // the history compare off the stall and pick paths at the cost of a rare needless stall
+  assign bank_conflict = ((c2_qp[2:1] == a1_qp[2:1]) | (c2_qp[2:0] == a1_qp[2:0]))
+                       & (c2_qp[QP_WIDTH-1:3] != a1_qp[QP_WIDTH-1:3]);
+  assign c2_stall = c2_valid & a1_valid & a1_urgent & bank_conflict;
   assign c2_go = c2_valid & ~c2_stall;
   assign a1_go = a1_valid & (~conflict | a1_urgent);
 
