@@ -23,28 +23,28 @@ runs are named by their plusarg, flow runs by their make target.
        write has settled and, at C4, no longer finds it in C5, so both get the same PSN.
      - high
      - Write history of the last four context and base writes, overlaid on the read data.
-     - pipeline model, ``+test=conflict_free`` (A,B,A and A,B,C,A, macro model unknown on a
+     - pipeline model, ``+test=pipeline`` (A,B,A and A,B,C,A, macro model unknown on a
        same-edge read)
    * - R2
      - Two ACKs of one QP two cycles apart: the second reads base 0 before the first writes 20,
        and an older cumulative 15 then moves the base back.
      - high
      - Same history at A2 and A3. Cumulative PSNs below the base are dropped.
-     - pipeline model, ``+test=ack_cases``
+     - pipeline model, ``+test=acks``
    * - R3
      - M1 fails at PSN 12 while M2 of the same QP is in C3. M2 is squashed but not parked, takes
        PSN 12 and completes before M1.
      - high
      - A failed check parks the whole QP. The completion entry is reserved at admission and taken
        when the first packet passes C5.
-     - message model, pipeline model, ``+test=window_park``
+     - message model, pipeline model, ``+test=window``
    * - R4
      - One QP streams with one ACK per 4 packets, each ACK hitting the base bank C2 reads:
        d + d/4 = 1, so 0.8.
      - high
      - History hits free the bank, reads of one base word are shared, set and clear of one bitmap
        row merge.
-     - ``+test=streaming_qp`` (one ACK per 2 and 4 packets, at least 0.9)
+     - ``+test=stream`` (one ACK per 2 and 4 packets, at least 0.9)
    * - R5
      - With ``desc_ready`` registered, ready falling in cycle 10 is seen in 11 and the output
        register is overwritten.
@@ -56,7 +56,7 @@ runs are named by their plusarg, flow runs by their make target.
        and nothing outstanding is left to wake the QP.
      - high
      - Wake-pending bit, set by a broadcast of the QP while its packets are in C2 to C5.
-     - pipeline model (this race), ``+test=window_park`` (windows 1 to 4, ACKs timed to the
+     - pipeline model (this race), ``+test=window`` (windows 1 to 4, ACKs timed to the
        check)
    * - R7
      - After a core reset alone, ``ack_ready`` rose during the sweep. A stale ACK with cumulative
@@ -64,37 +64,37 @@ runs are named by their plusarg, flow runs by their make target.
      - high
      - No ACK read until the sweep ends, every QP disabled after it, ACKs for disabled QPs dropped,
        a negative window difference puts the QP in error.
-     - ``+test=resets`` (core reset mid-traffic, stale ACKs, access in the first cycle after)
+     - ``+test=core_reset`` (core reset mid-traffic, stale ACKs, access in the first cycle after)
    * - R8
      - PSN 200 on path 2 and 201 on path 9, one ACK naming path 9 returns both credits there.
        Rare paths starve, spraying stops and the weight fix cannot enter.
      - high
      - Credit refills from the weights. The ACK's path moves only its congestion level. All-zero
        weights use path 0.
-     - ``+test=spray_shares`` (skewed ACK paths, weight change mid-traffic)
+     - ``+test=paths`` (skewed ACK paths, weight change mid-traffic)
    * - R9
      - cwnd 1 halves to 0 on ECN and no check passes again. Additive increase wraps 127 to 0.
      - medium
      - Clamp to 1 to 64.
-     - ``+test=ack_cases`` (both limits)
+     - ``+test=acks`` (both limits)
    * - R10
      - Write pointer 6, read pointer 5. ``rx_rst_n`` alone clears the write pointer and the core
        side reads words 6, 7 and on as new ACKs.
      - high
      - Pointers held through one domain's reset, the reader discards until they match, then
        acknowledges the flush.
-     - ``+test=resets`` (each reset alone mid-traffic, both together)
+     - ``+test=core_reset``, ``+test=rx_reset`` (each reset alone mid-traffic, both together)
    * - R11
      - 64 completion entries allow 64 messages per round trip: 0.9 with single-packet messages
        needs a round trip under 71 cycles.
      - high
      - 256 compact entries. The round-trip bound is stated in the integration notes.
-     - ``+test=completion_bound`` (at the bound, and beyond it with the stall)
+     - ``+test=inflight`` (at the bound, and beyond it with the stall)
    * - R12
      - One ACK per packet on the streaming QP's own bank gives 0.5.
      - high
      - As R4.
-     - ``+test=streaming_qp`` (one ACK per packet, see R20)
+     - ``+test=stream`` (one ACK per packet, see R20)
    * - R13
      - A 20 um north gap cannot hold the rx side: 1,170 padded scan flops need 460 of 672 um2.
      - medium
@@ -117,14 +117,14 @@ runs are named by their plusarg, flow runs by their make target.
        pick's own cycle make it 7.
      - low
      - Plan corrected, 2 cycles spare against 9.
-     - ``+test=latency``
+     - ``+test=pipeline``
    * - R17
      - ``cpl_ready`` held low: the ring holds 256, the completion queue 4 more and the input buffer
        2, so 262 messages lie between acceptance and completion at the ports. The interface
        specification says at most 256.
      - medium
      - Open. The specification should say 256 in the ring and 262 at the ports.
-     - ``+test=completion_bound`` (``cpl_ready`` low)
+     - ``+test=inflight`` (``cpl_ready`` low)
    * - R18
      - QP 7 loses a packet, so its cumulative ACK stops. Its message holds the ring's head, and
        255 later messages of other QPs fill the ring. ``wr_ready`` stays low for every QP and the
@@ -134,21 +134,21 @@ runs are named by their plusarg, flow runs by their make target.
      - Open. Proposed: reuse any released ring entry (keeping an age for the oldest-done search),
        have the queue-fetch block limit each QP's messages not yet completed, and state the limit
        in the specification. A core reset is the only recovery until then.
-     - ``+test=completion_bound`` (one stalled message, 256 behind it)
+     - ``+test=inflight`` (one stalled message, 256 behind it)
    * - R19
      - QPs 0 and 8 share a bitmap bank. While one issues, ACKs of the other conflict three cycles
        running and each costs a slot: ``k / (k + 1)``, 0.8 at one ACK per 4 packets.
      - medium
      - None in the block: one write port carries both writers. The 0.9 target holds for QPs spread
        over ``qp[2:0]``, which the integration notes ask for.
-     - ``+test=streaming_qp`` (bank-concentrated case, rate reported, at least 0.8)
+     - ``+test=stream`` (bank-concentrated case, rate reported, at least 0.8)
    * - R20
      - R12's run with one ACK per packet cannot reach 0.9: rx_clk carries at most 0.78 ACKs per
        core cycle, and a closed window follows the ACK rate.
      - low
      - The run asserts 0.9 at one ACK per 2 and 4 packets, and 0.70 (0.9 of 0.78) at one per
        packet.
-     - ``+test=streaming_qp``
+     - ``+test=stream``
    * - R21
      - The specification bounds an ACK to 8 cycles from transfer to leaving the synchroniser. A
        burst of ACKs that each wait two cycles for a bank, or a configuration operation draining
@@ -156,7 +156,7 @@ runs are named by their plusarg, flow runs by their make target.
      - low
      - Open. The specification should add the conditions (empty queue, no bank wait, no
        configuration operation).
-     - ``+test=latency``, ``+test=ack_cases``
+     - ``+test=pipeline``, ``+test=acks``
    * - R22
      - ``core_rst_n`` low in cycle 100 with ``wr_valid`` high: ``wr_ready`` still shows its flop and
        the request transfers, then is lost. ``ack_ready`` stays high up to one core and three rx
@@ -164,7 +164,7 @@ runs are named by their plusarg, flow runs by their make target.
      - medium
      - Open. The specification should give the cycles (ports idle from the second reset cycle,
        such ACKs discarded) and let an rx reset discard or process ACKs accepted just before it.
-     - ``+test=resets``
+     - ``+test=core_reset``, ``+test=rx_reset``
    * - R23
      - The plan registers ``desc_ready`` and ``cpl_ready``. A descriptor taken in cycle 10 would
        still be shown in cycle 11 and be taken twice.
@@ -191,20 +191,21 @@ runs are named by their plusarg, flow runs by their make target.
      - medium
      - A pointer clears while its own reset and the other domain's synchronised reset flag are both
        asserted. The integration notes ask for an overlap of 8 rx_clk cycles.
-     - four-state reset simulation, ``+test=resets`` (both together)
+     - four-state reset simulation, ``+test=core_reset``, ``+test=rx_reset`` (both together)
    * - R27
      - QP 5 at next PSN 20 is re-enabled with first PSN 0. A late ACK with cumulative 15 lies in
        range, moves the base past the next PSN, and the QP enters its error state.
      - low
      - None in the block, since an ACK carries no epoch. The integration notes ask for a first PSN
        above the old next PSN, so that stale ACKs drop by range.
-     - ``+test=qp_flush_error``
+     - ``+test=qp``
 
 Protocol models
 ---------------
 
-**Pending.** The protocol models report is being written, and each of its counterexamples and
-decisions gets a row here, numbered M1 onwards, with the bench run that it became.
+The protocol models report gives each case cycle by cycle. Every model variant named below drops
+one rule and is seen to fail. Where a bench case does not reach the exact cycle of the model's
+trace, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +217,57 @@ decisions gets a row here, numbered M1 onwards, with the bench run that it becam
      - Fix, or reason for none
      - Covered by
    * - M1
-     - pending
-     - pending
-     - pending
-     - pending
+     - Context written one cycle after the read (R1, A,B,A): the second packet of A reads next PSN before the first one's C5 write and takes the same PSN.
+     - high
+     - Context history applied at C4.
+     - pipeline model (``no_context_history`` caught), ``+test=pipeline`` (A,B,A)
+   * - M2
+     - Context read in the cycle of its write (R1, A,B,C,A): the read returns unknown data and a one-deep history has already lost the write.
+     - high
+     - History four deep.
+     - pipeline model (``short_context_history`` caught), ``+test=pipeline`` (A,B,C,A)
+   * - M3
+     - Base written one cycle after the window read: with window 1 the next packet parks although its ACK has opened the window.
+     - medium
+     - Base history applied at the window check.
+     - pipeline model (``no_window_base_history`` caught), ``+test=window`` (ACKs after 1 to 16 cycles). No bench case places the request at the exact cycle.
+   * - M4
+     - Two ACKs of one QP two cycles apart (R2): the older one reads the old base and moves the base back.
+     - high
+     - Base history at the ack unit, cumulative PSNs below the base dropped.
+     - pipeline model (``no_ack_history`` caught), ``+test=acks`` (back to back and 1 to 4 cycles apart, reordered)
+   * - M5
+     - QPs 2k and 2k+1 share a base word: a history tagged by QP misses the partner's write and the read of the whole word stays unknown.
+     - high
+     - Base history tagged by word and holding the whole word.
+     - pipeline model (``history_by_qp`` caught), ``+test=pipeline`` (A and B in one base word), ``+test=stream`` (two QPs of one base word)
+   * - M6
+     - Pick in the cycle of a park: the failing message's next packet, picked in that cycle, reaches C4 ahead of the rewound one.
+     - high
+     - The squash includes the pick of the park cycle.
+     - pipeline model (``no_pick_squash`` caught), ``+test=window`` (parking with several messages per QP). No bench case forces the exact three-cycle spacing.
+   * - M7
+     - Next message of a parked QP (R3) issues ahead of the blocked one and completes first.
+     - high
+     - Messages of one QP chained in arrival order.
+     - message and pipeline models (``no_arrival_order`` caught), ``+test=window``
+   * - M8
+     - Park in the cycle of the broadcast (R6): nothing is outstanding afterwards and the QP hangs.
+     - high
+     - Wake-pending bit.
+     - pipeline model (``no_wake_pending`` caught), ``+test=window`` (window 1, ACKs after 1 to 16 cycles)
+   * - M9
+     - An ACK older than the PSN space can land inside the window and acknowledge PSNs never sent.
+     - low
+     - None in the block. The integration notes bound an ACK's lifetime. The bench tests the range edge (64 taken, 65 dropped).
+     - message model, ``+test=acks`` (range edge)
+   * - M10
+     - A completion test that accepts any nonzero (base - last) releases a later message first.
+     - high
+     - Done when (base - last) mod 256 lies in 1 to 64.
+     - message model (``BOUNDED_DONE_TEST`` caught), ``+test=acks`` (selective ACK above a message boundary)
+   * - M11
+     - A stale ACK accepted below the next PSN leaves every window check failing: the QP hangs.
+     - high
+     - Error state at the next window check, messages flushed in MSN order.
+     - message model (``no_error_state`` caught), ``+test=qp``

@@ -761,13 +761,13 @@ Targets
      - sign-off port budgets
    * - Work request to descriptor valid
      - 9 cycles (7 by design)
-     - bench ``+test=latency``
+     - bench ``+test=pipeline``
    * - ACK out of the synchroniser to a visible base
      - 6 cycles (5 by design)
-     - bench ``+test=latency``
+     - bench ``+test=pipeline``
    * - One QP on consecutive cycles
      - required
-     - bench ``+test=streaming_qp``
+     - bench ``+test=stream``
    * - Sustained descriptor rate
      - 1 per cycle, at least 0.9 with bank conflicts
      - bench ``+test=workload`` (sign-off goal, 900 per 1000 cycles)
