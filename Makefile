@@ -12,7 +12,8 @@ YOSYS := yosys
 
 FLOW_DIR := build/flow
 FLOW_LOGS := $(FLOW_DIR)/logs
-FLOW_COMMON := flow/settings.tcl flow/kit.tcl
+FLOW_COMMON := flow/settings.tcl flow/settings/common.tcl flow/kit.tcl
+SETTINGS := flow/settings
 
 # RTL list, shared with design.json
 DESIGN_LIST = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("design.json"))[sys.argv[1]] or []))' $(1) 2>/dev/null)
@@ -24,7 +25,7 @@ RTL_INCLUDES ?= $(call DESIGN_LIST,inc)
 # Synthesis
 synth: $(FLOW_DIR)/1_synth.v
 
-$(FLOW_DIR)/1_synth.v: $(wildcard design.json) $(RTL_FILES) flow/synth.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/1_synth.v: $(wildcard design.json) $(RTL_FILES) flow/synth.tcl $(SETTINGS)/synth.tcl $(FLOW_COMMON)
 	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
 	mkdir -p $(FLOW_LOGS)
 	RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
@@ -33,29 +34,31 @@ $(FLOW_DIR)/1_synth.v: $(wildcard design.json) $(RTL_FILES) flow/synth.tcl $(FLO
 # Scan flop swap
 scan: $(FLOW_DIR)/2_1_scan.odb
 
-$(FLOW_DIR)/2_1_scan.odb: $(FLOW_DIR)/1_synth.v flow/scan.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/2_1_scan.odb: $(FLOW_DIR)/1_synth.v flow/scan.tcl $(SETTINGS)/scan.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_LOGS)/scan.log flow/scan.tcl
 
 # Floorplan
 floorplan: $(FLOW_DIR)/2_2_floorplan.odb
 
-$(FLOW_DIR)/2_2_floorplan.odb: $(FLOW_DIR)/2_1_scan.odb flow/floorplan.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/2_2_floorplan.odb: $(FLOW_DIR)/2_1_scan.odb flow/floorplan.tcl $(SETTINGS)/floorplan.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_LOGS)/floorplan.log flow/floorplan.tcl
 
 # Power grid and product-rule blockages
 grid: $(FLOW_DIR)/2_3_grid.odb
 
-$(FLOW_DIR)/2_3_grid.odb: $(FLOW_DIR)/2_2_floorplan.odb flow/grid.tcl flow/rules.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/2_3_grid.odb: $(FLOW_DIR)/2_2_floorplan.odb flow/grid.tcl flow/rules.tcl $(SETTINGS)/grid.tcl \
+    $(SETTINGS)/rules.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_LOGS)/grid.log flow/grid.tcl
 
 # Placement
 place: $(FLOW_DIR)/3_place.odb
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_3_grid.odb flow/place.tcl flow/rules.tcl constraints/func.sdc $(FLOW_COMMON)
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_3_grid.odb flow/place.tcl flow/rules.tcl constraints/func.sdc \
+    $(SETTINGS)/place.tcl $(SETTINGS)/rules.tcl $(SETTINGS)/synth.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_LOGS)/place.log flow/place.tcl
 
 # Figures, worst paths by unit and a picture of the placed design
-place-report: $(FLOW_DIR)/3_place.odb flow/report.tcl
+place-report: $(FLOW_DIR)/3_place.odb flow/report.tcl $(SETTINGS)/route.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_LOGS)/report.log flow/report.tcl
 	cat $(FLOW_DIR)/reports/place_summary.txt
 

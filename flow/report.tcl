@@ -119,7 +119,7 @@ foreach start [lrange [lsort -command {apply {{a b} {
     } else {
         set from [get_ports $start]
     }
-    set path_end [lindex [find_timing_paths -from $from -path_delay max -group_path_count 1] 0]
+    set path_end [lindex [find_timing_paths -from $from -path_delay max -group_path_count 1 -sort_by_slack] 0]
     puts $table [format "%-60s %7d %9.3f  %s" $start $paths [expr {[$path_end slack] * 1e9}] \
         [get_full_name [$path_end pin]]]
 }
@@ -127,6 +127,21 @@ close $table
 
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew} \
     -digits 1 > $report_dir/place_paths.txt
+
+# Static drop estimate
+# Default switching activity without a clock tree, every register file at 1.5 mW, fed over the
+# M9 pins. The kit gives M8 and M9 no resistance, so they take the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $macro_master} {
+        set_pdnsim_inst_power -inst [$inst getName] -power 1.5e-3
+    }
+}
+report_power > $report_dir/place_power.txt
+foreach net {VDD VSS} {
+    analyze_power_grid -net $net -voltage_file $report_dir/place_ir_$net.csv
+}
 
 # Trial global route for congestion, with the product-rule layers and blockages
 # The clock is still ideal, so its nets route as plain leaf nets here.

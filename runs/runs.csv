@@ -1,2 +1,4 @@
 run,rtl,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,utilisation_pct,record
 place-1,39eecbc and work tree,place,-0.456,-28.647,0.013,0,not run,16475.1,50.5,place-1.rst
+place-2,eeabe8c,place,-0.423,-62.803,0.013,0,not run,16077.5,51.0,place-2.rst
+place-3,eeabe8c,place,-0.423,-62.803,0.013,0,not run,16077.5,51.0,place-2.rst

@@ -1,0 +1,15 @@
+# Floorplan
+
+set utilisation_pct 50.0
+set aspect_ratio 2.0
+set core_margin 2.16
+set macro_groups {
+    context *context*
+    base    *base*
+    bitmap  *bitmap*
+}
+set macro_group_size {context 8 base 4 bitmap 8}
+set pin_channel 8.0
+set ack_gap 32.0
+set macro_halo 1.0
+set tap_distance 25.0

@@ -1,0 +1,3 @@
+# Routing
+
+set layer_adjustment 0.25
