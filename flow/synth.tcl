@@ -30,7 +30,9 @@ foreach unit $units {
 }
 
 # Generic synthesis, parallel-prefix adders instead of the kit's FA/HA map
-synth -top $design -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# -nordff keeps the address registers of small arrays out of the memory read ports, where they
+# would come back from memory mapping without their RTL names.
+synth -top $design -flatten -noabc -nordff -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
 
