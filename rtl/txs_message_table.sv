@@ -104,7 +104,9 @@ module txs_message_table
   logic [ENTRIES-1:0] is_last;
   logic [ENTRIES-1:0] eligible;
   logic [ENTRIES-1:0] upper;
+  logic [ENTRIES-1:0] choice;
   logic [ENTRIES-1:0] pick_one_hot;
+  logic has_free_q;
   logic park_block;
 
   logic [ENTRIES-1:0] issue_done_next;
@@ -138,7 +140,7 @@ module txs_message_table
   end
 
   // admission
-  assign has_free = ~&valid_q;
+  assign has_free = has_free_q;
   assign admit_one_hot = admit ? lowest_one(~valid_q) : '0;
   assign admit_has_predecessor = |tail_match;
   assign admit_predecessor = encode_entry(tail_match);
@@ -153,7 +155,8 @@ module txs_message_table
   // round-robin pick, starting above the last entry picked
   assign upper = eligible & round_robin_q;
   assign pick_valid = pick_enable & (|eligible);
-  assign pick_one_hot = !pick_enable ? '0 : (|upper) ? lowest_one(upper) : lowest_one(eligible);
+  assign choice = (|upper) ? lowest_one(upper) : lowest_one(eligible);
+  assign pick_one_hot = pick_enable ? choice : '0;
   assign pick_entry = encode_entry(pick_one_hot);
 
   always_comb begin
@@ -176,9 +179,10 @@ module txs_message_table
   // issue position and chain
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
+      has_predecessor_kept[entry] = has_predecessor_q[entry] & ~(retire & (predecessor_q[entry] == finish_entry));
       index_next[entry] = index_q[entry];
       issue_done_next[entry] = issue_done_q[entry];
-      has_predecessor_next[entry] = has_predecessor_q[entry] & ~(retire & (predecessor_q[entry] == finish_entry));
+      has_predecessor_next[entry] = has_predecessor_kept[entry];
       predecessor_next[entry] = predecessor_q[entry];
       if (admit_one_hot[entry]) begin
         index_next[entry] = '0;
@@ -211,7 +215,6 @@ module txs_message_table
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      has_predecessor_kept[entry] = has_predecessor_q[entry] & ~(retire & (predecessor_q[entry] == finish_entry));
       predecessor_failing[entry] = predecessor_q[entry] == check_entry;
       predecessor_rewound[entry] = check_match_q[predecessor_q[entry]];
       if (admit_one_hot[entry]) begin
@@ -236,11 +239,13 @@ module txs_message_table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= '0;
+      has_free_q <= 1'b0;
       round_robin_q <= '0;
     end else begin
       valid_q <= (valid_q & ~retiring) | admit_one_hot;
+      has_free_q <= ~&((valid_q & ~retiring) | admit_one_hot);
       if (pick_valid) begin
-        round_robin_q <= above_lowest(pick_one_hot);
+        round_robin_q <= above_lowest(choice);
       end
     end
   end

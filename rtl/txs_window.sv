@@ -160,7 +160,7 @@ module txs_window
   context_t c4_context_q;
   base_t c4_base_q;
   logic [31:0] c4_partner_q;
-  logic [PSN_WIDTH-1:0] c4_limit_q;
+  logic [WINDOW_WIDTH-1:0] c4_window_q;
   logic [31:0] c4_outstanding_q;
 
   logic c4_forward;
@@ -323,19 +323,17 @@ module txs_window
     c4_context_q <= c3_context;
     c4_base_q <= c3_base;
     c4_partner_q <= c3_partner;
-    c4_limit_q <= c3_base.base + PSN_WIDTH'((c3_base.cwnd < window_limit) ? c3_base.cwnd : window_limit);
+    c4_window_q <= (c3_base.cwnd < window_limit) ? c3_base.cwnd : window_limit;
     c4_outstanding_q <= (c3_address_q[2:0] == OFFSET_OUTSTANDING_HIGH) ? c3_bitmap[63:32] : c3_bitmap[31:0];
   end
 
   // C4 window check, with the context that C5 writes for the same QP; both candidates are checked at once
   // and the choice is made on the results, so the next-PSN loop is a compare, an increment and a mux
-  // the window end (base plus the smaller window) is added in C3, so each check is two sign tests
   function automatic logic [1:0] window_check(input logic [PSN_WIDTH-1:0] psn);
-    logic [PSN_WIDTH-1:0] from_base;
-    logic [PSN_WIDTH-1:0] from_end;
-    from_base = psn - c4_base_q.base;
-    from_end = psn - c4_limit_q;
-    return {from_base[PSN_WIDTH-1], ~from_base[PSN_WIDTH-1] & from_end[PSN_WIDTH-1]};
+    logic [PSN_WIDTH-1:0] difference;
+    difference = psn - c4_base_q.base;
+    return {difference[PSN_WIDTH-1],
+            (difference[PSN_WIDTH-1:WINDOW_WIDTH] == '0) & (difference[WINDOW_WIDTH-1:0] < c4_window_q)};
   endfunction
 
   assign c4_forward = c4_same_qp_q & c5_context_write_q;
