@@ -146,10 +146,11 @@ set_io_pin_constraint -region [format "top:%.3f-%.3f" $gap_lx $gap_ux] -group -o
     -pin_names [concat rx_clk rx_rst_n ack_valid [bus ack_data 128] ack_ready]
 set_io_pin_constraint -region [format "top:%.3f-%.3f" $corner_lx $core_ux] -group -order \
     -pin_names [concat cpl_valid [bus cpl_data 64] cpl_ready]
+# scan_en reaches every flop and clock gate, so it enters beside core_clk like a second clock.
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$centre - $pin_channel}] [expr {$centre + $pin_channel}]] \
-    -group -order -pin_names {core_clk core_rst_n}
+    -group -order -pin_names {core_clk core_rst_n scan_en}
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $core_lx $south_lx] -group -order \
-    -pin_names [concat scan_en [bus scan_in 16]]
+    -pin_names [bus scan_in 16]
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $south_ux $core_ux] -group -order \
     -pin_names [bus scan_out 16]
 place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] \
