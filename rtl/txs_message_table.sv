@@ -2,7 +2,8 @@
 // Messages of one QP are chained in arrival order through a predecessor pointer, and an entry may issue once
 // its predecessor has issued its last packet, so one QP can issue in consecutive cycles across messages. The
 // pick takes one packet per cycle in round-robin order and reads only flops. A failed window check rewinds
-// the QP's entries and blocks the failing one until a base broadcast for its QP.
+// the QP's entries, the issue positions a cycle later when none of them can be picked, and blocks the
+// failing one until a base broadcast for its QP.
 module txs_message_table
   import txs_pkg::*;
 (
@@ -33,6 +34,8 @@ module txs_message_table
 
   // failed window check in C4: park, or flush of a regular packet
   input logic [QP_WIDTH-1:0] c3_qp,
+  input logic [ENTRY_WIDTH-1:0] c3_entry,
+  output logic [COUNT_WIDTH-1:0] c3_last_index,
   input logic check_fail,
   input logic check_park,
   input logic [QP_WIDTH-1:0] check_qp,
@@ -45,7 +48,6 @@ module txs_message_table
   output logic [5:0] read_flags,
   output logic [31:0] read_handle,
   output logic [1:0] read_mtu,
-  output logic [COUNT_WIDTH-1:0] read_last_index,
   output logic [PACKET_LENGTH_WIDTH-1:0] read_last_length,
 
   // C5: keep the completion index, retire the message after its last packet
@@ -76,6 +78,11 @@ module txs_message_table
   logic [ENTRIES-1:0] has_predecessor_q;
   logic [ENTRIES-1:0] tail_q;
   logic [ENTRIES-1:0] check_match_q;
+  logic [ENTRIES-1:0] rewind_q;
+  logic park_q;
+  logic wake_q;
+  logic [ENTRY_WIDTH-1:0] park_entry_q;
+  logic [COUNT_WIDTH-1:0] park_index_q;
   logic [ENTRIES-1:0] round_robin_q;
   logic [ENTRY_WIDTH-1:0] predecessor_q [ENTRIES];
   logic [COUNT_WIDTH-1:0] index_q [ENTRIES];
@@ -173,8 +180,8 @@ module txs_message_table
   assign pick_flush = |(pick_one_hot & flush_pending_q);
   assign pick_last = |(pick_one_hot & is_last);
 
-  // a broadcast for the parking QP in the same cycle leaves it eligible
-  assign park_block = check_fail & check_park & ~(broadcast_valid & (broadcast_qp == check_qp));
+  // a broadcast for the parking QP in the same cycle unblocks it one cycle later, once its position is back
+  assign park_block = check_fail & check_park;
 
   // issue position and chain
   always_comb begin
@@ -189,24 +196,29 @@ module txs_message_table
         issue_done_next[entry] = 1'b0;
         has_predecessor_next[entry] = admit_has_predecessor;
         predecessor_next[entry] = admit_predecessor;
-      end else if (failing[entry]) begin
-        if (check_park) begin
-          index_next[entry] = check_index;
+      end else begin
+        if (park_q & (park_entry_q == ENTRY_WIDTH'(entry))) begin
+          index_next[entry] = park_index_q;
+        end else if (rewind_q[entry]) begin
+          index_next[entry] = '0;
+        end else if (pick_one_hot[entry]) begin
+          index_next[entry] = index_q[entry] + COUNT_WIDTH'(1);
         end
-        issue_done_next[entry] = ~check_park;
-      end else if (rewind[entry]) begin
-        index_next[entry] = '0;
-        issue_done_next[entry] = 1'b0;
-      end else if (pick_one_hot[entry]) begin
-        index_next[entry] = index_q[entry] + COUNT_WIDTH'(1);
-        issue_done_next[entry] = is_last[entry] | flush_pending_q[entry];
+        if (failing[entry]) begin
+          issue_done_next[entry] = ~check_park;
+        end else if (rewind[entry]) begin
+          issue_done_next[entry] = 1'b0;
+        end else if (pick_one_hot[entry]) begin
+          issue_done_next[entry] = is_last[entry] | flush_pending_q[entry];
+        end
       end
     end
   end
 
   // the predecessor test is taken from next-state values so that the pick reads a flop; the check outcome
   // arrives late, so it selects between precomputed results, and an entry admitted now finds its
-  // predecessor through the one-hot tail match rather than through an encoded index
+  // predecessor through the one-hot tail match rather than through an encoded index. A failed check holds
+  // the successors of the failing entry for a cycle, until their issue positions are rewound.
   assign finish_now = pick_one_hot & (is_last | flush_pending_q);
   assign issue_done_quiet = issue_done_q | finish_now;
   assign ready_admitted_quiet = |(tail_match & issue_done_quiet);
@@ -219,15 +231,13 @@ module txs_message_table
       predecessor_rewound[entry] = check_match_q[predecessor_q[entry]];
       if (admit_one_hot[entry]) begin
         if (ready_admitted_failing) begin
-          ready_next[entry] = ~check_park;
+          ready_next[entry] = 1'b0;
         end else if (check_fail & ready_admitted_rewound) begin
           ready_next[entry] = 1'b0;
         end else begin
           ready_next[entry] = ~admit_has_predecessor | ready_admitted_quiet;
         end
-      end else if (check_fail & predecessor_failing[entry]) begin
-        ready_next[entry] = ~has_predecessor_kept[entry] | ~check_park;
-      end else if (check_fail & predecessor_rewound[entry]) begin
+      end else if (check_fail & (predecessor_failing[entry] | predecessor_rewound[entry])) begin
         ready_next[entry] = ~has_predecessor_kept[entry];
       end else begin
         ready_next[entry] = ~has_predecessor_kept[entry] | issue_done_quiet[predecessor_q[entry]];
@@ -250,6 +260,23 @@ module txs_message_table
     end
   end
 
+  // the issue positions of a failed check, applied in the next cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_q <= 1'b0;
+      wake_q <= 1'b0;
+    end else begin
+      park_q <= check_fail & check_park;
+      wake_q <= check_fail & check_park & broadcast_valid & (broadcast_qp == check_qp);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    park_entry_q <= check_entry;
+    park_index_q <= check_index;
+    rewind_q <= rewind & ~failing & valid_q & ~admit_one_hot;
+  end
+
   always_ff @(posedge clk) begin
     issue_done_q <= issue_done_next;
     has_predecessor_q <= has_predecessor_next;
@@ -265,7 +292,7 @@ module txs_message_table
       end else begin
         if (park_block & failing[entry]) begin
           blocked_q[entry] <= 1'b1;
-        end else if ((broadcast_valid & compare_match[entry]) | unblock_all) begin
+        end else if ((broadcast_valid & compare_match[entry]) | unblock_all | (wake_q & (park_entry_q == ENTRY_WIDTH'(entry)))) begin
           blocked_q[entry] <= 1'b0;
         end
         if (mark_flush & compare_match[entry]) begin
@@ -324,7 +351,7 @@ module txs_message_table
   assign read_flags = flags_q[read_entry];
   assign read_handle = handle_q[read_entry];
   assign read_mtu = mtu_q[read_entry];
-  assign read_last_index = last_index_q[read_entry];
+  assign c3_last_index = last_index_q[c3_entry];
   assign read_last_length = last_length_q[read_entry];
   assign completion_index = completion_index_q[finish_entry];
 

@@ -61,12 +61,13 @@ module txs_window
   output logic [ENTRY_WIDTH-1:0] check_entry,
   output logic [COUNT_WIDTH-1:0] check_index,
   output logic [QP_WIDTH-1:0] c3_qp,
+  output logic [ENTRY_WIDTH-1:0] c3_entry,
+  input logic [COUNT_WIDTH-1:0] c3_last_index,
   output logic [ENTRY_WIDTH-1:0] read_entry,
   input logic [3:0] read_opcode,
   input logic [5:0] read_flags,
   input logic [31:0] read_handle,
   input logic [1:0] read_mtu,
-  input logic [COUNT_WIDTH-1:0] read_last_index,
   input logic [PACKET_LENGTH_WIDTH-1:0] read_last_length,
   output logic [ENTRY_WIDTH-1:0] finish_entry,
   output logic retire,
@@ -153,6 +154,7 @@ module txs_window
   logic [QP_WIDTH-1:0] c4_qp_q;
   logic [ENTRY_WIDTH-1:0] c4_entry_q;
   logic [COUNT_WIDTH-1:0] c4_index_q;
+  logic [COUNT_WIDTH-1:0] c4_packets_left_q;
   logic c4_write_q;
   logic [15:0] c4_address_q;
   logic [24:0] c4_data_q;
@@ -316,6 +318,7 @@ module txs_window
     c4_qp_q <= c3_qp_q;
     c4_entry_q <= c3_entry_q;
     c4_index_q <= c3_index_q;
+    c4_packets_left_q <= c3_last_index - c3_index_q;
     c4_write_q <= c3_write_q;
     c4_address_q <= c3_address_q;
     c4_data_q <= c3_data_q;
@@ -356,6 +359,7 @@ module txs_window
   assign check_entry = c4_entry_q;
   assign check_index = c4_index_q;
   assign c3_qp = c3_qp_q;
+  assign c3_entry = c3_entry_q;
   assign take = pass;
 
   assign msn_now = c4_first_q ? context_now.msn : context_now.msn - MSN_WIDTH'(1);
@@ -386,7 +390,7 @@ module txs_window
     context_next = context_now;
     if (pass) begin
       context_next.next_psn = psn_plus_one;
-      context_next.packets_left = read_last_index - c4_index_q;
+      context_next.packets_left = c4_packets_left_q;
     end
     if (flushed) begin
       context_next.packets_left = '0;

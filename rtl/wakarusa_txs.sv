@@ -108,7 +108,8 @@ module wakarusa_txs
   logic [5:0] read_flags;
   logic [31:0] read_handle;
   logic [1:0] read_mtu;
-  logic [COUNT_WIDTH-1:0] read_last_index;
+  logic [ENTRY_WIDTH-1:0] c3_entry;
+  logic [COUNT_WIDTH-1:0] c3_last_index;
   logic [PACKET_LENGTH_WIDTH-1:0] read_last_length;
   logic [ENTRY_WIDTH-1:0] finish_entry;
   logic retire;
@@ -256,6 +257,8 @@ module wakarusa_txs
     .pick_last(pick_last),
     .pick_flush(pick_flush),
     .c3_qp(c3_qp),
+    .c3_entry(c3_entry),
+    .c3_last_index(c3_last_index),
     .check_fail(check_fail),
     .check_park(check_park),
     .check_qp(check_qp),
@@ -266,7 +269,6 @@ module wakarusa_txs
     .read_flags(read_flags),
     .read_handle(read_handle),
     .read_mtu(read_mtu),
-    .read_last_index(read_last_index),
     .read_last_length(read_last_length),
     .finish_entry(finish_entry),
     .retire(retire),
@@ -374,6 +376,8 @@ module wakarusa_txs
     .c5_bitmap_data(c5_bitmap_data),
     .c5_bitmap_mask(c5_bitmap_mask),
     .c3_qp(c3_qp),
+    .c3_entry(c3_entry),
+    .c3_last_index(c3_last_index),
     .check_fail(check_fail),
     .check_park(check_park),
     .check_qp(check_qp),
@@ -384,7 +388,6 @@ module wakarusa_txs
     .read_flags(read_flags),
     .read_handle(read_handle),
     .read_mtu(read_mtu),
-    .read_last_index(read_last_index),
     .read_last_length(read_last_length),
     .finish_entry(finish_entry),
     .retire(retire),
