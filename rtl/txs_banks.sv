@@ -195,8 +195,7 @@ module txs_banks
 
   // an ACK that has waited two cycles takes the ports when the bank indices alone conflict, which keeps
   // the history compare off the stall and pick paths at the cost of a rare needless stall
-  assign bank_conflict = ((c2_qp[2:1] == a1_qp[2:1]) | (c2_qp[2:0] == a1_qp[2:0]))
-                       & (c2_qp[QP_WIDTH-1:3] != a1_qp[QP_WIDTH-1:3]);
+  assign bank_conflict = (c2_qp[2:1] == a1_qp[2:1]) & (c2_qp[QP_WIDTH-1:3] != a1_qp[QP_WIDTH-1:3]);
   assign c2_stall = c2_valid & a1_valid & a1_urgent & bank_conflict;
   assign c2_go = c2_valid & ~c2_stall;
   assign a1_go = a1_valid & (~conflict | a1_urgent);
