@@ -168,6 +168,9 @@ package txs_model_pkg;
     int in_flight_peak;
     int next_id;
 
+    // Whether the last descriptor taken belonged to messages flushed by a QP_CONTROL write
+    bit last_was_old;
+
     // Checks switched on by the test in phases that meet their conditions
     bit latency_checks;
     bit wake_checks;
@@ -184,6 +187,7 @@ package txs_model_pkg;
       for (int q = 0; q < QPS; q++) epoch[q] = 0;
       next_id = 0;
       in_flight_peak = 0;
+      last_was_old = 0;
       latency_checks = 0;
       wake_checks = 0;
       strict_rate = 0;
@@ -401,11 +405,17 @@ package txs_model_pkg;
       wake_deadline[q] = -1;
     endfunction
 
+    // Messages flushed by a QP_CONTROL write stay listed for their last descriptors but are not pending
     function bit pending_sends();
       for (int i = pending_qps.size() - 1; i >= 0; i--) begin
-        if (send_list[pending_qps[i]].size() != 0) return 1;
+        if (has_current(pending_qps[i])) return 1;
       end
       return 0;
+    endfunction
+
+    function txs_message first_current(int q);
+      foreach (send_list[q][i]) if (send_list[q][i].epoch == epoch[q]) return send_list[q][i];
+      return null;
     endfunction
 
     // Expected read-back, exact where the value cannot depend on timing or where the test says the block is quiet
@@ -467,10 +477,12 @@ package txs_model_pkg;
           if (!settled) r.mask = 32'h0100_0000;
         end
         1: begin
-          if (send_list[q].size() != 0 && send_list[q][0].epoch == epoch[q]) begin
+          txs_message head;
+          head = first_current(q);
+          if (head != null) begin
             // While a message is parked only its packets left are defined, and only once it has started
-            r.value = {16'(send_list[q][0].packets - send_list[q][0].sent), 16'd0};
-            r.mask = (send_list[q][0].sent > 0) ? 32'hFFFF_0000 : 32'h0;
+            r.value = {16'(head.packets - head.sent), 16'd0};
+            r.mask = (head.sent > 0) ? 32'hFFFF_0000 : 32'h0;
           end else begin
             r.value = {16'd0, msn[q][15:0]};
           end
@@ -576,6 +588,7 @@ package txs_model_pkg;
         return $sformatf("descriptor qp %0d psn %06h msn %0d index %0d with no packet of that QP due", q, d[33:10], d[54:39], d[89:74]);
       m = send_list[q][0];
       old = (m.epoch != epoch[q]);
+      last_was_old = old;
       abs_psn = old ? old_next_abs[q] : next_abs[q];
       if ((expected_descriptor(m, abs_psn) & PATH_MASK) != (d & PATH_MASK))
         return $sformatf("descriptor %032h, expected %032h (path aside)", d, expected_descriptor(m, abs_psn));
@@ -662,12 +675,6 @@ package txs_model_pkg;
       if (c[1:0] == CPL_FLUSHED && !m.flushed)
         return $sformatf("completion of qp %0d msn %0d flushed with the QP enabled", q, m.msn);
       void'(cpl_list[q].pop_front());
-      foreach (send_list[q][i]) begin
-        if (send_list[q][i] == m) begin
-          send_list[q].delete(i);
-          break;
-        end
-      end
       if (c[1:0] == CPL_FLUSHED) flushed_count++;
       close(m);
       round_trip_sum += now - m.accepted;
@@ -759,7 +766,7 @@ package txs_model_pkg;
           pending_flag[q] = 0;
           pending_qps.delete(i);
           i--;
-        end else if (send_list[q][0].epoch == epoch[q] && window_open(q) && now - send_list[q][0].accepted >= DESC_LATENCY) begin
+        end else if (has_current(q) && window_open(q) && now - first_current(q).accepted >= DESC_LATENCY) begin
           return q;
         end
       end
@@ -775,7 +782,7 @@ package txs_model_pkg;
       for (int i = 0; i < pending_qps.size(); i++) begin
         int q;
         q = pending_qps[i];
-        if (send_list[q].size() != 0 && (send_list[q][0].epoch != epoch[q] || window_open(q))) return 0;
+        if (has_current(q) && window_open(q)) return 0;
       end
       return 1;
     endfunction

@@ -109,6 +109,7 @@ module wakarusa_txs_tb;
   longint last_activity = 0;
   bit expect_path0 = 1'b0;
   int starved_cycles = 0;
+  longint old_descriptors = 0;
 
   // Handshake history
   bit prev_desc_valid = 1'b0;
@@ -153,8 +154,8 @@ module wakarusa_txs_tb;
     $display("FIGURE cycles %0d", cycle);
     $display("test %s: %0d work requests, %0d descriptors, %0d completions, %0d ACKs",
              test_name, wr_count, desc_count, cpl_count, acks_taken);
-    $display("checked: %0d paths predicted, %0d first-packet latencies (worst %0d), %0d window wake-ups (worst %0d)",
-             model.paths_predicted, model.latency_checked, model.latency_worst, model.wakes_checked, model.wake_worst);
+    $display("checked: %0d paths predicted, %0d first-packet latencies (worst %0d), %0d window wake-ups (worst %0d), %0d descriptors after a QP_CONTROL write",
+             model.paths_predicted, model.latency_checked, model.latency_worst, model.wakes_checked, model.wake_worst, old_descriptors);
     $display("since the last core reset: %0d bad requests, %0d ACKs dropped disabled, %0d out of range, %0d QP errors, %0d flushed",
              model.bad_requests, model.drops_disabled, model.drops_range, model.qp_errors, model.flushed_count);
     finished = 1'b1;
@@ -336,7 +337,8 @@ module wakarusa_txs_tb;
       if (problem != "") fail(problem);
       if (expect_path0 && desc_data[38:34] != 0)
         fail($sformatf("descriptor qp %0d psn %06h on path %0d with every weight 0", desc_data[9:0], desc_data[33:10], desc_data[38:34]));
-      receiver.send(cycle, int'(desc_data[9:0]), desc_data[33:10], int'(desc_data[38:34]));
+      if (model.last_was_old) old_descriptors++;
+      else receiver.send(cycle, int'(desc_data[9:0]), desc_data[33:10], int'(desc_data[38:34]));
       desc_count++;
       path_count[desc_data[37:34]]++;
       last_desc_cycle = cycle;
@@ -874,15 +876,17 @@ module wakarusa_txs_tb;
   // ACK rules: duplicates, stale, reordered, out of range, back to back, selective, congestion window limits
   task automatic run_acks();
     int qps[$];
+    int steps[$];
     int a;
     int b;
     int one;
     int full;
+    int halving;
     int idle_qp;
     max_cycles = 30000;
     start_block();
     write_reg(REG_MTU, 0);
-    pick_qps(4, qps);
+    pick_qps(5, qps);
     a = qps[0];
     b = a ^ 1;
     idle_qp = qps[3];
@@ -939,6 +943,19 @@ module wakarusa_txs_tb;
     wait_stalled(500);
     audit('{a, idle_qp});
 
+    // ECN halves at most once per window: 16 with base from 0, ACKs to 3, 16, 18, 24, 25 and 28
+    write_reg(REG_CWND_INIT, 16);
+    halving = qps[4];
+    enable_qp(halving, 24'd0);
+    message(halving, 60 * 512);
+    wait_stalled(500);
+    steps = '{3, 16, 18, 24, 25, 28, 31, 32};
+    foreach (steps[i]) begin
+      send_ack(halving, 24'(steps[i]), '0, 5, i < 4, 40);
+      wait_stalled(500);
+      audit('{halving});
+    end
+
     // ECN at a congestion window of 1
     write_reg(REG_CWND_INIT, 1);
     one = qps[1];
@@ -969,7 +986,7 @@ module wakarusa_txs_tb;
     // The rest acknowledged by the receiver
     receiver.coalesce = 4;
     drain_with_acks();
-    audit('{a, b, one, full});
+    audit('{a, b, one, full, halving});
     pass();
   endtask
 
@@ -1502,6 +1519,30 @@ module wakarusa_txs_tb;
     enable_qp(again, 24'h00_0040);
     message(again, 2 * 512);
     wait_idle(1000);
+    audit('{again});
+
+    // Enabled again while it streams: its ACKs stop first, so none meets the write
+    write_reg(REG_WINDOW_LIMIT, 64);
+    write_reg(REG_CWND_INIT, 64);
+    receiver.auto_ack = 1'b1;
+    receiver.set_delay(20, 0);
+    enable_qp(again, 24'h00_8000);
+    wait_taken(100);
+    cycles(10);
+    message(again, 40 * 512);
+    message(again, 300 * 512);
+    message(again, 1);
+    cycles(150);
+    receiver.stop_qp(again);
+    cycles(40);
+    write_reg(REG_QP + 16'(again * 8), {7'd0, 24'h45_6789, 1'b1});
+    wait_taken(100);
+    cycles(40);
+    receiver.start_qp(again, 24'h45_6789);
+    message(again, 5 * 512);
+    message(again, 3);
+    wait_idle(2000);
+    write_reg(REG_CWND_INIT, 16);
     audit('{again});
 
     // An ACK past the next PSN, with the QP idle
