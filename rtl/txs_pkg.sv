@@ -134,8 +134,28 @@ package txs_pkg;
     return above;
   endfunction
 
+  // lowest set bit, first in groups of four and then among the eight groups, so that no long chain is
+  // left for the mapper
   function automatic logic [ENTRIES-1:0] lowest_one(input logic [ENTRIES-1:0] vector);
-    return vector & ~above_lowest(vector);
+    logic [ENTRIES/4-1:0] group_any;
+    logic [ENTRIES/4-1:0] group_before;
+    logic [3:0] group;
+    logic [ENTRIES-1:0] result;
+    logic earlier;
+    for (int index = 0; index < ENTRIES / 4; index++) begin
+      group = vector[index*4 +: 4];
+      group_any[index] = |group;
+      result[index*4 +: 4] = group & ~{group[2:0] | {group[1:0], 1'b0} | {group[0], 2'b00}, 1'b0};
+    end
+    earlier = 1'b0;
+    for (int index = 0; index < ENTRIES / 4; index++) begin
+      group_before[index] = earlier;
+      earlier = earlier | group_any[index];
+    end
+    for (int index = 0; index < ENTRIES / 4; index++) begin
+      result[index*4 +: 4] = result[index*4 +: 4] & {4{~group_before[index]}};
+    end
+    return result;
   endfunction
 
   function automatic logic [ENTRY_WIDTH-1:0] encode_entry(input logic [ENTRIES-1:0] one_hot);
