@@ -155,6 +155,7 @@ package txs_model_pkg;
     longint edge_hold[QPS];
     longint hold_until[QPS];
     longint wake_deadline[QPS];
+    bit held[QPS];
     longint old_next_abs[QPS];
     longint old_grace[QPS];
     txs_message send_list[QPS][$];
@@ -233,6 +234,7 @@ package txs_model_pkg;
         edge_hold[q] = 0;
         hold_until[q] = -1;
         wake_deadline[q] = -1;
+        held[q] = 0;
         old_next_abs[q] = 0;
         old_grace[q] = -1;
         send_list[q].delete();
@@ -259,6 +261,11 @@ package txs_model_pkg;
 
     function bit window_open(int q);
       return next_abs[q] - base_abs[q] < window_of(q);
+    endfunction
+
+    // A parked QP waits for an ACK, even when a WINDOW_LIMIT write has opened its window
+    function bit can_issue(int q);
+      return has_current(q) && window_open(q) && !held[q];
     endfunction
 
     // Window edge, a PSN that no descriptor of the QP may reach
@@ -372,6 +379,7 @@ package txs_model_pkg;
           weight[p] = int'(data[7:0]);
         end
       end else if (address == REG_WINDOW_LIMIT) begin
+        for (int i = 0; i < QPS; i++) if (has_current(i) && !window_open(i)) held[i] = 1;
         window_limit = clamp_window(int'(data[6:0]));
         for (int i = 0; i < QPS; i++) if (enabled[i]) update_edge(i, ready_now);
       end else if (address == REG_MTU) begin
@@ -403,6 +411,7 @@ package txs_model_pkg;
       edge_hold[q] = 0;
       hold_until[q] = -1;
       wake_deadline[q] = -1;
+      held[q] = 0;
     endfunction
 
     // Messages flushed by a QP_CONTROL write stay listed for their last descriptors but are not pending
@@ -737,6 +746,7 @@ package txs_model_pkg;
         end
       end
       base_abs[q] = cumulative_abs;
+      if (delta != 0) held[q] = 0;
       update_edge(q, ready_now);
 
       foreach (cpl_list[q][i]) begin
@@ -766,7 +776,7 @@ package txs_model_pkg;
           pending_flag[q] = 0;
           pending_qps.delete(i);
           i--;
-        end else if (has_current(q) && window_open(q) && now - first_current(q).accepted >= DESC_LATENCY) begin
+        end else if (can_issue(q) && now - first_current(q).accepted >= DESC_LATENCY) begin
           return q;
         end
       end
@@ -782,7 +792,7 @@ package txs_model_pkg;
       for (int i = 0; i < pending_qps.size(); i++) begin
         int q;
         q = pending_qps[i];
-        if (has_current(q) && window_open(q)) return 0;
+        if (can_issue(q)) return 0;
       end
       return 1;
     endfunction
