@@ -119,6 +119,12 @@ foreach line [split $listing \n] {
 }
 verdict "$mode endpoints" $unconstrained "unconstrained endpoints besides $open_inputs open scan inputs"
 
+# A constraint fault case stops here, since the layout is checked with the flow's own SDC.
+if {[info exists ::env(SDC)]} {
+    puts "flow-ci $mode: $failed failed"
+    exit [expr {$failed > 0}]
+}
+
 # Supplies
 set block [ord::get_db_block]
 set loose {}
