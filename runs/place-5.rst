@@ -36,3 +36,10 @@ for each pair of units::
 Each of these runs through 18 to 24 cells. The clock tree at SS is expected to add a skew of up
 to the 80 ps limit, so the first two are the ones to watch. The flow gate and the floorplan
 check passed.
+
+Not checked
+-----------
+
+Hold with a built tree, routing, DRC and the drop at the typical corner were not run. The scan
+inputs are still open. Four flops in ``u_ack_fifo`` on rx_clk (``u_ack_fifo/_7831_`` among them)
+still come out of synthesis without their RTL names, although ``-nordff`` restored the others.
