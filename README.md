@@ -30,7 +30,7 @@ runs place-1 and place-2 from earlier commits (see `runs/runs.csv`).
 | Conflict-free rate | 1 per cycle | 1000 per 1000 | bench `+test=stream`, run ci-1 | met |
 | Work request to descriptor | at most 9 cycles | 7 | bench `+test=pipeline`, run ci-1 | met |
 | ACK out of the synchroniser to the window check | at most 6 cycles | 5 by design | bench `+test=window` (port-level bound) | met at the ports |
-| core_clk setup at SS, placed, ideal clocks | WNS 0, about -60 ps at placement | -28.7 ps, TNS -1.98 ns | run ci-1 | placement goal met, sign-off open |
+| core_clk setup at SS, placed, ideal clocks | WNS 0, about -60 ps at placement | +4 ps, TNS 0 | run place-5 (commit 2484441) | placement goal met, sign-off open |
 | Cells | about 50,000 (limit file: 100,000) | 113,772 after placement | run ci-1 | estimate corrected, see below |
 | Outline | 2:1 at 50% starting utilisation | 302.4 x 151.2 um die, 49.7% | run ci-1 | met, not frozen |
 | SLVT share | at most 35% | 14.4% | run ci-1 | met |
