@@ -108,6 +108,8 @@ package txs_model_pkg;
     bit done;
     bit flushed;
     bit closed;
+    bit open_at_accept;
+    longint deadline;
   endclass
 
   typedef struct {
@@ -155,6 +157,7 @@ package txs_model_pkg;
     longint edge_hold[QPS];
     longint hold_until[QPS];
     longint wake_deadline[QPS];
+    longint opened_at[QPS];
     bit held[QPS];
     longint old_next_abs[QPS];
     longint old_grace[QPS];
@@ -234,6 +237,7 @@ package txs_model_pkg;
         edge_hold[q] = 0;
         hold_until[q] = -1;
         wake_deadline[q] = -1;
+        opened_at[q] = -1000;
         held[q] = 0;
         old_next_abs[q] = 0;
         old_grace[q] = -1;
@@ -360,6 +364,11 @@ package txs_model_pkg;
         m.flushed = 1;
         close(m);
       end else begin
+        // The 9-cycle bound holds for a message that finds its QP idle and inside its window, once the
+        // ACK that opened the window has had its own 17 cycles
+        m.open_at_accept = next_abs[q] + unsent(q) - base_abs[q] < window_of(q);
+        m.deadline = now + DESC_LATENCY;
+        if (opened_at[q] + WAKE_LATENCY > m.deadline) m.deadline = opened_at[q] + WAKE_LATENCY;
         send_list[q].push_back(m);
         note_pending(q);
       end
@@ -420,6 +429,13 @@ package txs_model_pkg;
         if (has_current(pending_qps[i])) return 1;
       end
       return 0;
+    endfunction
+
+    function longint unsent(int q);
+      longint count;
+      count = 0;
+      foreach (send_list[q][i]) if (send_list[q][i].epoch == epoch[q]) count += send_list[q][i].packets - send_list[q][i].sent;
+      return count;
     endfunction
 
     function txs_message first_current(int q);
@@ -615,10 +631,10 @@ package txs_model_pkg;
         if (abs_psn >= edge_of(q, ready_now))
           problem = $sformatf("descriptor qp %0d psn %06h outside the window (base %06h, cwnd %0d, limit %0d)",
                               q, d[33:10], base_abs[q][23:0], cwnd[q], window_limit);
-        if (latency_checks && m.sent == 0) begin
+        if (latency_checks && m.sent == 0 && m.open_at_accept) begin
           latency_checked++;
           if (now - m.accepted > latency_worst) latency_worst = now - m.accepted;
-          if (now - m.accepted > DESC_LATENCY)
+          if (now > m.deadline)
             problem = $sformatf("first descriptor of qp %0d msn %0d %0d cycles after its work request", q, m.msn, now - m.accepted);
         end
         if (wake_deadline[q] >= 0) begin
@@ -700,6 +716,8 @@ package txs_model_pkg;
       bit [23:0] cumulative;
       bit [31:0] selective;
       bit was_open;
+      longint old_base;
+      int old_window;
       longint cumulative_abs;
       q = int'(a[9:0]);
       cumulative = a[33:10];
@@ -731,6 +749,8 @@ package txs_model_pkg;
       end
 
       was_open = has_current(q) && window_open(q);
+      old_base = base_abs[q];
+      old_window = window_of(q);
       cumulative_abs = base_abs[q] + delta;
       for (longint psn = base_abs[q]; psn < cumulative_abs; psn++) outstanding[q][psn % 64] = 1'b0;
       for (int i = 0; i < 32; i++) begin
@@ -763,6 +783,7 @@ package txs_model_pkg;
       end
 
       if (base_abs[q] > next_abs[q] && has_current(q) && !error[q]) enter_error(q);
+      if (!(next_abs[q] - old_base < old_window) && window_open(q)) opened_at[q] = now;
       if (wake_checks && !was_open && has_current(q) && window_open(q) && wake_deadline[q] < 0)
         wake_deadline[q] = now + WAKE_LATENCY;
     endfunction

@@ -225,13 +225,13 @@ module wakarusa_txs_tb;
   endfunction
 
   function automatic void send_ack(int qp, bit [23:0] cumulative, bit [31:0] selective = '0, int path = 20,
-                                   bit ecn = 1'b0, int delay = 100);
+                                   bit ecn = 1'b0, int delay = 100, longint not_before = 0);
     ack_item_t a;
     bit [177:0] filler;
     filler = rng.filler();
     a.data = ack_word(qp, cumulative, selective, path, ecn, 16'(delay), filler[39:0]);
     a.idle = 1'b0;
-    a.not_before = 0;
+    a.not_before = not_before;
     directed_acks.push_back(a);
   endfunction
 
@@ -545,6 +545,16 @@ module wakarusa_txs_tb;
     end
   endtask
 
+  task automatic wait_all_sent(int limit);
+    longint start;
+    start = cycle;
+    wait_taken(limit);
+    while (model.pending_sends() || cycle - last_desc_cycle < 20) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) fail("packets not sent in time");
+    end
+  endtask
+
   task automatic wait_stalled(int limit);
     longint start;
     start = cycle;
@@ -562,8 +572,16 @@ module wakarusa_txs_tb;
     wait_taken(limit);
     while (!model.idle() || !receiver.idle() || directed_acks.size() != 0 || ack_valid || cycle - last_ack_cycle < 40) begin
       @(posedge core_clk);
-      if (cycle - start > limit)
+      if (cycle - start > limit) begin
+        for (int q = 0; q < QPS; q++) begin
+          if (model.cpl_list[q].size() != 0)
+            $display("waiting: qp %0d msn %0d sent %0d of %0d, last psn %06h, base %06h, next %06h, done %0b flushed %0b",
+                     q, model.cpl_list[q][0].msn, model.cpl_list[q][0].sent, model.cpl_list[q][0].packets,
+                     model.cpl_list[q][0].last_abs[23:0], model.base_abs[q][23:0], model.next_abs[q][23:0],
+                     model.cpl_list[q][0].done, model.cpl_list[q][0].flushed);
+        end
         fail($sformatf("block did not drain: %0d messages in flight, %0d reads outstanding", model.in_flight, model.reads.size()));
+      end
     end
   endtask
 
@@ -795,6 +813,24 @@ module wakarusa_txs_tb;
     model.strict_rate = 1'b0;
     drain_with_acks();
     audit(qps[0:5]);
+
+    // A message right behind each kind of configuration operation keeps its 9 cycles
+    model.latency_checks = 1'b1;
+    for (int kind = 0; kind < 6; kind++) begin
+      case (kind)
+        0: write_reg(REG_WINDOW_LIMIT, 64);
+        1: write_reg(REG_MTU, 3);
+        2: write_reg(REG_CWND_INIT, 64);
+        3: write_reg(REG_PATH_WEIGHT + 5, 1);
+        4: read_reg(REG_DESCRIPTORS);
+        default: bad_request();
+      endcase
+      message(qps[10 + kind], 100);
+      wait_sent(200);
+      cycles(20);
+    end
+    model.latency_checks = 1'b0;
+    drain_with_acks();
     pass();
   endtask
 
@@ -827,6 +863,8 @@ module wakarusa_txs_tb;
     windows = '{1, 2, 4};
     foreach (windows[w]) begin
       write_reg(REG_WINDOW_LIMIT, windows[w]);
+      wait_taken(100);
+      cycles(20);
       for (int delay = 1; delay <= 16; delay++) begin
         receiver.set_delay(delay, 0);
         message(lone, 4 * 512);
@@ -835,7 +873,31 @@ module wakarusa_txs_tb;
       end
       wait_idle(1000);
     end
+
+    // A new message whose first check meets the ACK that opens the window, swept over 28 cycles
+    receiver.auto_ack = 1'b0;
+    model.latency_checks = 1'b1;
+    foreach (windows[w]) begin
+      write_reg(REG_WINDOW_LIMIT, windows[w]);
+      wait_taken(100);
+      cycles(20);
+      for (int offset = 0; offset < 28; offset++) begin
+        longint start;
+        message(lone, windows[w] * 512);
+        wait_sent(300);
+        cycles(4);
+        start = cycle;
+        send_ack(lone, base_of(lone) + 1, '0, 20, 1'b0, 100, start + 2);
+        while (cycle < start + offset) @(posedge core_clk);
+        message(lone, 100);
+        wait_all_sent(300);
+        send_ack(lone, next_of(lone));
+        wait_stalled(300);
+      end
+    end
+    model.latency_checks = 1'b0;
     model.wake_checks = 1'b0;
+    receiver.auto_ack = 1'b1;
 
     // Several QPs, several messages each, parking at window 4 with ACKs at random times
     write_reg(REG_WINDOW_LIMIT, 4);
@@ -1244,9 +1306,11 @@ module wakarusa_txs_tb;
     cycles(1500);
     desc_ready_permille = 1000;
     desc_low_until = cycle + 600;
+    $display("backpressure: desc_ready low from cycle %0d to %0d", cycle, desc_low_until);
     cycles(900);
     cpl_ready_permille = 1000;
     cpl_low_until = cycle + 1500;
+    $display("backpressure: cpl_ready low from cycle %0d to %0d", cycle, cpl_low_until);
     cycles(1800);
     $display("backpressure: peak %0d messages in flight", model.in_flight_peak);
     desc_ready_permille = -1;
