@@ -1,8 +1,9 @@
 // Configuration registers, event counters and the sequencing of configuration operations.
-// Once an operation reaches decode and both pipelines are empty, operations go down C2 to C5 at one per
-// cycle, with register writes and reads in C4 and QP state read in C2 and written in C5. A QP_CONTROL write
-// whose QP still has messages in the table waits in a register of its own while they are flushed through
-// the pipeline in order. Messages are decoded again once the last operation has left C4.
+// Once an operation reaches decode and both pipelines are empty, operations are taken at one per cycle: a
+// register write takes effect and a register read is sampled as it is taken, and QP state goes down C2 to
+// C5. A QP_CONTROL write whose QP still has messages in the table waits in a register of its own while they
+// are flushed through the pipeline in order. A message behind the operations is decoded as soon as it
+// reaches the head.
 module txs_config
   import txs_pkg::*;
 #(
@@ -36,13 +37,8 @@ module txs_config
   output logic readback_reserve,
   output logic mark_flush,
   output logic [QP_WIDTH-1:0] mark_qp,
-  output logic unblock_all,
 
-  // operation in C4
-  input logic apply,
-  input logic apply_write,
-  input logic [15:0] apply_address,
-  input logic [7:0] apply_data,
+  // register read of the operation taken now
   output logic [31:0] register_data,
 
   // registers
@@ -70,8 +66,7 @@ module txs_config
     IDLE,
     DRAIN,
     FLOW,
-    FLUSH_WAIT,
-    LEAVE
+    FLUSH_WAIT
   } state_t;
 
   localparam int COUNTERS = 6;
@@ -105,7 +100,7 @@ module txs_config
       unique case (state_q)
         IDLE: begin
           if (head_valid) begin
-            state_q <= DRAIN;
+            state_q <= (pipe_empty & ack_empty) ? FLOW : DRAIN;
           end
         end
         DRAIN: begin
@@ -117,7 +112,7 @@ module txs_config
           if (defer) begin
             state_q <= FLUSH_WAIT;
           end else if (!deferred_q & !head_valid) begin
-            state_q <= LEAVE;
+            state_q <= IDLE;
           end
         end
         FLUSH_WAIT: begin
@@ -125,17 +120,13 @@ module txs_config
             state_q <= DRAIN;
           end
         end
-        LEAVE: begin
-          if (!config_in_flight) begin
-            state_q <= IDLE;
-          end
-        end
       endcase
     end
   end
 
   assign flow = state_q == FLOW;
-  assign busy = state_q != IDLE;
+  // a message at the head is decoded in the cycle the flow ends
+  assign busy = (state_q != IDLE) & ~(flow & ~deferred_q & ~head_valid);
   assign stop_pick = (state_q == DRAIN) | flow;
   assign stop_ack = (state_q == DRAIN) | flow | (state_q == FLUSH_WAIT) | config_in_flight;
   // the head is taken without waiting for the table compare, which only decides where it goes
@@ -168,10 +159,9 @@ module txs_config
   assign mark_flush = take & head_control;
   assign mark_qp = head_address[12:3];
 
-  assign register_write = apply & apply_write;
-  assign unblock_all = register_write & (apply_address == ADDRESS_WINDOW_LIMIT);
+  assign register_write = take & head_write & ~head_qp_region;
 
-  // registers, written in C4
+  // registers, written as the operation is taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int path = 0; path < NUM_PATHS; path++) begin
@@ -182,18 +172,18 @@ module txs_config
       cwnd_init <= CWND_INIT_RESET;
     end else if (register_write) begin
       for (int path = 0; path < NUM_PATHS; path++) begin
-        if (apply_address == ADDRESS_PATH_WEIGHT + 16'(path)) begin
-          weights[path*8 +: 8] <= apply_data[7:0];
+        if (head_address == ADDRESS_PATH_WEIGHT + 16'(path)) begin
+          weights[path*8 +: 8] <= head_data[7:0];
         end
       end
-      if (apply_address == ADDRESS_WINDOW_LIMIT) begin
-        window_limit <= clamp_window(apply_data[6:0]);
+      if (head_address == ADDRESS_WINDOW_LIMIT) begin
+        window_limit <= clamp_window(head_data[6:0]);
       end
-      if (apply_address == ADDRESS_MTU) begin
-        mtu <= apply_data[1:0];
+      if (head_address == ADDRESS_MTU) begin
+        mtu <= head_data[1:0];
       end
-      if (apply_address == ADDRESS_CWND_INIT) begin
-        cwnd_init <= clamp_window(apply_data[6:0]);
+      if (head_address == ADDRESS_CWND_INIT) begin
+        cwnd_init <= clamp_window(head_data[6:0]);
       end
     end
   end
@@ -211,15 +201,15 @@ module txs_config
     end
   end
 
-  // register read-back in C4
-  assign path_select = apply_address[5:0];
+  // register read-back, sampled as the operation is taken
+  assign path_select = head_address[5:0];
   assign path_exists = path_select < 6'(NUM_PATHS);
 
   always_comb begin
     register_data = '0;
-    if (apply_address[15:8] == 8'h00) begin
+    if (head_address[15:8] == 8'h00) begin
       if (path_exists) begin
-        unique case ({apply_address[15:6], 6'd0})
+        unique case ({head_address[15:6], 6'd0})
           ADDRESS_PATH_WEIGHT: register_data = {24'd0, weights[path_select*8 +: 8]};
           ADDRESS_PATH_STATE: register_data = {delay_estimate[path_select*16 +: 16], credit[path_select*8 +: 8], 5'd0, level[path_select*3 +: 3]};
           ADDRESS_PATH_PACKETS: register_data = packets[path_select*32 +: 32];
@@ -227,7 +217,7 @@ module txs_config
         endcase
       end
     end else begin
-      unique case (apply_address)
+      unique case (head_address)
         ADDRESS_WINDOW_LIMIT: register_data = {25'd0, window_limit};
         ADDRESS_MTU: register_data = {30'd0, mtu};
         ADDRESS_CWND_INIT: register_data = {25'd0, cwnd_init};

@@ -65,7 +65,6 @@ module txs_message_table
   input logic config_compare,
   input logic mark_flush,
   input logic [QP_WIDTH-1:0] mark_qp,
-  input logic unblock_all,
   output logic qp_present,
   output logic flush_pending_any
 );
@@ -292,7 +291,7 @@ module txs_message_table
       end else begin
         if (park_block & failing[entry]) begin
           blocked_q[entry] <= 1'b1;
-        end else if ((broadcast_valid & compare_match[entry]) | unblock_all | (wake_q & (park_entry_q == ENTRY_WIDTH'(entry)))) begin
+        end else if ((broadcast_valid & compare_match[entry]) | (wake_q & (park_entry_q == ENTRY_WIDTH'(entry)))) begin
           blocked_q[entry] <= 1'b0;
         end
         if (mark_flush & compare_match[entry]) begin

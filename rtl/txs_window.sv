@@ -29,10 +29,6 @@ module txs_window
   input logic [15:0] config_address,
   input logic [24:0] config_data,
   output logic config_in_flight,
-  output logic apply,
-  output logic apply_write,
-  output logic [15:0] apply_address,
-  output logic [7:0] apply_data,
   input logic [31:0] register_data,
   output logic pipe_empty,
 
@@ -120,6 +116,8 @@ module txs_window
   logic c2_write_q;
   logic [15:0] c2_address_q;
   logic [24:0] c2_data_q;
+  logic [31:0] c2_register_q;
+  logic [WINDOW_WIDTH-1:0] c2_cwnd_init_q;
   logic c2_squash_early;
   logic c2_squash;
   logic c2_valid;
@@ -139,6 +137,8 @@ module txs_window
   logic c3_write_q;
   logic [15:0] c3_address_q;
   logic [24:0] c3_data_q;
+  logic [31:0] c3_register_q;
+  logic [WINDOW_WIDTH-1:0] c3_cwnd_init_q;
   logic c3_squash;
   base_t c3_base;
   logic [31:0] c3_partner;
@@ -158,6 +158,8 @@ module txs_window
   logic c4_write_q;
   logic [15:0] c4_address_q;
   logic [24:0] c4_data_q;
+  logic [31:0] c4_register_q;
+  logic [WINDOW_WIDTH-1:0] c4_cwnd_init_q;
   logic c4_same_word_q;
   context_t c4_context_q;
   base_t c4_base_q;
@@ -265,6 +267,8 @@ module txs_window
       c2_write_q <= config_write;
       c2_address_q <= config_address;
       c2_data_q <= config_data;
+      c2_register_q <= register_data;
+      c2_cwnd_init_q <= cwnd_init;
     end
   end
 
@@ -295,6 +299,8 @@ module txs_window
     c3_write_q <= c2_write_q;
     c3_address_q <= c2_address_q;
     c3_data_q <= c2_data_q;
+    c3_register_q <= c2_register_q;
+    c3_cwnd_init_q <= c2_cwnd_init_q;
   end
 
   // C4 registers
@@ -322,6 +328,8 @@ module txs_window
     c4_write_q <= c3_write_q;
     c4_address_q <= c3_address_q;
     c4_data_q <= c3_data_q;
+    c4_register_q <= c3_register_q;
+    c4_cwnd_init_q <= c3_cwnd_init_q;
     c4_same_word_q <= c3_qp_q[QP_WIDTH-1:1] == c4_qp_q[QP_WIDTH-1:1];
     c4_context_q <= c3_context;
     c4_base_q <= c3_base;
@@ -375,15 +383,11 @@ module txs_window
   assign config_partner = c4_qp_q[0] ? config_word[31:0] : config_word[63:32];
 
   assign control_base.enabled = c4_data_q[0];
-  assign control_base.cwnd = cwnd_init;
+  assign control_base.cwnd = c4_cwnd_init_q;
   assign control_base.base = c4_data_q[24:1];
 
   assign base_word_next = c4_qp_q[0] ? {control_base, config_partner} : {config_partner, control_base};
 
-  assign apply = c4_valid_q & c4_config_q;
-  assign apply_write = c4_write_q;
-  assign apply_address = c4_address_q;
-  assign apply_data = c4_data_q[7:0];
 
   // new context
   always_comb begin
@@ -412,7 +416,7 @@ module txs_window
 
   // read-back
   always_comb begin
-    readback_next = register_data;
+    readback_next = c4_register_q;
     if (c4_qp_region) begin
       unique case (c4_offset)
         OFFSET_CONTEXT_LOW: readback_next = {6'd0, context_now.error, context_now.enabled, context_now.next_psn};

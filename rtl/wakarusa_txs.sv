@@ -69,15 +69,10 @@ module wakarusa_txs
   logic [15:0] issue_address;
   logic [24:0] issue_data;
   logic config_in_flight;
-  logic apply;
-  logic apply_write;
-  logic [15:0] apply_address;
-  logic [7:0] apply_data;
   logic stop_pick;
   logic stop_ack;
   logic mark_flush;
   logic [QP_WIDTH-1:0] mark_qp;
-  logic unblock_all;
   logic qp_present;
   logic flush_pending_any;
   logic [NUM_PATHS*8-1:0] weights;
@@ -280,7 +275,6 @@ module wakarusa_txs
     .config_compare(config_flow),
     .mark_flush(mark_flush),
     .mark_qp(mark_qp),
-    .unblock_all(unblock_all),
     .qp_present(qp_present),
     .flush_pending_any(flush_pending_any)
   );
@@ -312,11 +306,6 @@ module wakarusa_txs
     .readback_reserve(readback_reserve),
     .mark_flush(mark_flush),
     .mark_qp(mark_qp),
-    .unblock_all(unblock_all),
-    .apply(apply),
-    .apply_write(apply_write),
-    .apply_address(apply_address),
-    .apply_data(apply_data),
     .register_data(register_data),
     .weights(weights),
     .window_limit(window_limit),
@@ -353,10 +342,6 @@ module wakarusa_txs
     .config_address(issue_address),
     .config_data(issue_data),
     .config_in_flight(config_in_flight),
-    .apply(apply),
-    .apply_write(apply_write),
-    .apply_address(apply_address),
-    .apply_data(apply_data),
     .register_data(register_data),
     .pipe_empty(pipe_empty),
     .c2_request(c2_request),
