@@ -154,32 +154,66 @@ such an ACK can pass the new next PSN and put the QP in its error state.
 Hand-off views
 --------------
 
+The block is handed over as a set of views that ``make views`` builds into ``build/views/`` from the
+routed database (``build/flow/6_final.odb``) and the flow's GDS. The views are not kept in the
+repository. Each set carries a ``SOURCE`` file, which names the commit and the database it was built
+from, and ``SHA256SUMS``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 16 30 54
 
    * - View
+     - File
      - Content
    * - GDS
-     - routed block with the kit's cells. The register files are empty cells, because the kit has
-       no layout for them.
+     - ``wakarusa_txs.gds``
+     - the routed block with the kit's cells, as the flow streamed it. The register files are empty
+       cells, because the kit has no layout for them.
    * - LEF abstract
-     - outline, pins, obstructions on M1 to M7 with the reserved M7 tracks and the south M6 band
-       left open, supply pins on M9, from the routed database
+     - ``wakarusa_txs.lef``
+     - outline, signal pins on M4 (west and east) and M5 (north and south), ``VDD`` and ``VSS`` on
+       M9, obstructions
    * - Liberty, slow
-     - SS, 0.63 V, 100 C, written in a session with only that corner loaded
+     - ``wakarusa_txs_ss.lib``
+     - SS, 0.63 V, 100 C
    * - Liberty, fast
-     - FF, 0.77 V, 0 C, written in a session with only that corner loaded
+     - ``wakarusa_txs_ff.lib``
+     - FF, 0.77 V, 0 C
    * - Netlist
-     - final Verilog with scan and clock tree
+     - ``wakarusa_txs.v``
+     - final Verilog with scan chains, clock trees and repair buffers, without taps, fillers and
+       decaps
    * - SPEF
-     - extracted parasitics of the routed block
+     - ``wakarusa_txs_ss.spef``, ``wakarusa_txs_ff.spef``
+     - parasitics extracted with the kit's OpenRCX rules. ASAP7 has one set of rules, so both files
+       hold the same RC.
    * - SDC
-     - one file for each mode, ``func`` and ``shift``, in ps and fF
+     - ``wakarusa_txs_func.sdc``, ``wakarusa_txs_shift.sdc``
+     - the constraints the block is signed off with, in ps and fF
 
-``make views`` builds them from the routed database into ``build/views/``. The register files have
-only a typical timing view, so every timing figure in the Liberty views that passes through a macro
-carries a 10% derate and is an estimate.
+Every layer that the block uses is covered by one obstruction over the whole die, with two
+exceptions that keep the chip's resources open. On M7 each reserved track is open over the full
+height, 96 nm wide (its 32 nm wire and the 32 nm spacing on either side). On M6 the south band is
+open up to 6.032 um, the band plus the spacing. The chip can therefore route across the block on
+those tracks and in that band, and nowhere else.
+
+Each timing model is written by OpenROAD's ``write_timing_model`` in a session that loads only its
+own corner. With both corners loaded, the fast model would get the slow clock-to-output and hide
+hold misses at the top. The session reads the routed database, the extracted parasitics and the
+``func`` constraints with the clock trees propagated. The constraints are a copy without
+``set_driving_cell``, because the model would otherwise add the BUFx4 driver to every arc from an
+input, the clock ports included.
+
+A model holds the setup and hold checks of each input against its clock, a clock-to-output arc with
+a load table for each output, and the insertion delay of each clock port (``min_clock_tree_path``
+and ``max_clock_tree_path``) for balancing the top's tree. The model generator drops the SDC's port
+delays, loads and derates and takes no clock uncertainty, so all four are the top's to apply. Each
+arc has one value, so setup at the top is timed with the SS model and hold with the FF model. No
+arc passes through a register file, because every port ends in or starts from a flop.
+
+The SDC files source the port-budget helper of the sign-off tool (``/opt/signoff/sdc.tcl``). Where
+that is not installed, its ``at_mean_arrival`` calls must be replaced by plain ``-clock`` options.
 
 Power
 -----
