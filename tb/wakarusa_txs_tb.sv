@@ -78,6 +78,7 @@ module wakarusa_txs_tb;
   longint max_cycles = 100000;
   bit finished = 1'b0;
   bit trace = 1'b0;
+  bit started = 1'b0;
 
   // West requests
   request_t requests[$];
@@ -1672,21 +1673,72 @@ module wakarusa_txs_tb;
       end
     join_none
 
-    case (test_name)
-      "workload": run_workload();
-      "pipeline": run_pipeline();
-      "window": run_window();
-      "acks": run_acks();
-      "stream": run_stream();
-      "config": run_config();
-      "paths": run_paths();
-      "backpressure": run_backpressure();
-      "core_reset": run_core_reset();
-      "rx_reset": run_rx_reset();
-      "inflight": run_inflight();
-      "qp": run_qp();
-      default: fail($sformatf("no run named %s", test_name));
-    endcase
+    if (!(test_name inside {"workload", "pipeline", "window", "acks", "stream", "config", "paths", "backpressure",
+                            "core_reset", "rx_reset", "inflight", "qp"}))
+      fail($sformatf("no run named %s", test_name));
+    started = 1'b1;
+  end
+
+  // One process per run. With every run in one process, Verilator emits a single coroutine that takes
+  // the C++ compiler over ten minutes.
+  initial begin
+    wait (started);
+    if (test_name == "workload") run_workload();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "pipeline") run_pipeline();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "window") run_window();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "acks") run_acks();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "stream") run_stream();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "config") run_config();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "paths") run_paths();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "backpressure") run_backpressure();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "core_reset") run_core_reset();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "rx_reset") run_rx_reset();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "inflight") run_inflight();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "qp") run_qp();
   end
 
 endmodule
