@@ -117,7 +117,7 @@ Counting from the cycle ``t`` in which a work request transfers on the west port
    * - C1
      - t+1
      - The buffer head is decoded. A message is admitted into the message table once a table entry
-       and a completion reservation are free. A configuration operation goes to the config unit.
+       is free. A configuration operation goes to the config unit.
    * - pick
      - t+2
      - One packet is chosen round-robin from the eligible table entries. All inputs of the choice
@@ -322,17 +322,22 @@ delay estimate. When all weights are 0, all packets go to path 0.
 Completion ring
 ---------------
 
-A message reserves a completion entry at admission (C1), so C5 never waits for one. The entry is
-written when the first packet passes C5 and records the QP, MSN, opcode and the low 8 bits of the
-last PSN. It is done when a base broadcast of its QP passes that PSN, or when the message is flushed.
-Done entries of one QP always form a prefix in MSN order, because the base passes their last PSNs in
-that order.
+A message reserves a completion entry in the cycle after it transfers on the west port, so neither
+admission nor C5 ever waits for one. ``wr_ready`` counts the reservations of the transfer in the
+current cycle and of the one before it, so a message in the input buffer always has its entry. The
+entry is written when the first packet passes C5 and records the QP, MSN, opcode and the low 8 bits
+of the last PSN. It is done when a base broadcast of its QP passes that PSN, or when the message is
+flushed. Done entries of one QP always form a prefix in MSN order, because the base passes their last
+PSNs in that order.
 
 Entries are allocated in order around a ring of 256. The oldest done entry is released each cycle,
 found in two stages (the two oldest done entries of each group of sixteen, then the oldest group).
 Released entries go into a four-entry completion queue, and read-back responses into a second
 four-entry queue, both feeding ``cpl_*``. The ring frees space only from its head, so an entry is
-reused once all older entries have been released.
+reused once all older entries have been released. Entries released ahead of an older message that is
+not done yet keep their place in the count, so ``wr_ready`` can fall with fewer than 256 messages in
+flight. Example: with ``cpl_ready`` held low, 217 messages are in flight and 39 entries behind the
+unreleased head have left, which leaves no entry to reserve.
 
 Round-trip bound
 ~~~~~~~~~~~~~~~~

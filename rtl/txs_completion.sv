@@ -10,7 +10,7 @@ module txs_completion (
     input  logic        rst_n,
     input  logic        scan_en,
     input  logic        reserve,
-    output logic        can_reserve,
+    output logic [8:0]  reserved,
     input  logic        allocate,
     input  logic [9:0]  allocate_qp,
     input  logic [15:0] allocate_msn,
@@ -97,7 +97,6 @@ module txs_completion (
   logic [8:0] tail_q;
   logic [8:0] occupied_q;
   logic [8:0] occupied_next;
-  logic       can_reserve_q;
   logic       head_step;
 
   logic [ENTRIES-1:0] held_q;
@@ -117,7 +116,6 @@ module txs_completion (
       head_q <= '0;
       tail_q <= '0;
       occupied_q <= '0;
-      can_reserve_q <= 1'b0;
     end else begin
       if (head_step) begin
         head_q <= head_q + 9'd1;
@@ -126,11 +124,10 @@ module txs_completion (
         tail_q <= tail_q + 9'd1;
       end
       occupied_q <= occupied_next;
-      can_reserve_q <= !occupied_next[8];
     end
   end
 
-  assign can_reserve = can_reserve_q;
+  assign reserved = occupied_q;
   assign allocate_index = tail_q[7:0];
 
   // Entry fields, clock-gated per entry. A record and a flush by index come

@@ -1,8 +1,9 @@
 // West port and C1 decode of work requests.
 // Accepted requests wait in a three-entry buffer behind a registered wr_ready, which does not depend on
-// the decode and also drops before a 257th message could be in flight. In C1 a message is admitted into the message table once an entry and a
-// completion reservation are free, a request of kind 3 is counted and dropped, and a configuration operation
-// waits for the config unit to take it.
+// the decode. Every message takes its completion reservation as it transfers, so wr_ready drops before a
+// 257th message could be in flight and before the completion ring could run out of room for a message
+// already accepted. In C1 a message is admitted into the message table once an entry is free, a request of
+// kind 3 is counted and dropped, and a configuration operation waits for the config unit to take it.
 module txs_ingress
   import txs_pkg::*;
 (
@@ -11,7 +12,8 @@ module txs_ingress
   input logic sweep_busy,
   input logic sweep_last,
   input logic completion_sent,
-  input logic completion_room,
+  input logic [8:0] completion_reserved,
+  output logic message_accepted,
 
   // west port
   input logic wr_valid,
@@ -20,7 +22,6 @@ module txs_ingress
 
   // message admission
   input logic table_has_free,
-  input logic completion_can_reserve,
   input logic [1:0] mtu,
   output logic admit,
   output logic [QP_WIDTH-1:0] admit_qp,
@@ -51,6 +52,7 @@ module txs_ingress
   logic message_accepted_q;
   logic [8:0] in_flight_q;
   logic in_flight_room;
+  logic completion_room;
   logic accept;
   logic pop;
   logic head_valid;
@@ -77,8 +79,11 @@ module txs_ingress
     end
   end
 
-  // messages between acceptance and completion; a transfer in this cycle is assumed whenever ready is high
+  // messages between acceptance and completion, and ring entries reserved; a transfer in this cycle is
+  // assumed whenever ready is high
   assign in_flight_room = (in_flight_q + 9'(message_accepted_q) + 9'(ready_q)) < 9'd256;
+  assign completion_room = (completion_reserved + 9'(message_accepted_q) + 9'(ready_q)) < 9'd256;
+  assign message_accepted = message_accepted_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -100,7 +105,7 @@ module txs_ingress
   assign operation = config_request_t'(slot_q[0][$bits(config_request_t)-1:0]);
   assign head_config = (message.kind == KIND_CONFIG_WRITE) | (message.kind == KIND_CONFIG_READ);
 
-  assign admit = head_valid & ~config_busy & (message.kind == KIND_MESSAGE) & table_has_free & completion_can_reserve;
+  assign admit = head_valid & ~config_busy & (message.kind == KIND_MESSAGE) & table_has_free;
   assign bad_request = head_valid & ~config_busy & (message.kind == KIND_BAD);
   assign config_valid = head_valid & head_config;
   assign pop = admit | bad_request | config_take;

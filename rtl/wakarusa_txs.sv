@@ -45,7 +45,8 @@ module wakarusa_txs
 
   // admission
   logic table_has_free;
-  logic completion_can_reserve;
+  logic [8:0] completion_reserved;
+  logic message_accepted;
   logic admit;
   logic [QP_WIDTH-1:0] admit_qp;
   logic [3:0] admit_opcode;
@@ -206,12 +207,12 @@ module wakarusa_txs
     .sweep_busy(sweep_busy),
     .sweep_last(sweep_last),
     .completion_sent(completion_sent_q),
-    .completion_room(completion_can_reserve),
+    .completion_reserved(completion_reserved),
+    .message_accepted(message_accepted),
     .wr_valid(wr_valid),
     .wr_ready(wr_ready),
     .wr_data(wr_data[REQUEST_WIDTH-1:0]),
     .table_has_free(table_has_free),
-    .completion_can_reserve(completion_can_reserve),
     .mtu(mtu),
     .admit(admit),
     .admit_qp(admit_qp),
@@ -520,8 +521,8 @@ module wakarusa_txs
     .clk(core_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .reserve(admit),
-    .can_reserve(completion_can_reserve),
+    .reserve(message_accepted),
+    .reserved(completion_reserved),
     .allocate(allocate),
     .allocate_qp(allocate_qp),
     .allocate_msn(allocate_msn),
