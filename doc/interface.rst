@@ -474,13 +474,18 @@ A core reset clears all core state, including the output queues and the counters
 every register to its reset value and then clears all twenty memories in 128 cycles. Every QP is
 disabled after that. ``wr_ready`` stays low during the reset and the 128 cycles and rises in the
 cycle after them. ``desc_valid`` and ``cpl_valid`` are low during the reset. Descriptors and
-completions not yet sent are lost. ACKs accepted before the reset ended are discarded.
+completions not yet sent are lost. ``ack_ready`` falls within one core_clk cycle and three rx_clk
+cycles of the first core_clk edge that samples ``core_rst_n`` low, and every ACK accepted before it
+falls is discarded. It stays low until the ACK queue between the two clock domains has been
+flushed, and the core side processes no ACK during the 128 cycles after a core reset. An ACK
+discarded so is recovered by the next cumulative ACK of the same QP.
 
-An rx reset alone clears only the ACK input registers. Packets, messages and completions of the
-core domain go on. ACKs accepted before it and not yet processed are discarded.
+An rx reset alone clears only ``ack_ready`` and the ACK input registers. It discards no ACK: every
+ACK accepted before the rx reset, whether in the ACK queue or in the input registers, is processed
+normally. A rising edge of ``rx_clk`` that samples ``rx_rst_n`` low transfers nothing, even when
+``ack_ready`` is still high from the cycle before. ``ack_ready`` is low while ``rx_rst_n`` is low
+and rises at the first edge that samples ``rx_rst_n`` high, unless a flush after a core reset is
+still under way or the queue is full. Packets, messages and completions of the core domain go on.
 
-Either reset starts a flush of the ACK queue between the two clock domains. ``ack_ready`` is low
-from the start of either reset until the flush is complete and both domains are out of reset,
-and the core side processes no ACK during the 128 cycles after a core reset. An ACK discarded so
-is recovered by the next cumulative ACK of the same QP. After both resets end, the first ACK that
-is accepted is processed normally.
+When both resets overlap, the outcome is that of a core reset. After both resets end, the first ACK
+that is accepted is processed normally.

@@ -393,19 +393,28 @@ An ACK transferred at an rx_clk edge is written at the next one (1.6 ns), reache
 within two core cycles of the synchroniser and the following core edge loads it into A0, so A0
 starts at most 1.6 + 3 x 1.25 = 5.35 ns after the transfer when the queue is empty.
 
-The flush after a reset runs as follows.
+A core reset discards every ACK taken before ``ack_ready`` falls for it, which needs a flush of the
+queue. It runs as follows.
 
-1. A reset of either side raises a flush. The rx side stops taking ACKs (``ack_ready`` low), then
-   raises its request.
-2. The core side, out of reset and after the sweep, reads and discards words until its read
-   pointer equals the synchronised write pointer, and acknowledges.
-3. The rx side, out of reset and seeing the acknowledge, drops its request, and ``ack_ready`` rises
-   once request and acknowledge have both fallen.
+1. The core side raises its restart flag, which crosses to the rx side. The rx side stops taking
+   ACKs (``ack_ready`` low), waits until the last ACK taken is written, then raises its request.
+2. The core side, out of reset, reads and discards words until its read pointer equals the
+   synchronised write pointer, and acknowledges.
+3. The rx side, seeing the acknowledge, drops its request, and ``ack_ready`` rises once request
+   and acknowledge have both fallen.
+
+An rx reset alone holds ``ack_ready`` low and nothing else. The ACK in the input register is still
+written, the write pointer moves on, and a flush that is under way goes on through the reset,
+because its flags and the pointers are not cleared by the rx reset alone. An ACK taken before an rx
+reset therefore reaches the ack unit like any other. Example: QP 12 has its window closed and its
+last cumulative ACK sits in the queue when ``rx_rst_n`` falls. The ACK is processed, the QP wakes,
+and nothing has to repeat the ACK.
 
 Neither pointer is cleared by its own domain's reset alone, since the other side may still hold it.
-A pointer is cleared only while its own reset and the synchronised reset flag of the other domain
-are both asserted, which gives known pointers at power-up. Any mismatch left by a short overlap is
-removed by the discard step.
+A pointer, and the rx side's flush flags, are cleared only while its own reset and the synchronised
+reset flag of the other domain are both asserted, which gives known pointers at power-up. Any
+mismatch left by a short overlap is removed by the discard step. The flush flags are plain
+registers, one per step, so that synthesis keeps their names.
 
 Resets
 ------
@@ -423,16 +432,19 @@ its half-period budget, and ``rx_rst_n`` the rx flops.
    * - core alone
      - Clears all core state, registers, counters and output queues, then sweeps all twenty macros
        to zero in 128 cycles (all banks at once). Every QP is disabled after the sweep. The ACK
-       queue's read pointer holds, and the flush discards the words in it.
+       queue's read pointer holds, and the flush discards the words in it and the ACKs taken until
+       ``ack_ready`` falls.
      - ``wr_ready``, ``desc_valid`` and ``cpl_valid`` are low from the second cycle of the reset.
        ``wr_ready`` rises 128 cycles after ``core_rst_n`` is first high. ``ack_ready`` falls within
        one core and three rx_clk cycles of the reset's start and rises after the flush.
    * - rx alone
-     - Clears the ACK input registers and the rx side of the flush. The write pointer holds. Core
-       traffic goes on.
-     - ``ack_ready`` is low from the second rx_clk cycle of the reset until the flush completes.
+     - Clears ``ack_ready`` and the input transfer flag. An ACK taken before the reset is written
+       and processed. The write pointer and the flush flags hold. Core traffic goes on.
+     - An edge that samples ``rx_rst_n`` low takes no ACK. ``ack_ready`` is low from that edge and
+       rises at the first edge that samples ``rx_rst_n`` high, unless a flush is under way or the
+       queue is full.
    * - both
-     - As core alone, and both pointers are cleared while the two overlap.
+     - As core alone, and both pointers and the rx flush flags are cleared while the two overlap.
      - As core alone.
 
 The sweep writes through the same write ports as C5 and A4, so the core side reads no ACK and admits

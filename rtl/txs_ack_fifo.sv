@@ -1,9 +1,9 @@
 // ACK queue of eight words from rx_clk to core_clk.
-// Words are stored in rx_clk registers and cross under Gray-coded pointers,
-// each through a two-flop synchroniser. A reset of either side starts a flush,
-// in which the rx side stops taking ACKs and raises a request and the core
-// side discards words up to the write pointer before it acknowledges.
-// ack_ready stays low until request and acknowledge have both fallen again.
+// Words are stored in rx_clk registers and cross under Gray-coded pointers, each through a two-flop
+// synchroniser. A core reset starts a flush, in which the rx side stops taking ACKs and raises a request
+// and the core side discards words up to the write pointer before it acknowledges. An rx reset alone only
+// holds ack_ready low: an ACK taken before it is still written and processed, and the flush handshake
+// goes on through it.
 module txs_ack_fifo (
     input  logic         rx_clk,
     input  logic         rx_rst_n,
@@ -24,20 +24,6 @@ module txs_ack_fifo (
   localparam int STORED = 88;
   localparam int DEPTH = 8;
 
-  typedef enum logic [1:0] {
-    RX_IDLE,
-    RX_STOP,
-    RX_REQUEST,
-    RX_RELEASE
-  } rx_state_t;
-
-  typedef enum logic [1:0] {
-    CORE_WAIT,
-    CORE_DISCARD,
-    CORE_ACKNOWLEDGE,
-    CORE_RUN
-  } core_state_t;
-
   function automatic logic [3:0] to_gray(input logic [3:0] value);
     return value ^ (value >> 1);
   endfunction
@@ -52,18 +38,20 @@ module txs_ack_fifo (
   endfunction
 
   // rx_clk domain
-  logic              input_valid_q;
-  logic              input_ready_q;
+  logic              input_taken_q;
   logic [STORED-1:0] input_data_q;
   logic              ack_ready_q;
   logic              ack_ready_next;
-  logic              write;
   logic [3:0]        write_pointer_q;
   logic [3:0]        write_gray_q;
   logic [STORED-1:0] storage_q [DEPTH];
-  rx_state_t         rx_state_q;
-  rx_state_t         rx_state_next;
+  logic              both_in_reset_rx;
+  logic              stopping_q;
+  logic              stopping_next;
   logic              flush_request_q;
+  logic              flush_request_next;
+  logic              releasing_q;
+  logic              releasing_next;
   logic              rx_in_reset_q;
   logic [3:0]        read_gray_rx;
   logic [3:0]        read_pointer_rx;
@@ -73,9 +61,12 @@ module txs_ack_fifo (
   logic              core_in_reset_rx;
 
   // core_clk domain
-  core_state_t       core_state_q;
-  core_state_t       core_state_next;
   logic              core_restart_q;
+  logic              core_restart_next;
+  logic              discarding_q;
+  logic              discarding_next;
+  logic              acknowledging_q;
+  logic              acknowledging_next;
   logic              flush_acknowledge_q;
   logic              core_in_reset_q;
   logic [3:0]        read_pointer_q;
@@ -92,14 +83,13 @@ module txs_ack_fifo (
   logic              out_valid_q;
   logic [STORED-1:0] out_data_q;
 
-  // Port input registers
+  // Port input registers. An edge that samples rx_rst_n low takes nothing, but an ACK taken at the edge
+  // before it is still written at that edge.
   always_ff @(posedge rx_clk) begin
     if (!rx_rst_n) begin
-      input_valid_q <= 1'b0;
-      input_ready_q <= 1'b0;
+      input_taken_q <= 1'b0;
     end else begin
-      input_valid_q <= ack_valid;
-      input_ready_q <= ack_ready_q;
+      input_taken_q <= ack_valid & ack_ready_q;
     end
   end
 
@@ -108,74 +98,59 @@ module txs_ack_fifo (
   end
 
   // Storage write
-  assign write = rx_rst_n && input_valid_q && input_ready_q;
-
   always_ff @(posedge rx_clk) begin
-    if (write) begin
+    if (input_taken_q) begin
       storage_q[write_pointer_q[2:0]] <= input_data_q;
     end
   end
 
-  // The write pointer holds through an rx reset alone. It clears only while
-  // the core side is in reset too, which gives a four-state start.
+  // The write pointer and the handshake hold through an rx reset alone. They clear only while the core
+  // side is in reset too, which gives a four-state start.
+  assign both_in_reset_rx = !rx_rst_n && core_in_reset_rx;
+
   always_ff @(posedge rx_clk) begin
-    if (!rx_rst_n) begin
-      if (core_in_reset_rx) begin
-        write_pointer_q <= '0;
-        write_gray_q <= '0;
-      end
-    end else if (write) begin
+    if (both_in_reset_rx) begin
+      write_pointer_q <= '0;
+      write_gray_q <= '0;
+    end else if (input_taken_q) begin
       write_pointer_q <= write_pointer_q + 1'b1;
       write_gray_q <= to_gray(write_pointer_q + 1'b1);
     end
   end
 
-  // Flush handshake, rx side
-  always_comb begin
-    rx_state_next = rx_state_q;
-    case (rx_state_q)
-      RX_IDLE: begin
-        if (core_restart_rx) begin
-          rx_state_next = RX_STOP;
-        end
-      end
-      RX_STOP: begin
-        if (!ack_ready_q && !input_ready_q) begin
-          rx_state_next = RX_REQUEST;
-        end
-      end
-      RX_REQUEST: begin
-        if (flush_acknowledge_rx && !core_restart_rx) begin
-          rx_state_next = RX_RELEASE;
-        end
-      end
-      RX_RELEASE: begin
-        if (core_restart_rx) begin
-          rx_state_next = RX_STOP;
-        end else if (!flush_acknowledge_rx) begin
-          rx_state_next = RX_IDLE;
-        end
-      end
-      default: begin
-        rx_state_next = RX_REQUEST;
-      end
-    endcase
+  // Flush handshake, rx side: stop taking ACKs, request once the last one is written, release after the
+  // acknowledge
+  assign stopping_next = (!stopping_q && !flush_request_q && !releasing_q && core_restart_rx)
+                       || (stopping_q && (ack_ready_q || input_taken_q))
+                       || (releasing_q && core_restart_rx);
+  assign flush_request_next = (stopping_q && !ack_ready_q && !input_taken_q)
+                            || (flush_request_q && !(flush_acknowledge_rx && !core_restart_rx));
+  assign releasing_next = (flush_request_q && flush_acknowledge_rx && !core_restart_rx)
+                        || (releasing_q && !core_restart_rx && flush_acknowledge_rx);
+
+  always_ff @(posedge rx_clk) begin
+    if (both_in_reset_rx) begin
+      stopping_q <= 1'b1;
+      flush_request_q <= 1'b0;
+      releasing_q <= 1'b0;
+    end else begin
+      stopping_q <= stopping_next;
+      flush_request_q <= flush_request_next;
+      releasing_q <= releasing_next;
+    end
   end
 
-  // Ready counts the word being written and a transfer in this cycle, so that
-  // a transfer in the next cycle always finds a free word.
+  // Ready counts the word being written and a transfer in this cycle, so that a transfer in the next
+  // cycle always finds a free word.
   assign read_pointer_rx = from_gray(read_gray_rx);
-  assign fill = write_pointer_q - read_pointer_rx + 4'(write) + 4'(ack_ready_q);
-  assign ack_ready_next = (rx_state_next == RX_IDLE) && !core_restart_rx && (fill < 4'(DEPTH));
+  assign fill = write_pointer_q - read_pointer_rx + 4'(input_taken_q) + 4'(ack_ready_q);
+  assign ack_ready_next = !stopping_next && !flush_request_next && !releasing_next && !core_restart_rx
+                        && (fill < 4'(DEPTH));
 
   always_ff @(posedge rx_clk) begin
     if (!rx_rst_n) begin
-      rx_state_q <= RX_REQUEST;
-      flush_request_q <= 1'b1;
       ack_ready_q <= 1'b0;
     end else begin
-      rx_state_q <= rx_state_next;
-      flush_request_q <= (rx_state_next == RX_REQUEST);
       ack_ready_q <= ack_ready_next;
     end
   end
@@ -216,54 +191,35 @@ module txs_ack_fifo (
     .q({flush_request_core, rx_in_reset_core})
   );
 
-  // Flush handshake, core side
+  // Flush handshake, core side: wait for the request, discard up to the write pointer, acknowledge until
+  // the request falls
   assign write_pointer_core = from_gray(write_gray_core);
   assign pending = (read_pointer_q != write_pointer_core);
 
-  always_comb begin
-    core_state_next = core_state_q;
-    case (core_state_q)
-      CORE_WAIT: begin
-        if (flush_request_core) begin
-          core_state_next = CORE_DISCARD;
-        end
-      end
-      CORE_DISCARD: begin
-        if (flush_request_core && !rx_in_reset_core && !pending) begin
-          core_state_next = CORE_ACKNOWLEDGE;
-        end
-      end
-      CORE_ACKNOWLEDGE: begin
-        if (!flush_request_core) begin
-          core_state_next = CORE_RUN;
-        end
-      end
-      CORE_RUN: begin
-        if (flush_request_core) begin
-          core_state_next = CORE_DISCARD;
-        end
-      end
-      default: begin
-        core_state_next = CORE_WAIT;
-      end
-    endcase
-  end
+  assign core_restart_next = core_restart_q && !flush_request_core;
+  assign discarding_next = (flush_request_core && !core_restart_q && !discarding_q && !acknowledging_q)
+                         || (core_restart_q && flush_request_core)
+                         || (discarding_q && !(flush_request_core && !rx_in_reset_core && !pending));
+  assign acknowledging_next = (discarding_q && flush_request_core && !rx_in_reset_core && !pending)
+                            || (acknowledging_q && flush_request_core);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      core_state_q <= CORE_WAIT;
       core_restart_q <= 1'b1;
+      discarding_q <= 1'b0;
+      acknowledging_q <= 1'b0;
     end else begin
-      core_state_q <= core_state_next;
-      core_restart_q <= (core_state_next == CORE_WAIT);
+      core_restart_q <= core_restart_next;
+      discarding_q <= discarding_next;
+      acknowledging_q <= acknowledging_next;
     end
   end
 
-  // The acknowledge follows the state one cycle late and has no reset of its
-  // own. A core reset then raises the restart a cycle before the acknowledge
-  // falls, so the rx side never reads a dropped acknowledge as a finished flush.
+  // The acknowledge follows the state one cycle late and has no reset of its own. A core reset then
+  // raises the restart a cycle before the acknowledge falls, so the rx side never reads a dropped
+  // acknowledge as a finished flush.
   always_ff @(posedge core_clk) begin
-    flush_acknowledge_q <= (core_state_q == CORE_ACKNOWLEDGE);
+    flush_acknowledge_q <= acknowledging_q;
   end
 
   always_ff @(posedge core_clk) begin
@@ -271,7 +227,7 @@ module txs_ack_fifo (
   end
 
   // Read and discard
-  assign running = (core_state_q == CORE_RUN) && !flush_request_core;
+  assign running = !core_restart_q && !discarding_q && !acknowledging_q && !flush_request_core;
   assign load = running && !hold && pending && (!out_valid_q || out_take);
   assign discard = !running && pending;
   assign read_pointer_next = read_pointer_q + 4'(load || discard);
