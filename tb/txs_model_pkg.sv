@@ -7,6 +7,8 @@ package txs_model_pkg;
   localparam int WINDOW_MAX = 64;
   localparam int DESC_LATENCY = 9;
   localparam int WAKE_LATENCY = 17;
+  // A path field that every ACK processing step ignores, which needs NUM_PATHS below 32
+  localparam int IGNORED_PATH = 31;
 
   // Work request kinds
   localparam bit [1:0] KIND_MESSAGE = 2'd0;
@@ -116,7 +118,6 @@ package txs_model_pkg;
     bit [15:0] address;
     bit [31:0] value;
     bit [31:0] mask;
-    int slack;
     int adopt_path;
   } read_t;
 
@@ -131,7 +132,6 @@ package txs_model_pkg;
     // Counters
     longint bad_requests;
     longint drops_disabled;
-    longint drops_disabled_slack;
     longint drops_range;
     longint qp_errors;
     longint flushed_count;
@@ -218,7 +218,6 @@ package txs_model_pkg;
       cwnd_init = 16;
       bad_requests = 0;
       drops_disabled = 0;
-      drops_disabled_slack = 0;
       drops_range = 0;
       qp_errors = 0;
       flushed_count = 0;
@@ -449,7 +448,6 @@ package txs_model_pkg;
       r.address = address;
       r.value = '0;
       r.mask = '1;
-      r.slack = 0;
       r.adopt_path = -1;
       if (address < REG_PATH_STATE) begin
         if (address < NUM_PATHS) r.value = weight[address];
@@ -479,10 +477,7 @@ package txs_model_pkg;
         r.value = bad_requests[31:0];
       end else if (address >= REG_ACK_DROP_DISABLED && address <= REG_DESCRIPTORS) begin
         case (address)
-          REG_ACK_DROP_DISABLED: begin
-            r.value = drops_disabled[31:0];
-            r.slack = int'(drops_disabled_slack);
-          end
+          REG_ACK_DROP_DISABLED: r.value = drops_disabled[31:0];
           REG_ACK_DROP_RANGE: r.value = drops_range[31:0];
           REG_QP_ERROR: r.value = qp_errors[31:0];
           REG_FLUSHED: r.value = flushed_count[31:0];
@@ -675,11 +670,7 @@ package txs_model_pkg;
         address = {c[17:12], c[11:2]};
         if (address != r.address || c[31:18] != 0)
           return $sformatf("read-back %016h, expected address %04h", c, r.address);
-        if (r.slack > 0) begin
-          if (c[63:32] > r.value || c[63:32] + r.slack < r.value)
-            return $sformatf("read-back of %04h gave %0d, expected %0d less at most %0d ACKs lost to a reset",
-                             r.address, c[63:32], r.value, r.slack);
-        end else if ((c[63:32] & r.mask) != (r.value & r.mask))
+        if ((c[63:32] & r.mask) != (r.value & r.mask))
           return $sformatf("read-back of %04h gave %08h, expected %08h (compared bits %08h)", r.address, c[63:32], r.value, r.mask);
         if (r.adopt_path >= 0) begin
           adopt_path = r.adopt_path;
@@ -708,7 +699,8 @@ package txs_model_pkg;
       return "";
     endfunction
 
-    // An ACK in the order accepted on the north port
+    // An ACK in the order accepted on the north port. An rx reset alone discards no accepted ACK, so every one
+    // taken outside a core reset comes here.
     function void take_ack(bit [127:0] a, longint now, longint ready_now);
       int q;
       int path;

@@ -62,7 +62,6 @@ package txs_network_pkg;
     int ack_every;
     int skew_path;
     int ecn_permille[NUM_PATHS];
-    bit harmless;
     bit auto_ack;
 
     // Receive state per QP
@@ -89,7 +88,6 @@ package txs_network_pkg;
       coalesce = 8;
       ack_every = 1;
       skew_path = -1;
-      harmless = 0;
       auto_ack = 1;
       trouble = "";
     endfunction
@@ -188,7 +186,7 @@ package txs_network_pkg;
       end
     endfunction
 
-    // Ask again for the cumulative ACK of every QP, after ACKs were lost to a reset
+    // Ask again for the cumulative ACK of every QP
     function void recover(longint now);
       for (int q = 0; q < QPS; q++) if (started[q]) request_ack(q, now);
     endfunction
@@ -201,10 +199,6 @@ package txs_network_pkg;
       path = last_path[q];
       if (skew_path >= 0) path = skew_path;
       ecn = (path < NUM_PATHS) ? rng.chance(ecn_permille[path]) : 1'b0;
-      if (harmless) begin
-        path = NUM_PATHS + (path % NUM_PATHS);
-        ecn = 0;
-      end
       selective = received[q][32:1];
       filler = rng.filler();
       return ack_word(q, cumulative[q], selective, path, ecn, 16'(last_delay[q] * 4 + rng.below(8)), filler[39:0]);

@@ -88,11 +88,13 @@ module wakarusa_txs_tb;
 
   // North ACKs
   ack_item_t directed_acks[$];
-  longint disabled_ack_cycles[$];
+  bit decoys_on = 1'b0;
   bit decoy_turn = 1'b0;
   int decoy_qp = -1;
   longint acks_taken = 0;
   longint last_ack_cycle = 0;
+  longint rx_edges = 0;
+  longint last_ack_rx_edge = 0;
 
   // Output readiness
   int desc_ready_permille = 1000;
@@ -469,26 +471,23 @@ module wakarusa_txs_tb;
     bit taken;
     bit [127:0] word;
 
+    rx_edges++;
     in_reset = !rx_rst_n;
-    taken = rx_reset_acted && ack_valid && ack_ready;
+    // An edge that samples rx_rst_n low transfers nothing, even with ack_ready still high from the cycle before
+    taken = rx_reset_acted && !in_reset && ack_valid && ack_ready;
     if (trace && taken) $display("%0d ack %032h", cycle, ack_data);
     if (taken) begin
-      // ACKs taken while the core is in reset are discarded by the block
-      if (!core_in_reset) begin
-        if (!model.enabled[ack_data[9:0]]) disabled_ack_cycles.push_back(cycle);
-        if (disabled_ack_cycles.size() > 64) void'(disabled_ack_cycles.pop_front());
-        model.take_ack(ack_data, cycle, ready_cycles);
-      end
+      // ACKs taken while the core is in reset are discarded by the block, and an rx reset alone discards none
+      if (!core_in_reset) model.take_ack(ack_data, cycle, ready_cycles);
       acks_taken++;
       last_ack_cycle = cycle;
+      last_ack_rx_edge = rx_edges;
       last_activity = cycle;
     end
 
     if (in_reset) begin
       if (rx_reset_acted && prev_rx_reset && ack_ready) fail("ack_ready high during rx reset");
-      // ACKs taken shortly before an rx reset may be lost, so their drop counts may be missing
-      if (rx_reset_acted && !prev_rx_reset)
-        foreach (disabled_ack_cycles[i]) if (disabled_ack_cycles[i] + 24 >= cycle) model.drops_disabled_slack++;
+      if (trace && !prev_rx_reset) $display("%0d rx reset, ack_valid %0b ack_ready %0b", cycle, ack_valid, ack_ready);
       rx_reset_acted = 1'b1;
     end
     // The core reset reaches the ACK side through a synchroniser, so allow it a few rx cycles
@@ -507,10 +506,11 @@ module wakarusa_txs_tb;
         a = directed_acks.pop_front();
         ack_valid <= !a.idle;
         ack_data <= a.data;
-      end else if (receiver.harmless && decoy_qp >= 0 && decoy_turn) begin
-        // Every other ACK near an rx reset is for a QP never enabled: one replayed by the block shows in its drop count
+      end else if (decoys_on && decoy_qp >= 0 && decoy_turn) begin
+        // Every other ACK near an rx reset is for a QP never enabled, so one lost or replayed by the block shows in
+        // its drop count
         ack_valid <= 1'b1;
-        ack_data <= ack_word(decoy_qp, 24'(rng.next()), '0, NUM_PATHS + 1, 1'b0, 16'd0, 40'd0);
+        ack_data <= ack_word(decoy_qp, 24'(rng.next()), '0, IGNORED_PATH, 1'b0, 16'd0, 40'd0);
       end else if (receiver.next_ack(cycle, word)) begin
         ack_valid <= 1'b1;
         ack_data <= word;
@@ -649,6 +649,40 @@ module wakarusa_txs_tb;
     core_rst_n <= 1'b0;
     cycles(length);
     core_rst_n <= 1'b1;
+  endtask
+
+  // The first rx edge in reset comes offset + 1 edges after the transfer of the last directed ACK
+  task automatic rx_reset_after_acks(int offset, int length);
+    longint start;
+    start = cycle;
+    while (directed_acks.size() != 0 || ack_valid) begin
+      @(negedge rx_clk);
+      if (cycle - start > 500) fail("directed ACKs not taken before the rx reset");
+    end
+    while (rx_edges < last_ack_rx_edge + offset) @(negedge rx_clk);
+    if (rx_edges != last_ack_rx_edge + offset)
+      fail($sformatf("rx reset placed %0d rx cycles after the last ACK, %0d intended", rx_edges - last_ack_rx_edge, offset));
+    rx_rst_n = 1'b0;
+    repeat (length) @(posedge rx_clk);
+    rx_rst_n <= 1'b1;
+  endtask
+
+  task automatic wait_qp_sent(int qp, int limit, string problem);
+    longint start;
+    start = cycle;
+    while (model.unsent(qp) != 0) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) fail(problem);
+    end
+  endtask
+
+  task automatic wait_qp_completed(int qp, int limit, string problem);
+    longint start;
+    start = cycle;
+    while (model.cpl_list[qp].size() != 0) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) fail(problem);
+    end
   endtask
 
   task automatic rx_reset(int length);
@@ -1400,29 +1434,66 @@ module wakarusa_txs_tb;
     receiver.jitter = 8;
     wait_taken(200);
     cycles(20);
+
+    // The last ACKs of a parked QP and of a finished QP, with the rx reset 0, 1 or 2 rx cycles after the last transfer
+    write_reg(REG_WINDOW_LIMIT, 4);
+    receiver.auto_ack = 1'b0;
+    for (int offset = 0; offset < 3; offset++) begin
+      int parked;
+      int finished;
+      parked = qps[8 + 2 * offset];
+      finished = qps[9 + 2 * offset];
+      message(parked, 4 * mtu_now());
+      message(parked, 2 * mtu_now() - 5);
+      message(finished, 3 * mtu_now());
+      wait_stalled(500);
+      // Only the last ACK moves the parked QP's base, so nothing else can wake it
+      send_ack(parked, base_of(parked), 32'h5, 5, 1'b0, 310);
+      send_ack(finished, next_of(finished), '0, 4, 1'b1, 300);
+      send_ack(finished, next_of(finished), '0, 6, 1'b1, 320);
+      send_ack(parked, next_of(parked), '0, 7, 1'b1, 330);
+      rx_reset_after_acks(offset, 2 + offset);
+      receiver.auto_ack = 1'b1;
+      wait_qp_sent(parked, 60, $sformatf("parked qp %0d did not wake after an rx reset %0d rx cycles after its last ACK",
+                                         parked, offset));
+      wait_qp_completed(finished, 200, $sformatf("qp %0d lost its last completion to an rx reset %0d rx cycles after its last ACK",
+                                                 finished, offset));
+      wait_idle(1000);
+      receiver.auto_ack = 1'b0;
+      audit('{parked, finished});
+    end
+    receiver.auto_ack = 1'b1;
+    write_reg(REG_WINDOW_LIMIT, 64);
+
     generate_from(qps);
     single_permille = 700;
     generate_on = 1'b1;
     cycles(1000);
 
-    // ACKs near the reset may be lost, so they carry no path and no ECN, and a cumulative ACK of every QP follows
+    // An rx reset alone loses no ACK that was taken before it. Congestion marks move the path levels, and a
+    // lost ACK would leave its QP waiting, since nothing repeats it.
     pick_qps(1, qps);
     decoy_qp = qps.pop_back();
+    receiver.ecn_permille[3] = 400;
+    receiver.ecn_permille[9] = 700;
     lengths = '{5, 20, 1};
     foreach (lengths[i]) begin
       longint sent;
-      receiver.harmless = 1'b1;
+      decoys_on = 1'b1;
       cycles(48);
       sent = desc_count;
       rx_reset(lengths[i]);
       if (desc_count == sent) fail("no descriptor sent while the rx side was in reset");
-      receiver.harmless = 1'b0;
-      receiver.recover(cycle);
+      cycles(30);
+      decoys_on = 1'b0;
       cycles(600);
     end
     generate_on = 1'b0;
     wait_idle(4000);
     audit(qps[0:3]);
+    receiver.ecn_permille[3] = 0;
+    receiver.ecn_permille[9] = 0;
+
 
     // Both resets, rx released first, then core first
     for (int round = 0; round < 2; round++) begin
