@@ -79,6 +79,7 @@ module txs_config
   logic head_qp_region;
   logic head_control;
   logic head_ready;
+  logic arriving;
   logic register_write;
   logic [5:0] path_select;
   logic path_exists;
@@ -127,8 +128,12 @@ module txs_config
   assign flow = state_q == FLOW;
   // a message at the head is decoded in the cycle the flow ends
   assign busy = (state_q != IDLE) & ~(flow & ~deferred_q & ~head_valid);
-  assign stop_pick = (state_q == DRAIN) | flow;
-  assign stop_ack = (state_q == DRAIN) | flow | (state_q == FLUSH_WAIT) | config_in_flight;
+  // The pick and the ACK queue also stop in the cycle an operation reaches the head. Otherwise a packet
+  // or an ACK could start in the cycle the flow begins, and its writes and broadcast would meet the
+  // operations in C2 to C5, which share the base write port and the QP compares with them.
+  assign arriving = (state_q == IDLE) & head_valid;
+  assign stop_pick = (state_q == DRAIN) | flow | arriving;
+  assign stop_ack = (state_q == DRAIN) | flow | (state_q == FLUSH_WAIT) | arriving | config_in_flight;
   // the head is taken without waiting for the table compare, which only decides where it goes
   assign take = flow & ~deferred_q & head_valid & head_ready;
   assign defer = take & head_control & qp_present;
