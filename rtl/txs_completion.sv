@@ -10,7 +10,7 @@ module txs_completion (
     input  logic        rst_n,
     input  logic        scan_en,
     input  logic        reserve,
-    output logic [8:0]  reserved,
+    output logic [1:0]  free_entries,
     input  logic        allocate,
     input  logic [9:0]  allocate_qp,
     input  logic [15:0] allocate_msn,
@@ -97,6 +97,7 @@ module txs_completion (
   logic [8:0] tail_q;
   logic [8:0] occupied_q;
   logic [8:0] occupied_next;
+  logic [1:0] free_entries_q;
   logic       head_step;
 
   logic [ENTRIES-1:0] held_q;
@@ -116,6 +117,7 @@ module txs_completion (
       head_q <= '0;
       tail_q <= '0;
       occupied_q <= '0;
+      free_entries_q <= '0;
     end else begin
       if (head_step) begin
         head_q <= head_q + 9'd1;
@@ -124,10 +126,17 @@ module txs_completion (
         tail_q <= tail_q + 9'd1;
       end
       occupied_q <= occupied_next;
+      unique case (occupied_next)
+        9'd256: free_entries_q <= 2'd0;
+        9'd255: free_entries_q <= 2'd1;
+        9'd254: free_entries_q <= 2'd2;
+        default: free_entries_q <= 2'd3;
+      endcase
     end
   end
 
-  assign reserved = occupied_q;
+  // free entries counted up to three, enough for the west port's look-ahead
+  assign free_entries = free_entries_q;
   assign allocate_index = tail_q[7:0];
 
   // Entry fields, clock-gated per entry. A record and a flush by index come

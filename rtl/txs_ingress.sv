@@ -12,7 +12,7 @@ module txs_ingress
   input logic sweep_busy,
   input logic sweep_last,
   input logic completion_sent,
-  input logic [8:0] completion_reserved,
+  input logic [1:0] completion_free,
   output logic message_accepted,
 
   // west port
@@ -82,7 +82,7 @@ module txs_ingress
   // messages between acceptance and completion, and ring entries reserved; a transfer in this cycle is
   // assumed whenever ready is high
   assign in_flight_room = (in_flight_q + 9'(message_accepted_q) + 9'(ready_q)) < 9'd256;
-  assign completion_room = (completion_reserved + 9'(message_accepted_q) + 9'(ready_q)) < 9'd256;
+  assign completion_room = completion_free > (2'(message_accepted_q) + 2'(ready_q));
   assign message_accepted = message_accepted_q;
 
   always_ff @(posedge clk) begin

@@ -45,7 +45,7 @@ module wakarusa_txs
 
   // admission
   logic table_has_free;
-  logic [8:0] completion_reserved;
+  logic [1:0] completion_free;
   logic message_accepted;
   logic admit;
   logic [QP_WIDTH-1:0] admit_qp;
@@ -207,7 +207,7 @@ module wakarusa_txs
     .sweep_busy(sweep_busy),
     .sweep_last(sweep_last),
     .completion_sent(completion_sent_q),
-    .completion_reserved(completion_reserved),
+    .completion_free(completion_free),
     .message_accepted(message_accepted),
     .wr_valid(wr_valid),
     .wr_ready(wr_ready),
@@ -522,7 +522,7 @@ module wakarusa_txs
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .reserve(message_accepted),
-    .reserved(completion_reserved),
+    .free_entries(completion_free),
     .allocate(allocate),
     .allocate_qp(allocate_qp),
     .allocate_msn(allocate_msn),
