@@ -246,10 +246,24 @@ interface specification allows for a packet and an ACK of one QP in the same cyc
 Write history
 ~~~~~~~~~~~~~
 
-A macro read does not see a write on the same clock edge, and the macro model returns unknown data in
-that case so that the testbench catches a missing bypass. Each context write and each base write
-(ACK broadcast, configuration write, sweep) therefore also enters a write history of the last four
-cycles with its QP. C3 and A2 take the newest of the incoming write, the history and the macro data.
+A macro read does not see a write on the same clock edge, and the macro model returns the whole
+64-bit word unusable in that case, whatever the write mask, so that the testbench catches a missing
+bypass. Each context write (C5, configuration included) therefore also enters a one-entry context
+history with its QP. Each base write (A4, and C5 for a ``QP_CONTROL`` write) enters a base history
+of the last four writes, tagged by the word (``qp[9:1]``) and holding the whole word, both halves with
+base, congestion window and enable. C3 and A2 take the newest of the incoming write, the history and
+the macro data.
+
+Example: an ACK for QP 4 writes its half of the word at A4 in the cycle in which the window unit
+reads QP 5 at C2. The read returns nothing usable, but in C3 the history holds the word just
+written, and its QP 5 half is current, because the ACK built it at A3 from a word that already had
+every earlier base write applied. For the same reason two ACKs of one QP one cycle apart lose no
+congestion window update: the second takes the first's whole word at A3. A window read whose word is
+among the three newest history entries reads no macro at all and still gets the congestion window
+and enable from the history. No configuration write of a base word runs beside an ACK (see Bank
+arbitration), so the ACK side never misses one. The bitmap banks are read only by read-backs of
+``QP_OUTSTANDING``, which wait until C2 to C5 and A1 to A4 are empty, and nothing reads during the
+sweep, so neither meets a write of its row.
 
 A packet addressed at the end of cycle v misses the write on that same edge, which the history
 holds, and the write of cycle v+1, which C3 takes as it comes in. The packet directly ahead of it is
@@ -312,7 +326,10 @@ The broadcast finds nothing blocked yet, but it sets wake-pending, and the QP is
 
 ACK processing follows the interface specification step by step. The congestion window grows by one
 when ``base >> k`` changes (``2^k >= cwnd``), halves on ECN at most once per window and stays within
-1 to 64. It is not driven by a count of cleared bits.
+1 to 64. It is not driven by a count of cleared bits, and it needs no state beyond the base and the
+window themselves. Example: with cwnd 16 and base 32, k is 4. ECN ACKs with cumulative PSNs 34, 40
+and 50 leave the window at 16, 16 and 8, because only the last one moves ``base >> 4``, from 2 to 3.
+The next boundary is then at 56, with k = 3.
 
 Spray
 -----
