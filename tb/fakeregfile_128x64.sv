@@ -20,9 +20,10 @@ module fakeregfile_128x64 (
     end
   end
 
-  // A read of the word that is written on the same edge returns it inverted.
-  // The real macro gives no defined data there, and an inverted word is caught
-  // by a two-state simulation where an unknown value would not be.
+  // A read of the row that is written on the same edge returns all 64 bits of
+  // the old word inverted, whatever the write mask. The real macro gives no
+  // defined data there, and an inverted word is caught by a two-state
+  // simulation where an unknown value would not be.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       if (wen_in && (waddr_in == raddr_in)) begin

@@ -1125,6 +1125,63 @@ module wakarusa_txs_tb;
     message(qps[0], 700 * 512 - 33);
     wait_idle(3000);
     audit(qps);
+
+    // A base word written by an ACK of one QP on the edge that the window unit reads it for the other QP of the
+    // word. That QP streams with no ACK of its own, and ACKs of three other words come between the ACKs of its
+    // partner, so the word has left the write history and each of these reads goes to the macro.
+    receiver.auto_ack = 1'b0;
+    for (int round = 0; round < 6; round++) begin
+      int streaming;
+      int group[$];
+      bit [23:0] start[$];
+      streaming = (round == 0) ? qps[0] : (rng.below(128) << 3) | rng.below(8);
+      // Words on the other base banks, or in every other round on the same bank, where they also stall the read
+      if (round % 2 == 0) group = '{streaming ^ 1, streaming ^ 2, streaming ^ 4, streaming ^ 6};
+      else group = '{streaming ^ 1, streaming ^ 8, streaming ^ 16, streaming ^ 4};
+      enable_qp(streaming, random_first());
+      foreach (group[i]) enable_qp(group[i], random_first());
+      wait_taken(100);
+      cycles(20);
+      foreach (group[i]) message(group[i], 24 * 512);
+      wait_stalled(500);
+      foreach (group[i]) start.push_back(base_of(group[i]));
+      message(streaming, 64 * 512);
+      for (int step = 0; step < 40; step++) begin
+        send_ack(group[step % 4], start[step % 4] + 24'(1 + step / 4), '0, step % NUM_PATHS, step % 7 == 3, 100 + step,
+                 cycle + 3);
+        if (step % 3 == 2) ack_gap(1);
+      end
+      wait_all_sent(500);
+      drain_with_acks();
+      group.push_back(streaming);
+      audit(group);
+    end
+    receiver.auto_ack = 1'b1;
+
+    // Both QPs of four base words at random, acknowledged packet by packet
+    qps.delete();
+    for (int pair = 0; pair < 4; pair++) begin
+      int even;
+      even = (rng.below(128) << 3) | (2 * pair);
+      qps.push_back(even);
+      qps.push_back(even + 1);
+    end
+    enable_all(qps);
+    receiver.set_delay(10, 8);
+    receiver.jitter = 6;
+    receiver.coalesce = 0;
+    receiver.ack_every = 1;
+    receiver.ecn_permille[2] = 100;
+    wait_taken(100);
+    cycles(20);
+    generate_from(qps);
+    single_permille = 300;
+    most_packets = 12;
+    generate_on = 1'b1;
+    cycles(2500);
+    generate_on = 1'b0;
+    wait_idle(3000);
+    audit(qps);
     pass();
   endtask
 
