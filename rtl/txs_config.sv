@@ -23,6 +23,8 @@ module txs_config
   // sequencing
   input logic pipe_empty,
   input logic ack_empty,
+  input logic pick_valid,
+  input logic ack_load,
   input logic config_in_flight,
   input logic qp_present,
   input logic flush_pending_any,
@@ -79,7 +81,6 @@ module txs_config
   logic head_qp_region;
   logic head_control;
   logic head_ready;
-  logic arriving;
   logic register_write;
   logic [5:0] path_select;
   logic path_exists;
@@ -99,9 +100,11 @@ module txs_config
       state_q <= IDLE;
     end else begin
       unique case (state_q)
+        // A packet picked or an ACK loaded in this cycle would run beside the operations, sharing the
+        // base write port and the QP compares with them, so the flow then waits for it to drain.
         IDLE: begin
           if (head_valid) begin
-            state_q <= (pipe_empty & ack_empty) ? FLOW : DRAIN;
+            state_q <= (pipe_empty & ack_empty & ~pick_valid & ~ack_load) ? FLOW : DRAIN;
           end
         end
         DRAIN: begin
@@ -128,12 +131,8 @@ module txs_config
   assign flow = state_q == FLOW;
   // a message at the head is decoded in the cycle the flow ends
   assign busy = (state_q != IDLE) & ~(flow & ~deferred_q & ~head_valid);
-  // The pick and the ACK queue also stop in the cycle an operation reaches the head. Otherwise a packet
-  // or an ACK could start in the cycle the flow begins, and its writes and broadcast would meet the
-  // operations in C2 to C5, which share the base write port and the QP compares with them.
-  assign arriving = (state_q == IDLE) & head_valid;
-  assign stop_pick = (state_q == DRAIN) | flow | arriving;
-  assign stop_ack = (state_q == DRAIN) | flow | (state_q == FLUSH_WAIT) | arriving | config_in_flight;
+  assign stop_pick = (state_q == DRAIN) | flow;
+  assign stop_ack = (state_q == DRAIN) | flow | (state_q == FLUSH_WAIT) | config_in_flight;
   // the head is taken without waiting for the table compare, which only decides where it goes
   assign take = flow & ~deferred_q & head_valid & head_ready;
   assign defer = take & head_control & qp_present;

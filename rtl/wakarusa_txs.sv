@@ -293,6 +293,8 @@ module wakarusa_txs
     .busy(config_busy),
     .pipe_empty(pipe_empty),
     .ack_empty(ack_empty),
+    .pick_valid(pick_valid),
+    .ack_load(queue_take),
     .config_in_flight(config_in_flight),
     .qp_present(qp_present),
     .flush_pending_any(flush_pending_any),
