@@ -286,12 +286,12 @@ stages ahead of C5 and A4, so both ports are granted together when C2 and A1 add
   wins and the window unit loses one issue slot.
 
 A configuration operation drains both pipelines before it goes down C2 to C5, so it never competes
-with an ACK for a port. The pick and the ACK queue stop in the cycle the operation reaches the head
-of the input buffer, and operations are taken once C2 to C5 and A1 to A4 are empty. When both are
-already empty, the first operation is taken in the next cycle. Configuration writes of a base word
-(``QP_CONTROL``) therefore never meet an ACK's base write in one cycle, and the QP compares of the
-message table and the completion ring, which a ``QP_CONTROL`` write borrows as it is taken, never
-miss a base broadcast.
+with an ACK for a port. When an operation reaches the head of the input buffer with C2 to C5 and A1
+to A4 empty, and no packet is picked and no ACK loaded in that cycle, it is taken in the next cycle.
+Otherwise the pick and the ACK queue stop until both pipelines have drained. Configuration writes of
+a base word (``QP_CONTROL``) therefore never meet an ACK's base write in one cycle, and the QP
+compares of the message table and the completion ring, which a ``QP_CONTROL`` write borrows as it is
+taken, never miss a base broadcast.
 
 Rate budget
 ~~~~~~~~~~~
