@@ -81,8 +81,8 @@ runs are named by their plusarg, flow runs by their make target.
      - Write pointer 6, read pointer 5. ``rx_rst_n`` alone clears the write pointer and the core
        side reads words 6, 7 and on as new ACKs.
      - high
-     - Pointers held through one domain's reset, the reader discards until they match, then
-       acknowledges the flush.
+     - Pointers held through one domain's reset. A core reset flushes the queue: the reader
+       discards until the pointers match, then acknowledges. An rx reset alone discards nothing (S1).
      - ``+test=core_reset``, ``+test=rx_reset`` (each reset alone mid-traffic, both together)
    * - R11
      - 64 completion entries allow 64 messages per round trip: 0.9 with single-packet messages
@@ -123,7 +123,9 @@ runs are named by their plusarg, flow runs by their make target.
        2, so 262 messages lie between acceptance and completion at the ports. The interface
        specification says at most 256.
      - medium
-     - Open. The specification should say 256 in the ring and 262 at the ports.
+     - Reservation moved to the west-port transfer, so the input buffer is inside the ring's 256.
+       The specification now gives 256 in the ring and 4 more in the completion output queue, 260
+       at the ports.
      - ``+test=inflight`` (``cpl_ready`` low)
    * - R18
      - QP 7 loses a packet, so its cumulative ACK stops. Its message holds the ring's head, and
@@ -154,16 +156,17 @@ runs are named by their plusarg, flow runs by their make target.
        burst of ACKs that each wait two cycles for a bank, or a configuration operation draining
        the pipelines, holds the eighth ACK about 21 cycles. The 17-cycle figure inherits this.
      - low
-     - Open. The specification should add the conditions (empty queue, no bank wait, no
-       configuration operation).
+     - The specification now states the conditions (empty queue, no bank wait, no configuration
+       operation).
      - ``+test=pipeline``, ``+test=acks``
    * - R22
      - ``core_rst_n`` low in cycle 100 with ``wr_valid`` high: ``wr_ready`` still shows its flop and
        the request transfers, then is lost. ``ack_ready`` stays high up to one core and three rx
        cycles into a core reset. The specification says both are low from the start.
      - medium
-     - Open. The specification should give the cycles (ports idle from the second reset cycle,
-       such ACKs discarded) and let an rx reset discard or process ACKs accepted just before it.
+     - The specification now gives the cycles. An edge that samples a reset low transfers nothing
+       on that domain's input port, outputs are idle from the next cycle, ACKs accepted in the first
+       cycles of a core reset are discarded, and an rx reset alone processes every accepted ACK.
      - ``+test=core_reset``, ``+test=rx_reset``
    * - R23
      - The plan registers ``desc_ready`` and ``cpl_ready``. A descriptor taken in cycle 10 would

@@ -103,15 +103,17 @@ Both resets are synchronous and active low, and need their clock running.
      - Clears all core state, the registers, counters and output queues, then clears all macros in
        128 cycles and leaves every QP disabled. Descriptors and completions not yet sent are lost,
        and ACKs accepted before it ends are discarded. ``wr_ready``, ``desc_valid`` and ``cpl_valid``
-       are low from the second cycle of the reset, and ``wr_ready`` rises 128 cycles after
+       are low from the second cycle of the reset, and a request presented on the first edge of the
+       reset does not transfer, and ``wr_ready`` rises 128 cycles after
        ``core_rst_n`` is first high. ``ack_ready`` falls within one core and three rx_clk cycles of
        the reset's start, so a few ACKs can be accepted in that time and are then discarded.
    * - ``rx_rst_n``
-     - Clears the ACK input registers and discards ACKs not yet processed. Work requests,
-       descriptors and completions go on. ``ack_ready`` is low from the second rx_clk cycle of the
-       reset until the ACK queue has been flushed, a few cycles after the reset ends.
+     - Clears the ACK input registers after their word has entered the ACK queue, and discards no
+       accepted ACK. Work requests, descriptors and completions go on. No ACK transfers on an edge
+       that samples ``rx_rst_n`` low, and ``ack_ready`` is low until the first edge that samples
+       it high.
 
-Discarded ACKs are recovered by the next cumulative ACK of the same QP. At power-up, assert both
+ACKs discarded by a core reset are recovered by the next cumulative ACK of the same QP. At power-up, assert both
 resets together with both clocks running for at least 8 rx_clk cycles (the block needs 4), which
 also clears the ACK queue's pointers.
 
@@ -235,7 +237,5 @@ Open items
 - One QP that stops receiving ACKs can fill the completion ring or the message table and block every
   QP, including the ``QP_CONTROL`` write that would flush it. Until that is fixed, a core reset is
   the recovery, and the queue-fetch block should limit each QP's messages not yet completed.
-- The interface specification still says at most 256 messages between acceptance and completion.
-  At the ports up to 262 can be, while ``cpl_ready`` is low.
 - The protocol models' findings are not in yet.
 - The block is not signed off.

@@ -304,9 +304,12 @@ An ACK whose cumulative PSN passes the QP's next PSN acknowledges packets that w
 The QP then enters the error state at its next window check, and the event counts in
 ``QP_ERROR``.
 
-An ACK leaves the synchroniser, the core side of the ACK queue, at most 8 core cycles after its
-transfer. With no bank conflict, a window check uses its new base and window at most 6 core
-cycles after that. Seen at the ports, a QP that waits only for the window sends its next packet
+An ACK that finds the ACK queue empty leaves the synchroniser, the core side of the queue, at most
+8 core cycles after its transfer. With no bank conflict, a window check uses its new base and window
+at most 6 core cycles after that. The bounds in this paragraph hold when the ACK queue is empty, no
+ACK waits for a bank and no configuration operation is under way. A burst of ACKs that each wait
+for a bank, or a configuration operation that drains the pipelines, delays the later ACKs of the
+burst by a few cycles each. Seen at the ports, a QP that waits only for the window sends its next packet
 with ``desc_valid`` at most 17 core cycles after the transfer of the ACK that opens the window.
 
 Completions
@@ -314,9 +317,13 @@ Completions
 
 A message completes when the base of its QP passes its last PSN. Completions of one QP leave in
 MSN order. Completions of different QPs, and read-back responses relative to completions, may
-leave in any order. Read-back responses leave in the order of their reads. At most 256 messages
-are in flight between acceptance and completion, and the block stops accepting work requests
-while 256 are. A message whose packets wait for the window keeps its place.
+leave in any order. Read-back responses leave in the order of their reads. A message holds one of
+the 256 entries of the completion ring from its transfer on the west port until its completion
+enters the completion output queue, which holds four more. At most 260 messages therefore lie
+between acceptance and the transfer of their completions, and ``wr_ready`` is low while no ring
+entry is free. Entries are reused in ring order, so while the oldest message waits for its ACK,
+``wr_ready`` can fall with fewer than 256 messages in flight. A message whose packets wait for the
+window keeps its place.
 
 A message of a QP that is disabled or in the error state is flushed: it sends no further
 descriptor and completes with type 1 in MSN order. Messages of a QP in the error state keep being
@@ -473,7 +480,10 @@ transfer while the logic behind it is in reset.
 A core reset clears all core state, including the output queues and the counters, restores
 every register to its reset value and then clears all twenty memories in 128 cycles. Every QP is
 disabled after that. ``wr_ready`` stays low during the reset and the 128 cycles and rises in the
-cycle after them. ``desc_valid`` and ``cpl_valid`` are low during the reset. Descriptors and
+cycle after them. A rising edge of ``core_clk`` that samples ``core_rst_n`` low transfers nothing
+on ``wr_*``, even when ``wr_ready`` is still high from the cycle before, and the sender must treat
+that edge as no transfer. ``desc_valid`` and ``cpl_valid`` are low from the cycle after that edge,
+and a descriptor or completion that transfers on the edge itself counts as sent. Descriptors and
 completions not yet sent are lost. ``ack_ready`` falls within one core_clk cycle and three rx_clk
 cycles of the first core_clk edge that samples ``core_rst_n`` low, and every ACK accepted before it
 falls is discarded. It stays low until the ACK queue between the two clock domains has been
