@@ -973,6 +973,7 @@ module wakarusa_txs_tb;
   // ACK rules: duplicates, stale, reordered, out of range, back to back, selective, congestion window limits
   task automatic run_acks();
     int qps[$];
+    int more[$];
     int steps[$];
     int a;
     int b;
@@ -1080,11 +1081,91 @@ module wakarusa_txs_tb;
     wait_stalled(500);
     audit('{full});
 
+    // An ECN ACK that crosses a window boundary, then ACKs of the same QP in the next rx cycles. Offsets are from
+    // a boundary B aligned to 64, the QP starts lead packets below it, and the last figure is the window expected.
+    pick_qps(3, more);
+    for (int lead_in = 0; lead_in < 3; lead_in++) begin
+      ack_burst(more[0], 16, 1, '{0, 1}, '{1, 0}, 0, lead_in, 8);
+      ack_burst(more[0], 16, 1, '{0, 1, 7}, '{1, 1, 1}, 0, lead_in, 8);
+    end
+    ack_burst(more[0], 16, 1, '{0, 8}, '{1, 0}, 0, 0, 9);
+    ack_burst(more[0], 32, 5, '{0, 0}, '{1, 0}, 0, 1, 16);
+    ack_burst(more[0], 64, 20, '{0, 30}, '{1, 0}, 0, 0, 32);
+    ack_burst(more[0], 16, 1, '{0, 1}, '{1, 0}, 1, 0, 8);
+    ack_burst(more[0], 16, 1, '{0, 1}, '{1, 0}, 2, 2, 8);
+    ack_burst(more[0], 5, 2, '{0, 2}, '{1, 0}, 0, 0, 3);
+
+    // Three ECN ACKs inside one window halve the window once, or not at all when none crosses a boundary
+    ack_burst(more[1], 16, 8, '{-6, -3, -1}, '{1, 1, 1}, 0, 0, 16);
+    ack_burst(more[1], 16, 4, '{-3, 2, 5}, '{1, 1, 1}, 0, 1, 8);
+    ack_burst(more[1], 8, 2, '{-1, 1, 3}, '{1, 1, 1}, 0, 2, 4);
+    ack_burst(more[1], 32, 12, '{-11, 0, 10}, '{1, 1, 1}, 2, 0, 16);
+    ack_burst(more[1], 64, 40, '{-30, -10, 20}, '{1, 1, 1}, 1, 1, 32);
+
+    // A QP_CONTROL write of one QP of a base word while ACKs of that QP and of the other QP are in flight
+    for (int offset = -6; offset <= 6; offset += 2) control_meets_acks(more[2] & ~1, offset);
+    for (int offset = -5; offset <= 5; offset += 2) control_meets_acks(more[2] | 1, offset);
+    write_reg(REG_CWND_INIT, 16);
+
     // The rest acknowledged by the receiver
     receiver.coalesce = 4;
     drain_with_acks();
-    audit('{a, b, one, full, halving});
+    audit('{a, b, one, full, halving, more[0], more[1], more[2], more[2] ^ 1});
     pass();
+  endtask
+
+  // The QP starts lead packets below a boundary aligned to 64 with a window of cwnd, all of it sent, and takes one
+  // ACK per offset in consecutive rx cycles, or gap cycles apart, after lead_in idle rx cycles.
+  task automatic ack_burst(int qp, int cwnd, int lead, int offsets[$], bit ecn[$], int gap, int lead_in, int expected);
+    bit [23:0] boundary;
+    boundary = (rng.below(3) == 0) ? 24'd0 : 24'(rng.below(1 << 18) << 6);
+    write_reg(REG_CWND_INIT, cwnd);
+    enable_qp(qp, boundary - 24'(lead));
+    message(qp, 64 * mtu_now());
+    wait_stalled(500);
+    ack_gap(lead_in);
+    foreach (offsets[i]) begin
+      send_ack(qp, boundary + 24'(offsets[i]), '0, 2 + i, ecn[i], 60 * i);
+      if (i + 1 < offsets.size()) ack_gap(gap);
+    end
+    wait_stalled(500);
+    if (model.cwnd[qp] != expected)
+      fail($sformatf("model gives window %0d after ACKs at %p from %0d below a boundary at window %0d, %0d intended",
+                     model.cwnd[qp], offsets, lead, cwnd, expected));
+    audit('{qp});
+    disable_qp(qp, 24'd0);
+  endtask
+
+  // The QP is re-enabled at its own base while an ACK of its own, which moves nothing in either order, and ACKs
+  // that move the other QP of its base word are in flight. The window the write gives differs from the one it
+  // replaces, so a stale base word written back by an ACK shows in the read-back.
+  task automatic control_meets_acks(int qp, int offset);
+    int partner;
+    longint start;
+    partner = qp ^ 1;
+    write_reg(REG_CWND_INIT, 16);
+    enable_qp(qp, random_first());
+    enable_qp(partner, random_first());
+    message(qp, 30 * mtu_now());
+    message(partner, 30 * mtu_now());
+    wait_stalled(500);
+    send_ack(qp, base_of(qp) + 24'd16, '0, 3, 1'b1, 50);
+    wait_stalled(500);
+    write_reg(REG_CWND_INIT, 24);
+    wait_taken(100);
+    start = cycle + 8;
+    for (int step = 1; step <= 6; step++) begin
+      send_ack(partner, base_of(partner) + 24'(step), '0, step, step == 3, 80 + step, start - 8);
+      if (step == 3) send_ack(qp, base_of(qp), '0, IGNORED_PATH, 1'b0, 0, start + offset);
+    end
+    while (cycle < start) @(posedge core_clk);
+    write_reg(REG_QP + 16'(qp * 8), {7'd0, base_of(qp), 1'b1});
+    receiver.start_qp(qp, base_of(qp));
+    wait_stalled(500);
+    audit('{qp, partner});
+    message(qp, 3 * mtu_now());
+    wait_stalled(500);
+    audit('{qp});
   endtask
 
   // One streaming QP acknowledged every 1, 2 or 4 packets, then two QPs of one base word
