@@ -1,0 +1,150 @@
+# Clock trees, then setup and hold repair at both corners in the functional mode
+source flow/settings.tcl
+source flow/kit.tcl
+source flow/settings/cts.tcl
+source flow/corners.tcl
+set_thread_count $thread_count
+
+read_kit_corners
+read_db $flow_dir/4_1_chains.odb
+read_mode func
+source $rc_tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+source flow/rules.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Register files off the tree
+# The builder would give the macros a tree of their own, clocked well before the flops that
+# feed them. Their clock pins join the register tree after it is built instead.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set roots {}
+    foreach pin $macro_clock_pins {
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            error "[$inst getName]/$pin has no clock"
+        }
+        lappend roots [$net getName]
+        $iterm disconnect
+    }
+    if {[llength [lsort -unique $roots]] != 1} {
+        error "[$inst getName] has its clock pins on different nets"
+    }
+    lappend macro_clocks [list $inst [lindex $roots 0]]
+}
+
+# Trees
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+write_db $flow_dir/4_2_tree.odb
+
+# Leaf nets of each root net, found from the flops' clock pins back to the root without a gate
+proc root_of {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {[dict exists $leaves $net]} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver ne "" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        dict set leaves $net [list [[root_of $net] getName] [$driver getInst]]
+    }
+}
+
+# Each register file gets a leaf buffer of its own beside its clock pins, fed from the net that
+# feeds the nearest leaf buffer of its root. Two macro clock pins load a leaf net like a dozen
+# flops, and a shared leaf 40 um or more away clocked them 300 ps late.
+set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+foreach item $macro_clocks {
+    lassign $item inst root
+    lassign [[$inst findITerm [lindex $macro_clock_pins 0]] getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    dict for {net leaf} $leaves {
+        lassign $leaf leaf_root buffer
+        if {$leaf_root ne $root} {
+            continue
+        }
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $buffer
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no leaf buffer of $root for [$inst getName]"
+    }
+    set name [string map {/ _ . _ \\ {} [ _ ] _} [$inst getName]]
+    set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$name]
+    set net [odb::dbNet_create $block clknet_macro_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach pin $macro_clock_pins {
+        [$inst findITerm $pin] connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s fed beside %s, %.1f um away" [$buffer getName] [$best getName] \
+        [expr {$best_distance / double($dbu)}]]
+}
+detailed_placement
+
+# Constraints again, with propagated clocks and port budgets from the built trees
+set ::clock_tree_built 1
+read_mode func
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+write_db $flow_dir/4_3_func.odb
+write_sdc $flow_dir/4_cts.sdc
+
+# Summary for the log
+estimate_parasitics -placement
+report_clock_skew
+report_design_area
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1

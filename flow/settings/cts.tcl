@@ -1,0 +1,12 @@
+# Clock trees and repair after them
+
+set macro_clock_pins {rclk wclk}
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set setup_margin 0
+set hold_margin 5
+set hold_buffer_percent 30
+set macro_clock_buffer BUFx12_ASAP7_75t_L
