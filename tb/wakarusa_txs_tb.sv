@@ -535,6 +535,15 @@ module wakarusa_txs_tb;
     end
   endtask
 
+  task automatic wait_taken_or_fail(int limit, string problem);
+    longint start;
+    start = cycle;
+    while (requests.size() != 0 || wr_valid) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) fail(problem);
+    end
+  endtask
+
   // Every accepted packet has left, or waits for its window
   task automatic wait_sent(int limit);
     longint start;
@@ -1852,6 +1861,30 @@ module wakarusa_txs_tb;
     receiver.auto_ack = 1'b1;
     wait_idle(1000);
     audit('{never, stuck, broken});
+
+    // QP 7 disabled with 64 single-packet messages outstanding and 31 more parked in the message table. All 95
+    // and those that follow the write complete flushed in MSN order, and the table takes messages again.
+    write_reg(REG_WINDOW_LIMIT, 64);
+    write_reg(REG_CWND_INIT, 64);
+    receiver.auto_ack = 1'b0;
+    enable_qp(7, 24'hFFFFE0);
+    for (int i = 0; i < 95; i++) message(7, rng.below(513));
+    wait_stalled(1000);
+    if (model.next_abs[7] - model.base_abs[7] != 64 || model.send_list[7].size() != 31)
+      fail($sformatf("qp 7 has %0d packets outstanding and %0d messages waiting before its disable, 64 and 31 intended",
+                     model.next_abs[7] - model.base_abs[7], model.send_list[7].size()));
+    audit('{7});
+    disable_qp(7, 24'h00_0500);
+    for (int i = 0; i < 40; i++) message(7, rng.below(2000));
+    wait_taken_or_fail(300, "work requests for disabled qp 7 not taken");
+    wait_idle(2000);
+    audit('{7});
+    receiver.auto_ack = 1'b1;
+    enable_qp(7, 24'h00_0100);
+    for (int i = 0; i < 40; i++) message(i % 2 == 0 ? 7 : never, rng.below(1500));
+    wait_taken_or_fail(500, "work requests after qp 7 was enabled again not taken");
+    wait_idle(2000);
+    audit('{7, never});
     pass();
   endtask
 
