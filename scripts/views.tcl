@@ -73,7 +73,7 @@ proc lef_rect {rect} {
     return "     RECT  [join [lmap value $rect {format %.11g [expr {double($value) / $::dbu}]}]] ;"
 }
 
-# Obstructions rewritten layer by layer; everything outside the OBS section is kept as written
+# Obstructions of the reserved layers rewritten, the rest kept as written
 set input [open $raw_lef]
 set lines [split [string trimright [read $input] \n] \n]
 close $input

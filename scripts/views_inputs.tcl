@@ -2,7 +2,7 @@
 source flow/settings.tcl
 source flow/kit.tcl
 
-# The views are written beside a routing run of 30 GB or more, so each session keeps to two threads.
+# Two threads a session, so that the views can be built beside other runs
 set_thread_count 2
 
 set views_dir build/views
