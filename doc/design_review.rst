@@ -203,6 +203,67 @@ runs are named by their plusarg, flow runs by their make target.
        above the old next PSN, so that stale ACKs drop by range.
      - ``+test=qp``
 
+Second review
+-------------
+
+A second reading of the plan against the requirements gave five more cases. Each was run on the
+design as it stood, and the row says what that showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 7 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A QP's window is closed and its next message parked. Its last cumulative ACK is accepted and
+       waits in the ACK queue when ``rx_rst_n`` alone is asserted. Discarding the word leaves the
+       base where it was, and since the QP cannot send, no later ACK comes to recover it.
+     - high
+     - Fixed. Only a core reset flushes the queue. An rx reset alone lets the word in the input
+       registers enter the queue and discards nothing, and the specification says so.
+     - ``+test=rx_reset`` (last ACK of a parked QP and of a finished QP, reset 0 to 2 rx cycles
+       after the transfer). It failed before the fix.
+   * - S2
+     - QPs 4 and 5 share a base word. An ACK of QP 4 writes its half while the window unit reads
+       QP 5 on the same edge, and the macro returns the whole word unknown. A bitmap set meeting
+       an ACK's read of the same row is alike.
+     - high
+     - Already handled. The base history is kept per word with both halves, and the bitmap is read
+       by the ACK path only through the history and by configuration reads that wait for both
+       pipelines to drain.
+     - ``+test=acks`` (word pairs written and read on one edge, directed and random, with the
+       macro model inverting the whole word)
+   * - S3
+     - ACK X with ECN halves QP 5's window while ACK Y, one cycle behind, has read the old value.
+       A ``QP_CONTROL`` write of the base word between an ACK's read and write is overwritten alike.
+     - high
+     - Back-to-back ACKs were already handled, since the history carries the whole word. A
+       configuration operation that reached an idle block could run beside a packet picked or an
+       ACK loaded in the same cycle. It now flows at once only when neither happened, and drains
+       both pipelines otherwise.
+     - ``+test=acks`` (ECN and plain ACKs in consecutive cycles across a window boundary,
+       ``QP_CONTROL`` writes meeting ACKs of the QP and of its word partner, checked by read-back)
+   * - S4
+     - Three ECN ACKs in one window: nothing records that the window was already halved, so it
+       falls from 32 to 4.
+     - medium
+     - Already handled. The window changes only when the base crosses an aligned block of
+       ``2^k >= cwnd`` PSNs, which needs no extra state.
+     - ``+test=acks`` (three ECN ACKs inside one window, checked by read-back)
+   * - S5
+     - QP 7 has 64 messages outstanding and 31 parked when a ``QP_CONTROL`` write disables it. No
+       ACK unblocks the parked entries, the table fills and ``wr_ready`` stays low for good.
+     - high
+     - Handled by the flush rule: blocked entries are flushed, messages already sent complete as
+       flushed, and a request for a disabled QP is flushed. A first packet picked in the cycle of
+       the write could still take a completion entry after the flush, which the configuration fix
+       of S3 removed.
+     - ``+test=qp`` (disable with 64 outstanding and 31 parked, 40 more requests, enable again)
+
 Protocol models
 ---------------
 
