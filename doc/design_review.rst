@@ -232,9 +232,8 @@ design as it stood, and the row says what that showed.
        QP 5 on the same edge, and the macro returns the whole word unknown. A bitmap set meeting
        an ACK's read of the same row is alike.
      - high
-     - Already handled. The base history is kept per word with both halves, and the bitmap is read
-       by the ACK path only through the history and by configuration reads that wait for both
-       pipelines to drain.
+     - Already handled. The base history is kept per word with both halves. The bitmap is read
+       only by configuration reads, which wait for both pipelines to drain.
      - ``+test=acks`` (word pairs written and read on one edge, directed and random, with the
        macro model inverting the whole word)
    * - S3
