@@ -4,6 +4,8 @@ package txs_model_pkg;
   localparam int NUM_PATHS = 16;
   localparam int QPS = 1024;
   localparam int MAX_IN_FLIGHT = 256;
+  // Ring entries plus the completion output queue
+  localparam int MAX_HELD = 260;
   localparam int WINDOW_MAX = 64;
   localparam int DESC_LATENCY = 9;
   localparam int WAKE_LATENCY = 17;
@@ -355,6 +357,9 @@ package txs_model_pkg;
       if (in_flight > in_flight_peak) in_flight_peak = in_flight;
       if (open_messages > MAX_IN_FLIGHT)
         return $sformatf("work request accepted with %0d messages in flight (qp %0d msn %0d)", open_messages, q, m.msn);
+      if (in_flight > MAX_HELD)
+        return $sformatf("work request accepted with %0d messages whose completions have not left (qp %0d msn %0d)",
+                         in_flight, q, m.msn);
       if (!enabled[q] || error[q]) begin
         m.flushed = 1;
         close(m);

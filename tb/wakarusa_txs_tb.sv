@@ -329,7 +329,8 @@ module wakarusa_txs_tb;
     in_reset = !core_rst_n;
     desc_taken = reset_acted && desc_valid && desc_ready;
     cpl_taken = reset_acted && cpl_valid && cpl_ready;
-    wr_taken = reset_acted && wr_valid && wr_ready;
+    // An edge that samples core_rst_n low takes no work request
+    wr_taken = reset_acted && !in_reset && wr_valid && wr_ready;
 
     // East descriptors
     if (trace && desc_taken) $display("%0d desc %032h", cycle, desc_data);
@@ -674,6 +675,10 @@ module wakarusa_txs_tb;
     rx_rst_n = 1'b0;
     repeat (length) @(posedge rx_clk);
     rx_rst_n <= 1'b1;
+    // With the queue nearly empty and no core reset, ack_ready rises at the first edge that samples rx_rst_n high
+    @(posedge rx_clk);
+    @(negedge rx_clk);
+    if (!ack_ready) fail("ack_ready low after the first rx edge out of an rx reset alone");
   endtask
 
   task automatic wait_qp_sent(int qp, int limit, string problem);
