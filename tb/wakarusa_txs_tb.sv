@@ -65,6 +65,18 @@ module wakarusa_txs_tb;
     longint not_before;
   } ack_item_t;
 
+  // ACKs of one QP around a window boundary, with the window they leave
+  typedef struct {
+    int cwnd;
+    int lead;
+    int count;
+    int offsets[3];
+    bit ecn[3];
+    int gap;
+    int lead_in;
+    int expected;
+  } burst_t;
+
   txs_random rng;
   txs_model model;
   txs_receiver receiver;
@@ -988,6 +1000,7 @@ module wakarusa_txs_tb;
   task automatic run_acks();
     int qps[$];
     int more[$];
+    burst_t bursts[$];
     int steps[$];
     int a;
     int b;
@@ -1095,30 +1108,33 @@ module wakarusa_txs_tb;
     wait_stalled(500);
     audit('{full});
 
-    // An ECN ACK that crosses a window boundary, then ACKs of the same QP in the next rx cycles. Offsets are from
-    // a boundary B aligned to 64, the QP starts lead packets below it, and the last figure is the window expected.
+    // An ECN ACK that crosses a window boundary, then ACKs of the same QP in the next rx cycles, and three ECN ACKs
+    // inside one window, which halve the window once, or not at all when none crosses a boundary. Offsets are
+    // from a boundary aligned to 64, and the QP starts lead packets below it.
     pick_qps(3, more);
-    for (int lead_in = 0; lead_in < 3; lead_in++) begin
-      ack_burst(more[0], 16, 1, '{0, 1}, '{1, 0}, 0, lead_in, 8);
-      ack_burst(more[0], 16, 1, '{0, 1, 7}, '{1, 1, 1}, 0, lead_in, 8);
-    end
-    ack_burst(more[0], 16, 1, '{0, 8}, '{1, 0}, 0, 0, 9);
-    ack_burst(more[0], 32, 5, '{0, 0}, '{1, 0}, 0, 1, 16);
-    ack_burst(more[0], 64, 20, '{0, 30}, '{1, 0}, 0, 0, 32);
-    ack_burst(more[0], 16, 1, '{0, 1}, '{1, 0}, 1, 0, 8);
-    ack_burst(more[0], 16, 1, '{0, 1}, '{1, 0}, 2, 2, 8);
-    ack_burst(more[0], 5, 2, '{0, 2}, '{1, 0}, 0, 0, 3);
-
-    // Three ECN ACKs inside one window halve the window once, or not at all when none crosses a boundary
-    ack_burst(more[1], 16, 8, '{-6, -3, -1}, '{1, 1, 1}, 0, 0, 16);
-    ack_burst(more[1], 16, 4, '{-3, 2, 5}, '{1, 1, 1}, 0, 1, 8);
-    ack_burst(more[1], 8, 2, '{-1, 1, 3}, '{1, 1, 1}, 0, 2, 4);
-    ack_burst(more[1], 32, 12, '{-11, 0, 10}, '{1, 1, 1}, 2, 0, 16);
-    ack_burst(more[1], 64, 40, '{-30, -10, 20}, '{1, 1, 1}, 1, 1, 32);
+    bursts = '{
+      '{16, 1, 2, '{0, 1, 0}, '{1, 0, 0}, 0, 0, 8},
+      '{16, 1, 3, '{0, 1, 7}, '{1, 1, 1}, 0, 0, 8},
+      '{16, 1, 2, '{0, 1, 0}, '{1, 0, 0}, 0, 1, 8},
+      '{16, 1, 3, '{0, 1, 7}, '{1, 1, 1}, 0, 1, 8},
+      '{16, 1, 2, '{0, 1, 0}, '{1, 0, 0}, 0, 2, 8},
+      '{16, 1, 3, '{0, 1, 7}, '{1, 1, 1}, 0, 2, 8},
+      '{16, 1, 2, '{0, 8, 0}, '{1, 0, 0}, 0, 0, 9},
+      '{32, 5, 2, '{0, 0, 0}, '{1, 0, 0}, 0, 1, 16},
+      '{64, 20, 2, '{0, 30, 0}, '{1, 0, 0}, 0, 0, 32},
+      '{16, 1, 2, '{0, 1, 0}, '{1, 0, 0}, 1, 0, 8},
+      '{16, 1, 2, '{0, 1, 0}, '{1, 0, 0}, 2, 2, 8},
+      '{5, 2, 2, '{0, 2, 0}, '{1, 0, 0}, 0, 0, 3},
+      '{16, 8, 3, '{-6, -3, -1}, '{1, 1, 1}, 0, 0, 16},
+      '{16, 4, 3, '{-3, 2, 5}, '{1, 1, 1}, 0, 1, 8},
+      '{8, 2, 3, '{-1, 1, 3}, '{1, 1, 1}, 0, 2, 4},
+      '{32, 12, 3, '{-11, 0, 10}, '{1, 1, 1}, 2, 0, 16},
+      '{64, 40, 3, '{-30, -10, 20}, '{1, 1, 1}, 1, 1, 32}
+    };
+    foreach (bursts[i]) ack_burst(more[i < 12 ? 0 : 1], bursts[i]);
 
     // A QP_CONTROL write of one QP of a base word while ACKs of that QP and of the other QP are in flight
-    for (int offset = -6; offset <= 6; offset += 2) control_meets_acks(more[2] & ~1, offset);
-    for (int offset = -5; offset <= 5; offset += 2) control_meets_acks(more[2] | 1, offset);
+    for (int offset = -6; offset <= 6; offset++) control_meets_acks(offset % 2 == 0 ? more[2] & ~1 : more[2] | 1, offset);
     write_reg(REG_CWND_INIT, 16);
 
     // The rest acknowledged by the receiver
@@ -1128,24 +1144,24 @@ module wakarusa_txs_tb;
     pass();
   endtask
 
-  // The QP starts lead packets below a boundary aligned to 64 with a window of cwnd, all of it sent, and takes one
-  // ACK per offset in consecutive rx cycles, or gap cycles apart, after lead_in idle rx cycles.
-  task automatic ack_burst(int qp, int cwnd, int lead, int offsets[$], bit ecn[$], int gap, int lead_in, int expected);
+  // The QP starts lead packets below the boundary with a window of cwnd, all of it sent, and takes its ACKs in
+  // consecutive rx cycles, or gap cycles apart, after lead_in idle rx cycles.
+  task automatic ack_burst(int qp, burst_t burst);
     bit [23:0] boundary;
     boundary = (rng.below(3) == 0) ? 24'd0 : 24'(rng.below(1 << 18) << 6);
-    write_reg(REG_CWND_INIT, cwnd);
-    enable_qp(qp, boundary - 24'(lead));
+    write_reg(REG_CWND_INIT, burst.cwnd);
+    enable_qp(qp, boundary - 24'(burst.lead));
     message(qp, 64 * mtu_now());
     wait_stalled(500);
-    ack_gap(lead_in);
-    foreach (offsets[i]) begin
-      send_ack(qp, boundary + 24'(offsets[i]), '0, 2 + i, ecn[i], 60 * i);
-      if (i + 1 < offsets.size()) ack_gap(gap);
+    ack_gap(burst.lead_in);
+    for (int i = 0; i < burst.count; i++) begin
+      send_ack(qp, boundary + 24'(burst.offsets[i]), '0, 2 + i, burst.ecn[i], 60 * i);
+      if (i + 1 < burst.count) ack_gap(burst.gap);
     end
     wait_stalled(500);
-    if (model.cwnd[qp] != expected)
+    if (model.cwnd[qp] != burst.expected)
       fail($sformatf("model gives window %0d after ACKs at %p from %0d below a boundary at window %0d, %0d intended",
-                     model.cwnd[qp], offsets, lead, cwnd, expected));
+                     model.cwnd[qp], burst.offsets, burst.lead, burst.cwnd, burst.expected));
     audit('{qp});
     disable_qp(qp, 24'd0);
   endtask
