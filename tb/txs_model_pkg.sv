@@ -1,6 +1,7 @@
 // Transaction model and scoreboard of wakarusa_txs, as seen at its ports
 package txs_model_pkg;
 
+  // Equal to the design's NUM_PATHS, which the first reads of every run check
   localparam int NUM_PATHS = 16;
   localparam int QPS = 1024;
   localparam int MAX_IN_FLIGHT = 256;
@@ -121,6 +122,7 @@ package txs_model_pkg;
     bit [31:0] value;
     bit [31:0] mask;
     int adopt_path;
+    string note;
   } read_t;
 
   class txs_model;
@@ -454,6 +456,7 @@ package txs_model_pkg;
       r.value = '0;
       r.mask = '1;
       r.adopt_path = -1;
+      r.note = "";
       if (address < REG_PATH_STATE) begin
         if (address < NUM_PATHS) r.value = weight[address];
       end else if (address < REG_PATH_PACKETS) begin
@@ -676,7 +679,8 @@ package txs_model_pkg;
         if (address != r.address || c[31:18] != 0)
           return $sformatf("read-back %016h, expected address %04h", c, r.address);
         if ((c[63:32] & r.mask) != (r.value & r.mask))
-          return $sformatf("read-back of %04h gave %08h, expected %08h (compared bits %08h)", r.address, c[63:32], r.value, r.mask);
+          return $sformatf("read-back of %04h gave %08h, expected %08h (compared bits %08h)%s", r.address, c[63:32], r.value,
+                           r.mask, r.note);
         if (r.adopt_path >= 0) begin
           adopt_path = r.adopt_path;
           adopt_credit = int'(c[47:40]);

@@ -57,6 +57,7 @@ module wakarusa_txs_tb;
     bit idle;
     bit settled;
     int adopt_path;
+    string note;
   } request_t;
 
   typedef struct {
@@ -186,6 +187,7 @@ module wakarusa_txs_tb;
     r.idle = 1'b0;
     r.settled = settled;
     r.adopt_path = adopt_path;
+    r.note = "";
     requests.push_back(r);
   endfunction
 
@@ -195,6 +197,7 @@ module wakarusa_txs_tb;
     r.idle = 1'b1;
     r.settled = 1'b0;
     r.adopt_path = -1;
+    r.note = "";
     repeat (count) requests.push_back(r);
   endfunction
 
@@ -239,7 +242,7 @@ module wakarusa_txs_tb;
     receiver.stop_qp(qp);
   endfunction
 
-  function automatic void send_ack(int qp, bit [23:0] cumulative, bit [31:0] selective = '0, int path = 20,
+  function automatic void send_ack(int qp, bit [23:0] cumulative, bit [31:0] selective = '0, int path = IGNORED_PATH,
                                    bit ecn = 1'b0, int delay = 100, longint not_before = 0);
     ack_item_t a;
     bit [177:0] filler;
@@ -356,7 +359,7 @@ module wakarusa_txs_tb;
       if (model.last_was_old) old_descriptors++;
       else receiver.send(cycle, int'(desc_data[9:0]), desc_data[33:10], int'(desc_data[38:34]));
       desc_count++;
-      path_count[desc_data[37:34]]++;
+      if (desc_data[38:34] < NUM_PATHS) path_count[desc_data[38:34]]++;
       last_desc_cycle = cycle;
       last_activity = cycle;
     end
@@ -374,6 +377,7 @@ module wakarusa_txs_tb;
     if (wr_taken) begin
       problem = model.accept(wr_data, cycle, ready_cycles, presented.settled, presented.adopt_path);
       if (problem != "") fail(problem);
+      if (presented.note != "") model.reads[model.reads.size() - 1].note = presented.note;
       if (first_accept_after_reset < 0) first_accept_after_reset = cycle;
       wr_count++;
       last_activity = cycle;
@@ -663,6 +667,13 @@ module wakarusa_txs_tb;
     wait_ready_after_reset(400);
     desc_ready_permille = 1000;
     cpl_ready_permille = 1000;
+
+    // Path weights reset to 1 below the design's path count and read 0 above it, which ties NUM_PATHS to the design
+    read_reg(REG_PATH_WEIGHT + 16'(NUM_PATHS - 1), 1'b1);
+    requests[requests.size() - 1].note = $sformatf(", so the design has fewer paths than NUM_PATHS %0d", NUM_PATHS);
+    read_reg(REG_PATH_WEIGHT + 16'(NUM_PATHS), 1'b1);
+    requests[requests.size() - 1].note = $sformatf(", so the design has more paths than NUM_PATHS %0d", NUM_PATHS);
+    wait_reads(200);
     cycles(2);
   endtask
 
@@ -768,8 +779,8 @@ module wakarusa_txs_tb;
     receiver.jitter = 24;
     receiver.coalesce = 6;
     receiver.ack_every = 2;
-    receiver.ecn_permille[5] = 20;
-    receiver.ecn_permille[11] = 20;
+    receiver.ecn_permille[NUM_PATHS / 3] = 20;
+    receiver.ecn_permille[NUM_PATHS - 5] = 20;
     wait_taken(200);
     cycles(20);
     generate_from(qps);
@@ -1062,9 +1073,9 @@ module wakarusa_txs_tb;
 
     // ACKs for a disabled QP, and path fields at and above NUM_PATHS
     send_ack(idle_qp, 24'd5, '0, 2, 1'b1, 4000);
-    send_ack(idle_qp, 24'd0, '0, 16, 1'b1, 100);
+    send_ack(idle_qp, 24'd0, '0, NUM_PATHS, 1'b1, 100);
     send_ack(idle_qp, 24'd0, '0, 31, 1'b0, 100);
-    send_ack(a, base_of(a), '0, 15, 1'b1, 60000);
+    send_ack(a, base_of(a), '0, NUM_PATHS - 1, 1'b1, 60000);
     wait_stalled(500);
     audit('{a, idle_qp});
 
@@ -1300,7 +1311,7 @@ module wakarusa_txs_tb;
   task automatic run_config();
     int qps[$];
     int more[$];
-    int weights[NUM_PATHS];
+    int pattern[16];
     bit [15:0] read_only[$];
     max_cycles = 30000;
     start_block();
@@ -1343,8 +1354,8 @@ module wakarusa_txs_tb;
     audit('{5, 1023});
 
     // Spray weights set at a quiet point, so every path choice can be predicted
-    weights = '{3, 1, 0, 5, 2, 1, 1, 0, 4, 1, 1, 1, 2, 1, 1, 6};
-    for (int p = 0; p < NUM_PATHS; p++) write_reg(REG_PATH_WEIGHT + 16'(p), weights[p]);
+    pattern = '{3, 1, 0, 5, 2, 1, 1, 0, 4, 1, 1, 1, 2, 1, 1, 6};
+    for (int p = 0; p < NUM_PATHS; p++) write_reg(REG_PATH_WEIGHT + 16'(p), pattern[p % 16]);
     write_reg(REG_MTU, 3);
     write_reg(REG_WINDOW_LIMIT, 64);
     pick_qps(24, qps);
@@ -1384,8 +1395,8 @@ module wakarusa_txs_tb;
     // Weight change in mid-traffic, then taken up again at the next audit
     generate_on = 1'b1;
     cycles(100);
-    weights = '{1, 1, 1, 1, 8, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1};
-    for (int p = 0; p < NUM_PATHS; p++) write_reg(REG_PATH_WEIGHT + 16'(p), weights[p]);
+    pattern = '{1, 1, 1, 1, 8, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1};
+    for (int p = 0; p < NUM_PATHS; p++) write_reg(REG_PATH_WEIGHT + 16'(p), pattern[p % 16]);
     cycles(400);
     generate_on = 1'b0;
     wait_idle(4000);
@@ -1422,7 +1433,7 @@ module wakarusa_txs_tb;
   // Path shares with skewed ACK path fields, a weight change and congestion on one path
   task automatic run_paths();
     int qps[$];
-    int weights[NUM_PATHS];
+    int pattern[16];
     longint counted[NUM_PATHS];
     max_cycles = 40000;
     start_block();
@@ -1432,23 +1443,23 @@ module wakarusa_txs_tb;
     receiver.set_delay(40, 40);
     receiver.jitter = 10;
     receiver.coalesce = 4;
-    receiver.skew_path = 9;
+    receiver.skew_path = NUM_PATHS / 2 + 1;
     wait_taken(200);
     cycles(20);
     generate_from(qps);
     single_permille = 800;
     most_packets = 3;
 
-    // Every ACK names path 9: the spray sequence stays exact and even
+    // Every ACK names one path: the spray sequence stays exact and even
     generate_on = 1'b1;
     for (int p = 0; p < NUM_PATHS; p++) counted[p] = path_count[p];
     cycles(1500);
     if (!model.spray_exact) fail("spray prediction lost with levels at 0");
-    check_shares(counted, "ACKs naming path 9");
+    check_shares(counted, "ACKs naming one path");
 
     // New weights in mid-traffic
-    weights = '{8, 1, 1, 4, 1, 1, 1, 1, 2, 1, 1, 1, 1, 1, 1, 1};
-    for (int p = 0; p < NUM_PATHS; p++) write_reg(REG_PATH_WEIGHT + 16'(p), weights[p]);
+    pattern = '{8, 1, 1, 4, 1, 1, 1, 1, 2, 1, 1, 1, 1, 1, 1, 1};
+    for (int p = 0; p < NUM_PATHS; p++) write_reg(REG_PATH_WEIGHT + 16'(p), pattern[p % 16]);
     cycles(150);
     for (int p = 0; p < NUM_PATHS; p++) counted[p] = path_count[p];
     cycles(2000);
@@ -1472,7 +1483,7 @@ module wakarusa_txs_tb;
     audit(qps[0:3]);
 
     // ACK path fields past NUM_PATHS move nothing
-    receiver.skew_path = 20;
+    receiver.skew_path = IGNORED_PATH;
     receiver.ecn_permille[4] = 1000;
     generate_on = 1'b1;
     cycles(600);
@@ -1548,7 +1559,7 @@ module wakarusa_txs_tb;
     receiver.jitter = 8;
     // Congestion on two paths, so that the reset has levels to clear
     receiver.ecn_permille[2] = 300;
-    receiver.ecn_permille[13] = 600;
+    receiver.ecn_permille[NUM_PATHS - 3] = 600;
     wait_taken(200);
     cycles(20);
     generate_from(qps);
@@ -1643,7 +1654,7 @@ module wakarusa_txs_tb;
     pick_qps(1, qps);
     decoy_qp = qps.pop_back();
     receiver.ecn_permille[3] = 400;
-    receiver.ecn_permille[9] = 700;
+    receiver.ecn_permille[NUM_PATHS / 2 + 1] = 700;
     lengths = '{5, 20, 1};
     foreach (lengths[i]) begin
       longint sent;
@@ -1660,7 +1671,7 @@ module wakarusa_txs_tb;
     wait_idle(4000);
     audit(qps[0:3]);
     receiver.ecn_permille[3] = 0;
-    receiver.ecn_permille[9] = 0;
+    receiver.ecn_permille[NUM_PATHS / 2 + 1] = 0;
 
 
     // Both resets, rx released first, then core first
@@ -1917,6 +1928,7 @@ module wakarusa_txs_tb;
     presented.idle = 1'b1;
     presented.settled = 1'b0;
     presented.adopt_path = -1;
+    presented.note = "";
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.25;
@@ -1924,6 +1936,7 @@ module wakarusa_txs_tb;
     // rx edges never meet core edges, whatever the seed
     rx_phase = 0.037 + 0.05 * (seed % 16);
     rng = new(seed);
+    if (NUM_PATHS > IGNORED_PATH) fail($sformatf("NUM_PATHS %0d leaves no ACK path field that names no path", NUM_PATHS));
     model = new();
     receiver = new(rng);
     $display("test %s seed %0d core period %0.3f ns rx phase %0.3f ns", test_name, seed, core_period, rx_phase);
