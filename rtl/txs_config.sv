@@ -7,7 +7,7 @@
 module txs_config
   import txs_pkg::*;
 #(
-  parameter int NUM_PATHS = 16
+  parameter int NUM_PATHS = 8
 ) (
   input logic clk,
   input logic rst_n,

@@ -6,7 +6,7 @@
 // steers the final credit update. Weights and levels therefore reach the
 // choice one cycle after they change.
 module txs_spray #(
-    parameter int NUM_PATHS = 16
+    parameter int NUM_PATHS = 8
 ) (
     input  logic                    clk,
     input  logic                    rst_n,

@@ -6,7 +6,7 @@
 module wakarusa_txs
   import txs_pkg::*;
 #(
-  parameter int NUM_PATHS = 16
+  parameter int NUM_PATHS = 8
 ) (
   input logic core_clk,
   input logic core_rst_n,

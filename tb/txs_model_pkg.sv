@@ -2,7 +2,7 @@
 package txs_model_pkg;
 
   // Equal to the design's NUM_PATHS, which the first reads of every run check
-  localparam int NUM_PATHS = 16;
+  localparam int NUM_PATHS = 8;
   localparam int QPS = 1024;
   localparam int MAX_IN_FLIGHT = 256;
   // Ring entries plus the completion output queue
