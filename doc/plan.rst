@@ -96,7 +96,10 @@ Units
      - 256 entries
 
 ``NUM_PATHS`` (8 to 32, 16 planned) sizes only the spray unit and the path field width. The per-cycle
-rate does not depend on it, but the depth of the spray choice does (see One-cycle loops).
+rate does not depend on it, but the depth of the spray choice does (see One-cycle loops). The first
+synthesis gave 110,299 cells at 16 paths, far above the planned 50,000 at any path count, so the
+block is built with 8 paths, the count nearest the estimate. The size table below is corrected by
+the measured counts.
 
 Core pipeline
 -------------
