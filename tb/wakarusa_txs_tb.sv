@@ -657,13 +657,14 @@ module wakarusa_txs_tb;
     permille = int'((desc_count - start) * 1000 / window);
   endtask
 
-  // Both resets from time 0 up to the first sweep
+  // Both resets from time 0 up to the first sweep. Resets change at falling edges, so that the testbench and
+  // the design see them at the same rising edge whatever order the simulator runs processes in.
   task automatic start_block();
     cycles(6);
-    @(posedge rx_clk);
-    rx_rst_n <= 1'b1;
-    @(posedge core_clk);
-    core_rst_n <= 1'b1;
+    @(negedge rx_clk);
+    rx_rst_n = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
     wait_ready_after_reset(400);
     desc_ready_permille = 1000;
     cpl_ready_permille = 1000;
@@ -678,10 +679,10 @@ module wakarusa_txs_tb;
   endtask
 
   task automatic core_reset(int length);
-    @(posedge core_clk);
-    core_rst_n <= 1'b0;
-    cycles(length);
-    core_rst_n <= 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (length) @(negedge core_clk);
+    core_rst_n = 1'b1;
   endtask
 
   // The first rx edge in reset comes offset + 1 edges after the transfer of the last directed ACK
@@ -696,10 +697,9 @@ module wakarusa_txs_tb;
     if (rx_edges != last_ack_rx_edge + offset)
       fail($sformatf("rx reset placed %0d rx cycles after the last ACK, %0d intended", rx_edges - last_ack_rx_edge, offset));
     rx_rst_n = 1'b0;
-    repeat (length) @(posedge rx_clk);
-    rx_rst_n <= 1'b1;
+    repeat (length) @(negedge rx_clk);
+    rx_rst_n = 1'b1;
     // With the queue nearly empty and no core reset, ack_ready rises at the first edge that samples rx_rst_n high
-    @(posedge rx_clk);
     @(negedge rx_clk);
     if (!ack_ready) fail("ack_ready low after the first rx edge out of an rx reset alone");
   endtask
@@ -723,10 +723,10 @@ module wakarusa_txs_tb;
   endtask
 
   task automatic rx_reset(int length);
-    @(posedge rx_clk);
-    rx_rst_n <= 1'b0;
-    repeat (length) @(posedge rx_clk);
-    rx_rst_n <= 1'b1;
+    @(negedge rx_clk);
+    rx_rst_n = 1'b0;
+    repeat (length) @(negedge rx_clk);
+    rx_rst_n = 1'b1;
   endtask
 
   function automatic void generate_from(int qps[$]);
