@@ -40,7 +40,30 @@ foreach inst [$block getInsts] {
     lappend macro_clocks [list $inst [lindex $roots 0]]
 }
 
+# Small clock gates drive their registers directly
+# Each completion entry has two gates of 8 to 39 registers. Given trees of their own, they took
+# three BUFx24 each, and those trees' upper nets, held to M5 to M7, piled up in the macro channels
+# beside them, where global routing then detoured leaf nets by 300 um. The gate is upsized
+# instead and its net left out of the trees.
+set small_gates {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^ICGx[0-9]+_(ASAP7_75t_[A-Z]+)$} $master -> flavour]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set sinks [expr {[llength [$net getITerms]] - 1}]
+    if {$sinks >= $gate_tree_min_sinks} {
+        continue
+    }
+    set size [expr {$sinks < $gate_small_sinks ? $gate_small_size : $gate_large_size}]
+    $inst swapMaster [[ord::get_db] findMaster ICGx${size}_$flavour]
+    lappend small_gates [$net getName]
+}
+puts "cts: [llength $small_gates] clock gates drive their registers without a tree"
+
 # Trees
+set_cts_config -skip_nets $small_gates
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
@@ -126,11 +149,60 @@ detailed_placement
 set ::clock_tree_built 1
 read_mode func
 estimate_parasitics -placement
+
+# rx_clk delayed to the core_clk mean
+# In shift both clock ports carry the tester's one clock in phase, so any difference of the two
+# insertion delays is hold lost on every crossing. The rx_clk tree is much smaller, so a chain
+# of buffers at its root makes up the difference: one pass to learn the buffer's delay, one to
+# finish.
+proc delay_root {port count} {
+    set bterm [$::block findBTerm $port]
+    set net [$bterm getNet]
+    set sinks [$net getITerms]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set master [[ord::get_db] findMaster $::clock_delay_buffer]
+    set feed $net
+    for {set step 0} {$step < $count} {incr step} {
+        set index [incr ::delay_buffers]
+        set buffer [odb::dbInst_create $::block $master clkdelay_${port}_$index]
+        set out [odb::dbNet_create $::block clknet_delay_${port}_$index]
+        $out setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $out
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set feed $out
+    }
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $feed
+    }
+}
+set delay_buffers 0
+set core_mean [mean_clock_arrival core_clk slow]
+set rx_mean [mean_clock_arrival rx_clk slow]
+set first [expr {int(($core_mean - $rx_mean) / $clock_delay_guess)}]
+if {$first > 0} {
+    delay_root rx_clk $first
+    estimate_parasitics -placement
+    set step_delay [expr {([mean_clock_arrival rx_clk slow] - $rx_mean) / $first}]
+    set rest [expr {round(($core_mean - [mean_clock_arrival rx_clk slow]) / $step_delay)}]
+    if {$rest > 0} {
+        delay_root rx_clk $rest
+        estimate_parasitics -placement
+    }
+    puts [format "cts: %d buffers at the rx_clk root, mean arrival %.1f ps against %.1f ps on core_clk" \
+        [expr {$first + max($rest, 0)}] [mean_clock_arrival rx_clk slow] [mean_clock_arrival core_clk slow]]
+}
+detailed_placement
 report_clock_skew
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair
+loosen_for_repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
@@ -139,7 +211,6 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 write_db $flow_dir/4_3_func.odb
-write_sdc $flow_dir/4_cts.sdc
 
 # Summary for the log
 estimate_parasitics -placement
