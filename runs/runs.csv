@@ -5,3 +5,4 @@ place-3,eeabe8c,place,-0.423,-62.803,0.013,0,not run,16077.5,51.0,place-2.rst
 ci-1,c8f71cd,place,-0.029,-1.977,not measured,not run,not run,not measured,49.7,ci-1.rst
 place-4,eeabe8c,place,-0.427,-25.717,0.012,0,not run,16080.1,51.0,place-4.rst
 place-5,2484441,place,0.004,0.000,0.012,0,not run,16248.8,49.9,place-5.rst
+place-6,7a26127,place,-0.063,-2.766,0.012,0,not run,15582.1,49.9,place-6.rst
