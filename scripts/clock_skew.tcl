@@ -81,7 +81,8 @@ foreach clock $clocks {
             lappend missing [get_full_name $pin]
             continue
         }
-        lappend arrivals [list [expr {[$path arrival] * 1e12}] [get_full_name $pin]]
+        set macro [expr {[get_property [$pin instance] ref_name] eq $macro_master}]
+        lappend arrivals [list [expr {[$path arrival] * 1e12}] [get_full_name $pin] $macro]
     }
     if {![llength $arrivals]} {
         puts "FAIL clock_skew $clock $corner: no sink has an arrival"
@@ -108,6 +109,12 @@ foreach clock $clocks {
     puts [format "%s clock_skew %s %s: %d sinks, insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps, limit %.0f ps" \
         $verdict $clock $corner [llength $arrivals] $earliest $latest $mean $skew $max_skew_ps]
     puts "  earliest $earliest_pin, latest $latest_pin"
+    foreach {kind macro} {flops 0 macros 1} {
+        set times [lmap entry $arrivals {expr {[lindex $entry 2] == $macro ? [lindex $entry 0] : [continue]}}]
+        if {[llength $times]} {
+            puts [format "  %s: %d sinks, %.1f to %.1f ps" $kind [llength $times] [lindex $times 0] [lindex $times end]]
+        }
+    }
 }
 
 exit [expr {$failed > 0}]
