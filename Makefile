@@ -116,7 +116,7 @@ SIGNOFF_JOBS ?= 8
 
 # Lock, design, bench and mutants on the sources
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci
 
 # Constraints and taps on the placed database in every mode and corner
 signoff-early: $(FLOW_DIR)/3_place.odb
