@@ -1004,6 +1004,42 @@ module wakarusa_txs_tb;
     write_reg(REG_WINDOW_LIMIT, 64);
     wait_idle(4000);
     audit(qps);
+
+    // One QP parks with 29 single-packet messages in table entries 0 to 28 behind 64 outstanding packets, a second
+    // streams a long message from entry 29, and a third with a window of 1 takes entries 30 and 31 in turn. Each
+    // ACK of the third QP lets one message pass, and the check of the next one fails while the message behind it
+    // may still be waiting to be picked.
+    write_reg(REG_WINDOW_LIMIT, 64);
+    receiver.set_delay(8, 0);
+    receiver.jitter = 2;
+    receiver.ack_every = 1;
+    receiver.coalesce = 0;
+    enable_qp(qps[1], random_first());
+    enable_qp(qps[2], random_first());
+    write_reg(REG_CWND_INIT, 1);
+    enable_qp(lone, random_first());
+    write_reg(REG_CWND_INIT, 64);
+    receiver.stop_qp(qps[1]);
+    receiver.stop_qp(lone);
+    for (int i = 0; i < 93; i++) message(qps[1], 100);
+    wait_stalled(1000);
+    message(qps[2], 200 * 512);
+    for (int i = 0; i < 12; i++) message(lone, 60);
+    cycles(30);
+    // desc_ready at random stops the pick now and then, so the message behind may still wait when the check fails
+    desc_ready_permille = 400;
+    for (int step = 0; step < 20; step++) begin
+      send_ack(lone, ahead_of(lone, 1), '0, IGNORED_PATH, 1'b1);
+      cycles(12 + step % 7);
+    end
+    desc_ready_permille = 1000;
+    send_ack(lone, next_of(lone));
+    receiver.start_qp(lone, next_of(lone));
+    wait_qp_completed(lone, 2000, "single-packet messages in the last table entries did not complete");
+    send_ack(qps[1], next_of(qps[1]));
+    receiver.start_qp(qps[1], next_of(qps[1]));
+    wait_idle(4000);
+    audit(qps[0:2]);
     pass();
   endtask
 
@@ -1076,6 +1112,8 @@ module wakarusa_txs_tb;
     send_ack(idle_qp, 24'd0, '0, NUM_PATHS, 1'b1, 100);
     send_ack(idle_qp, 24'd0, '0, 31, 1'b0, 100);
     send_ack(a, base_of(a), '0, NUM_PATHS - 1, 1'b1, 60000);
+    send_ack(idle_qp, 24'd9, '0, 0, 1'b1, 700);
+    send_ack(idle_qp, 24'd9, '0, 0, 1'b1, 800);
     wait_stalled(500);
     audit('{a, idle_qp});
 
@@ -1326,9 +1364,17 @@ module wakarusa_txs_tb;
     read_reg(REG_WINDOW_LIMIT);
     write_reg(REG_WINDOW_LIMIT, 127);
     read_reg(REG_WINDOW_LIMIT);
+    write_reg(REG_WINDOW_LIMIT, 65);
+    read_reg(REG_WINDOW_LIMIT);
+    write_reg(REG_WINDOW_LIMIT, 1);
+    read_reg(REG_WINDOW_LIMIT);
     write_reg(REG_CWND_INIT, 0);
     read_reg(REG_CWND_INIT);
     write_reg(REG_CWND_INIT, 90);
+    read_reg(REG_CWND_INIT);
+    write_reg(REG_CWND_INIT, 65);
+    read_reg(REG_CWND_INIT);
+    write_reg(REG_CWND_INIT, 64);
     read_reg(REG_CWND_INIT);
     write_reg(REG_CWND_INIT, 20);
     read_reg(REG_CWND_INIT);
@@ -1711,6 +1757,7 @@ module wakarusa_txs_tb;
     longint sum;
     longint count;
     longint blocked;
+    longint accepted;
     max_cycles = 30000;
     start_block();
     write_reg(REG_CWND_INIT, 64);
@@ -1773,6 +1820,35 @@ module wakarusa_txs_tb;
     generate_on = 1'b0;
     wait_idle(4000);
     audit(qps[0:3]);
+
+    // The oldest message waits for its ACK while younger ones fill the ring, which wraps into the group of the
+    // held entry, and those entries are released before it. Entries are taken in ring order, so single-packet
+    // messages ahead of it place the held message at the last entry of each group of 16, and the other 15
+    // entries of its group are each released as the youngest.
+    receiver.set_delay(16, 0);
+    receiver.jitter = 4;
+    generate_from(qps[1:$]);
+    for (int group = 0; group < 16; group++) begin
+      int pad;
+      pad = (16 * group + 15 - model.next_id) & 255;
+      for (int i = 0; i < pad; i++) message(qps[1 + i % 8], 1);
+      wait_idle(1000);
+      receiver.stop_qp(qps[0]);
+      message(qps[0], 100);
+      wait_taken(100);
+      accepted = wr_count;
+      generate_on = 1'b1;
+      while (wr_count - accepted < 255) begin
+        @(posedge core_clk);
+        if (cycle - last_activity > 300) fail($sformatf("only %0d messages taken behind the held one", wr_count - accepted));
+      end
+      generate_on = 1'b0;
+      cycles(100);
+      send_ack(qps[0], next_of(qps[0]));
+      receiver.start_qp(qps[0], next_of(qps[0]));
+      wait_idle(2000);
+    end
+    audit(qps[0:1]);
     pass();
   endtask
 
