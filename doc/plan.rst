@@ -829,12 +829,14 @@ Targets
      - full compliance
      - rule-compliance report
 
-Figures pending the first synthesis
------------------------------------
+RTL freeze and measured figures
+-------------------------------
 
-The figures below come from the first synthesis and the first placement. Each line gives how the
-figure is found. Until then the plan uses the estimates shown, and nothing in the floorplan scripts
-depends on them being typed in.
+The RTL is frozen at commit 045c2ff. From then on an RTL change needs a reason from a report, a
+review finding or a failing test. The outline is held at the size solved for that netlist: a die of
+298.08 x 149.04 um (44,425 um2) and a core of 293.76 x 144.72 um, 2:1 with the long side east-west,
+at 49.6% starting utilisation (15,467 um2 of scan-inserted cells and 5,618 um2 of macros). The
+floorplan settings hold it as 67 steps of eight rows.
 
 .. list-table::
    :header-rows: 1
@@ -845,26 +847,25 @@ depends on them being typed in.
      - Value
    * - Cells per unit and in total
      - synthesis report by unit, buffers and ties aside, planning total 50,000
-     - pending
+     - 104,464 (completion 47,392, message table 23,445, banks 7,071, descriptor queue 5,275,
+       spray 5,250, ACK queue 4,452, window 4,175, ack 2,921, config 2,818, ingress 1,656), run
+       place-6
    * - ``NUM_PATHS``
      - the value within 8 to 32 that comes nearest the planned cell count, provided the spray loop
        keeps positive slack (see One-cycle loops)
-     - pending, 16 until then
-   * - Flops, and flops per scan chain
-     - scan netlist, completion ring about 10,750, total about 25,000 by the tables above
-     - pending
+     - 8 (110,299 cells at 16)
    * - Cell area of the scan netlist
      - sum of cell areas after the scan swap, planning estimate 9,300 um2
-     - pending
+     - 15,467 um2
    * - Die and core outline
      - solved from the area as under Floorplan
-     - pending
+     - die 298.08 x 149.04 um, core 293.76 x 144.72 um
    * - Starting utilisation
      - cell and macro area over the core area, 50% by construction
-     - pending
+     - 49.6%
    * - Utilisation after placement, hold buffers, SLVT share
      - placed and routed design
-     - pending
+     - 49.9% and 14.3% SLVT after placement (place-6); routed figures in the run table
    * - Power and IR drop
      - workload run on the final netlist, then the drop analysis
-     - pending, 80 mW and 1.4% estimated
+     - from the sign-off run, see the run table

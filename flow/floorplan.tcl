@@ -38,6 +38,11 @@ set b [expr {-2.0 * $m * ($a + 1.0)}]
 set c [expr {4.0 * $m * $m - $core_target}]
 set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set core_rows [expr {round(($die_height - 2.0 * $m) / $height_step)}]
+# The outline is held from RTL freeze on.
+if {[info exists frozen_core_steps]} {
+    puts [format "floorplan: %d steps of eight rows solved, %d held since RTL freeze" $core_rows $frozen_core_steps]
+    set core_rows $frozen_core_steps
+}
 set die_height [expr {$core_rows * $height_step + 2.0 * $m}]
 set die_width [expr {$aspect_ratio * $die_height}]
 initialize_floorplan -site $site \

@@ -2,6 +2,8 @@
 
 set utilisation_pct 50.0
 set aspect_ratio 2.0
+# Outline held since RTL freeze (commit 045c2ff): 67 steps of eight rows, die 298.08 x 149.04 um
+set frozen_core_steps 67
 set core_margin 2.16
 set macro_groups {
     context *context*
