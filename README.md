@@ -69,10 +69,10 @@ read_slang), OpenROAD, Verilator, Python 3 and the ASAP7 platform of OpenROAD-fl
 ## Test command
 
 ```
-make ci
+make -j4 ci
 ```
 
-It runs `signoff run signoff/wakarusa_txs.toml --only lock,design,bench,mutants`, the flow through
+It runs `signoff run signoff/wakarusa_txs.toml --only lock,design,bench,mutants,coverage`, beside it the flow through
 placement with its gate (constraints that match nothing, unconstrained endpoints, macro placement,
 supplies), the gate's and the floorplan check's fault cases, and `signoff run --early` on the placed
 database. `.ci/run` installs what it uses and calls it.
