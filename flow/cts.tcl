@@ -40,31 +40,8 @@ foreach inst [$block getInsts] {
     lappend macro_clocks [list $inst [lindex $roots 0]]
 }
 
-# Small clock gates drive their registers directly
-# Each completion entry has two gates of 8 to 39 registers. Given trees of their own, they took
-# three BUFx24 each, and those trees' upper nets, held to M5 to M7, piled up in the macro channels
-# beside them, where global routing then detoured leaf nets by 300 um. The gate is upsized
-# instead and its net left out of the trees.
-set small_gates {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^ICGx[0-9]+_(ASAP7_75t_[A-Z]+)$} $master -> flavour]} {
-        continue
-    }
-    set net [[$inst findITerm GCLK] getNet]
-    set sinks [expr {[llength [$net getITerms]] - 1}]
-    if {$sinks >= $gate_tree_min_sinks} {
-        continue
-    }
-    set size [expr {$sinks < $gate_small_sinks ? $gate_small_size : $gate_large_size}]
-    $inst swapMaster [[ord::get_db] findMaster ICGx${size}_$flavour]
-    lappend small_gates [$net getName]
-}
-puts "cts: [llength $small_gates] clock gates drive their registers without a tree"
-
 # Trees
-set_cts_config -skip_nets $small_gates
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr $clock_ndr \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 write_db $flow_dir/4_2_tree.odb

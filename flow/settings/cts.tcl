@@ -12,8 +12,5 @@ set hold_buffer_percent 30
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_guess 40.0
-set scan_enable_rx_bound 1400
-set gate_tree_min_sinks 40
-set gate_small_sinks 10
-set gate_small_size 2
-set gate_large_size 4
+set scan_enable_rx_bound 1350
+set clock_ndr none
