@@ -93,6 +93,76 @@ check-floorplan-fault: $(FLOW_DIR)/3_place.odb
 	@echo "check_floorplan caught: $(FLOORPLAN_FAULTS)"
 
 # ---------------------------------------------------------------------------
+# Flow after placement (outside CI)
+# ---------------------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CORNERS := flow/corners.tcl constraints/func.sdc constraints/shift.sdc
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: chains cts grt route eco final gds signoff
+
+# Scan chains by location
+chains: $(FLOW_DIR)/4_1_chains.odb
+
+$(FLOW_DIR)/4_1_chains.odb: $(FLOW_DIR)/3_place.odb flow/chains.tcl $(SETTINGS)/chains.tcl $(FLOW_COMMON)
+	$(OPENROAD) -log $(FLOW_LOGS)/chains.log flow/chains.tcl
+
+# Clock trees and repair at both corners
+cts: $(FLOW_DIR)/4_cts.odb
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_chains.odb flow/cts.tcl flow/shift_hold.tcl flow/rules.tcl $(CORNERS) $(SETTINGS)/cts.tcl \
+    $(SETTINGS)/rules.tcl $(FLOW_COMMON)
+	$(OPENROAD) -log $(FLOW_LOGS)/cts.log flow/cts.tcl
+	STAGE=cts $(OPENROAD) -log $(FLOW_LOGS)/cts_shift.log flow/shift_hold.tcl
+
+# Global route, repair on its parasitics
+grt: $(FLOW_DIR)/5_grt.odb
+
+$(FLOW_DIR)/5_grt.odb: $(FLOW_DIR)/4_cts.odb flow/grt.tcl flow/shift_hold.tcl flow/rules.tcl $(CORNERS) $(SETTINGS)/cts.tcl \
+    $(SETTINGS)/grt.tcl $(SETTINGS)/rules.tcl $(FLOW_COMMON)
+	$(OPENROAD) -log $(FLOW_LOGS)/grt.log flow/grt.tcl
+	STAGE=grt $(OPENROAD) -log $(FLOW_LOGS)/grt_shift.log flow/shift_hold.tcl
+
+# Detailed route
+route: $(FLOW_DIR)/5_route.odb
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_grt.odb flow/route.tcl flow/rules.tcl $(SETTINGS)/rules.tcl $(FLOW_COMMON)
+	$(OPENROAD) -log $(FLOW_LOGS)/route.log flow/route.tcl
+
+# Timing ECO on extracted parasitics
+eco: $(FLOW_DIR)/5_eco.odb
+
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/rules.tcl $(CORNERS) $(SETTINGS)/cts.tcl \
+    $(SETTINGS)/eco.tcl $(FLOW_COMMON)
+	MODE=func $(OPENROAD) -log $(FLOW_LOGS)/eco_func.log flow/eco.tcl
+	MODE=shift $(OPENROAD) -log $(FLOW_LOGS)/eco_shift.log flow/eco.tcl
+
+# Filler and the final database, DEF, netlist and SDC
+final: $(FLOW_DIR)/6_final.odb
+
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.sdc &: \
+    $(FLOW_DIR)/5_eco.odb flow/final.tcl $(CORNERS) $(SETTINGS)/route.tcl $(FLOW_COMMON)
+	$(OPENROAD) -log $(FLOW_LOGS)/final.log flow/final.tcl
+
+# GDS from the DEF with the kit's layer map
+# KLayout finds the LEFs relative to the DEF's folder, so the technology file is written there.
+# A LEF it cannot find costs the GDS its vias with no more than a warning, so any warning fails.
+gds: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(GDS_LEFS) $(GDS_CELLS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(FLOW_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_DIR)
+	GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name=wakarusa_txs \
+	    -rd in_def=$(FLOW_DIR)/6_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= \
+	    -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/gds.log 2>&1 || { tail $(FLOW_LOGS)/gds.log; exit 1; }
+	! grep -i 'warning' $(FLOW_LOGS)/gds.log | grep -v "Matches GDS_ALLOW_EMPTY"
+
+# ---------------------------------------------------------------------------
 # Protocol models (outside CI)
 # ---------------------------------------------------------------------------
 

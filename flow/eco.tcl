@@ -1,0 +1,104 @@
+# Timing ECO on the routed design, on extracted parasitics
+source flow/settings.tcl
+source flow/kit.tcl
+source flow/settings/cts.tcl
+source flow/settings/eco.tcl
+source flow/corners.tcl
+set_thread_count $thread_count
+
+# The functional round goes first, then hold in the shift mode on its result
+set mode $::env(MODE)
+set input [dict get {func 5_route shift 5_3_eco_func} $mode]
+set output [dict get {func 5_3_eco_func shift 5_eco} $mode]
+
+read_kit_corners
+read_db $flow_dir/$input.odb
+set ::clock_tree_built 1
+read_mode $mode
+if {$mode eq "func"} {
+    loosen_for_repair
+}
+source $rc_tcl
+set_dont_use $dont_use
+source flow/rules.tcl
+
+set block [ord::get_db_block]
+set rcx_rules $platform_dir/rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+
+proc extract {name} {
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $::flow_dir/$name.spef
+    read_spef $::flow_dir/$name.spef
+}
+
+proc violations {} {
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d setup and %d hold endpoints failing" \
+        $setup $hold [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+    return [expr {$setup < 0 || $hold < 0}]
+}
+
+# Instances and net sizes before a round, to find what the repair touched
+proc snapshot {} {
+    set state {}
+    foreach inst [$::block getInsts] {
+        dict set state inst [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    foreach net [$::block getNets] {
+        dict set state net [$net getName] [llength [$net getITerms]]
+    }
+    return $state
+}
+proc touched_nets {before} {
+    set nets {}
+    foreach inst [$::block getInsts] {
+        set key [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        set name [$inst getName]
+        if {![dict exists $before inst $name] || [dict get $before inst $name] ne $key} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                    dict set nets [$iterm getNet] 1
+                }
+            }
+        }
+    }
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $before net $name] || [dict get $before net $name] != [llength [$net getITerms]]} {
+            dict set nets $net 1
+        }
+    }
+    return [dict keys $nets]
+}
+
+extract ${input}_$mode
+set round 0
+while {[violations] && $round < $eco_rounds} {
+    incr round
+    set before [snapshot]
+
+    global_route -start_incremental
+    if {$mode eq "func"} {
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    }
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    detailed_placement
+    set nets [touched_nets $before]
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: round $round reroutes [llength $nets] nets"
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/eco_${mode}_drc_$round.rpt -verbose 1
+    global_connect
+    extract ${output}_$round
+}
+check_placement -verbose
+write_db $flow_dir/$output.odb

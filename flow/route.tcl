@@ -1,0 +1,13 @@
+# Detailed route
+source flow/settings.tcl
+source flow/kit.tcl
+set_thread_count $thread_count
+
+read_kit_liberty SS
+read_db $flow_dir/5_grt.odb
+source flow/rules.tcl
+
+detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $flow_dir/route_maze.log \
+    -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $report_dir/route_antennas.txt
+write_db $flow_dir/5_route.odb

@@ -1,0 +1,3 @@
+# ECO on the routed design
+
+set eco_rounds 1
