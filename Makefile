@@ -103,7 +103,7 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: chains cts grt route eco final gds signoff
+.PHONY: chains cts grt route eco final gds route-report signoff
 
 # Scan chains by location
 chains: $(FLOW_DIR)/4_1_chains.odb
@@ -161,6 +161,18 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(GDS_LEFS) $(GDS_CELLS)
 	    -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/gds.log 2>&1 || { tail $(FLOW_LOGS)/gds.log; exit 1; }
 	! grep -i 'warning' $(FLOW_LOGS)/gds.log | grep -v "Matches GDS_ALLOW_EMPTY"
+
+# Figures and a picture of the routed design
+route-report: $(FLOW_DIR)/6_final.odb flow/route_report.tcl $(CORNERS)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_LOGS)/route_report.log flow/route_report.tcl
+	cat $(FLOW_DIR)/reports/route_summary.txt
+
+# Everything from synthesis to GDS, then the sign-off command and the project's own checks
+# A failing own check does not stop the sign-off run, but fails the target.
+signoff: $(FLOW_DIR)/6_final.gds
+	status=0; $(MAKE) -k own-checks || status=1; \
+	    signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	    exit $$status
 
 # ---------------------------------------------------------------------------
 # Protocol models (outside CI)
