@@ -42,3 +42,10 @@ scheme = "qualified"
 from = ["u_ack_fifo.storage_q"]
 to = ["u_ack_fifo.out_data_q"]
 reason = "queue words are read only below the synchronised write pointer, so they are stable for two rx_clk cycles before the core side samples them"
+
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after placement; the RTL leaves scan_in unread and ties scan_out low"
