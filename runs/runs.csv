@@ -6,3 +6,7 @@ ci-1,c8f71cd,place,-0.029,-1.977,not measured,not run,not run,not measured,49.7,
 place-4,eeabe8c,place,-0.427,-25.717,0.012,0,not run,16080.1,51.0,place-4.rst
 place-5,2484441,place,0.004,0.000,0.012,0,not run,16248.8,49.9,place-5.rst
 place-6,7a26127,place,-0.063,-2.766,0.012,0,not run,15582.1,49.9,place-6.rst
+cts-1,212d241 and work tree,cts,-0.111,-97.075,0.005,not run,not run,18482,55.0,cts-1.rst
+cts-2,212d241 and work tree,cts,-0.004,-0.004,0.005,not run,not run,18284,55.0,cts-1.rst
+cts-3,212d241 and work tree,cts (stopped),not measured,not measured,not measured,not run,not run,not measured,not measured,cts-1.rst
+grt-1,212d241 and work tree,grt,-0.015,-0.258,0.005,0,not run,18760,56.0,grt-1.rst
