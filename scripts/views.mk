@@ -3,6 +3,7 @@
 VIEWS_DIR := build/views
 VIEWS_DB := $(FLOW_DIR)/6_final.odb
 VIEWS_GDS := $(FLOW_DIR)/6_final.gds
+VIEWS_SDC := constraints/func.sdc
 VIEWS_STEM := $(VIEWS_DIR)/wakarusa_txs
 VIEWS_INPUTS := scripts/views_inputs.tcl flow/settings.tcl $(SETTINGS)/rules.tcl $(FLOW_COMMON)
 VIEWS := $(addprefix $(VIEWS_STEM), .gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _shift.sdc)
@@ -31,9 +32,9 @@ $(VIEWS_STEM).lef $(VIEWS_STEM).v &: $(VIEWS_DB) scripts/views.tcl $(VIEWS_INPUT
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) $(OPENROAD) -log $(VIEWS_DIR)/logs/views.log scripts/views.tcl
 
 # Timing model and parasitics, one session a corner
-$(VIEWS_STEM)_%.lib $(VIEWS_STEM)_%.spef: $(VIEWS_DB) constraints/func.sdc scripts/views_timing.tcl $(VIEWS_INPUTS)
+$(VIEWS_STEM)_%.lib $(VIEWS_STEM)_%.spef: $(VIEWS_DB) $(VIEWS_SDC) scripts/views_timing.tcl $(VIEWS_INPUTS)
 	mkdir -p $(VIEWS_DIR)/logs
-	CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) $(OPENROAD) -log $(VIEWS_DIR)/logs/timing_$*.log scripts/views_timing.tcl
+	CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_SDC=$(VIEWS_SDC) $(OPENROAD) -log $(VIEWS_DIR)/logs/timing_$*.log scripts/views_timing.tcl
 
 # The view scripts must stop on each bad input in tests/cases, with its own message.
 VIEWS_FAULTS := $(VIEWS_DIR)/faults
