@@ -12,14 +12,19 @@ if {[info exists ::env(CHECK_SCAN_DB)]} {
 set start_pct 50.0
 set start_tolerance_pct 1.0
 
-# Areas in um2 of the standard cells with a signal pin, of the other standard cells, and of the macros
+# Areas in um2 of the standard cells with a signal pin, of the other standard cells, and of the
+# macros, and the number of scan flops
 proc areas {block} {
     set dbu [$block getDbUnitsPerMicron]
     set logic 0.0
     set physical 0.0
     set macros 0.0
+    set flops 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[string match SDF* [$master getName]]} {
+            incr flops
+        }
         set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         if {[$master isBlock]} {
             set macros [expr {$macros + $area}]
@@ -37,7 +42,7 @@ proc areas {block} {
             set physical [expr {$physical + $area}]
         }
     }
-    return [list $logic $physical $macros]
+    return [list $logic $physical $macros $flops]
 }
 
 read_db $database
@@ -45,14 +50,19 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-lassign [areas $block] final_logic final_physical macro_area
+lassign [areas $block] final_logic final_physical macro_area final_flops
 
 set scan_db [odb::dbDatabase_create]
 odb::read_db $scan_db $scan_database
-lassign [areas [[$scan_db getChip] getBlock]] scan_logic scan_physical scan_macros
+lassign [areas [[$scan_db getChip] getBlock]] scan_logic scan_physical scan_macros scan_flops
 
 if {$core_area <= 0 || $macro_area <= 0 || $scan_logic <= 0 || $final_logic <= 0} {
     puts "FAIL utilisation: empty area (core $core_area, macros $macro_area, scan cells $scan_logic, final cells $final_logic)"
+    exit 1
+}
+# Both databases must come from one build.
+if {$scan_flops != $final_flops} {
+    puts "FAIL utilisation: $scan_flops scan flops in $scan_database, $final_flops in $database"
     exit 1
 }
 if {abs($scan_macros - $macro_area) > 0.01} {
