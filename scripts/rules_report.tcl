@@ -408,6 +408,11 @@ if {[llength $padding_hits] > $listed} {
 }
 incr violations [llength $padding_hits]
 say ""
+if {$violations} {
+    say "Result: $violations violations"
+} else {
+    say "Result: full compliance"
+}
 close $report
 
 set details [list trunk [llength $trunk_hits] reserved [llength $reserved_hits] band [llength $band_hits] \
