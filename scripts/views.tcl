@@ -4,7 +4,6 @@ source scripts/views_inputs.tcl
 require_file $database
 read_db $database
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 require_routed $block
 set die [$block getDieArea]
 
