@@ -22,8 +22,8 @@ foreach {layer adjustment} $layer_adjustments {
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
 
 pin_access
-# With fewer rounds the router drops the trunk's double spacing where it crowds, sooner than it
-# would after 50.
+# Ten rounds clear this design once the trees have no double-spacing rule; an overflow left after
+# them stops the stage.
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $report_dir/grt_congestion.rpt \
     -verbose
 write_db $flow_dir/5_1_global.odb
