@@ -8,42 +8,70 @@ north on their own clock (rx_clk), free the window and feed congestion back to t
 Message completions leave north, in MSN order within each QP. The state of 1,024 QPs lives in twenty
 `fakeregfile_128x64` two-port macros. The block is built flat in ASAP7 at core_clk 800 MHz.
 
-![Placed design, run place-1](runs/place-1.png)
+![Placed design, run place-6](runs/place-6.png)
 
-The picture is the placed design of run place-1: twelve base and bitmap macros along the north
-edge in back-to-back pairs, the eight context macros along the south edge, and the south 6 um band
-kept free of M6 (blue).
+The picture is the placed design of run place-6 (the frozen RTL): twelve base and bitmap macros
+along the north edge in back-to-back pairs with the ACK gap between the base pairs, the eight
+context macros along the south edge, and the south 6 um band kept free of M6 (blue).
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and its reference model, two protocol
-models, the constraints of both modes and the flow through placement are in. Clock tree, routing,
-GDS, the hand-off views and a full `signoff run` have not been done yet. Every open item is listed
-in `signoff/pending`.
+The design is **not signed off**, and it has not been routed yet. The RTL is frozen at commit
+045c2ff (see below). The testbench, its reference model, the protocol models, the constraints of
+both modes and the flow through placement, scan stitching, clock tree and global routing are in,
+together with the detailed-routing, ECO, finishing, GDS and hand-off view scripts, which have not
+yet run to the end on the frozen design. Every open item is listed in `signoff/pending`.
 
-Each figure names the run that made it. Bench figures and run ci-1 are from commit c8f71cd,
-runs place-1 and place-2 from earlier commits (see `runs/runs.csv`).
+Each figure names the run that made it (see `runs/runs.csv`). Bench, coverage and mutant figures
+and the placement of ci-2 come from commit 5b9be82. The logic checks on the clock-tree database
+ran on commit 783377e.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Descriptor rate, workload with bank conflicts | at least 900 per 1000 cycles | 990 | bench `+test=workload`, run ci-1 | met |
-| Conflict-free rate | 1 per cycle | 1000 per 1000 | bench `+test=stream`, run ci-1 | met |
-| Work request to descriptor | at most 9 cycles | 7 | bench `+test=pipeline`, run ci-1 | met |
-| ACK out of the synchroniser to the window check | at most 6 cycles | 5 by design | bench `+test=window` (port-level bound) | met at the ports |
-| core_clk setup at SS, placed, ideal clocks | WNS 0, about -60 ps at placement | +4 ps, TNS 0 | run place-5 (commit 2484441) | placement goal met, sign-off open |
-| Cells | about 50,000 (limit file: 100,000) | 113,772 after placement | run ci-1 | estimate corrected, see below |
-| Outline | 2:1 at 50% starting utilisation | 302.4 x 151.2 um die, 49.7% | run ci-1 | met, not frozen |
-| SLVT share | at most 35% | 14.4% | run ci-1 | met |
-| Hold, skew, port budgets, slew | see the limits file | not run | | open |
-| Static IR drop | 2.5% per rail | 1.86% (estimate at placement) | `make place-report` | sign-off not run |
-| Rule compliance (trunk layers, reserved tracks, padding) | full | reserved-track blockages and padding checked at placement | `make check-floorplan` | routing not run |
+| Descriptor rate, workload with bank conflicts | at least 900 per 1000 cycles | 989 | bench `+test=workload`, run ci-2 | met |
+| Conflict-free rate | 1 per cycle | 1000 per 1000 | bench `+test=stream`, run ci-2 | met |
+| Work request to descriptor | at most 9 cycles | 8 | bench `+test=pipeline`, run ci-2 | met |
+| ACK transfer to the next descriptor of a waiting QP | at most 17 cycles at the ports | 16 | bench `+test=window`, run ci-2 | met |
+| Bench, coverage, mutants | every run, 90% lines and branches, 85% and 70% of mutants | 16 of 16, 100% and 100%, 29 of 30 and 18 of 20 | run ci-2 | met |
+| core_clk setup at SS | WNS 0 | -63 ps at placement with ideal clocks, all from `core_rst_n` | runs place-6, ci-2 | open |
+| Hold, skew, port budgets, slew | see the limits file | not measured on a routed design | | open |
+| Gate-level bench, equivalence, structure, crossings | pass | pass on the clock-tree database | `signoff run --only` on 4_cts.odb | met before routing |
+| Cells | about 50,000 (sign-off bar 150,000) | 104,464 after synthesis, 107,988 after placement | run place-6 | estimate corrected, see below |
+| Outline | 2:1 at 50% starting utilisation | die 298.08 x 149.04 um, 49.6% | run ci-2 | met, frozen |
+| SLVT share | at most 35% | 14.3% after placement | run place-6 | met so far |
+| Static IR drop | 2.5% per rail | not measured on a routed design | | open |
+| Rule compliance (trunk layers, reserved tracks, padding) | full | no violation on the clock-tree database | own rule-compliance report | routing not run |
 | Sign-off | SIGNOFF PASS | not run in full | | open |
 
-The cell count is about twice the planned 50,000. The completion buffer alone is 50,641 cells
-(11,388 of its flops are the 256 entries) and the message table 21,161, against 16,000 and 6,000 in
-the size estimate. The size estimate is corrected rather than the function cut. `NUM_PATHS` is 16.
-By the sizing rule it should be 8, the value nearest 50,000, but the testbench still assumes 16
-paths, so the change is pending.
+The cell count is about twice the planned 50,000 at every path count. The completion ring alone is
+47,392 cells and the message table 23,445, against 16,000 and 6,000 in the size estimate. The size
+estimate is corrected rather than the function cut, and `NUM_PATHS` is 8, the value of 8 to 32 that
+comes nearest the estimate (110,299 cells at 16).
+
+## RTL freeze
+
+The RTL is frozen at commit 045c2ff, with `NUM_PATHS` = 8. The outline is held at the size solved
+for that netlist: die 298.08 x 149.04 um (44,425 um2), core 293.76 x 144.72 um, 2:1 with the long
+side east-west, at 49.6% starting utilisation. A later RTL change needs a reason from a report, a
+review finding or a failing test.
+
+## Known weaknesses
+
+- Three mutants survive, each above the bars: an entry's predecessor compare in the message table
+  (masked by the rewind of the same QP), a flush request that only delays `ack_ready` after a core
+  reset, which the specification does not bound, and a config busy term that delays a message behind
+  a configuration write by one cycle, still inside the 9 allowed.
+- One QP that stops receiving ACKs holds the head of the completion ring, and the ring and the
+  message table can then fill and block every QP, including the `QP_CONTROL` write that would flush
+  it (design review R18). A core reset is the recovery, and the integration notes ask the
+  queue-fetch block to limit each QP's messages not yet completed.
+- `scan_en` reaches the rx_clk flops under the crossing bound of one core period, counted after the
+  input delay at the core_clk mean arrival. About 150 ps are left for a net from the south edge to
+  the north gap, which the buffer trees found so far do not meet (run cts-1).
+- Fourteen of the sixteen scan chains end on a flop without a reset, so their `scan_out` is unknown
+  after reset in the four-state simulation.
+- The bench's check that its path count equals the design's was seen to fail on a copy of the RTL
+  with another `NUM_PATHS`, which is not kept in `tests/cases/`.
 
 ## Layout of the repository
 
@@ -54,7 +82,7 @@ paths, so the change is pending.
 | `models/` | Murphi models of the message protocol and of the pipelines (`make model`) |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | the block's Tcl flow for Yosys and OpenROAD |
-| `scripts/` | the floorplan and scan check |
+| `scripts/` | the project's own checks (floorplan and scan, scan shift, four-state reset, skew, SLVT, utilisation, rule compliance) and the hand-off views |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | plan, interface specification, design review, protocol models, integration notes |
 | `runs/` | run table, run records and layout pictures |
@@ -63,8 +91,8 @@ paths, so the change is pending.
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off, and Yosys (with
-read_slang), OpenROAD, Verilator, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts at
-`$FLOW_HOME/platforms/asap7`. `make model` also needs Debian's `rumur`.
+read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and the ASAP7 platform of
+OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` also needs Debian's `rumur`.
 
 ## Test command
 
@@ -77,4 +105,7 @@ placement with its gate (constraints that match nothing, unconstrained endpoints
 supplies), the gate's and the floorplan check's fault cases, and `signoff run --early` on the placed
 database. `.ci/run` installs what it uses and calls it.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make place-report`, `make model`.
+Other targets: `make synth`, `make floorplan`, `make place`, `make place-report`, `make chains`,
+`make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`, `make views` (the
+hand-off views), `make own-checks`, `make model`, and `make signoff`, which rebuilds everything to
+GDS and runs the whole `signoff run` with the own checks. It takes hours and runs outside CI.
