@@ -127,7 +127,7 @@ should hand out QP numbers round-robin over ``qp[2:0]``. The ACK port takes one 
 0.78 per core cycle. With bank waits the ack unit can slow to one ACK per three core cycles, and
 ``ack_ready`` then falls.
 
-The block holds 256 messages between admission and completion. At 0.9 descriptors per cycle that
+The block holds 256 messages between acceptance and the completion output queue, and four more in that queue. At 0.9 descriptors per cycle that
 lasts 284 cycles (355 ns) for single-packet messages, of which the block itself uses about 22. The
 round trip outside the block, from a descriptor's transfer to the transfer of the ACK that covers
 it, may therefore be at most:
@@ -230,12 +230,11 @@ block's 2.5%.
 Open items
 ----------
 
-- The outline, cell counts, ``NUM_PATHS``, power, drop and timing figures wait for the first full
-  run and are marked pending in the plan.
-- The ``views`` target and its output folder are not in place yet. The names above are the planned
-  ones.
+- The block has not been routed yet, so the hand-off views have been written only from earlier
+  stage databases, and the timing, power and drop figures of the routed block are still to come.
 - One QP that stops receiving ACKs can fill the completion ring or the message table and block every
   QP, including the ``QP_CONTROL`` write that would flush it. Until that is fixed, a core reset is
   the recovery, and the queue-fetch block should limit each QP's messages not yet completed.
-- The protocol models' findings are not in yet.
+- ``scan_out`` of fourteen chains is unknown after a functional reset, since those chains end on
+  flops without a reset. The top should not read ``scan_out`` outside scan shift.
 - The block is not signed off.
