@@ -14,6 +14,12 @@ buffers::
 At SS the register clock pins of core_clk arrive between 342 and 409 ps (1st to 99th percentile
 357 to 409 ps), the register files up to 442 ps, and rx_clk between 390 and 402 ps.
 
+.. image:: grt-2.png
+
+The picture shows the database after global routing, without its power grid: the twelve north
+macros with the ACK gap between the base banks, the eight context banks over the south band (blue),
+and the logic packed between them toward the middle, leaving the corners free.
+
 Global routing now needs 4 extra rounds and 2.3 minutes where grt-1 needed 17 minutes and a
 dropped spacing rule, and it ends with no overflow::
 
