@@ -80,6 +80,10 @@ set_output_delay {*}$rx -max 800 $rx_chain_outputs
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
 # The read pointer, the flush acknowledge and scan_en enter rx_clk the same way.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
+# scan_en is a core_clk input, and its input delay already counts from the core_clk mean arrival.
+# At the rx_clk flops its bound therefore keeps the capture clock's latency, as at a core_clk flop,
+# so it gets the same 625 ps as every other path from the pin.
+set_max_delay 1250 -from [get_ports scan_en] -to [get_clocks rx_clk]
 # Hold between unrelated clocks is meaningless at a synchroniser's first stage.
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 # Same for the crossings into rx_clk.
