@@ -4,7 +4,7 @@ Sign-off checks on the frozen design before routing
 The checks that need no routed layout ran on the frozen RTL's clock-tree database (run cts-4,
 ``build/flow/4_cts.odb``) with ``signoff run --only size,structure,crossings,equiv,rtl,gatesim,
 placement,macros,grid -D final=build/flow/4_cts`` at commit 783377e. The constraint checks ran as
-an early run on the global-route database (run grt-2) at commit 0329e0e and later.
+an early run on the global-route database (run grt-2) with the constraints of commit 2f7956b.
 
 ============ ====================================================================================
 Check         Result
