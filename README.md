@@ -24,7 +24,8 @@ yet run to the end on the frozen design. Every open item is listed in `signoff/p
 
 Each figure names the run that made it (see `runs/runs.csv`). Bench, coverage and mutant figures
 and the placement of ci-2 come from commit 5b9be82. The logic checks on the clock-tree database
-ran on commit 783377e.
+ran on commit 783377e, and the constraint checks on the global-route database with the
+constraints of commit 2f7956b.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -33,9 +34,12 @@ ran on commit 783377e.
 | Work request to descriptor | at most 9 cycles | 8 | bench `+test=pipeline`, run ci-2 | met |
 | ACK transfer to the next descriptor of a waiting QP | at most 17 cycles at the ports | 16 | bench `+test=window`, run ci-2 | met |
 | Bench, coverage, mutants | every run, 90% lines and branches, 85% and 70% of mutants | 16 of 16, 100% and 100%, 29 of 30 and 18 of 20 | run ci-2 | met |
-| core_clk setup at SS | WNS 0 | -63 ps at placement with ideal clocks, all from `core_rst_n` | runs place-6, ci-2 | open |
-| Hold, skew, port budgets, slew | see the limits file | not measured on a routed design | | open |
-| Gate-level bench, equivalence, structure, crossings | pass | pass on the clock-tree database | `signoff run --only` on 4_cts.odb | met before routing |
+| core_clk setup at SS | WNS 0 | -4.2 ps, TNS -5.8 ps after the tree, on global-route parasitics | run grt-2, early run of signoff-1 | open, routing not run |
+| Hold at SS and FF | 0 | -13.8 ps functional, +5 ps shift, after the global-route repair | run grt-2 | open |
+| Clock skew per domain | at most 80 ps | core_clk 97 ps at SS by placement estimate (the register files' pins last), rx_clk 13 ps | own skew check on the tree database | open |
+| Port budgets, slew | see the limits file | not measured on a routed design | | open |
+| Gate-level bench, equivalence, structure, crossings | pass | pass on the clock-tree database | run signoff-1 | met before routing |
+| Final netlist against the RTL | proved | 1,255 of 20,126 registers differ or are undecided | run signoff-1 | open |
 | Cells | about 50,000 (sign-off bar 150,000) | 104,464 after synthesis, 107,988 after placement | run place-6 | estimate corrected, see below |
 | Outline | 2:1 at 50% starting utilisation | die 298.08 x 149.04 um, 49.6% | run ci-2 | met, frozen |
 | SLVT share | at most 35% | 14.3% after placement | run place-6 | met so far |
@@ -65,9 +69,11 @@ review finding or a failing test.
   message table can then fill and block every QP, including the `QP_CONTROL` write that would flush
   it (design review R18). A core reset is the recovery, and the integration notes ask the
   queue-fetch block to limit each QP's messages not yet completed.
-- `scan_en` reaches the rx_clk flops under the crossing bound of one core period, counted after the
-  input delay at the core_clk mean arrival. About 150 ps are left for a net from the south edge to
-  the north gap, which the buffer trees found so far do not meet (run cts-1).
+- The `rtl` check cannot match 954 registers of the final netlist with the RTL and finds 301 that
+  differ, 256 of them the spray unit's packet counters, although the bench passes on that netlist
+  and it is proved equal to the synthesised one (run signoff-1). Not yet diagnosed.
+- The flow's repair still holds `scan_en` into the rx_clk flops to an older, tighter bound than the
+  constraints now give it (`loosen_for_repair` in the flow), which costs repair effort but no slack.
 - Fourteen of the sixteen scan chains end on a flop without a reset, so their `scan_out` is unknown
   after reset in the four-state simulation.
 - The bench's check that its path count equals the design's was seen to fail on a copy of the RTL
@@ -107,5 +113,6 @@ database. `.ci/run` installs what it uses and calls it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make place-report`, `make chains`,
 `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`, `make views` (the
-hand-off views), `make own-checks`, `make model`, and `make signoff`, which rebuilds everything to
+hand-off views, with `make views-fault` for their fault cases), `make own-checks` (with
+`make own-checks-fault`), `make model`, and `make signoff`, which rebuilds everything to
 GDS and runs the whole `signoff run` with the own checks. It takes hours and runs outside CI.
