@@ -103,7 +103,7 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: chains cts grt route eco final gds route-report signoff
+.PHONY: chains cts grt route eco final gds gds-fault route-report signoff
 
 # Scan chains by location
 chains: $(FLOW_DIR)/4_1_chains.odb
@@ -150,7 +150,11 @@ $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR
 
 # GDS from the DEF with the kit's layer map
 # KLayout finds the LEFs relative to the DEF's folder, so the technology file is written there.
-# A LEF it cannot find costs the GDS its vias with no more than a warning, so any warning fails.
+# A LEF it cannot find costs the GDS its vias and cells with no more than a warning, so every
+# warning fails but two: the DEF's coarser units and the routing blockages, which have no layer.
+GDS_WARNINGS = grep -i 'warning' $(1) | grep -v -e "Matches GDS_ALLOW_EMPTY" \
+    -e "DEF UNITS does not match reader DBU" -e "No mapping for layer 'M[0-9]', purpose 'BLK'"
+
 gds: $(FLOW_DIR)/6_final.gds
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(GDS_LEFS) $(GDS_CELLS)
@@ -160,7 +164,19 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(GDS_LEFS) $(GDS_CELLS)
 	    -rd in_def=$(FLOW_DIR)/6_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= \
 	    -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/gds.log 2>&1 || { tail $(FLOW_LOGS)/gds.log; exit 1; }
-	! grep -i 'warning' $(FLOW_LOGS)/gds.log | grep -v "Matches GDS_ALLOW_EMPTY"
+	! $(call GDS_WARNINGS,$(FLOW_LOGS)/gds.log)
+
+# The check must fail on a stream whose technology file points its LEFs at another folder.
+gds-fault: $(FLOW_DIR)/6_final.def $(GDS_LEFS) $(GDS_CELLS)
+	mkdir -p $(FLOW_DIR)/faults
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(FLOW_DIR)/faults/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir tests/cases
+	GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name=wakarusa_txs \
+	    -rd in_def=$(FLOW_DIR)/6_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= \
+	    -rd out_file=$(FLOW_DIR)/faults/6_final.gds -rd tech_file=$(FLOW_DIR)/faults/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/gds_fault.log 2>&1 || true
+	$(call GDS_WARNINGS,$(FLOW_LOGS)/gds_fault.log) > /dev/null || { echo "stream check missed the lost LEFs"; exit 1; }
+	@echo "stream check caught the lost LEFs"
 
 # Figures and a picture of the routed design
 route-report: $(FLOW_DIR)/6_final.odb flow/route_report.tcl $(CORNERS)
