@@ -21,13 +21,3 @@ proc read_mode {mode} {
         unset_case_analysis [get_ports $::scan_enable_port]
     }
 }
-
-# In the functional mode, scan_en into the rx_clk flops keeps the crossing bound of one core
-# period, but its input delay also counts the core_clk tree's mean insertion, which leaves less
-# than the fanout tree to the north gap needs. The repair would stall on those endpoints and
-# leave the rest, so for the repair alone they get a looser bound. Sign-off still holds them
-# to the SDC's.
-proc loosen_for_repair {} {
-    set_max_delay $::scan_enable_rx_bound -ignore_clock_latency -from [get_ports $::scan_enable_port] \
-        -to [get_clocks rx_clk]
-}

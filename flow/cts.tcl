@@ -179,7 +179,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair
-loosen_for_repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

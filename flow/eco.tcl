@@ -15,9 +15,6 @@ read_kit_corners
 read_db $flow_dir/$input.odb
 set ::clock_tree_built 1
 read_mode $mode
-if {$mode eq "func"} {
-    loosen_for_repair
-}
 source $rc_tcl
 set_dont_use $dont_use
 source flow/rules.tcl

@@ -10,7 +10,6 @@ read_kit_corners
 read_db $flow_dir/4_cts.odb
 set ::clock_tree_built 1
 read_mode func
-loosen_for_repair
 source $rc_tcl
 set_dont_use $dont_use
 source flow/rules.tcl

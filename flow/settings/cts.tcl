@@ -12,5 +12,4 @@ set hold_buffer_percent 30
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_guess 40.0
-set scan_enable_rx_bound 1350
 set clock_ndr none
