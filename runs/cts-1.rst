@@ -45,7 +45,8 @@ the north gap and fan it out to 824 flops. The best buffer tree found needs abou
 paths cannot meet the SDC as it stands (best -110 ps, cts-1). While they were the worst, the repair
 stopped with 1,477 endpoints still failing, among them ``core_rst_n`` paths that it can fix. The
 repair steps now see this one group at a looser bound (``loosen_for_repair`` in
-``flow/corners.tcl``). Sign-off still holds it to 1,250 ps, and it stays open.
+``flow/corners.tcl``). Sign-off still holds it to 1,250 ps. (The SDC of 2f7956b later kept the capture latency in that
+bound, and the flow's repair bound was dropped.)
 
 Shift hold between the clocks
 -----------------------------

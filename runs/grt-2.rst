@@ -42,7 +42,9 @@ Cell area without macros                       17,637 um2    17,752 um2
 ============================================= ============= =============
 
 (1) ``scan_en`` into the rx_clk flops is held to 1,350 ps for the repair; against the SDC's 1,250 ps
-those endpoints fail by 100 ps more. The failing endpoints after repair are these SE pins.
+those endpoints fail by 100 ps more. The failing endpoints after repair are these SE pins. The
+SDC of 2f7956b then gave these paths a bound that keeps the capture clock's latency, under which
+they pass on this database, and the flow's own repair bound was dropped (567e481).
 
 The summary at the end of the global route step failed on a script edit made while the step was
 running (OpenROAD reads its script as it goes), after ``5_2_func.odb`` was written. The shift-mode
