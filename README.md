@@ -72,8 +72,6 @@ review finding or a failing test.
 - The `rtl` check cannot match 954 registers of the final netlist with the RTL and finds 301 that
   differ, 256 of them the spray unit's packet counters, although the bench passes on that netlist
   and it is proved equal to the synthesised one (run signoff-1). Not yet diagnosed.
-- The flow's repair still holds `scan_en` into the rx_clk flops to an older, tighter bound than the
-  constraints now give it (`loosen_for_repair` in the flow), which costs repair effort but no slack.
 - Fourteen of the sixteen scan chains end on a flop without a reset, so their `scan_out` is unknown
   after reset in the four-state simulation.
 - The bench's check that its path count equals the design's was seen to fail on a copy of the RTL
