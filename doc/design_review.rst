@@ -186,7 +186,8 @@ runs are named by their plusarg, flow runs by their make target.
      - The clock tree's double-spacing rule on M7: a free M7 track stands 32 nm from a reserved
        track's wire, half the 64 nm the rule needs.
      - low
-     - Trunk nets with the rule stay on M5 and M6.
+     - The tree is built without the double-spacing rule (run grt-1 showed it crowding the
+       channels between the context banks).
      - routing check, rule-compliance report (trunk length by layer)
    * - R26
      - Both resets at power-up: neither pointer is ever cleared, so in a four-state simulation

@@ -488,10 +488,10 @@ Clock gates are ``ICGx*`` cells behind a wrapper, one for each enable, with thei
 
 ``core_clk`` enters at the middle of the south edge. Its trunk rises on M5 through the south band,
 where M6 is reserved, and runs on M5 and M6 to a spine along the middle band with one tap per
-region. M7 is allowed for the trunk but only on the two free tracks between reserved ones, and the
-tree's non-default rule (double spacing) does not fit there: a wire on a free M7 track stands 32 nm
-from the reserved track's wire, against 64 nm for double spacing. The trunk nets with that rule
-therefore stay on M5 and M6.
+region. M7 is allowed for the trunk but only on the two free tracks between reserved ones. The
+tree's nets carry no double-spacing rule: a wire on a free M7 track stands 32 nm from the reserved
+track's wire, against 64 nm for double spacing, and with the rule the global router crowded the
+channels between the context banks and detoured leaf nets by up to 260 ps (run grt-1).
 
 The macro clock pins (``rclk``, ``wclk``) hang on the register tree, not on a separate macro tree,
 so that the macros are clocked with the flops that drive them and the hold buffers stay few. Skew
