@@ -15,3 +15,4 @@ route-1,212d241 and work tree,route (stopped),not measured,not measured,not meas
 cts-4,045c2ff,cts,-0.043,-14.444,0.005,not run,not run,17637,55.0,grt-2.rst
 grt-2,045c2ff,grt,-0.023,-3.161,0.005,0,not run,17755,55.0,grt-2.rst
 signoff-1,783377e,cts (checks without routing),-0.004,-0.006,-0.014,0,not run,17752,55.0,signoff-1.rst
+route-2,045c2ff,route (stopped),not measured,not measured,not measured,0,45303 after the first round,17755,55.0,route-2.rst
