@@ -20,7 +20,9 @@ The design is **not signed off**, and it has not been routed yet. The RTL is fro
 045c2ff (see below). The testbench, its reference model, the protocol models, the constraints of
 both modes and the flow through placement, scan stitching, clock tree and global routing are in,
 together with the detailed-routing, ECO, finishing, GDS and hand-off view scripts, which have not
-yet run to the end on the frozen design. Every open item is listed in `signoff/pending`.
+yet run to the end on the frozen design. The first detailed route of the frozen design finished one
+round (45,303 violations, 36 minutes, run route-2) before it was stopped. Every open item is listed
+in `signoff/pending`.
 
 Each figure names the run that made it (see `runs/runs.csv`). Bench, coverage and mutant figures
 and the placement of ci-2 come from commit 5b9be82. The logic checks on the clock-tree database
