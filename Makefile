@@ -130,7 +130,8 @@ $(FLOW_DIR)/5_grt.odb: $(FLOW_DIR)/4_cts.odb flow/grt.tcl flow/shift_hold.tcl fl
 # Detailed route
 route: $(FLOW_DIR)/5_route.odb
 
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_grt.odb flow/route.tcl flow/rules.tcl $(SETTINGS)/rules.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_grt.odb flow/route.tcl flow/rules.tcl $(SETTINGS)/route.tcl $(SETTINGS)/rules.tcl \
+    $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_LOGS)/route.log flow/route.tcl
 
 # Timing ECO on extracted parasitics

@@ -156,6 +156,64 @@ foreach clock [dict keys $flops] {
 }
 puts "chains: [dict size $crossing] flops take data from another clock"
 
+# Reset endpoints
+# A flop whose D is formed by a gate that reads a reset port (through buffers and inverters only)
+# holds a known value after reset, so scan_out is known too when such a flop ends the chain.
+proc reset_tree {net} {
+    set nets [dict create]
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL" || [dict exists $nets $net]} {
+            continue
+        }
+        dict set nets $net 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                foreach other [$inst getITerms] {
+                    if {[$other isOutputSignal]} {
+                        lappend queue [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}
+set reset_nets [dict create]
+foreach port $reset_ports {
+    set reset_nets [dict merge $reset_nets [reset_tree [[$block findBTerm $port] getNet]]]
+}
+set reset_flops [dict create]
+foreach clock [dict keys $flops] {
+    foreach inst [dict get $flops $clock] {
+        set driver [driver_of [[$inst findITerm D] getNet]]
+        # through buffers that repair put on D
+        for {set depth 0} {$depth < 8 && $driver ne "" && ![string match *dbBTerm $driver]} {incr depth} {
+            set gate [$driver getInst]
+            if {![regexp {^(BUF|HB)} [[$gate getMaster] getName]]} {
+                break
+            }
+            set driver [driver_of [[$gate findITerm A] getNet]]
+        }
+        if {$driver eq "" || [string match *dbBTerm $driver]} {
+            continue
+        }
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [dict exists $reset_nets [$iterm getNet]]} {
+                dict set reset_flops $inst 1
+                break
+            }
+        }
+    }
+}
+puts "chains: [dict size $reset_flops] flops take a reset into D"
+
 # Order by location
 # Columns one step wide are walked north and south in turn from the west edge, and the walk is
 # cut into chains of equal length, so each chain covers a band of columns.
@@ -183,24 +241,63 @@ dict for {clock chain_ids} $scan_chains {
     set count [llength $chain_ids]
     set total [llength $ordered]
     set first 0
+    set chain_members [dict create]
     for {set index 0} {$index < $count} {incr index} {
-        set chain [lindex $chain_ids $index]
         set last [expr {($index + 1) * $total / $count - 1}]
-        set members [lrange $ordered $first $last]
+        dict set chain_members [lindex $chain_ids $index] [lrange $ordered $first $last]
         set first [expr {$last + 1}]
+    }
 
-        # The last flop takes no crossing; the nearest flop before it that takes none moves to the end.
+    # The last flop takes a reset and no crossing. The nearest such flop before it moves to the
+    # end, and a chain with none borrows the nearest one from the other chains of its clock.
+    set ends_taken [dict create]
+    set lacking {}
+    dict for {chain members} $chain_members {
         set end [expr {[llength $members] - 1}]
-        while {$end >= 0 && [dict exists $crossing [lindex $members $end]]} {
+        while {$end >= 0 && ([dict exists $crossing [lindex $members $end]]
+                || ![dict exists $reset_flops [lindex $members $end]])} {
             incr end -1
         }
         if {$end < 0} {
-            error "chain $chain holds only crossing endpoints"
+            lappend lacking $chain
+            continue
         }
-        if {$end != [llength $members] - 1} {
-            set moved [lindex $members $end]
-            set members [concat [lreplace $members $end $end] [list $moved]]
+        set moved [lindex $members $end]
+        dict set chain_members $chain [concat [lreplace $members $end $end] [list $moved]]
+        dict set ends_taken $moved 1
+    }
+    foreach chain $lacking {
+        lassign [[lindex [dict get $chain_members $chain] end] getLocation] x y
+        set best ""
+        dict for {owner members} $chain_members {
+            foreach inst $members {
+                if {[dict exists $ends_taken $inst] || [dict exists $crossing $inst]
+                        || ![dict exists $reset_flops $inst]} {
+                    continue
+                }
+                lassign [$inst getLocation] ix iy
+                set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $inst
+                    set best_owner $owner
+                    set best_distance $distance
+                }
+            }
         }
+        if {$best eq ""} {
+            error "no flop of $clock that takes a reset and no crossing is left for chain $chain"
+        }
+        set members [dict get $chain_members $best_owner]
+        set position [lsearch -exact $members $best]
+        dict set chain_members $best_owner [lreplace $members $position $position]
+        dict lappend chain_members $chain $best
+        dict set ends_taken $best 1
+        puts [format "chains: chain %d ends on %s from chain %d, %.1f um away" $chain [$best getName] \
+            $best_owner [expr {$best_distance / double($dbu)}]]
+    }
+
+    foreach chain $chain_ids {
+        set members [dict get $chain_members $chain]
 
         # Scan input port to the first SI, each QN to the next SI
         set port [$block findBTerm "$scan_in_port\[$chain\]"]

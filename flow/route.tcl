@@ -1,7 +1,8 @@
 # Detailed route
 source flow/settings.tcl
 source flow/kit.tcl
-set_thread_count $thread_count
+source flow/settings/route.tcl
+set_thread_count $route_thread_count
 
 read_kit_liberty SS
 read_db $flow_dir/5_grt.odb

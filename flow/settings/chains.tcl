@@ -7,3 +7,4 @@ set scan_chains {
     rx_clk   {14 15}
 }
 set scan_column_width 2.16
+set reset_ports {core_rst_n rx_rst_n}

@@ -9,7 +9,9 @@ set clock_cluster_diameter 40
 set setup_margin 0
 set hold_margin 5
 set hold_buffer_percent 30
-set macro_clock_buffer BUFx12_ASAP7_75t_L
+# A register file's two clock pins load its leaf with 50 fF, four times a flop leaf, so its buffer is
+# twice as strong to keep it in step with the flops.
+set macro_clock_buffer BUFx24_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_guess 40.0
 set clock_ndr none
