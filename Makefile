@@ -130,15 +130,16 @@ $(FLOW_DIR)/5_grt.odb: $(FLOW_DIR)/4_cts.odb flow/grt.tcl flow/shift_hold.tcl fl
 # Detailed route
 route: $(FLOW_DIR)/5_route.odb
 
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_grt.odb flow/route.tcl flow/rules.tcl $(SETTINGS)/route.tcl $(SETTINGS)/rules.tcl \
-    $(FLOW_COMMON)
+$(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef &: $(FLOW_DIR)/5_grt.odb flow/route.tcl flow/extract.tcl flow/rules.tcl \
+    $(SETTINGS)/route.tcl $(SETTINGS)/rules.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_LOGS)/route.log flow/route.tcl
+	STAGE=5_route $(OPENROAD) -log $(FLOW_LOGS)/route_extract.log flow/extract.tcl
 
 # Timing ECO on extracted parasitics
 eco: $(FLOW_DIR)/5_eco.odb
 
-$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/rules.tcl $(CORNERS) $(SETTINGS)/cts.tcl \
-    $(SETTINGS)/eco.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef flow/eco.tcl flow/rules.tcl $(CORNERS) \
+    $(SETTINGS)/cts.tcl $(FLOW_COMMON)
 	MODE=func $(OPENROAD) -log $(FLOW_LOGS)/eco_func.log flow/eco.tcl
 	MODE=shift $(OPENROAD) -log $(FLOW_LOGS)/eco_shift.log flow/eco.tcl
 

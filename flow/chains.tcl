@@ -333,6 +333,37 @@ dict for {clock chain_ids} $scan_chains {
     }
 }
 
+# A buffer on every scan port
+# The chains reach the ports straight from a flop, and each port must meet a buffer first. The
+# buffer starts at the pin and is legalised with the tree's cells.
+set port_buffer_master [[ord::get_db] findMaster $scan_port_buffer]
+foreach chain [dict keys $lengths] {
+    foreach port_name [list "$scan_in_port\[$chain\]" "$scan_out_port\[$chain\]"] {
+        set bterm [$block findBTerm $port_name]
+        set net [$bterm getNet]
+        set name [string map {[ _ ] {}} $port_name]
+        set buffer [odb::dbInst_create $block $port_buffer_master ${name}_buffer]
+        if {[$bterm getIoType] eq "INPUT"} {
+            set inner [odb::dbNet_create $block ${name}_buffered]
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
+        } else {
+            $bterm disconnect
+            set outer [odb::dbNet_create $block ${name}_port]
+            $bterm connect $outer
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $outer
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        $buffer setLocation [$box xMin] [expr {max([$box yMin], [[$block getCoreArea] yMin])}]
+        $buffer setPlacementStatus PLACED
+    }
+}
+
 # Chain table
 set table [open $report_dir/scan_chains.txt w]
 puts $table [format "%-6s %-8s %7s  %s" chain clock flops "last flop"]

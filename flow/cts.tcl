@@ -40,6 +40,16 @@ foreach inst [$block getInsts] {
     lappend macro_clocks [list $inst [lindex $roots 0]]
 }
 
+# Clock gates at a stronger size
+# The RTL instantiates the smallest gate. Driving the root of its gated tree, which the builder
+# places at the middle of the gate's registers, it gave 238 ps of slew and 136 ps of delay.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+    }
+}
+
 # Trees
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr $clock_ndr \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \

@@ -2,7 +2,6 @@
 source flow/settings.tcl
 source flow/kit.tcl
 source flow/settings/cts.tcl
-source flow/settings/eco.tcl
 source flow/corners.tcl
 set_thread_count $thread_count
 
@@ -23,6 +22,8 @@ set block [ord::get_db_block]
 set rcx_rules $platform_dir/rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
 
+# Extraction drops the router's patches from the wires in memory, so a session extracts only after
+# its database is written, and the next session reads that SPEF.
 proc extract {name} {
     extract_parasitics -ext_model_file $::rcx_rules
     write_spef $::flow_dir/$name.spef
@@ -73,29 +74,59 @@ proc touched_nets {before} {
     return [dict keys $nets]
 }
 
-extract ${input}_$mode
-set round 0
-while {[violations] && $round < $eco_rounds} {
-    incr round
+read_spef $flow_dir/$input.spef
+if {[violations] || $mode eq "func"} {
     set before [snapshot]
 
     global_route -start_incremental
     if {$mode eq "func"} {
+        repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     }
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+    # Only new and resized cells move
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before inst $name] && [$inst getPlacementStatus] eq "PLACED"
+                && [dict get $before inst $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     set nets [touched_nets $before]
+
+    # Nets that the router left with a violation are routed again with the repaired ones
+    set report $report_dir/route_drc.rpt
+    if {$mode eq "func" && [file exists $report]} {
+        set file [open $report]
+        foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net ne "NULL" && $net ni $nets} {
+                lappend nets $net
+            }
+        }
+        close $file
+    }
     foreach net $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "eco: round $round reroutes [llength $nets] nets"
+    puts "eco: $mode reroutes [llength $nets] nets"
     global_route -end_incremental
-    detailed_route -output_drc $report_dir/eco_${mode}_drc_$round.rpt -verbose 1
+    detailed_route -output_drc $report_dir/eco_${mode}_drc.rpt -verbose 1
     global_connect
-    extract ${output}_$round
 }
 check_placement -verbose
 write_db $flow_dir/$output.odb
+extract $output
+violations

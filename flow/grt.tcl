@@ -33,7 +33,7 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # Electrical repair, then legalise and reroute what moved
-repair_design
+repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_design.rpt

@@ -29,6 +29,13 @@ foreach unit $units {
     setattr -mod -set keep_hierarchy 1 $unit
 }
 
+# Arrays become flops word by word before synth sees them. Its memory pass would join the
+# words behind constant-address ports into wider ones (stage_q[0][7] for stage_q[1][3]), and the
+# flops would then lose the RTL names that the rtl check matches them by.
+yosys proc
+memory_collect
+memory_map
+
 # Generic synthesis, parallel-prefix adders instead of the kit's FA/HA map
 # -nordff keeps the address registers of small arrays out of the memory read ports, where they
 # would come back from memory mapping without their RTL names.

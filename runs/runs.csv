@@ -16,3 +16,7 @@ cts-4,045c2ff,cts,-0.043,-14.444,0.005,not run,not run,17637,55.0,grt-2.rst
 grt-2,045c2ff,grt,-0.023,-3.161,0.005,0,not run,17755,55.0,grt-2.rst
 signoff-1,783377e,cts (checks without routing),-0.004,-0.006,-0.014,0,not run,17752,55.0,signoff-1.rst
 route-2,045c2ff,route (stopped),not measured,not measured,not measured,0,45303 after the first round,17755,55.0,route-2.rst
+cts-5,045c2ff with the flow of 4347081,cts,0.001,0.000,0.002,not run,not run,17568,55.0,route-3.rst
+grt-3,045c2ff with the flow of 4347081,grt,0.000,0.000,-0.015,0,not run,17669,55.0,route-3.rst
+route-3,045c2ff with the flow of 4347081,route (ECO failed),-0.031,not measured,-0.032,0,0 router violations,17669,55.0,route-3.rst
+signoff-2,045c2ff with the flow of 4347081,gds (no ECO),-0.025,-0.657,-0.032,0,0 router violations; 70317 deck markers in stock-block rules,17501,not measured,route-3.rst

@@ -29,8 +29,8 @@ model = ["tb/fakeregfile_128x64.sv"]
 # Crossings between rx_clk and core_clk, all inside the ACK queue
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ack_fifo.core_restart_q", "u_ack_fifo.flush_acknowledge_q", "u_ack_fifo.flush_request_q", "u_ack_fifo.read_gray_q", "u_ack_fifo.read_pointer_q[3]", "u_ack_fifo.write_gray_q"]
-reason = "Gray-coded queue pointers and the flush handshake, each through a two-flop synchroniser; synthesis shares the top bit of the read pointer with its Gray code"
+from = ["u_ack_fifo.core_restart_q", "u_ack_fifo.flush_acknowledge_q", "u_ack_fifo.flush_request_q", "u_ack_fifo.read_gray_q", "u_ack_fifo.write_gray_q"]
+reason = "Gray-coded queue pointers and the flush handshake, each through a two-flop synchroniser; synthesis shares the top bit of the read pointer with its Gray code, under the Gray code's name"
 
 [[crossing]]
 scheme = "reset"

@@ -8,3 +8,4 @@ set scan_chains {
 }
 set scan_column_width 2.16
 set reset_ports {core_rst_n rx_rst_n}
+set scan_port_buffer BUFx4_ASAP7_75t_R

@@ -1,11 +1,16 @@
 # Clock trees and repair after them
 
 set macro_clock_pins {rclk wclk}
+set clock_gate_cell ICGx4_ASAP7_75t_R
 set clock_wire_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
-set clock_cluster_diameter 40
+set clock_cluster_diameter 20
+# Slew and capacitance are repaired with room to spare, because the routed wires come out longer
+# than the estimates (485 ps on a scan-enable net repaired on global-route parasitics).
+set design_slew_margin 20
+set design_cap_margin 20
 set setup_margin 0
 set hold_margin 5
 set hold_buffer_percent 30

@@ -1,3 +1,0 @@
-# ECO on the routed design
-
-set eco_rounds 1
