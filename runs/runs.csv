@@ -20,3 +20,5 @@ cts-5,045c2ff with the flow of 4347081,cts,0.001,0.000,0.002,not run,not run,175
 grt-3,045c2ff with the flow of 4347081,grt,0.000,0.000,-0.015,0,not run,17669,55.0,route-3.rst
 route-3,045c2ff with the flow of 4347081,route (ECO failed),-0.031,not measured,-0.032,0,0 router violations,17669,55.0,route-3.rst
 signoff-2,045c2ff with the flow of 4347081,gds (no ECO),-0.025,-0.657,-0.032,0,0 router violations; 70317 deck markers in stock-block rules,17501,not measured,route-3.rst
+grt-4,045c2ff with the flow of 6d10b17 less the clock and slew changes,grt,-0.047,-6.763,0.001,0,not run,17638,55.0,route-4.rst
+route-4,045c2ff with the flow of 6d10b17 less the clock and slew changes,route (ECO failed),-0.062,not measured,-0.012,0,1 router violation,not measured,55.0,route-4.rst
