@@ -484,7 +484,11 @@ gap. In scan shift both clock ports carry 10 ns from the tester in phase, and ``
 case analysis.
 
 Clock gates are ``ICGx*`` cells behind a wrapper, one for each enable, with their test enable on
-``scan_en`` so that the gates are open while the chains shift.
+``scan_en`` so that the gates are open while the chains shift. The RTL instantiates ICGx1, and the
+flow swaps every gate to ICGx4 before the trees are built, because an ICGx1 driving the root buffer
+of its gated tree gave 238 ps of slew and put its registers 119 ps after the domain's mean
+(run route-3). The tree builder clusters sinks into leaves of at most 20 registers within 20 um, so
+that no leaf wire is long enough to slow the edge past the clock slew limit.
 
 ``core_clk`` enters at the middle of the south edge. Its trunk rises on M5 through the south band,
 where M6 is reserved, and runs on M5 and M6 to a spine along the middle band with one tap per
