@@ -140,8 +140,9 @@ eco: $(FLOW_DIR)/5_eco.odb
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef flow/eco.tcl flow/rules.tcl $(CORNERS) \
     $(SETTINGS)/cts.tcl $(FLOW_COMMON)
-	MODE=func $(OPENROAD) -log $(FLOW_LOGS)/eco_func.log flow/eco.tcl
-	MODE=shift $(OPENROAD) -log $(FLOW_LOGS)/eco_shift.log flow/eco.tcl
+	MODE=func INPUT=5_route OUTPUT=5_3_eco_func $(OPENROAD) -log $(FLOW_LOGS)/eco_func.log flow/eco.tcl
+	MODE=func INPUT=5_3_eco_func OUTPUT=5_4_eco_func $(OPENROAD) -log $(FLOW_LOGS)/eco_func_2.log flow/eco.tcl
+	MODE=shift INPUT=5_4_eco_func OUTPUT=5_eco $(OPENROAD) -log $(FLOW_LOGS)/eco_shift.log flow/eco.tcl
 
 # Filler and the final database, DEF, netlist and SDC
 final: $(FLOW_DIR)/6_final.odb

@@ -5,10 +5,10 @@ source flow/settings/cts.tcl
 source flow/corners.tcl
 set_thread_count $thread_count
 
-# The functional round goes first, then hold in the shift mode on its result
+# Two functional rounds, each in a session of its own, then hold in the shift mode
 set mode $::env(MODE)
-set input [dict get {func 5_route shift 5_3_eco_func} $mode]
-set output [dict get {func 5_3_eco_func shift 5_eco} $mode]
+set input $::env(INPUT)
+set output $::env(OUTPUT)
 
 read_kit_corners
 read_db $flow_dir/$input.odb
@@ -74,6 +74,32 @@ proc touched_nets {before} {
     return [dict keys $nets]
 }
 
+# Nets that the router left with a violation, and those of them cut by a blockage
+set report_nets {}
+set blocked_nets {}
+set report $report_dir/[expr {$input eq "5_route" ? "route" : $input}]_drc.rpt
+if {[file exists $report]} {
+    set file [open $report]
+    foreach {- sources} [regexp -all -inline {srcs:([^\n]*)} [read $file]] {
+        foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $name]]
+            }
+            if {$net eq "NULL"} {
+                continue
+            }
+            if {$net ni $report_nets} {
+                lappend report_nets $net
+            }
+            if {[string match *obstruction* $sources] && $net ni $blocked_nets} {
+                lappend blocked_nets $net
+            }
+        }
+    }
+    close $file
+}
+
 read_spef $flow_dir/$input.spef
 if {[violations] || $mode eq "func"} {
     set before [snapshot]
@@ -84,6 +110,31 @@ if {[violations] || $mode eq "func"} {
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     }
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+    # The loads of a register-file output that the router could not take across its bank pair
+    # without the blocked M6 move into the channel that the pin faces.
+    foreach net $blocked_nets {
+        set pin ""
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isOutputSignal]} {
+                set pin $iterm
+            }
+        }
+        if {$pin eq ""} {
+            continue
+        }
+        set macro [$pin getInst]
+        set box [$pin getBBox]
+        set side [expr {[$macro getOrient] eq "MY" ? 1 : -1}]
+        set x [expr {[$box xMin] + $side * round($blocked_load_offset * [$block getDbUnitsPerMicron])}]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
+                $inst setLocation $x [$box yMin]
+                puts "eco: [$inst getName] moved beside [$macro getName]/[[$pin getMTerm] getName]"
+            }
+        }
+    }
 
     # Only new and resized cells move
     set locked {}
@@ -101,29 +152,14 @@ if {[violations] || $mode eq "func"} {
     }
     set nets [touched_nets $before]
 
-    # Nets that the router left with a violation are routed again with the repaired ones
-    set report $report_dir/route_drc.rpt
-    if {$mode eq "func" && [file exists $report]} {
-        set file [open $report]
-        foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} {
-                set net [$block findNet [string map {\\ {}} $name]]
-            }
-            if {$net ne "NULL" && $net ni $nets} {
-                lappend nets $net
-            }
-        }
-        close $file
-    }
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+    foreach net $report_nets {
+        if {$net ni $nets} {
+            lappend nets $net
         }
     }
     puts "eco: $mode reroutes [llength $nets] nets"
     global_route -end_incremental
-    detailed_route -output_drc $report_dir/eco_${mode}_drc.rpt -verbose 1
+    detailed_route -output_drc $report_dir/${output}_drc.rpt -verbose 1
     global_connect
 }
 check_placement -verbose

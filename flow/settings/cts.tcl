@@ -12,6 +12,7 @@ set clock_cluster_diameter 20
 set design_slew_margin 20
 set design_cap_margin 20
 set setup_margin 0
+set blocked_load_offset 3.0
 set hold_margin 5
 set hold_buffer_percent 30
 # A register file's two clock pins load its leaf with 50 fF, four times a flop leaf, so its buffer is
