@@ -58,3 +58,58 @@ placement estimate that the repair used had seen far less::
                 203.3   66.4 1463.0 v u_completion/g_entry[167].u_psn_gate.u_icg/SE (ICGx4_ASAP7_75t_R)
 
 The shift mode had nothing to repair. The wire length is 803,123 um with 1,303,650 vias.
+
+Sign-off run signoff-3
+----------------------
+
+The whole ``signoff run`` (8 jobs, ``--record``) ran on this GDS in 62 minutes::
+
+    PASS  lock, design, bench (16 of 16), coverage, mutants, gatesim (24 of 24), size, equiv, rtl,
+          structure, crossings, placement, macros, grid, sdc, constrained, exceptions, goals
+    pass  antenna, lvs, power, ir, corners, parasitics, electrical (each failed only on a pending
+          row that it no longer needed)
+    OPEN  slack    setup/func/SS -58.5 ps, scan_en to u_completion/g_entry[167].u_psn_gate.u_icg/SE,
+                   25 of 64169 endpoints; every hold item met
+    OPEN  clocks   slew/func/TT 91.2 ps (at most 60) at u_completion/g_entry[33].msn_q[15]/CLK,
+                   54 of 20245 pins; port skew met
+    OPEN  drc      V7.M7.EN.1: 4 markers at y = 3.38 um, x = 182 to 188 um
+    OPEN  routing  rules/Short/M6: 1, u_banks/context_data[473] at 91.656 2.448 um
+    SIGNOFF FAIL wakarusa_txs (not signed off): 18 passed; failed: antenna, power, ir, lvs,
+          corners, parasitics, electrical, record; open: routing, drc, slack, clocks
+
+    figures: synth_cells=104051 cell_area_um2=17497 wire_length_um=803123 power_mw=151.52
+             setup_slack_ns=-0.058467 hold_slack_ns=0.003603
+
+Against signoff-2, the port skew, the signal slew and the port buffers now pass, and the rtl check
+passes on the final netlist, with 53 of 63,900 compare points resting on random cycles. The DRC
+deck ran on 90 of 450 windows and left 70,440 markers in 16 rules that stock blocks break too.
+
+The project's own checks on the same database::
+
+    PASS scan_shift: 16 chains, 1517 shift cycles at 10.0 ns
+    PASS reset_state: 20 control outputs known after reset
+    PASS clock_skew core_clk SS: 19466 sinks, insertion 223.9 to 298.1 ps, mean 274.2 ps, skew 74.2 ps, limit 80 ps
+    PASS clock_skew rx_clk SS: 819 sinks, insertion 301.5 to 331.8 ps, mean 331.6 ps, skew 30.2 ps, limit 80 ps
+    PASS clock_skew core_clk FF: 19466 sinks, insertion 129.4 to 177.2 ps, mean 161.3 ps, skew 47.8 ps, limit 80 ps
+    PASS clock_skew rx_clk FF: 819 sinks, insertion 176.4 to 194.4 ps, mean 194.3 ps, skew 18.0 ps, limit 80 ps
+    PASS slvt_share: 12.0% of 116164 logic cells, limit 35%
+    FAIL rules trunk: 2952 violations
+    PASS rules reserved: 0 violations
+    FAIL rules band: 3 violations
+    PASS rules padding: 0 violations
+    PASS utilisation: 49.53% at the start against 50% +- 1, 54.4% final
+
+The trunk shapes below M5 (614 um on M2, 847 on M3, 1,729 on M4) belong to nets that feed clock
+gates and to the roots of the gated trees. The product rule counts them as trunk, since they reach
+no register, but the global router gives its clock layer range only to the nets it takes for
+non-leaf ones, and these went to the signal layers. The three band shapes are the router's short
+above.
+
+The hand-off views (GDS, LEF, netlist, SS and FF Liberty and SPEF, each corner in a session of its
+own, and both SDC files) were written from this database with ``make views``. An earlier ``make
+views`` in the same build folder found the clock-tree settings newer than the tree and began to
+rebuild the tree and global route, and was stopped before it wrote past ``4_cts.odb``; the final
+database and GDS that signoff-3 read were not touched.
+
+Not run on this database: ``make own-checks-fault`` and ``make views-fault`` (their scripts did
+not change), and the release bars.

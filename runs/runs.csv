@@ -22,3 +22,7 @@ route-3,045c2ff with the flow of 4347081,route (ECO failed),-0.031,not measured,
 signoff-2,045c2ff with the flow of 4347081,gds (no ECO),-0.025,-0.657,-0.032,0,0 router violations; 70317 deck markers in stock-block rules,17501,not measured,route-3.rst
 grt-4,045c2ff with the flow of 6d10b17 less the clock and slew changes,grt,-0.047,-6.763,0.001,0,not run,17638,55.0,route-4.rst
 route-4,045c2ff with the flow of 6d10b17 less the clock and slew changes,route (ECO failed),-0.062,not measured,-0.012,0,1 router violation,not measured,55.0,route-4.rst
+cts-7,045c2ff with the flow of 6d10b17,cts,0.002,0.000,-0.002,not run,not run,17533,54.0,route-5.rst
+grt-5,045c2ff with the flow of 6d10b17,grt,-0.022,-0.187,-0.006,0,not run,17623,55.0,route-5.rst
+route-5,045c2ff with the flow of 6d10b17,gds (one ECO round),-0.064,-0.413,0.005,0,1 router violation,17497,54.4,route-5.rst
+signoff-3,045c2ff with the flow of 6d10b17,gds (one ECO round),-0.058,-0.264,0.004,0,1 router violation; 4 deck markers of V7.M7.EN.1 in 90 of 450 windows,17497,54.4,route-5.rst

@@ -8,26 +8,25 @@ north on their own clock (rx_clk), free the window and feed congestion back to t
 Message completions leave north, in MSN order within each QP. The state of 1,024 QPs lives in twenty
 `fakeregfile_128x64` two-port macros. The block is built flat in ASAP7 at core_clk 800 MHz.
 
-![Placed design, run place-6](runs/place-6.png)
+![Routed design, run route-5](runs/route-5.png)
 
-The picture is the placed design of run place-6 (the frozen RTL): twelve base and bitmap macros
-along the north edge in back-to-back pairs with the ACK gap between the base pairs, the eight
-context macros along the south edge, and the south 6 um band kept free of M6 (blue).
+The picture is the routed design of run route-5 without its power grid. The wiring covers the
+logic between the north macro row (base and bitmap banks, with the ACK gap) and the south row of
+context banks, and leaves the east and west corners free.
 
 ## Status
 
-The design is **not signed off**, and it has not been routed yet. The RTL is frozen at commit
-045c2ff (see below). The testbench, its reference model, the protocol models, the constraints of
-both modes and the flow through placement, scan stitching, clock tree and global routing are in,
-together with the detailed-routing, ECO, finishing, GDS and hand-off view scripts, which have not
-yet run to the end on the frozen design. The first detailed route of the frozen design finished one
-round (45,303 violations, 36 minutes, run route-2) before it was stopped. Every open item is listed
-in `signoff/pending`.
+The design is **not signed off**. The frozen RTL (045c2ff) has been taken through the whole flow to
+GDS with the flow scripts of commit 6d10b17 (run route-5), and the whole `signoff run` has run on
+that GDS (run signoff-3). It ended with setup, clock slew, one DRC rule and one router violation
+open, and the own rule-compliance report fails on clock trunk layers. Its verdict was FAIL rather
+than OPEN only because it read an older pending list, whose rows for antenna, power, IR drop, LVS,
+corners, parasitics, electrical and record no longer had anything under them and have since gone. Every open item is listed in
+`signoff/pending`. The scripts of later commits add a second ECO round and a fix for the router
+violation, which have not yet run through routing.
 
-Each figure names the run that made it (see `runs/runs.csv`). Bench, coverage and mutant figures
-and the placement of ci-2 come from commit 5b9be82. The logic checks on the clock-tree database
-ran on commit 783377e, and the constraint checks on the global-route database with the
-constraints of commit 2f7956b.
+Each figure names the run that made it (see `runs/runs.csv`). Bench, coverage and mutants come
+from signoff-3, and so does everything measured on the layout.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -35,22 +34,25 @@ constraints of commit 2f7956b.
 | Conflict-free rate | 1 per cycle | 1000 per 1000 | bench `+test=stream`, run ci-2 | met |
 | Work request to descriptor | at most 9 cycles | 8 | bench `+test=pipeline`, run ci-2 | met |
 | ACK transfer to the next descriptor of a waiting QP | at most 17 cycles at the ports | 16 | bench `+test=window`, run ci-2 | met |
-| Bench, coverage, mutants | every run, 90% lines and branches, 85% and 70% of mutants | 16 of 16, 100% and 100%, 29 of 30 and 18 of 20 | run ci-2 | met |
-| core_clk setup at SS | WNS 0 | -4.2 ps, TNS -5.8 ps after the tree, on global-route parasitics | run grt-2, early run of signoff-1 | open, routing not run |
-| Hold at SS and FF | 0 | -13.8 ps functional, +5 ps shift, after the global-route repair | run grt-2 | open |
-| Clock skew per domain | at most 80 ps | core_clk 97 ps at SS by placement estimate (the register files' pins last), rx_clk 13 ps | own skew check on the tree database | open |
-| Port budgets, slew | see the limits file | not measured on a routed design | | open |
-| Gate-level bench, equivalence, structure, crossings | pass | pass on the clock-tree database | run signoff-1 | met before routing |
-| Final netlist against the RTL | proved | 1,255 of 20,126 registers differ or are undecided | run signoff-1 | open |
-| Cells | about 50,000 (sign-off bar 150,000) | 104,464 after synthesis, 107,988 after placement | run place-6 | estimate corrected, see below |
-| Outline | 2:1 at 50% starting utilisation | die 298.08 x 149.04 um, 49.6% | run ci-2 | met, frozen |
-| SLVT share | at most 35% | 14.3% after placement | run place-6 | met so far |
-| Static IR drop | 2.5% per rail | not measured on a routed design | | open |
-| Rule compliance (trunk layers, reserved tracks, padding) | full | no violation on the clock-tree database | own rule-compliance report | routing not run |
-| Sign-off | SIGNOFF PASS | not run in full | | open |
+| Bench, coverage, mutants | every run, 90% lines and branches, 85% and 70% of mutants | 16 of 16 runs, coverage passed, 29 of 30 and 18 of 20 mutants caught | run signoff-3 | met |
+| Gate-level bench, equivalence, RTL match, structure, crossings | pass | pass on the final netlist | run signoff-3 | met |
+| Setup at SS and FF, both modes | 0 | -58.5 ps in func at SS, 25 endpoints, all behind `scan_en`; shift and FF met | run signoff-3 | open |
+| Hold at SS, TT and FF, both modes | 0 | met | run signoff-3 | met |
+| Port skew, clock slew | 62.5 ps, 60 ps | port skew met; clock slew 91.2 ps at TT on 54 register clock pins of the completion ring | run signoff-3 | open |
+| Slew, capacitance, port buffers | Liberty and SDC limits | met | run signoff-3 | met |
+| Clock skew per domain | at most 80 ps | core_clk 74.2 ps at SS and 47.8 ps at FF, rx_clk 30.2 and 18.0 ps | own skew check on route-5 | met |
+| Routing | no violation | one short of a register-file output net with the south band's M6 blockage | run route-5 | open |
+| DRC | no class beyond a stock block's | 4 markers of V7.M7.EN.1 (V7 enclosure) near the south edge, in 90 of 450 windows | run signoff-3 | open |
+| LVS, antenna, parasitics, corners, power, static IR drop | pass | pass; 151.5 mW on the bench workload (all figures in `runs/signoff.csv`) | run signoff-3 | met |
+| Rule compliance | full | 2,952 clock-trunk shapes below M5 and 3 M6 shapes in the south band; reserved tracks and padding clean | own rule-compliance report on route-5 | open |
+| Scan shift, four-state reset | pass | all 16 chains shift; 20 of 20 outputs known after reset | own checks on route-5 | met |
+| Cells | about 50,000 (sign-off bar 150,000) | 104,051 after synthesis | run signoff-3 | estimate corrected, see below |
+| Outline | 2:1 at 50% starting utilisation | die 298.08 x 149.04 um, 49.53% at the start, 54.4% final | own utilisation check on route-5 | met, frozen |
+| SLVT share | at most 35% | 12.0% | own check on route-5 | met |
+| Sign-off | SIGNOFF PASS | not reached | run signoff-3 | open |
 
 The cell count is about twice the planned 50,000 at every path count. The completion ring alone is
-47,392 cells and the message table 23,445, against 16,000 and 6,000 in the size estimate. The size
+47,561 cells and the message table 22,980, against 16,000 and 6,000 in the size estimate. The size
 estimate is corrected rather than the function cut, and `NUM_PATHS` is 8, the value of 8 to 32 that
 comes nearest the estimate (110,299 cells at 16).
 
@@ -63,6 +65,23 @@ review finding or a failing test.
 
 ## Known weaknesses
 
+- Setup misses by 58.5 ps in the functional mode at SS on the `SE` pins behind `scan_en` (run
+  signoff-3). The ECO's slew repair put a BUFx24 on a scan-enable branch whose routed net to 70
+  pins came out with 203 ps of slew, after the repair had judged it on placement estimates. A trial
+  second ECO round on that database repaired it to -1.1 ps on estimates with 40 nets to reroute; the
+  flow now has that round, not yet run through routing.
+- The clock slew limit (60 ps at TT) is missed by 31 ps on 54 register clock pins of the
+  completion ring's gated trees, whose leaves still span long thin wires (run signoff-3; 127 pins
+  and 99.5 ps before the 20 um leaf diameter).
+- Clock nets that feed clock gates and the roots of the gated trees count as trunk under the
+  product rule, but the router treats them as leaf nets and routes them partly on M2 to M4 (2,952
+  shapes, 3.2 mm). The flow has no per-net layer range for them yet.
+- One read-data net of context bank 0 leaves its pin 0.2 um inside the south band and must cross the
+  bank pair to its only load, so the router leaves one short with the band's M6 blockage. The ECO
+  now moves such loads into the channel that the pin faces; not yet run through routing.
+- The DRC deck finds V7 cuts without their M7 enclosure (V7.M7.EN.1) near the south edge, in the
+  power grid's M7 to M8 stacks where the M7 straps end. The deck ran on 90 of 450 windows, so the
+  count is a sample.
 - Three mutants survive, each above the bars: an entry's predecessor compare in the message table
   (masked by the rewind of the same QP), a flush request that only delays `ack_ready` after a core
   reset, which the specification does not bound, and a config busy term that delays a message behind
@@ -71,11 +90,6 @@ review finding or a failing test.
   message table can then fill and block every QP, including the `QP_CONTROL` write that would flush
   it (design review R18). A core reset is the recovery, and the integration notes ask the
   queue-fetch block to limit each QP's messages not yet completed.
-- The `rtl` check cannot match 954 registers of the final netlist with the RTL and finds 301 that
-  differ, 256 of them the spray unit's packet counters, although the bench passes on that netlist
-  and it is proved equal to the synthesised one (run signoff-1). Not yet diagnosed.
-- Fourteen of the sixteen scan chains end on a flop without a reset, so their `scan_out` is unknown
-  after reset in the four-state simulation.
 - The bench's check that its path count equals the design's was seen to fail on a copy of the RTL
   with another `NUM_PATHS`, which is not kept in `tests/cases/`.
 
