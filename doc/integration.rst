@@ -230,11 +230,11 @@ block's 2.5%.
 Open items
 ----------
 
-- The block has not been routed yet, so the hand-off views have been written only from earlier
-  stage databases, and the timing, power and drop figures of the routed block are still to come.
+- The views of run route-5 come from a routed database that misses setup by 58.5 ps at SS behind
+  ``scan_en``, the clock slew limit on 54 register clock pins, and the clock-trunk layer rule. The
+  block's power on the bench workload is 151.5 mW at the typical corner (run signoff-3), which is
+  above the 80 mW that the drop estimate above assumed; the static drop check passed at that power.
 - One QP that stops receiving ACKs can fill the completion ring or the message table and block every
   QP, including the ``QP_CONTROL`` write that would flush it. Until that is fixed, a core reset is
   the recovery, and the queue-fetch block should limit each QP's messages not yet completed.
-- ``scan_out`` of fourteen chains is unknown after a functional reset, since those chains end on
-  flops without a reset. The top should not read ``scan_out`` outside scan shift.
 - The block is not signed off.
