@@ -230,10 +230,11 @@ block's 2.5%.
 Open items
 ----------
 
-- The views of run route-5 come from a routed database that misses setup by 58.5 ps at SS behind
-  ``scan_en``, the clock slew limit on 54 register clock pins, and the clock-trunk layer rule. The
-  block's power on the bench workload is 151.5 mW at the typical corner (run signoff-3), which is
-  above the 80 mW that the drop estimate above assumed; the static drop check passed at that power.
+- The views of run route-6 come from a routed database that meets setup and hold at every corner
+  in both modes but misses the clock slew limit on 54 register clock pins and the clock-trunk layer
+  rule (run signoff-4). The block's power on the bench workload is 151.5 mW at the typical
+  corner, above the 80 mW that the drop estimate above assumed; the static drop check passed at
+  that power.
 - One QP that stops receiving ACKs can fill the completion ring or the message table and block every
   QP, including the ``QP_CONTROL`` write that would flush it. Until that is fixed, a core reset is
   the recovery, and the queue-fetch block should limit each QP's messages not yet completed.

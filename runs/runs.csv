@@ -26,3 +26,5 @@ cts-7,045c2ff with the flow of 6d10b17,cts,0.002,0.000,-0.002,not run,not run,17
 grt-5,045c2ff with the flow of 6d10b17,grt,-0.022,-0.187,-0.006,0,not run,17623,55.0,route-5.rst
 route-5,045c2ff with the flow of 6d10b17,gds (one ECO round),-0.064,-0.413,0.005,0,1 router violation,17497,54.4,route-5.rst
 signoff-3,045c2ff with the flow of 6d10b17,gds (one ECO round),-0.058,-0.264,0.004,0,1 router violation; 4 deck markers of V7.M7.EN.1 in 90 of 450 windows,17497,54.4,route-5.rst
+route-6,045c2ff with the flow of 455f621 (ECO from route-5),gds (two ECO rounds),0.003,0.000,0.005,0,0 router violations,17500,54.4,route-6.rst
+signoff-4,045c2ff with the flow of 455f621 (ECO from route-5),gds (two ECO rounds),0.011,0.000,0.004,0,0 router violations; 4 deck markers of V7.M7.EN.1 in 90 of 450 windows,17500,54.4,route-6.rst

@@ -8,25 +8,24 @@ north on their own clock (rx_clk), free the window and feed congestion back to t
 Message completions leave north, in MSN order within each QP. The state of 1,024 QPs lives in twenty
 `fakeregfile_128x64` two-port macros. The block is built flat in ASAP7 at core_clk 800 MHz.
 
-![Routed design, run route-5](runs/route-5.png)
+![Routed design, run route-6](runs/route-6.png)
 
-The picture is the routed design of run route-5 without its power grid. The wiring covers the
+The picture is the routed design of run route-6 without its power grid. The wiring covers the
 logic between the north macro row (base and bitmap banks, with the ACK gap) and the south row of
 context banks, and leaves the east and west corners free.
 
 ## Status
 
 The design is **not signed off**. The frozen RTL (045c2ff) has been taken through the whole flow to
-GDS with the flow scripts of commit 6d10b17 (run route-5), and the whole `signoff run` has run on
-that GDS (run signoff-3). It ended with setup, clock slew, one DRC rule and one router violation
-open, and the own rule-compliance report fails on clock trunk layers. Its verdict was FAIL rather
-than OPEN only because it read an older pending list, whose rows for antenna, power, IR drop, LVS,
-corners, parasitics, electrical and record no longer had anything under them and have since gone. Every open item is listed in
-`signoff/pending`. The scripts of later commits add a second ECO round and a fix for the router
-violation, which have not yet run through routing.
+GDS with the flow scripts of commit 6d10b17 (run route-5), the whole `signoff run` has run on that
+GDS (run signoff-3), and a second ECO round with the scripts of commit 455f621 (run route-6) closed
+its setup miss and its router violation. The whole `signoff run` on route-6's GDS is run signoff-4.
+Clock slew and one DRC rule stay open, and the own rule-compliance report fails on the clock-trunk
+layer rule. Every open item is listed in `signoff/pending`. The hand-off views were written from
+route-5's database; route-6 changed only its ECO cells and 42 nets.
 
 Each figure names the run that made it (see `runs/runs.csv`). Bench, coverage and mutants come
-from signoff-3, and so does everything measured on the layout.
+from signoff-4, and so does everything measured on the layout unless a row names another run.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -34,22 +33,21 @@ from signoff-3, and so does everything measured on the layout.
 | Conflict-free rate | 1 per cycle | 1000 per 1000 | bench `+test=stream`, run ci-2 | met |
 | Work request to descriptor | at most 9 cycles | 8 | bench `+test=pipeline`, run ci-2 | met |
 | ACK transfer to the next descriptor of a waiting QP | at most 17 cycles at the ports | 16 | bench `+test=window`, run ci-2 | met |
-| Bench, coverage, mutants | every run, 90% lines and branches, 85% and 70% of mutants | 16 of 16 runs, coverage passed, 29 of 30 and 18 of 20 mutants caught | run signoff-3 | met |
-| Gate-level bench, equivalence, RTL match, structure, crossings | pass | pass on the final netlist | run signoff-3 | met |
-| Setup at SS and FF, both modes | 0 | -58.5 ps in func at SS, 25 endpoints, all behind `scan_en`; shift and FF met | run signoff-3 | open |
-| Hold at SS, TT and FF, both modes | 0 | met | run signoff-3 | met |
-| Port skew, clock slew | 62.5 ps, 60 ps | port skew met; clock slew 91.2 ps at TT on 54 register clock pins of the completion ring | run signoff-3 | open |
-| Slew, capacitance, port buffers | Liberty and SDC limits | met | run signoff-3 | met |
-| Clock skew per domain | at most 80 ps | core_clk 74.2 ps at SS and 47.8 ps at FF, rx_clk 30.2 and 18.0 ps | own skew check on route-5 | met |
-| Routing | no violation | one short of a register-file output net with the south band's M6 blockage | run route-5 | open |
-| DRC | no class beyond a stock block's | 4 markers of V7.M7.EN.1 (V7 enclosure) near the south edge, in 90 of 450 windows | run signoff-3 | open |
-| LVS, antenna, parasitics, corners, power, static IR drop | pass | pass; 151.5 mW on the bench workload (all figures in `runs/signoff.csv`) | run signoff-3 | met |
-| Rule compliance | full | 2,952 clock-trunk shapes below M5 and 3 M6 shapes in the south band; reserved tracks and padding clean | own rule-compliance report on route-5 | open |
-| Scan shift, four-state reset | pass | all 16 chains shift; 20 of 20 outputs known after reset | own checks on route-5 | met |
-| Cells | about 50,000 (sign-off bar 150,000) | 104,051 after synthesis | run signoff-3 | estimate corrected, see below |
-| Outline | 2:1 at 50% starting utilisation | die 298.08 x 149.04 um, 49.53% at the start, 54.4% final | own utilisation check on route-5 | met, frozen |
-| SLVT share | at most 35% | 12.0% | own check on route-5 | met |
-| Sign-off | SIGNOFF PASS | not reached | run signoff-3 | open |
+| Bench, coverage, mutants | every run, 90% lines and branches, 85% and 70% of mutants | 16 of 16 runs, coverage passed, 29 of 30 and 18 of 20 mutants caught | run signoff-4 | met |
+| Gate-level bench, equivalence, RTL match, structure, crossings | pass | pass on the final netlist | run signoff-4 | met |
+| Setup and hold at SS, TT and FF, both modes | 0 | met; -58.5 ps behind `scan_en` after one ECO round (run signoff-3) | run signoff-4 | met |
+| Port skew, clock slew | 62.5 ps, 60 ps | port skew met; clock slew 91.2 ps at TT on 54 register clock pins of the completion ring | run signoff-4 | open |
+| Slew, capacitance, port buffers | Liberty and SDC limits | met | run signoff-4 | met |
+| Clock skew per domain | at most 80 ps | core_clk 74.2 ps at SS and 47.8 ps at FF, rx_clk 30.2 and 18.0 ps | own skew check on route-6 | met |
+| Routing | no violation | none; the short of route-5 is gone | run signoff-4 | met |
+| DRC | no class beyond a stock block's | 4 markers of V7.M7.EN.1 (V7 enclosure) near the south edge, in 90 of 450 windows | run signoff-4 | open |
+| LVS, parasitics, corners, power, static IR drop | pass | pass; 151.5 mW on the bench workload at TT (all figures in `runs/signoff.csv`) | run signoff-4 | met |
+| Rule compliance | full | 2,952 clock-trunk shapes below M5; south band, reserved tracks and padding clean | own rule-compliance report on route-6 | open |
+| Scan shift, four-state reset | pass | all 16 chains shift; 20 of 20 outputs known after reset | own checks on route-6 | met |
+| Cells | about 50,000 (sign-off bar 150,000) | 104,051 after synthesis | run signoff-4 | estimate corrected, see below |
+| Outline | 2:1 at 50% starting utilisation | die 298.08 x 149.04 um, 49.53% at the start, 54.4% final | own utilisation check on route-6 | met, frozen |
+| SLVT share | at most 35% | 12.0% | own check on route-6 | met |
+| Sign-off | SIGNOFF PASS | not reached | run signoff-4 | open |
 
 The cell count is about twice the planned 50,000 at every path count. The completion ring alone is
 47,561 cells and the message table 22,980, against 16,000 and 6,000 in the size estimate. The size
@@ -65,20 +63,15 @@ review finding or a failing test.
 
 ## Known weaknesses
 
-- Setup misses by 58.5 ps in the functional mode at SS on the `SE` pins behind `scan_en` (run
-  signoff-3). The ECO's slew repair put a BUFx24 on a scan-enable branch whose routed net to 70
-  pins came out with 203 ps of slew, after the repair had judged it on placement estimates. A trial
-  second ECO round on that database repaired it to -1.1 ps on estimates with 40 nets to reroute; the
-  flow now has that round, not yet run through routing.
 - The clock slew limit (60 ps at TT) is missed by 31 ps on 54 register clock pins of the
-  completion ring's gated trees, whose leaves still span long thin wires (run signoff-3; 127 pins
-  and 99.5 ps before the 20 um leaf diameter).
+  completion ring's gated trees, whose leaves still span long thin wires (run signoff-4; 127 pins
+  and 99.5 ps before the 20 um leaf diameter, run signoff-2).
 - Clock nets that feed clock gates and the roots of the gated trees count as trunk under the
   product rule, but the router treats them as leaf nets and routes them partly on M2 to M4 (2,952
-  shapes, 3.2 mm). The flow has no per-net layer range for them yet.
-- One read-data net of context bank 0 leaves its pin 0.2 um inside the south band and must cross the
-  bank pair to its only load, so the router leaves one short with the band's M6 blockage. The ECO
-  now moves such loads into the channel that the pin faces; not yet run through routing.
+  shapes, 3.2 mm, run route-6). The flow has no per-net layer range for them yet.
+- The ECO needs two functional rounds, each with a full detailed-route pass of 15 to 25 minutes
+  and up to 22.6 GB, because the first round's repair judges new nets on placement estimates (its
+  slew repair left a scan-enable branch at 203 ps, -63.6 ps of setup, run route-5).
 - The DRC deck finds V7 cuts without their M7 enclosure (V7.M7.EN.1) near the south edge, in the
   power grid's M7 to M8 stacks where the M7 straps end. The deck ran on 90 of 450 windows, so the
   count is a sample.
