@@ -21,8 +21,10 @@ GDS with the flow scripts of commit 6d10b17 (run route-5), the whole `signoff ru
 GDS (run signoff-3), and a second ECO round with the scripts of commit 455f621 (run route-6) closed
 its setup miss and its router violation. The whole `signoff run` on route-6's GDS is run signoff-4.
 Clock slew and one DRC rule stay open, and the own rule-compliance report fails on the clock-trunk
-layer rule. Every open item is listed in `signoff/pending`. The hand-off views were written from
-route-5's database; route-6 changed only its ECO cells and 42 nets.
+layer rule. Every open item is listed in `signoff/pending`. The hand-off views were written from route-6's
+database. Route-6 continued route-5's database after its first ECO round; the scripts before the
+ECO are the same at 455f621 and later, so `make signoff` from a clean checkout runs the same steps
+from synthesis, but that whole rebuild has not been run.
 
 Each figure names the run that made it (see `runs/runs.csv`). Bench, coverage and mutants come
 from signoff-4, and so does everything measured on the layout unless a row names another run.
