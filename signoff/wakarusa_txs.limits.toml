@@ -92,3 +92,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_desc_rate_permille"
 min = 900
+
+# Outline held from RTL freeze on: die 298.08 x 149.04 um, 2:1, 50% starting utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 44426
