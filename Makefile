@@ -15,6 +15,8 @@ FLOW_LOGS := $(FLOW_DIR)/logs
 FLOW_COMMON := flow/settings.tcl flow/settings/common.tcl flow/kit.tcl
 SETTINGS := flow/settings
 
+include flow/stamps.mk
+
 # RTL list, shared with design.json
 DESIGN_LIST = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open("design.json"))[sys.argv[1]] or []))' $(1) 2>/dev/null)
 RTL_FILES ?= $(call DESIGN_LIST,files)
@@ -25,7 +27,8 @@ RTL_INCLUDES ?= $(call DESIGN_LIST,inc)
 # Synthesis
 synth: $(FLOW_DIR)/1_synth.v
 
-$(FLOW_DIR)/1_synth.v: $(wildcard design.json) $(RTL_FILES) flow/synth.tcl $(SETTINGS)/synth.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/1_synth.v: $(call STAMP,synth,$(wildcard design.json) $(RTL_FILES) flow/synth.tcl $(SETTINGS)/synth.tcl \
+    $(FLOW_COMMON))
 	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
 	mkdir -p $(FLOW_LOGS)
 	RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
@@ -34,27 +37,28 @@ $(FLOW_DIR)/1_synth.v: $(wildcard design.json) $(RTL_FILES) flow/synth.tcl $(SET
 # Scan flop swap
 scan: $(FLOW_DIR)/2_1_scan.odb
 
-$(FLOW_DIR)/2_1_scan.odb: $(FLOW_DIR)/1_synth.v flow/scan.tcl $(SETTINGS)/scan.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/2_1_scan.odb: $(FLOW_DIR)/1_synth.v $(call STAMP,scan,flow/scan.tcl $(SETTINGS)/scan.tcl $(FLOW_COMMON))
 	$(OPENROAD) -log $(FLOW_LOGS)/scan.log flow/scan.tcl
 
 # Floorplan
 floorplan: $(FLOW_DIR)/2_2_floorplan.odb
 
-$(FLOW_DIR)/2_2_floorplan.odb: $(FLOW_DIR)/2_1_scan.odb flow/floorplan.tcl $(SETTINGS)/floorplan.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/2_2_floorplan.odb: $(FLOW_DIR)/2_1_scan.odb \
+    $(call STAMP,floorplan,flow/floorplan.tcl $(SETTINGS)/floorplan.tcl $(FLOW_COMMON))
 	$(OPENROAD) -log $(FLOW_LOGS)/floorplan.log flow/floorplan.tcl
 
 # Power grid and product-rule blockages
 grid: $(FLOW_DIR)/2_3_grid.odb
 
-$(FLOW_DIR)/2_3_grid.odb: $(FLOW_DIR)/2_2_floorplan.odb flow/grid.tcl flow/rules.tcl $(SETTINGS)/grid.tcl \
-    $(SETTINGS)/rules.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/2_3_grid.odb: $(FLOW_DIR)/2_2_floorplan.odb $(call STAMP,grid,flow/grid.tcl flow/rules.tcl $(SETTINGS)/grid.tcl \
+    $(SETTINGS)/rules.tcl $(FLOW_COMMON))
 	$(OPENROAD) -log $(FLOW_LOGS)/grid.log flow/grid.tcl
 
 # Placement
 place: $(FLOW_DIR)/3_place.odb
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_3_grid.odb flow/place.tcl flow/rules.tcl constraints/func.sdc \
-    $(SETTINGS)/place.tcl $(SETTINGS)/rules.tcl $(SETTINGS)/synth.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_3_grid.odb $(call STAMP,place,flow/place.tcl flow/rules.tcl constraints/func.sdc \
+    $(SETTINGS)/place.tcl $(SETTINGS)/rules.tcl $(SETTINGS)/synth.tcl $(FLOW_COMMON))
 	$(OPENROAD) -log $(FLOW_LOGS)/place.log flow/place.tcl
 
 # Figures, worst paths by unit and a picture of the placed design
@@ -108,38 +112,38 @@ GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 # Scan chains by location
 chains: $(FLOW_DIR)/4_1_chains.odb
 
-$(FLOW_DIR)/4_1_chains.odb: $(FLOW_DIR)/3_place.odb flow/chains.tcl $(SETTINGS)/chains.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/4_1_chains.odb: $(FLOW_DIR)/3_place.odb $(call STAMP,chains,flow/chains.tcl $(SETTINGS)/chains.tcl $(FLOW_COMMON))
 	$(OPENROAD) -log $(FLOW_LOGS)/chains.log flow/chains.tcl
 
 # Clock trees and repair at both corners
 cts: $(FLOW_DIR)/4_cts.odb
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_chains.odb flow/cts.tcl flow/shift_hold.tcl flow/rules.tcl $(CORNERS) $(SETTINGS)/cts.tcl \
-    $(SETTINGS)/rules.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_chains.odb $(call STAMP,cts,flow/cts.tcl flow/shift_hold.tcl flow/rules.tcl $(CORNERS) \
+    $(SETTINGS)/cts.tcl $(SETTINGS)/rules.tcl $(FLOW_COMMON))
 	$(OPENROAD) -log $(FLOW_LOGS)/cts.log flow/cts.tcl
 	STAGE=cts $(OPENROAD) -log $(FLOW_LOGS)/cts_shift.log flow/shift_hold.tcl
 
 # Global route, repair on its parasitics
 grt: $(FLOW_DIR)/5_grt.odb
 
-$(FLOW_DIR)/5_grt.odb: $(FLOW_DIR)/4_cts.odb flow/grt.tcl flow/shift_hold.tcl flow/rules.tcl $(CORNERS) $(SETTINGS)/cts.tcl \
-    $(SETTINGS)/grt.tcl $(SETTINGS)/rules.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/5_grt.odb: $(FLOW_DIR)/4_cts.odb $(call STAMP,grt,flow/grt.tcl flow/shift_hold.tcl flow/rules.tcl $(CORNERS) \
+    $(SETTINGS)/cts.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/rules.tcl $(FLOW_COMMON))
 	$(OPENROAD) -log $(FLOW_LOGS)/grt.log flow/grt.tcl
 	STAGE=grt $(OPENROAD) -log $(FLOW_LOGS)/grt_shift.log flow/shift_hold.tcl
 
 # Detailed route
 route: $(FLOW_DIR)/5_route.odb
 
-$(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef &: $(FLOW_DIR)/5_grt.odb flow/route.tcl flow/extract.tcl flow/rules.tcl \
-    $(SETTINGS)/route.tcl $(SETTINGS)/rules.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef &: $(FLOW_DIR)/5_grt.odb $(call STAMP,route,flow/route.tcl flow/extract.tcl \
+    flow/rules.tcl $(SETTINGS)/route.tcl $(SETTINGS)/rules.tcl $(FLOW_COMMON))
 	$(OPENROAD) -log $(FLOW_LOGS)/route.log flow/route.tcl
 	STAGE=5_route $(OPENROAD) -log $(FLOW_LOGS)/route_extract.log flow/extract.tcl
 
 # Timing ECO on extracted parasitics
 eco: $(FLOW_DIR)/5_eco.odb
 
-$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef flow/eco.tcl flow/rules.tcl $(CORNERS) \
-    $(SETTINGS)/cts.tcl $(FLOW_COMMON)
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(call STAMP,eco,flow/eco.tcl flow/rules.tcl $(CORNERS) \
+    $(SETTINGS)/cts.tcl $(FLOW_COMMON))
 	MODE=func INPUT=5_route OUTPUT=5_3_eco_func $(OPENROAD) -log $(FLOW_LOGS)/eco_func.log flow/eco.tcl
 	MODE=func INPUT=5_3_eco_func OUTPUT=5_4_eco_func $(OPENROAD) -log $(FLOW_LOGS)/eco_func_2.log flow/eco.tcl
 	MODE=shift INPUT=5_4_eco_func OUTPUT=5_eco $(OPENROAD) -log $(FLOW_LOGS)/eco_shift.log flow/eco.tcl
@@ -148,7 +152,7 @@ $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef flow/eco
 final: $(FLOW_DIR)/6_final.odb
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.sdc &: \
-    $(FLOW_DIR)/5_eco.odb flow/final.tcl $(CORNERS) $(SETTINGS)/route.tcl $(FLOW_COMMON)
+    $(FLOW_DIR)/5_eco.odb $(call STAMP,final,flow/final.tcl $(CORNERS) $(SETTINGS)/route.tcl $(FLOW_COMMON))
 	$(OPENROAD) -log $(FLOW_LOGS)/final.log flow/final.tcl
 
 # GDS from the DEF with the kit's layer map
@@ -223,4 +227,4 @@ signoff-ci:
 signoff-early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-ci: signoff-ci flow-ci flow-ci-fault check-floorplan-fault signoff-early
+ci: signoff-ci flow-ci flow-ci-fault check-floorplan-fault signoff-early stamps-check stamps-check-fault

@@ -22,17 +22,17 @@ $(VIEWS_STEM).gds: $(VIEWS_GDS)
 	cp $< $@
 
 # Constraints the block was timed with
-$(VIEWS_STEM)_%.sdc: constraints/%.sdc
+$(VIEWS_STEM)_%.sdc: $(STAMPS)/copies/constraints/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
 # Abstract and netlist
-$(VIEWS_STEM).lef $(VIEWS_STEM).v &: $(VIEWS_DB) scripts/views.tcl $(VIEWS_INPUTS)
+$(VIEWS_STEM).lef $(VIEWS_STEM).v &: $(VIEWS_DB) $(call STAMP,views,scripts/views.tcl $(VIEWS_INPUTS))
 	mkdir -p $(VIEWS_DIR)/logs
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) $(OPENROAD) -log $(VIEWS_DIR)/logs/views.log scripts/views.tcl
 
 # Timing model and parasitics, one session a corner
-$(VIEWS_STEM)_%.lib $(VIEWS_STEM)_%.spef: $(VIEWS_DB) $(VIEWS_SDC) scripts/views_timing.tcl $(VIEWS_INPUTS)
+$(VIEWS_STEM)_%.lib $(VIEWS_STEM)_%.spef: $(VIEWS_DB) $(call STAMP,views_timing,$(VIEWS_SDC) scripts/views_timing.tcl $(VIEWS_INPUTS))
 	mkdir -p $(VIEWS_DIR)/logs
 	CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_SDC=$(VIEWS_SDC) $(OPENROAD) -log $(VIEWS_DIR)/logs/timing_$*.log scripts/views_timing.tcl
 

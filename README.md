@@ -101,7 +101,7 @@ review finding or a failing test.
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | plan, interface specification, design review, protocol models, integration notes |
 | `runs/` | run table, run records and layout pictures |
-| `tests/cases/` | inputs that the project's own checks must reject |
+| `tests/` | the check of the rebuild stamps, and in `tests/cases/` the inputs that the project's own checks must reject |
 
 ## Tools
 
@@ -117,11 +117,25 @@ make -j4 ci
 
 It runs `signoff run signoff/wakarusa_txs.toml --only lock,design,bench,mutants,coverage`, beside it the flow through
 placement with its gate (constraints that match nothing, unconstrained endpoints, macro placement,
-supplies), the gate's and the floorplan check's fault cases, and `signoff run --early` on the placed
-database. `.ci/run` installs what it uses and calls it.
+supplies), the gate's and the floorplan check's fault cases, `signoff run --early` on the placed
+database, and the check of the rebuild stamps with its fault cases. `.ci/run` installs what it uses
+and calls it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make place-report`, `make chains`,
 `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`, `make views` (the
 hand-off views, with `make views-fault` for their fault cases), `make own-checks` (with
 `make own-checks-fault`), `make model`, and `make signoff`, which rebuilds everything to
 GDS and runs the whole `signoff run` with the own checks. It takes hours and runs outside CI.
+
+## Rebuilds
+
+Each stage depends on the database of the stage before it and on a stamp under
+`build/flow/stamps/` that holds the checksums of its scripts, settings, RTL and constraints. A
+stamp is rewritten only when that content changes, so a new checkout, which gives every file a new
+date, rebuilds nothing in a build folder that survived it, while an edited settings file rebuilds
+its stage and every stage after it. `make stamps-check` shows both on a copy of the checkout with
+empty stand-in databases, and `make stamps-check-fault` shows it failing on stamps that follow file
+dates or file names only. A build folder from before the stamps is judged once on file dates. If
+its databases are known to come from the current scripts, `make stamps-adopt` dates every stamp
+back instead, so that only a later change rebuilds. Note that `make -n` and `make -q` also bring the
+stamps up to date.
