@@ -274,7 +274,8 @@ QP's base or window. Packets of other QPs are not held up.
 With no window stall, no bank conflict and ``desc_ready`` high, a work request accepted in cycle
 ``t`` gives ``desc_valid`` for its first packet by cycle ``t + 9``, and the block sends one
 descriptor in every cycle while it has packets to send. One QP can send packets in consecutive
-cycles.
+cycles. On an idle block, with every packet accepted before sent and no ACK in progress, the first
+packet of a message accepted in cycle ``t`` has ``desc_valid`` in cycle ``t + 7`` exactly.
 
 ACK processing
 --------------
@@ -348,7 +349,9 @@ Configuration registers
 
 Reads of an address that is not listed return 0, and writes to it are ignored. Every field not
 listed reads 0. A configuration operation takes effect after every work request accepted before
-it has been decoded and before any accepted after it.
+it has been decoded and before any accepted after it. On an idle block an operation delays only a
+message accepted in the very next cycle, whose first packet then has ``desc_valid`` in cycle
+``t + 8`` instead of ``t + 7``. A request of kind 3 delays nothing.
 
 .. list-table::
    :header-rows: 1

@@ -190,6 +190,8 @@ package txs_model_pkg;
     longint latency_worst;
     longint wakes_checked;
     longint wake_worst;
+    // Cycles from acceptance to the first descriptor, of the last message that sent one
+    longint first_latency;
 
     function new();
       for (int q = 0; q < QPS; q++) epoch[q] = 0;
@@ -206,6 +208,7 @@ package txs_model_pkg;
       latency_worst = 0;
       wakes_checked = 0;
       wake_worst = 0;
+      first_latency = -1;
       reset_core();
     endfunction
 
@@ -634,6 +637,7 @@ package txs_model_pkg;
         if (abs_psn >= edge_of(q, ready_now))
           problem = $sformatf("descriptor qp %0d psn %06h outside the window (base %06h, cwnd %0d, limit %0d)",
                               q, d[33:10], base_abs[q][23:0], cwnd[q], window_limit);
+        if (m.sent == 0) first_latency = now - m.accepted;
         if (latency_checks && m.sent == 0 && m.open_at_accept) begin
           latency_checked++;
           if (now - m.accepted > latency_worst) latency_worst = now - m.accepted;

@@ -97,6 +97,8 @@ module wakarusa_txs_tb;
   request_t requests[$];
   request_t presented;
   longint wr_count = 0;
+  longint last_accept_cycle = -1;
+  longint previous_accept_cycle = -1;
   longint wr_blocked_full = 0;
 
   // North ACKs
@@ -379,6 +381,8 @@ module wakarusa_txs_tb;
       if (problem != "") fail(problem);
       if (presented.note != "") model.reads[model.reads.size() - 1].note = presented.note;
       if (first_accept_after_reset < 0) first_accept_after_reset = cycle;
+      previous_accept_cycle = last_accept_cycle;
+      last_accept_cycle = cycle;
       wr_count++;
       last_activity = cycle;
     end
@@ -806,6 +810,7 @@ module wakarusa_txs_tb;
   task automatic run_pipeline();
     int qps[$];
     int lengths[$];
+    string requests_ahead[8];
     int a;
     int b;
     int c;
@@ -819,16 +824,18 @@ module wakarusa_txs_tb;
     wait_taken(200);
     cycles(30);
 
-    // Lone messages, each within 9 cycles, with lengths at the packet boundaries
+    // Lone messages, each within 9 cycles and on an idle block in exactly 7, with lengths at the packet boundaries
     model.latency_checks = 1'b1;
     lengths = '{0, 1, 4095, 4096, 4097, 8192, 12287, 100};
     foreach (lengths[i]) begin
       message(qps[rng.below(64)], lengths[i]);
       cycles(20);
+      expect_first_latency(7, "a lone message");
     end
     for (int i = 0; i < 16; i++) begin
       message(qps[rng.below(64)], (i % 4 == 0) ? 3 * mtu_now() : rng.below(mtu_now()));
       cycles(20);
+      expect_first_latency(7, "a lone message");
     end
     wait_sent(500);
 
@@ -886,25 +893,43 @@ module wakarusa_txs_tb;
     drain_with_acks();
     audit(qps[0:5]);
 
-    // A message right behind each kind of configuration operation keeps its 9 cycles
+    // A message right behind each kind of configuration operation keeps its 9 cycles. On an idle block it takes
+    // exactly one cycle more than a lone message, and nothing more one idle cycle later or behind a request of kind 3.
+    requests_ahead = '{"WINDOW_LIMIT write", "MTU write", "CWND_INIT write", "PATH_WEIGHT write", "DESCRIPTORS read",
+                       "QP_CONTROL write", "QP_BASE read", "request of kind 3"};
     model.latency_checks = 1'b1;
-    for (int kind = 0; kind < 6; kind++) begin
-      case (kind)
-        0: write_reg(REG_WINDOW_LIMIT, 64);
-        1: write_reg(REG_MTU, 3);
-        2: write_reg(REG_CWND_INIT, 64);
-        3: write_reg(REG_PATH_WEIGHT + 5, 1);
-        4: read_reg(REG_DESCRIPTORS);
-        default: bad_request();
-      endcase
-      message(qps[10 + kind], 100);
-      wait_sent(200);
-      cycles(20);
+    for (int gap = 0; gap < 2; gap++) begin
+      for (int kind = 0; kind < 8; kind++) begin
+        case (kind)
+          0: write_reg(REG_WINDOW_LIMIT, 64);
+          1: write_reg(REG_MTU, 3);
+          2: write_reg(REG_CWND_INIT, 64);
+          3: write_reg(REG_PATH_WEIGHT + 5, 1);
+          4: read_reg(REG_DESCRIPTORS);
+          5: enable_qp(qps[30], random_first());
+          6: read_reg(REG_QP + 16'(qps[31] * 8 + 2), 1'b1);
+          default: bad_request();
+        endcase
+        push_idle(gap);
+        message(qps[10 + kind], 100);
+        wait_sent(200);
+        cycles(20);
+        if (last_accept_cycle - previous_accept_cycle != gap + 1)
+          fail($sformatf("message taken %0d cycles after the request before it, %0d intended",
+                         last_accept_cycle - previous_accept_cycle, gap + 1));
+        expect_first_latency((gap == 0 && kind < 7) ? 8 : 7, $sformatf("a message behind a %s with %0d idle cycles between", requests_ahead[kind], gap));
+      end
     end
     model.latency_checks = 1'b0;
     drain_with_acks();
     pass();
   endtask
+
+  function automatic void expect_first_latency(int expected, string what);
+    if (model.first_latency != expected)
+      fail($sformatf("first descriptor of %s %0d cycles after its transfer on an idle block, %0d intended",
+                     what, model.first_latency, expected));
+  endfunction
 
   task automatic drain_with_acks();
     receiver.auto_ack = 1'b1;
@@ -1040,6 +1065,7 @@ module wakarusa_txs_tb;
     receiver.start_qp(qps[1], next_of(qps[1]));
     wait_idle(4000);
     audit(qps[0:2]);
+
     pass();
   endtask
 
