@@ -277,6 +277,12 @@ descriptor in every cycle while it has packets to send. One QP can send packets 
 cycles. On an idle block, with every packet accepted before sent and no ACK in progress, the first
 packet of a message accepted in cycle ``t`` has ``desc_valid`` in cycle ``t + 7`` exactly.
 
+The check is made after the packet has been issued, so a packet that fails it leaves a cycle
+without a descriptor, and so does every later packet of its QP issued in the three cycles after
+it. With ``desc_ready`` high and no bank conflict, the cycles without a descriptor that one failed
+check causes therefore lie within four consecutive cycles, starting with that of the failing
+packet. Other QPs lose no further cycle to it.
+
 ACK processing
 --------------
 

@@ -125,6 +125,11 @@ module wakarusa_txs_tb;
   longint path_count[NUM_PATHS];
   longint last_desc_cycle = 0;
   longint last_activity = 0;
+  // Descriptor cycles of one stretch, of one QP and of all
+  bit watch_on = 1'b0;
+  int watch_qp = -1;
+  longint watch_own[$];
+  longint watch_all[$];
   bit expect_path0 = 1'b0;
   int starved_cycles = 0;
   longint old_descriptors = 0;
@@ -361,6 +366,10 @@ module wakarusa_txs_tb;
       if (model.last_was_old) old_descriptors++;
       else receiver.send(cycle, int'(desc_data[9:0]), desc_data[33:10], int'(desc_data[38:34]));
       desc_count++;
+      if (watch_on) begin
+        watch_all.push_back(cycle);
+        if (int'(desc_data[9:0]) == watch_qp) watch_own.push_back(cycle);
+      end
       if (desc_data[38:34] < NUM_PATHS) path_count[desc_data[38:34]]++;
       last_desc_cycle = cycle;
       last_activity = cycle;
@@ -942,6 +951,9 @@ module wakarusa_txs_tb;
   task automatic run_window();
     int qps[$];
     int lone;
+    int parked;
+    int held;
+    int streaming;
     int windows[$];
     max_cycles = 30000;
     start_block();
@@ -1066,8 +1078,64 @@ module wakarusa_txs_tb;
     wait_idle(4000);
     audit(qps[0:2]);
 
+    // Entries 0 to 13 of the message table hold parked messages of one QP, and entries 14 and 15 a long and a short
+    // message of a second QP, both with a window of 1. A third QP fills entries 16 to 31 with a chain of messages.
+    // Each round one ECN ACK lets one packet of the second QP pass, a cycle later than in the round before, so that
+    // the check of its next packet fails at each point around the chain's last boundary, from entry 30 into 31.
+    parked = qps[5];
+    held = qps[3];
+    streaming = qps[4];
+    receiver.auto_ack = 1'b0;
+    write_reg(REG_CWND_INIT, 1);
+    enable_qp(parked, random_first());
+    enable_qp(held, random_first());
+    write_reg(REG_CWND_INIT, 64);
+    enable_qp(streaming, random_first());
+    message(parked, 1);
+    message(held, 1);
+    wait_stalled(500);
+    for (int i = 0; i < 14; i++) message(parked, 1);
+    message(held, 40 * 512);
+    message(held, 1);
+    wait_stalled(500);
+    for (int round = 0; round < 12; round++) begin
+      longint start;
+      start = cycle;
+      send_ack(held, ahead_of(held, 1), '0, IGNORED_PATH, 1'b1, 100, start + 24 + round);
+      watch_qp = streaming;
+      watch_own.delete();
+      watch_all.delete();
+      watch_on = 1'b1;
+      message(streaming, 16 * 512);
+      for (int i = 0; i < 15; i++) message(streaming, 2 * 512);
+      wait_stalled(400);
+      watch_on = 1'b0;
+      check_stall_cost($sformatf("round %0d", round));
+      send_ack(streaming, next_of(streaming));
+      wait_stalled(400);
+    end
+    drain_with_acks();
+    receiver.auto_ack = 1'b1;
+    audit('{parked, held, streaming});
     pass();
   endtask
+
+  // With desc_ready high and the watched QP due throughout, the cycles without a descriptor between its first and
+  // last one lie within four cycles, those of the failing packet and of the three behind it
+  function automatic void check_stall_cost(string phase);
+    longint gaps[$];
+    int next;
+    if (watch_own.size() == 0) fail($sformatf("%s: no descriptor of qp %0d", phase, watch_qp));
+    next = 0;
+    for (longint c = watch_own[0]; c <= watch_own[$]; c++) begin
+      while (next < watch_all.size() && watch_all[next] < c) next++;
+      if (next == watch_all.size() || watch_all[next] != c) gaps.push_back(c);
+    end
+    if (trace) $display("%s: %0d cycles without a descriptor %p", phase, gaps.size(), gaps);
+    if (gaps.size() != 0 && gaps[$] > gaps[0] + 3)
+      fail($sformatf("%s: qp %0d lost cycles %p to the window stall of another QP, spread over more than four cycles",
+                     phase, watch_qp, gaps));
+  endfunction
 
   // ACK rules: duplicates, stale, reordered, out of range, back to back, selective, congestion window limits
   task automatic run_acks();
