@@ -77,10 +77,11 @@ review finding or a failing test.
 - The DRC deck finds V7 cuts without their M7 enclosure (V7.M7.EN.1) near the south edge, in the
   power grid's M7 to M8 stacks where the M7 straps end. The deck ran on 90 of 450 windows, so the
   count is a sample.
-- Three mutants survive, each above the bars: an entry's predecessor compare in the message table
-  (masked by the rewind of the same QP), a flush request that only delays `ack_ready` after a core
-  reset, which the specification does not bound, and a config busy term that delays a message behind
-  a configuration write by one cycle, still inside the 9 allowed.
+- One mutant survives, above the bars: `flush_request_q` read as 0 in the term `!flush_request_q`
+  of `stopping_next` in the ACK queue. It would only act if the rx side saw the flush acknowledge in
+  the cycle that the core restart ends, but the acknowledge rises at least two core cycles after the
+  restart falls and both cross in the same synchroniser, so no input sequence reaches it. Its
+  equivalence proof does not finish within the mutants check's minute.
 - One QP that stops receiving ACKs holds the head of the completion ring, and the ring and the
   message table can then fill and block every QP, including the `QP_CONTROL` write that would flush
   it (design review R18). A core reset is the recovery, and the integration notes ask the
