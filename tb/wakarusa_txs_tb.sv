@@ -97,6 +97,8 @@ module wakarusa_txs_tb;
   request_t requests[$];
   request_t presented;
   longint wr_count = 0;
+  longint last_accept_cycle = -1;
+  longint previous_accept_cycle = -1;
   longint wr_blocked_full = 0;
 
   // North ACKs
@@ -123,6 +125,11 @@ module wakarusa_txs_tb;
   longint path_count[NUM_PATHS];
   longint last_desc_cycle = 0;
   longint last_activity = 0;
+  // Descriptor cycles of one stretch, of one QP and of all
+  bit watch_on = 1'b0;
+  int watch_qp = -1;
+  longint watch_own[$];
+  longint watch_all[$];
   bit expect_path0 = 1'b0;
   int starved_cycles = 0;
   longint old_descriptors = 0;
@@ -359,6 +366,10 @@ module wakarusa_txs_tb;
       if (model.last_was_old) old_descriptors++;
       else receiver.send(cycle, int'(desc_data[9:0]), desc_data[33:10], int'(desc_data[38:34]));
       desc_count++;
+      if (watch_on) begin
+        watch_all.push_back(cycle);
+        if (int'(desc_data[9:0]) == watch_qp) watch_own.push_back(cycle);
+      end
       if (desc_data[38:34] < NUM_PATHS) path_count[desc_data[38:34]]++;
       last_desc_cycle = cycle;
       last_activity = cycle;
@@ -379,6 +390,8 @@ module wakarusa_txs_tb;
       if (problem != "") fail(problem);
       if (presented.note != "") model.reads[model.reads.size() - 1].note = presented.note;
       if (first_accept_after_reset < 0) first_accept_after_reset = cycle;
+      previous_accept_cycle = last_accept_cycle;
+      last_accept_cycle = cycle;
       wr_count++;
       last_activity = cycle;
     end
@@ -806,6 +819,7 @@ module wakarusa_txs_tb;
   task automatic run_pipeline();
     int qps[$];
     int lengths[$];
+    string requests_ahead[8];
     int a;
     int b;
     int c;
@@ -819,16 +833,18 @@ module wakarusa_txs_tb;
     wait_taken(200);
     cycles(30);
 
-    // Lone messages, each within 9 cycles, with lengths at the packet boundaries
+    // Lone messages, each within 9 cycles and on an idle block in exactly 7, with lengths at the packet boundaries
     model.latency_checks = 1'b1;
     lengths = '{0, 1, 4095, 4096, 4097, 8192, 12287, 100};
     foreach (lengths[i]) begin
       message(qps[rng.below(64)], lengths[i]);
       cycles(20);
+      expect_first_latency(7, "a lone message");
     end
     for (int i = 0; i < 16; i++) begin
       message(qps[rng.below(64)], (i % 4 == 0) ? 3 * mtu_now() : rng.below(mtu_now()));
       cycles(20);
+      expect_first_latency(7, "a lone message");
     end
     wait_sent(500);
 
@@ -886,25 +902,43 @@ module wakarusa_txs_tb;
     drain_with_acks();
     audit(qps[0:5]);
 
-    // A message right behind each kind of configuration operation keeps its 9 cycles
+    // A message right behind each kind of configuration operation keeps its 9 cycles. On an idle block it takes
+    // exactly one cycle more than a lone message, and nothing more one idle cycle later or behind a request of kind 3.
+    requests_ahead = '{"WINDOW_LIMIT write", "MTU write", "CWND_INIT write", "PATH_WEIGHT write", "DESCRIPTORS read",
+                       "QP_CONTROL write", "QP_BASE read", "request of kind 3"};
     model.latency_checks = 1'b1;
-    for (int kind = 0; kind < 6; kind++) begin
-      case (kind)
-        0: write_reg(REG_WINDOW_LIMIT, 64);
-        1: write_reg(REG_MTU, 3);
-        2: write_reg(REG_CWND_INIT, 64);
-        3: write_reg(REG_PATH_WEIGHT + 5, 1);
-        4: read_reg(REG_DESCRIPTORS);
-        default: bad_request();
-      endcase
-      message(qps[10 + kind], 100);
-      wait_sent(200);
-      cycles(20);
+    for (int gap = 0; gap < 2; gap++) begin
+      for (int kind = 0; kind < 8; kind++) begin
+        case (kind)
+          0: write_reg(REG_WINDOW_LIMIT, 64);
+          1: write_reg(REG_MTU, 3);
+          2: write_reg(REG_CWND_INIT, 64);
+          3: write_reg(REG_PATH_WEIGHT + 5, 1);
+          4: read_reg(REG_DESCRIPTORS);
+          5: enable_qp(qps[30], random_first());
+          6: read_reg(REG_QP + 16'(qps[31] * 8 + 2), 1'b1);
+          default: bad_request();
+        endcase
+        push_idle(gap);
+        message(qps[10 + kind], 100);
+        wait_sent(200);
+        cycles(20);
+        if (last_accept_cycle - previous_accept_cycle != gap + 1)
+          fail($sformatf("message taken %0d cycles after the request before it, %0d intended",
+                         last_accept_cycle - previous_accept_cycle, gap + 1));
+        expect_first_latency((gap == 0 && kind < 7) ? 8 : 7, $sformatf("a message behind a %s with %0d idle cycles between", requests_ahead[kind], gap));
+      end
     end
     model.latency_checks = 1'b0;
     drain_with_acks();
     pass();
   endtask
+
+  function automatic void expect_first_latency(int expected, string what);
+    if (model.first_latency != expected)
+      fail($sformatf("first descriptor of %s %0d cycles after its transfer on an idle block, %0d intended",
+                     what, model.first_latency, expected));
+  endfunction
 
   task automatic drain_with_acks();
     receiver.auto_ack = 1'b1;
@@ -917,6 +951,9 @@ module wakarusa_txs_tb;
   task automatic run_window();
     int qps[$];
     int lone;
+    int parked;
+    int held;
+    int streaming;
     int windows[$];
     max_cycles = 30000;
     start_block();
@@ -1040,8 +1077,65 @@ module wakarusa_txs_tb;
     receiver.start_qp(qps[1], next_of(qps[1]));
     wait_idle(4000);
     audit(qps[0:2]);
+
+    // Entries 0 to 13 of the message table hold parked messages of one QP, and entries 14 and 15 a long and a short
+    // message of a second QP, both with a window of 1. A third QP fills entries 16 to 31 with a chain of messages.
+    // Each round one ECN ACK lets one packet of the second QP pass, a cycle later than in the round before, so that
+    // the check of its next packet fails at each point around the chain's last boundary, from entry 30 into 31.
+    parked = qps[5];
+    held = qps[3];
+    streaming = qps[4];
+    receiver.auto_ack = 1'b0;
+    write_reg(REG_CWND_INIT, 1);
+    enable_qp(parked, random_first());
+    enable_qp(held, random_first());
+    write_reg(REG_CWND_INIT, 64);
+    enable_qp(streaming, random_first());
+    message(parked, 1);
+    message(held, 1);
+    wait_stalled(500);
+    for (int i = 0; i < 14; i++) message(parked, 1);
+    message(held, 40 * 512);
+    message(held, 1);
+    wait_stalled(500);
+    for (int round = 0; round < 12; round++) begin
+      longint start;
+      start = cycle;
+      send_ack(held, ahead_of(held, 1), '0, IGNORED_PATH, 1'b1, 100, start + 24 + round);
+      watch_qp = streaming;
+      watch_own.delete();
+      watch_all.delete();
+      watch_on = 1'b1;
+      message(streaming, 16 * 512);
+      for (int i = 0; i < 15; i++) message(streaming, 2 * 512);
+      wait_stalled(400);
+      watch_on = 1'b0;
+      check_stall_cost($sformatf("round %0d", round));
+      send_ack(streaming, next_of(streaming));
+      wait_stalled(400);
+    end
+    drain_with_acks();
+    receiver.auto_ack = 1'b1;
+    audit('{parked, held, streaming});
     pass();
   endtask
+
+  // With desc_ready high and the watched QP due throughout, the cycles without a descriptor between its first and
+  // last one lie within four cycles, those of the failing packet and of the three behind it
+  function automatic void check_stall_cost(string phase);
+    longint gaps[$];
+    int next;
+    if (watch_own.size() == 0) fail($sformatf("%s: no descriptor of qp %0d", phase, watch_qp));
+    next = 0;
+    for (longint c = watch_own[0]; c <= watch_own[$]; c++) begin
+      while (next < watch_all.size() && watch_all[next] < c) next++;
+      if (next == watch_all.size() || watch_all[next] != c) gaps.push_back(c);
+    end
+    if (trace) $display("%s: %0d cycles without a descriptor %p", phase, gaps.size(), gaps);
+    if (gaps.size() != 0 && gaps[$] > gaps[0] + 3)
+      fail($sformatf("%s: qp %0d lost cycles %p to the window stall of another QP, spread over more than four cycles",
+                     phase, watch_qp, gaps));
+  endfunction
 
   // ACK rules: duplicates, stale, reordered, out of range, back to back, selective, congestion window limits
   task automatic run_acks();
