@@ -292,6 +292,9 @@ proc near_pin {net box} {
 }
 set trunk_hits {}
 set stack_length_total 0
+foreach layer $routing_layers {
+    set length(stack,$layer) 0
+}
 foreach entry $trunk_shapes {
     lassign $entry net box run
     set level [[$tech findLayer [lindex $box 0]] getRoutingLevel]
@@ -300,6 +303,7 @@ foreach entry $trunk_shapes {
     }
     if {$level < $lowest && $run <= $stack_length && [near_pin $net $box]} {
         incr stack_length_total $run
+        incr length(stack,[lindex $box 0]) $run
         continue
     }
     lappend trunk_hits [list "trunk" [$net getName] $box]
@@ -367,17 +371,31 @@ say "Rule-compliance report"
 say "Database: $database"
 say "Die: [um [$die dx]] x [um [$die dy]] um"
 say ""
+# Trunk layers always get a row, other layers only where a clock net uses them. Trunk wire
+# below the lowest trunk layer is split into via stacks at pins and the rest, which breaks the rule.
 say "Clock trunk wire length by layer, um (nets above the leaf level)"
-say [format "  %-6s %12s %12s" layer trunk leaf]
+say [format "  %-6s %12s %12s %12s %12s" layer trunk "via stacks" "outside" leaf]
+set below_total 0
 foreach layer $routing_layers {
-    if {$length(trunk,$layer) == 0 && $length(leaf,$layer) == 0} {
+    set level [[$tech findLayer $layer] getRoutingLevel]
+    set in_trunk_layers [expr {$level >= $lowest && $level <= $highest}]
+    if {!$in_trunk_layers && $length(trunk,$layer) == 0 && $length(leaf,$layer) == 0} {
         continue
     }
-    say [format "  %-6s %12.1f %12.1f" $layer [expr {$length(trunk,$layer) / double($dbu)}] \
-        [expr {$length(leaf,$layer) / double($dbu)}]]
+    set stacked "-"
+    set outside "-"
+    if {$level < $lowest} {
+        set other [expr {$length(trunk,$layer) - $length(stack,$layer)}]
+        incr below_total $other
+        set stacked [format %.1f [expr {$length(stack,$layer) / double($dbu)}]]
+        set outside [format %.1f [expr {$other / double($dbu)}]]
+    }
+    say [format "  %-6s %12.1f %12s %12s %12.1f" $layer [expr {$length(trunk,$layer) / double($dbu)}] \
+        $stacked $outside [expr {$length(leaf,$layer) / double($dbu)}]]
 }
-say [format "  %d trunk nets and %d leaf nets, %.1f um of trunk below %s in via stacks at pins" \
-    $net_count(trunk) $net_count(leaf) [expr {$stack_length_total / double($dbu)}] $trunk_low]
+say [format "  %d trunk nets and %d leaf nets, %.1f um of trunk below %s in via stacks at pins, %.1f um outside them" \
+    $net_count(trunk) $net_count(leaf) [expr {$stack_length_total / double($dbu)}] $trunk_low \
+    [expr {$below_total / double($dbu)}]]
 say ""
 say "Reserved tracks: one $reserved_track_layer track in $reserved_track_step from the first, [llength $reserved_x] inside the die"
 say "South band: $south_band_layer from [um $band_bottom] to [um $band_top] um"
