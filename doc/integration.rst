@@ -217,6 +217,136 @@ arc passes through a register file, because every port ends in or starts from a 
 The SDC files source the port-budget helper of the sign-off tool (``/opt/signoff/sdc.tcl``). Where
 that is not installed, its ``at_mean_arrival`` calls must be replaced by plain ``-clock`` options.
 
+Reading the views
+-----------------
+
+``make views`` also writes the rule-compliance report, ``wakarusa_txs_rules.txt``, and one SDC
+for each mode and corner, ``wakarusa_txs_func_ss.sdc``, ``wakarusa_txs_func_ff.sdc``,
+``wakarusa_txs_shift_ss.sdc`` and ``wakarusa_txs_shift_ff.sdc``. ``make views-readback`` then reads
+every view with the tool that consumes it and writes ``build/views/readback/report.txt``. It fails
+when a view can't be read, when a session does not finish, or when a model and the block disagree
+by more than 10 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - View
+     - Read by
+     - What is checked
+   * - LEF abstract
+     - OpenROAD
+     - class BLOCK, signal pins on M4 (west, east) and M5 (north, south), supply pins on M9, an
+       obstruction on each of M1 to M7, every reserved M7 track open over the block, no M6
+       obstruction in the south band. The block is then placed as a macro in a small top with a
+       flop on eight of its ports, and the top is legalised and globally routed to its pins.
+   * - Liberty, SS and FF
+     - OpenSTA
+     - the same top timed with the model, and setup, hold and clock-to-output at the eight ports
+       against the block's own timing (below)
+   * - SPEF, SS and FF
+     - OpenROAD
+     - read onto the routed database, with every net that has a wire annotated
+   * - Netlist
+     - OpenSTA
+     - linked against the kit's Liberty, with the same 621 signal ports as the abstract and the models
+   * - SDC
+     - OpenSTA
+     - read onto the netlist without an error or a warning, and without sourcing any file
+   * - GDS
+     - KLayout
+     - one top cell ``wakarusa_txs``, its layer count, and its outline against the abstract's
+   * - Rule-compliance report
+     - ``make views``
+     - every section present, and the result equal to the sum of the sections' counts. Violations
+       are listed in the report and do not stop ``make views``.
+
+The eight ports are ``wr_data[64]``, ``desc_ready``, ``ack_data[40]`` and ``cpl_ready`` (inputs)
+and ``wr_ready``, ``desc_data[64]``, ``ack_ready`` and ``cpl_data[32]`` (outputs). ``ack_data[40]``
+and ``ack_ready`` are on rx_clk. In the test top each input is driven by a flop through a BUFx4
+and each output net carries 10 fF, the conditions of the port budgets.
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints in ``constraints/`` take the clock arrival of their port budgets from the sign-off
+tool's helper. Its ``at_mean_arrival`` returns ``-clock CLOCK -reference_pin PIN`` for the register
+clock pin nearest the mean arrival, and OpenSTA then counts a port delay from that pin's late
+arrival for setup and its early arrival for hold, on inputs and outputs alike. The handed-off files
+have those arrivals measured on the routed database with its SPEF, at their corner, and written
+out by ``scripts/views_sdc.tcl``. An input delay adds the arrival and an output delay subtracts
+it. For example, at SS in ``func`` the core_clk reference arrives early at 342.01 ps and late at
+391.65 ps, so the 560 ps budget of ``wr_data`` becomes ``-max 951.65`` and ``-min 342.01``, and
+that of ``wr_ready`` becomes ``-max 168.35`` and ``-min -342.01``. Clocks are propagated
+unconditionally. Each file names its source constraints and database in its header.
+
+On route-6, the block timed with each of the four files has the same worst setup and hold slack
+as with the sign-off constraints of its mode at that corner, within 0.01 ps, in every port group
+(wr, desc, ack, cpl, resets, scan).
+
+Model accuracy
+~~~~~~~~~~~~~~
+
+The models come from OpenSTA's ``write_timing_model`` and share its simplifications. Checks are
+single values found with an ideal slew at the input, clock-to-output tables treat the wire inside
+the block as a lumped load on its output buffer, and each output has one clock-to-output arc,
+taken from the latest path. The read-back compares the models with the block at the eight ports,
+with the top's slew at each input and its load at each output (route-6, differences model less
+block, largest over rise and fall).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - SS, largest
+     - SS, port
+     - FF, largest
+     - FF, port
+   * - Setup
+     - -6.8 ps
+     - ``cpl_ready``
+     - -2.8 ps
+     - ``cpl_ready``
+   * - Hold
+     - +6.8 ps
+     - ``cpl_ready``
+     - +2.8 ps
+     - ``cpl_ready``
+   * - Clock-to-output, latest
+     - -9.5 ps
+     - ``wr_ready``
+     - -13.0 ps
+     - ``wr_ready``
+   * - Clock-to-output, earliest
+     - +29.1 ps
+     - ``ack_ready``
+     - +14.6 ps
+     - ``ack_ready``
+
+The tolerance is 10 ps. It covers the slew effect on the checks (about 6 ps at SS for the 17 to
+23 ps that a BUFx4 gives) and the lumped-wire effect on an output whose buffer sits next to its
+pin (2 ps or less), while a model from the wrong corner or without parasitics is off by tens of
+picoseconds. ``wr_ready`` misses it at FF, because its output buffer drives 10.5 fF of wire inside
+the block, so the model's clock-to-output is 13.0 ps early at FF and 9.5 ps early at SS with a
+10 fF load. The earliest clock-to-output is not judged, because the model has no such arc. The
+block's earliest output change comes up to 29 ps (SS) and 15 ps (FF) before the model's, so the
+top must add that much hold margin at flops that capture block outputs, or time those paths with
+the block's netlist and SPEF.
+
+The test top clocks its flops at the clock port, without the block's insertion delay, so its
+hold slack at the block inputs is negative (-174 ps at SS, -127 ps at FF). At the chip, the flops
+that drive block inputs must be clocked late enough to cover the model's ``min_clock_tree_path``
+of the clock concerned.
+
+``make views-fault`` and ``make views-readback-fault`` show the checks failing on bad inputs made
+by ``tests/cases/views_faults.tcl`` and ``tests/cases/views_readback_fault.py``. The read-back
+catches a setup arc moved by 40 ps, a model without ``desc_ready``, an abstract that covers the
+reserved M7 tracks, the sign-off constraints with their helper, a SPEF without one net, a netlist
+with an unknown cell and a GDS whose top cell has another name. The view scripts stop on a
+constraint file that asks the helper for a number, and on a rule report whose session crashed or
+that lost a section.
+
 Power
 -----
 
