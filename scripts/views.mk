@@ -38,19 +38,21 @@ $(VIEWS_STEM)_%.lib $(VIEWS_STEM)_%.spef: $(VIEWS_DB) $(call STAMP,views_timing,
 
 # Stand-alone constraints, one file a mode and corner, with the clock arrival of the port budgets
 # measured on the database and written out
-$(VIEWS_STEM)_func_%.sdc: constraints/func.sdc $(VIEWS_STEM)_%.spef scripts/views_sdc.tcl $(VIEWS_INPUTS)
+$(VIEWS_STEM)_func_%.sdc: $(VIEWS_DB) $(VIEWS_STEM)_%.spef \
+    $(call STAMP,views_sdc_func,constraints/func.sdc scripts/views_sdc.tcl $(VIEWS_INPUTS))
 	MODE=func CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) \
 	    $(OPENROAD) -log $(VIEWS_DIR)/logs/sdc_func_$*.log scripts/views_sdc.tcl
 
-$(VIEWS_STEM)_shift_%.sdc: constraints/shift.sdc $(VIEWS_STEM)_%.spef scripts/views_sdc.tcl $(VIEWS_INPUTS)
+$(VIEWS_STEM)_shift_%.sdc: $(VIEWS_DB) $(VIEWS_STEM)_%.spef \
+    $(call STAMP,views_sdc_shift,constraints/shift.sdc scripts/views_sdc.tcl $(VIEWS_INPUTS))
 	MODE=shift CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) \
 	    $(OPENROAD) -log $(VIEWS_DIR)/logs/sdc_shift_$*.log scripts/views_sdc.tcl
 
 # Rule-compliance report
 # The report is a view, so the violations that it lists do not stop make. A crash, a missing section
 # or counts that do not add up do.
-$(VIEWS_STEM)_rules.txt: $(VIEWS_DB) scripts/rules_report.tcl scripts/views_rules.py flow/settings.tcl \
-    $(SETTINGS)/rules.tcl $(FLOW_COMMON)
+$(VIEWS_STEM)_rules.txt: $(VIEWS_DB) $(call STAMP,views_rules,scripts/rules_report.tcl scripts/views_rules.py \
+    flow/settings.tcl $(SETTINGS)/rules.tcl $(FLOW_COMMON))
 	mkdir -p $(VIEWS_DIR)/logs
 	rm -f $@.tmp
 	CHECK_DB=$(VIEWS_DB) CHECK_REPORT=$@.tmp timeout $(VIEWS_LIMIT) \

@@ -55,14 +55,17 @@ done
 flow_files="1_synth.v 2_1_scan.odb 2_2_floorplan.odb 2_3_grid.odb 3_place.odb 4_1_chains.odb 4_cts.odb 5_grt.odb
     5_route.odb 5_route.spef 5_eco.odb 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.gds"
 view_files="wakarusa_txs.gds wakarusa_txs.lef wakarusa_txs.v wakarusa_txs_ss.lib wakarusa_txs_ss.spef
-    wakarusa_txs_ff.lib wakarusa_txs_ff.spef wakarusa_txs_func.sdc wakarusa_txs_shift.sdc"
+    wakarusa_txs_ff.lib wakarusa_txs_ff.spef wakarusa_txs_rules.txt wakarusa_txs_func_ss.sdc wakarusa_txs_func_ff.sdc
+    wakarusa_txs_shift_ss.sdc wakarusa_txs_shift_ff.sdc"
 outputs="$(printf "$flow_dir/%s " $flow_files) $(printf "build/views/%s " $view_files)"
 # One output of each stage, as make -q answers for a single target
 stage_outputs="$(printf "$flow_dir/%s " 1_synth.v 2_1_scan.odb 2_2_floorplan.odb 2_3_grid.odb 3_place.odb 4_1_chains.odb \
     4_cts.odb 5_grt.odb 5_route.spef 5_eco.odb 6_final.def 6_final.gds) $(printf "build/views/%s " wakarusa_txs.gds \
-    wakarusa_txs.v wakarusa_txs_ss.spef wakarusa_txs_ff.lib wakarusa_txs_func.sdc wakarusa_txs_shift.sdc)"
-everything="synth scan floorplan grid place chains cts grt route eco final gds
-    views_gds views_abstract views_ss views_ff views_func_sdc views_shift_sdc"
+    wakarusa_txs.v wakarusa_txs_ss.spef wakarusa_txs_ff.lib wakarusa_txs_rules.txt wakarusa_txs_func_ss.sdc \
+    wakarusa_txs_func_ff.sdc wakarusa_txs_shift_ss.sdc wakarusa_txs_shift_ff.sdc)"
+sdc_views="views_func_ss_sdc views_func_ff_sdc views_shift_ss_sdc views_shift_ff_sdc"
+views="views_gds views_abstract views_ss views_ff views_rules $sdc_views"
+everything="synth scan floorplan grid place chains cts grt route eco final gds $views"
 
 # Stage of each target that make would update, once each, in make's order
 stage_names() {
@@ -85,8 +88,11 @@ stage_names() {
             */wakarusa_txs.lef | */wakarusa_txs.v) echo views_abstract ;;
             */wakarusa_txs_ss.*) echo views_ss ;;
             */wakarusa_txs_ff.*) echo views_ff ;;
-            */wakarusa_txs_func.sdc) echo views_func_sdc ;;
-            */wakarusa_txs_shift.sdc) echo views_shift_sdc ;;
+            */wakarusa_txs_rules.txt) echo views_rules ;;
+            */wakarusa_txs_func_ss.sdc) echo views_func_ss_sdc ;;
+            */wakarusa_txs_func_ff.sdc) echo views_func_ff_sdc ;;
+            */wakarusa_txs_shift_ss.sdc) echo views_shift_ss_sdc ;;
+            */wakarusa_txs_shift_ff.sdc) echo views_shift_ff_sdc ;;
             *) echo "$target" ;;
         esac
     done | awk '!seen[$0]++' | xargs
@@ -103,11 +109,15 @@ check_order() {
 
 # Stages with an output that make -q finds out of date
 # make -n cannot show this, because it takes the other targets of a grouped rule as unchanged.
+# A third argument lists files that make takes as they are (make -o).
 check() {
-    local name=$1 expected found
+    local name=$1 expected found held=()
     expected=$(echo $2)
+    for file in ${3:-}; do
+        held+=(-o "$file")
+    done
     found=$(for file in $stage_outputs; do
-        run_make -q "$file" 2>> "$work/make.log" && status=0 || status=$?
+        run_make -q "${held[@]}" "$file" 2>> "$work/make.log" && status=0 || status=$?
         case $status in
             0) ;;
             1) echo "$file" ;;
@@ -154,24 +164,37 @@ lay_outputs $((start + 100))
 check built ""
 
 # New dates on every file, same text
-find "$checkout" -type f -exec touch -d "@$((start + 1000))" {} +
+# The view stand-ins lie under the copy's build folder, which keeps its dates as a surviving one would.
+find "$checkout" -path "$checkout/build" -prune -o -type f -exec touch -d "@$((start + 1000))" {} +
 check touched ""
 
 # Changed text, then the stand-ins of a rebuild
 echo "# stamps check" >> "$checkout/flow/settings/cts.tcl"
-check settings "cts grt route eco final gds views_gds views_abstract views_ss views_ff"
+check settings "cts grt route eco final gds $views"
 lay_outputs ""
 check rebuilt ""
 
 echo "// stamps check" >> "$checkout/rtl/txs_ack.sv"
-check rtl "synth scan floorplan grid place chains cts grt route eco final gds views_gds views_abstract views_ss views_ff"
+check rtl "$everything"
 lay_outputs ""
 
 echo "# stamps check" >> "$checkout/constraints/shift.sdc"
-check constraints "cts grt route eco final gds views_gds views_abstract views_ss views_ff views_shift_sdc"
+check constraints "cts grt route eco final gds $views"
+# With the routed database held, only the shift SDC views follow the new text among the views.
+check "constraints, database held" "cts grt route eco final views_shift_ss_sdc views_shift_ff_sdc" \
+    "$flow_dir/6_final.odb $flow_dir/6_final.gds"
 lay_outputs ""
 
+# The stand-alone SDC reads the parasitics, so it follows the timing views.
 echo "# stamps check" >> "$checkout/scripts/views_timing.tcl"
-check views "views_ss views_ff"
+check timing "views_ss views_ff $sdc_views"
+lay_outputs ""
+
+echo "# stamps check" >> "$checkout/scripts/views_sdc.tcl"
+check sdc "$sdc_views"
+lay_outputs ""
+
+echo "# stamps check" >> "$checkout/scripts/views_rules.py"
+check rules "views_rules"
 
 exit $failed

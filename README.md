@@ -124,7 +124,8 @@ and calls it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make place-report`, `make chains`,
 `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`, `make views` (the
-hand-off views, with `make views-fault` for their fault cases), `make own-checks` (with
+hand-off views, with `make views-fault` for their fault cases), `make views-readback` (every view
+read by its consumer, with `make views-readback-fault`), `make own-checks` (with
 `make own-checks-fault`), `make model`, and `make signoff`, which rebuilds everything to
 GDS and runs the whole `signoff run` with the own checks. It takes hours and runs outside CI.
 
