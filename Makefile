@@ -135,15 +135,15 @@ $(FLOW_DIR)/5_grt.odb: $(FLOW_DIR)/4_cts.odb $(call STAMP,grt,flow/grt.tcl flow/
 route: $(FLOW_DIR)/5_route.odb
 
 $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef &: $(FLOW_DIR)/5_grt.odb $(call STAMP,route,flow/route.tcl flow/extract.tcl \
-    flow/rules.tcl $(SETTINGS)/route.tcl $(SETTINGS)/rules.tcl $(FLOW_COMMON))
+    flow/trunk_guides.tcl flow/rules.tcl $(SETTINGS)/route.tcl $(SETTINGS)/rules.tcl $(FLOW_COMMON))
 	$(OPENROAD) -log $(FLOW_LOGS)/route.log flow/route.tcl
 	STAGE=5_route $(OPENROAD) -log $(FLOW_LOGS)/route_extract.log flow/extract.tcl
 
 # Timing ECO on extracted parasitics
 eco: $(FLOW_DIR)/5_eco.odb
 
-$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(call STAMP,eco,flow/eco.tcl flow/rules.tcl $(CORNERS) \
-    $(SETTINGS)/cts.tcl $(FLOW_COMMON))
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(call STAMP,eco,flow/eco.tcl flow/trunk_guides.tcl flow/rules.tcl \
+    $(CORNERS) $(SETTINGS)/cts.tcl $(SETTINGS)/rules.tcl $(FLOW_COMMON))
 	MODE=func INPUT=5_route OUTPUT=5_3_eco_func $(OPENROAD) -log $(FLOW_LOGS)/eco_func.log flow/eco.tcl
 	MODE=func INPUT=5_3_eco_func OUTPUT=5_4_eco_func $(OPENROAD) -log $(FLOW_LOGS)/eco_func_2.log flow/eco.tcl
 	MODE=shift INPUT=5_4_eco_func OUTPUT=5_eco $(OPENROAD) -log $(FLOW_LOGS)/eco_shift.log flow/eco.tcl
@@ -190,12 +190,22 @@ route-report: $(FLOW_DIR)/6_final.odb flow/route_report.tcl $(CORNERS)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_LOGS)/route_report.log flow/route_report.tcl
 	cat $(FLOW_DIR)/reports/route_summary.txt
 
-# Everything from synthesis to GDS, then the sign-off command and the project's own checks
-# A failing own check does not stop the sign-off run, but fails the target.
-signoff: $(FLOW_DIR)/6_final.gds
-	status=0; $(MAKE) -k own-checks || status=1; \
-	    signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
-	    exit $$status
+# Everything from synthesis to GDS, then the sign-off command and the project's own checks side by
+# side. Run it as make -k -j2 signoff, so that a failing own check stops neither the sign-off run nor
+# the other checks.
+.PHONY: signoff-run signoff-own-checks release
+signoff: signoff-run signoff-own-checks
+
+signoff-run: $(FLOW_DIR)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full
+
+# The release bars on the same database
+release: $(FLOW_DIR)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release
+
+# The sub-make stands on a line of its own, because make -n runs such a line.
+signoff-own-checks: $(FLOW_DIR)/6_final.gds
+	$(MAKE) -k own-checks
 
 # ---------------------------------------------------------------------------
 # Protocol models (outside CI)
@@ -216,6 +226,8 @@ include models/model.mk
 
 SIGNOFF_CONFIG := signoff/wakarusa_txs.toml
 SIGNOFF_JOBS ?= 8
+# --record renews runs/signoff.csv, for a run of record
+SIGNOFF_FLAGS ?=
 
 .PHONY: ci signoff-ci signoff-early
 

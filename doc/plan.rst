@@ -490,6 +490,14 @@ of its gated tree gave 238 ps of slew and put its registers 119 ps after the dom
 (run route-3). The tree builder clusters sinks into leaves of at most 20 registers within 20 um, so
 that no leaf wire is long enough to slow the edge past the clock slew limit.
 
+The builder clusters nothing on the small trees behind the clock gates, though. A completion-ring
+entry's registers spread over up to 90 um, so one of its leaf buffers drove flops 50 um apart, and
+those pins broke the clock slew limit (91.2 ps at TT, run signoff-4). After the trees are built, each
+leaf behind a gate whose flops span more than 20 um (half perimeter) is split by location, and a copy
+of its buffer, fed from the same net, drives each further group from the group's centre. The leaf
+keeps its level, so the insertion delay and the skew stay where the builder put them. The register
+tree is left as built.
+
 ``core_clk`` enters at the middle of the south edge. Its trunk rises on M5 through the south band,
 where M6 is reserved, and runs on M5 and M6 to a spine along the middle band with one tap per
 region. M7 is allowed for the trunk but only on the two free tracks between reserved ones. The
@@ -625,6 +633,13 @@ the kit's decks are unchanged.
   edge carry chip-level nets. They are blocked for routing, and no block pin or supply shape goes
   there.
 
+The global router gives its clock layers only to nets on which it finds no register clock pin, and
+even on those it ran stretches of trunk on M4 (run route-6). Before detailed routing the flow
+therefore cuts each trunk net's guides below M5 back to the gcells of its pins and offers every other
+stretch on M5 and M6. The route stage stops if a trunk guide below M5 is left outside a pin's gcell.
+Inside a pin's gcell (0.57 um) the detailed router can still step sideways before it climbs, and the
+report below counts such steps when they are longer than a via landing.
+
 A rule-compliance report gives the clock trunk length by layer, shapes on reserved tracks or in the
 band, and padded cells that lack their spacing.
 
@@ -664,6 +679,11 @@ Power grid
      - 1.6 um
      - 21.6 um
      - mesh and the block's supply pins
+
+The V7 arrays between the M7 and M8 straps have 20 rows of cuts rather than the 21 that fit, so
+that every cut stays 43 nm inside the M8 strap's edges. Where an M7 strap ends on an M8 strap, as
+the VSS straps do at the south edge, M7 then encloses the last cut by 43 nm, against the 11 nm of
+rule V7.M7.EN.1 (a full array left 4 nm, run signoff-4).
 
 M7 power shapes can only be one track wide: the M7 width table allows 32 nm or 160 nm and more, and a
 160 nm shape with its 72 nm spacing does not fit between two reserved tracks 192 nm apart. At 5.4 um

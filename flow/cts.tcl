@@ -54,9 +54,10 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr $clock_ndr \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+
 write_db $flow_dir/4_2_tree.odb
 
-# Leaf nets of each root net, found from the flops' clock pins back to the root without a gate
+# Root net of a leaf, through buffers
 proc root_of {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         set driver ""
@@ -72,6 +73,132 @@ proc root_of {net} {
     }
     return $net
 }
+
+# Long gated leaves split by location
+# On the small trees behind clock gates the builder clusters nothing, so one leaf buffer can drive
+# flops 50 um apart, and those leaves broke the clock slew limit. Each such leaf keeps its level: a
+# copy of its buffer drives every group of flops beyond the cluster diameter, and every leaf buffer
+# moves to the middle of its group. The register tree is left as built, since its skew is set by the
+# register-file leaves.
+set leaf_span [expr {round($clock_cluster_diameter * $dbu)}]
+proc location_groups {iterms span} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$dx + $dy <= $span || [llength $iterms] < 2} {
+        return [list $iterms]
+    }
+    set axis [expr {$dx >= $dy ? 0 : 1}]
+    set sorted [lsort -command [list compare_location $axis] $iterms]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [location_groups [lrange $sorted 0 $half-1] $span] \
+        [location_groups [lrange $sorted $half end] $span]]
+}
+proc compare_location {axis a b} {
+    set pa [lindex [[$a getInst] getLocation] $axis]
+    set pb [lindex [[$b getInst] getLocation] $axis]
+    return [expr {$pa < $pb ? -1 : ($pa > $pb ? 1 : 0)}]
+}
+set split_leaves 0
+set leaf_copies 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set sinks {}
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            set inst [$iterm getInst]
+            if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+                lappend sinks $iterm
+            } elseif {[llength [lmap output [$inst getITerms] {expr {[$output isOutputSignal]
+                    && [$output getNet] ne "NULL" ? 1 : [continue]}}]]} {
+                incr others
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    # A net that also feeds buffers of the level below is not a leaf. The builder's dummy loads,
+    # which drive nothing, go with the flops nearest to them.
+    if {$driver eq "" || $others > 0 || ![llength $sinks]
+            || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set gate ""
+    foreach iterm [[root_of $net] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [[$iterm getInst] getMaster]
+        }
+    }
+    if {$gate eq "" || ![string match ICG* [$gate getName]]} {
+        continue
+    }
+    set groups [location_groups $sinks $leaf_span]
+    set buffer [$driver getInst]
+    set feed [[$buffer findITerm A] getNet]
+    lassign [$buffer getLocation] bx by
+    # The buffer keeps the group nearest to it.
+    set nearest 0
+    set best -1
+    set index 0
+    foreach group $groups {
+        foreach iterm $group {
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {abs($x - $bx) + abs($y - $by)}]
+            if {$best < 0 || $distance < $best} {
+                set best $distance
+                set nearest $index
+            }
+        }
+        incr index
+    }
+    if {[llength $groups] > 1} {
+        incr split_leaves
+    }
+    set index 0
+    foreach group $groups {
+        set sx 0
+        set sy 0
+        foreach iterm $group {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sx $x
+            incr sy $y
+        }
+        set cx [expr {$sx / [llength $group]}]
+        set cy [expr {$sy / [llength $group]}]
+        if {$index == $nearest} {
+            $buffer setLocation $cx $cy
+        } else {
+            incr leaf_copies
+            set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_split$index]
+            set out [odb::dbNet_create $block [$net getName]_split$index]
+            $out setSigType CLOCK
+            [$copy findITerm A] connect $feed
+            [$copy findITerm Y] connect $out
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $out
+            }
+            $copy setLocation $cx $cy
+            $copy setPlacementStatus PLACED
+        }
+        incr index
+    }
+}
+puts "cts: $split_leaves leaves split by location, $leaf_copies leaf buffer copies"
+
+# Leaf nets of each root net, found from the flops' clock pins back to the root without a gate
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} {

@@ -17,6 +17,7 @@ read_mode $mode
 source $rc_tcl
 set_dont_use $dont_use
 source flow/rules.tcl
+source flow/trunk_guides.tcl
 
 set block [ord::get_db_block]
 set rcx_rules $platform_dir/rcx_patterns.rules
@@ -159,6 +160,10 @@ if {[violations] || $mode eq "func"} {
     }
     puts "eco: $mode reroutes [llength $nets] nets"
     global_route -end_incremental
+    set rerouted [lmap net [trunk_nets $block $clock_ports] {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]
+    if {[trunk_guides $block $rerouted [lindex $clock_trunk_layers 0]]} {
+        error "trunk guides left below [lindex $clock_trunk_layers 0] outside pin gcells"
+    }
     detailed_route -output_drc $report_dir/${output}_drc.rpt -verbose 1
     global_connect
 }

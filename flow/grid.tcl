@@ -64,11 +64,14 @@ add_pdn_stripe -grid core -layer M9 -width [dict get $m9_strap width] \
 
 # Connections
 # V6 and V7 cuts need 45 nm between them and V8 cuts 57 nm, more than pdngen's default arrays give.
+# A full array of V7 cuts reaches within 4 nm of the M8 strap's edges, so where an M7 strap ends on
+# an M8 strap (VSS at the south edge) M7 encloses the last cut by 4 nm against the 11 nm that
+# V7.M7.EN.1 asks. One row fewer keeps every cut 43 nm inside.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078 -max_rows 20
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Register files: M5 straps land on their M4 supply pins

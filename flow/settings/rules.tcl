@@ -1,5 +1,6 @@
 # Product rules
 
+set clock_ports {core_clk rx_clk}
 set clock_trunk_layers {M5 M7}
 set signal_layers {M2 M7}
 set pin_layers {M4 M5}
