@@ -191,8 +191,14 @@ from, and ``SHA256SUMS``.
      - parasitics extracted with the kit's OpenRCX rules. ASAP7 has one set of rules, so both files
        hold the same RC.
    * - SDC
-     - ``wakarusa_txs_func.sdc``, ``wakarusa_txs_shift.sdc``
-     - the constraints the block is signed off with, in ps and fF
+     - ``wakarusa_txs_func_ss.sdc``, ``wakarusa_txs_func_ff.sdc``, ``wakarusa_txs_shift_ss.sdc``,
+       ``wakarusa_txs_shift_ff.sdc``
+     - the constraints the block is signed off with, in ps and fF, one file for each mode and
+       corner, with the clock arrival of the port budgets written out (see below)
+   * - Rule-compliance report
+     - ``wakarusa_txs_rules.txt``
+     - clock trunk length by layer, shapes on the reserved M7 tracks and in the south M6 band, and
+       padded cells without their empty site
 
 Every layer that the block uses is covered by one obstruction over the whole die, with two
 exceptions that keep the chip's resources open. On M7 each reserved track is open over the full
@@ -213,9 +219,6 @@ and ``max_clock_tree_path``) for balancing the top's tree. The model generator d
 delays, loads and derates and takes no clock uncertainty, so all four are the top's to apply. Each
 arc has one value, so setup at the top is timed with the SS model and hold with the FF model. No
 arc passes through a register file, because every port ends in or starts from a flop.
-
-The SDC files source the port-budget helper of the sign-off tool (``/opt/signoff/sdc.tcl``). Where
-that is not installed, its ``at_mean_arrival`` calls must be replaced by plain ``-clock`` options.
 
 Reading the views
 -----------------
