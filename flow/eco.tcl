@@ -164,7 +164,33 @@ if {[violations] || $mode eq "func"} {
     if {[trunk_guides $block $rerouted [lindex $clock_trunk_layers 0]]} {
         error "trunk guides left below [lindex $clock_trunk_layers 0] outside pin gcells"
     }
-    detailed_route -output_drc $report_dir/${output}_drc.rpt -verbose 1
+
+    # A pin beside a moved or new cell can lose its access points while its net keeps the old wire,
+    # and the router then stops (DRT-1231). That net's wire goes too and the router runs again.
+    # The error's text reaches only the log, so the router's output is kept to find the pin.
+    set attempts 0
+    while 1 {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $report_dir/${output}_drc.rpt -verbose 1} message]
+        set routed [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        if {[incr attempts] > 3 || ![regexp {Pin (\S+) does not have access point} $routed - pin]} {
+            error $message
+        }
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 $slash-1]]
+        if {$inst eq "NULL"} {
+            error "eco: no instance for $pin"
+        }
+        set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
+        if {[$net getWire] eq "NULL"} {
+            error $message
+        }
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: $pin has no access point, so [$net getName] is rerouted too"
+    }
     global_connect
 }
 check_placement -verbose
