@@ -158,16 +158,68 @@ if {[violations] || $mode eq "func"} {
             lappend nets $net
         }
     }
-    puts "eco: $mode reroutes [llength $nets] nets"
     global_route -end_incremental
+
+    # Touched nets, nets in the router's report and the nets of every cell within a micron of a
+    # changed one lose their wires. A pin beside a moved or new cell can lose its access points while
+    # its net keeps the old wire, and the router then stops (DRT-1231, on four scan-enable pins in
+    # the first round of the run of record).
+    set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+    set cells {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        dict lappend cells "[expr {[$box yMin] / $reach}],[expr {[$box xMin] / (10 * $reach)}]" $inst
+    }
+    set reroute {}
+    foreach net $nets {
+        dict set reroute $net 1
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before inst $name]
+                && [dict get $before inst $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set row [expr {[$box yMin] / $reach}]
+        set column [expr {[$box xMin] / (10 * $reach)}]
+        set nearby {}
+        foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+            foreach c [list [expr {$column - 1}] $column [expr {$column + 1}]] {
+                if {[dict exists $cells $r,$c]} {
+                    lappend nearby {*}[dict get $cells $r,$c]
+                }
+            }
+        }
+        foreach near $nearby {
+            set other [$near getBBox]
+            if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach
+                    || [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} {
+                continue
+            }
+            foreach iterm [$near getITerms] {
+                if {[$iterm getNet] ne "NULL"} {
+                    dict set reroute [$iterm getNet] 1
+                }
+            }
+        }
+    }
+    set destroyed 0
+    foreach net [dict keys $reroute] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "eco: $mode reroutes [dict size $reroute] nets, [llength $nets] of them touched or reported, $destroyed with a wire"
+
     set rerouted [lmap net [trunk_nets $block $clock_ports] {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]
     if {[trunk_guides $block $rerouted [lindex $clock_trunk_layers 0]]} {
         error "trunk guides left below [lindex $clock_trunk_layers 0] outside pin gcells"
     }
 
-    # A pin beside a moved or new cell can lose its access points while its net keeps the old wire,
-    # and the router then stops (DRT-1231). That net's wire goes too and the router runs again.
-    # The error's text reaches only the log, so the router's output is kept to find the pin.
+    # Should the router still stop on such a pin, that pin's net goes too and the router runs
+    # again. The error's text reaches only the log, so the router's output is kept to find the pin.
     set attempts 0
     while 1 {
         utl::teeStringBegin
