@@ -160,10 +160,10 @@ if {[violations] || $mode eq "func"} {
     }
     global_route -end_incremental
 
-    # Touched nets, nets in the router's report and the nets of every cell within a micron of a
-    # changed one lose their wires. A pin beside a moved or new cell can lose its access points while
-    # its net keeps the old wire, and the router then stops (DRT-1231, on four scan-enable pins in
-    # the first round of the run of record).
+    # Touched nets, nets in the router's report, the nets of every cell within a micron of a changed
+    # one and every scan-enable net lose their wires. A pin whose net keeps its old wire can have no
+    # access point left, and the router then stops (DRT-1231). In the first round of the run of
+    # record that happened on four scan-enable pins, and again with the neighbours' nets rerouted.
     set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
     set cells {}
     foreach inst [$block getInsts] {
@@ -201,6 +201,14 @@ if {[violations] || $mode eq "func"} {
                 if {[$iterm getNet] ne "NULL"} {
                     dict set reroute [$iterm getNet] 1
                 }
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm SE] getNet]
+            if {$net ne "NULL"} {
+                dict set reroute $net 1
             }
         }
     }
