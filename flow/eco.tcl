@@ -2,10 +2,11 @@
 source flow/settings.tcl
 source flow/kit.tcl
 source flow/settings/cts.tcl
+source flow/settings/route.tcl
 source flow/corners.tcl
 set_thread_count $thread_count
 
-# Two functional rounds, each in a session of its own, then hold in the shift mode
+# Up to two functional rounds, each in a session of its own, then hold in the shift mode
 set mode $::env(MODE)
 set input $::env(INPUT)
 set output $::env(OUTPUT)
@@ -101,8 +102,9 @@ if {[file exists $report]} {
     close $file
 }
 
+# The first functional round always repairs with its margins, later rounds only what fails.
 read_spef $flow_dir/$input.spef
-if {[violations] || $mode eq "func"} {
+if {[violations] || ($mode eq "func" && $input eq "5_route")} {
     set before [snapshot]
 
     global_route -start_incremental
@@ -160,97 +162,25 @@ if {[violations] || $mode eq "func"} {
     }
     global_route -end_incremental
 
-    # Touched nets, nets in the router's report, the nets of every cell within a micron of a changed
-    # one and every scan-enable net lose their wires. A pin whose net keeps its old wire can have no
-    # access point left, and the router then stops (DRT-1231). In the first round of the run of
-    # record that happened on four scan-enable pins, and again with the neighbours' nets rerouted.
-    set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-    set cells {}
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        dict lappend cells "[expr {[$box yMin] / $reach}],[expr {[$box xMin] / (10 * $reach)}]" $inst
-    }
-    set reroute {}
-    foreach net $nets {
-        dict set reroute $net 1
-    }
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before inst $name]
-                && [dict get $before inst $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set row [expr {[$box yMin] / $reach}]
-        set column [expr {[$box xMin] / (10 * $reach)}]
-        set nearby {}
-        foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-            foreach c [list [expr {$column - 1}] $column [expr {$column + 1}]] {
-                if {[dict exists $cells $r,$c]} {
-                    lappend nearby {*}[dict get $cells $r,$c]
-                }
-            }
-        }
-        foreach near $nearby {
-            set other [$near getBBox]
-            if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach
-                    || [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} {
-                continue
-            }
-            foreach iterm [$near getITerms] {
-                if {[$iterm getNet] ne "NULL"} {
-                    dict set reroute [$iterm getNet] 1
-                }
-            }
-        }
-    }
-    foreach inst [$block getInsts] {
-        if {[string match SDF* [[$inst getMaster] getName]]} {
-            set net [[$inst findITerm SE] getNet]
-            if {$net ne "NULL"} {
-                dict set reroute $net 1
-            }
-        }
-    }
+    # Every signal wire goes and the router starts afresh on the guides, which the incremental
+    # global route has brought up to date for the touched nets. Routed incrementally, the router
+    # stopped three times on a pin whose net had kept its wire and found no access point left
+    # (DRT-1231, on scan-enable, scan-in and data pins, near changed cells and far from them), and
+    # each stop cost a whole pass.
     set destroyed 0
-    foreach net [dict keys $reroute] {
+    foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr destroyed
         }
     }
-    puts "eco: $mode reroutes [dict size $reroute] nets, [llength $nets] of them touched or reported, $destroyed with a wire"
-
-    set rerouted [lmap net [trunk_nets $block $clock_ports] {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]
-    if {[trunk_guides $block $rerouted [lindex $clock_trunk_layers 0]]} {
+    puts "eco: $mode reroutes all $destroyed routed nets, [llength $nets] of them touched or reported"
+    if {[trunk_guides $block [trunk_nets $block $clock_ports] [lindex $clock_trunk_layers 0]]} {
         error "trunk guides left below [lindex $clock_trunk_layers 0] outside pin gcells"
     }
-
-    # Should the router still stop on such a pin, that pin's net goes too and the router runs
-    # again. The error's text reaches only the log, so the router's output is kept to find the pin.
-    set attempts 0
-    while 1 {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $report_dir/${output}_drc.rpt -verbose 1} message]
-        set routed [utl::teeStringEnd]
-        if {!$failed} {
-            break
-        }
-        if {[incr attempts] > 3 || ![regexp {Pin (\S+) does not have access point} $routed - pin]} {
-            error $message
-        }
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 $slash-1]]
-        if {$inst eq "NULL"} {
-            error "eco: no instance for $pin"
-        }
-        set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
-        if {[$net getWire] eq "NULL"} {
-            error $message
-        }
-        odb::dbWire_destroy [$net getWire]
-        puts "eco: $pin has no access point, so [$net getName] is rerouted too"
-    }
+    set_thread_count $route_thread_count
+    detailed_route -output_drc $report_dir/${output}_drc.rpt -verbose 1
+    set_thread_count $thread_count
     global_connect
 }
 check_placement -verbose
