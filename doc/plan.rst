@@ -181,7 +181,10 @@ The ACK pipeline runs in the core domain behind the ACK queue.
 
 A packet in C3 during A4 takes the broadcast base, so the first window check that uses it is in
 cycle s+5, 5 cycles after A0 against the 6 allowed. A check already in C4 during A4 does not see it,
-and the wake-pending bit covers that race (see Window, parking and wake-up).
+and the wake-pending bit covers that race (see Window, parking and wake-up). Built with
+``TXS_ACK_PROBES`` (``make check-ack-base``), the bench follows every ACK from the load of the queue's
+output register to the cycle after its A4 write in the pipeline and window runs, and measures 5 cycles
+for each ACK that waits neither in A0 nor in A1.
 
 At the ports, the ACK that opens a waiting QP's window leads to ``desc_valid`` after the queue
 crossing (at most 5.4 ns, see ACK queue), A0 to A4, the unblocking of the table entry, the pick and
@@ -834,7 +837,7 @@ Targets
      - bench ``+test=pipeline``
    * - ACK out of the synchroniser to a visible base
      - 6 cycles (5 by design)
-     - bench ``+test=pipeline``
+     - own check ``make check-ack-base``, bench ``+test=pipeline`` and ``+test=window`` with the ACK probes
    * - One QP on consecutive cycles
      - required
      - bench ``+test=stream``

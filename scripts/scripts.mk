@@ -1,4 +1,4 @@
-# Own checks on the final database and netlist, and their fault cases
+# Own checks on the RTL and on the final database and netlist, and their fault cases
 
 CHECKS := build/checks
 CHECK_DB ?= $(FLOW_DIR)/6_final.odb
@@ -14,9 +14,9 @@ SIMULATION_LIMIT := 3600
 OPENROAD_LIMIT := 1800
 
 .PHONY: own-checks own-checks-fault check-scan-shift check-reset-state check-clock-skew check-slvt \
-    check-rules check-utilisation
+    check-rules check-utilisation check-ack-base check-ack-base-fault
 
-own-checks: check-scan-shift check-reset-state check-clock-skew check-slvt check-rules check-utilisation
+own-checks: check-scan-shift check-reset-state check-clock-skew check-slvt check-rules check-utilisation check-ack-base
 
 # Kit cell models for Icarus, one run-time copy per threshold flavour, and empty taps and fill
 # Flop and latch outputs get 10 ps of delay. With none, a flop on a deeper clock branch would
@@ -80,6 +80,39 @@ check-utilisation:
 	CHECK_DB=$(CHECK_DB) CHECK_SCAN_DB=$(CHECK_SCAN_DB) timeout $(OPENROAD_LIMIT) \
 	    $(OPENROAD) -log $(CHECK_RUN)/utilisation.log scripts/utilisation.tcl
 
+# ACK to visible base on the RTL, which the sign-off bench cannot see from the ports. The bench is
+# built with TXS_ACK_PROBES, which reads the ACK pipeline by its RTL names.
+ACK_BASE := $(CHECKS)/ack_base
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+ACK_BASE_RUNS := pipeline window
+PROBE_BENCH = verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    --x-initial unique --x-assign unique --top-module wakarusa_txs_tb -DTXS_ACK_PROBES --Mdir $(1) -o bench \
+    $(RTL_FILES) scripts/icg_model.sv $(2) > $(1)/build.log 2>&1 || { tail $(1)/build.log; exit 1; }
+
+check-ack-base:
+	mkdir -p $(ACK_BASE)/obj
+	test -n "$(RTL_FILES)" -a -n "$(BENCH_FILES)"
+	$(call PROBE_BENCH,$(ACK_BASE)/obj,$(BENCH_FILES))
+	for run in $(ACK_BASE_RUNS); do \
+	    timeout $(SIMULATION_LIMIT) $(ACK_BASE)/obj/bench +test=$$run > $(ACK_BASE)/$$run.log 2>&1; \
+	    grep -E '^BENCH|visible base' $(ACK_BASE)/$$run.log; \
+	    grep -q '^BENCH PASS' $(ACK_BASE)/$$run.log && ! grep -q 'BENCH FAIL' $(ACK_BASE)/$$run.log || failed=1; \
+	    grep -Eq "^$$run: ACK out of the synchroniser to a visible base in [0-6] cycles" $(ACK_BASE)/$$run.log || failed=1; \
+	done; \
+	exit $${failed:-0}
+
+# The bench with its bound below the 5 cycles of the design must fail the window run.
+check-ack-base-fault:
+	mkdir -p $(ACK_BASE)/fault/obj
+	sed -f tests/cases/ack_base_bound.sed tb/wakarusa_txs_tb.sv > $(ACK_BASE)/fault/wakarusa_txs_tb.sv
+	grep -q 'ACK_BASE_BOUND = 4;' $(ACK_BASE)/fault/wakarusa_txs_tb.sv
+	$(call PROBE_BENCH,$(ACK_BASE)/fault/obj,$(filter-out tb/wakarusa_txs_tb.sv,$(BENCH_FILES)) $(ACK_BASE)/fault/wakarusa_txs_tb.sv)
+	timeout $(SIMULATION_LIMIT) $(ACK_BASE)/fault/obj/bench +test=window > $(ACK_BASE)/fault/window.log 2>&1 || true
+	grep -E '^BENCH' $(ACK_BASE)/fault/window.log
+	grep -Eq '^BENCH FAIL window: ACK of qp [0-9]+ cumulative [0-9a-f]+ out of the synchroniser to a visible base in 5 cycles without a bank wait, bound 4' \
+	    $(ACK_BASE)/fault/window.log
+	@echo "check-ack-base failed on a bound of 4"
+
 # Each check must fail on its own bad input, made from the final netlist or database by a script
 # in tests/cases, and with its own FAIL line.
 FAULTS := $(CHECKS)/faults
@@ -87,7 +120,7 @@ FAULT_MAKE = $(MAKE) --no-print-directory CHECK_RUN=$(FAULTS) CHECK_REPORT=$(FAU
 FAULT_INPUT = CHECK_NETLIST=$(CHECK_NETLIST) CHECK_DB=$(CHECK_DB) FAULT_DIR=$(FAULTS) timeout $(OPENROAD_LIMIT) \
     $(OPENROAD) -log $(FAULTS)/$(1)_input.log tests/cases/$(1)_fault.tcl
 
-own-checks-fault: $(CELL_MODELS)
+own-checks-fault: $(CELL_MODELS) check-ack-base-fault
 	mkdir -p $(FAULTS)
 	$(call FAULT_INPUT,scan_shift)
 	! $(FAULT_MAKE) check-scan-shift CHECK_NETLIST=$(FAULTS)/scan_shift.v > $(FAULTS)/scan_shift.log 2>&1

@@ -174,6 +174,8 @@ module wakarusa_txs_tb;
   endfunction
 
   task automatic pass();
+    report_ack_base();
+    if (finished) return;
     $display("FIGURE cycles %0d", cycle);
     $display("test %s: %0d work requests, %0d descriptors, %0d completions, %0d ACKs",
              test_name, wr_count, desc_count, cpl_count, acks_taken);
@@ -549,6 +551,113 @@ module wakarusa_txs_tb;
       end
     end
   end
+
+  // ACK to visible base, inside the block
+  // An ACK leaves the synchroniser when the queue loads it into its output register (A0). Its base is visible to
+  // the window check in the cycle after A4, when the write history and the macro hold it and C4 takes it from
+  // the C3 overlay. These names exist only in the RTL, and the sign-off bench must not reach inside the design,
+  // so the bench reads them only when built with TXS_ACK_PROBES (make check-ack-base).
+  localparam int ACK_BASE_BOUND = 6;
+
+  bit ack_probe_on = 1'b0;
+
+`ifdef TXS_ACK_PROBES
+  typedef struct {
+    longint start;
+    longint entered;
+    longint granted;
+    bit clean;
+    bit [9:0] qp;
+    bit [23:0] cumulative;
+  } probe_ack_t;
+
+  longint ack_base_measured = 0;
+  longint ack_base_waited = 0;
+  longint ack_base_best = -1;
+  longint ack_base_worst = -1;
+  longint probe_cycle = 0;
+  bit probe_a0_valid = 1'b0;
+  bit probe_a1_valid = 1'b0;
+  probe_ack_t probe_a0;
+  probe_ack_t probe_a1;
+  probe_ack_t probe_granted[$];
+
+  always @(posedge core_clk) begin
+    probe_cycle++;
+    if (!core_rst_n) begin
+      probe_a0_valid = 1'b0;
+      probe_a1_valid = 1'b0;
+      probe_granted.delete();
+    end else if (ack_probe_on) begin
+      // Oldest stage first, since each stage can hand on and take an ACK at one edge
+
+      // A4: base and bitmap written, broadcast to the window unit
+      if (dut.u_ack.a4_valid_q) begin
+        probe_ack_t a;
+        longint latency;
+        if (probe_granted.size() == 0) fail("ACK probe: an ACK reached A4 that was never granted in A1");
+        a = probe_granted.pop_front();
+        if (probe_cycle != a.granted + 3)
+          fail($sformatf("ACK probe: qp %0d reached A4 %0d cycles after its A1 grant, 3 intended", a.qp, probe_cycle - a.granted));
+        if (dut.broadcast_valid) begin
+          if (dut.broadcast_qp != a.qp || dut.broadcast_base != a.cumulative)
+            fail($sformatf("ACK probe: broadcast of qp %0d base %06h where qp %0d cumulative %06h was followed",
+                           dut.broadcast_qp, dut.broadcast_base, a.qp, a.cumulative));
+          latency = probe_cycle + 1 - a.start;
+          if (!a.clean) begin
+            ack_base_waited++;
+          end else begin
+            ack_base_measured++;
+            if (ack_base_best < 0 || latency < ack_base_best) ack_base_best = latency;
+            if (latency > ack_base_worst) ack_base_worst = latency;
+            if (latency > ACK_BASE_BOUND)
+              fail($sformatf("ACK of qp %0d cumulative %06h out of the synchroniser to a visible base in %0d cycles without a bank wait, bound %0d",
+                             a.qp, a.cumulative, latency, ACK_BASE_BOUND));
+          end
+        end
+      end
+
+      // A1: bank granted
+      if (dut.a1_valid && dut.a1_go) begin
+        if (!probe_a1_valid) fail("ACK probe: a bank grant in A1 with no ACK followed there");
+        probe_a1.granted = probe_cycle;
+        probe_a1.clean &= probe_cycle == probe_a1.entered;
+        probe_granted.push_back(probe_a1);
+        probe_a1_valid = 1'b0;
+      end
+
+      // A0 to A1
+      if (dut.queue_take) begin
+        if (!probe_a0_valid) fail("ACK probe: the ACK queue handed on a word that was never loaded");
+        probe_a1 = probe_a0;
+        probe_a1.entered = probe_cycle + 1;
+        probe_a1.clean = probe_cycle == probe_a0.start;
+        probe_a1.qp = dut.queue_data[9:0];
+        probe_a1.cumulative = dut.queue_data[33:10];
+        probe_a1_valid = 1'b1;
+        probe_a0_valid = 1'b0;
+      end
+
+      // Out of the synchroniser into A0
+      if (dut.u_ack_fifo.load) begin
+        probe_a0.start = probe_cycle + 1;
+        probe_a0_valid = 1'b1;
+      end
+    end
+  end
+`endif
+
+  function automatic void report_ack_base();
+    if (!ack_probe_on) return;
+`ifdef TXS_ACK_PROBES
+    if (ack_base_measured == 0) fail("no ACK reached the window without a bank wait, so the ACK to base latency was not measured");
+    $display("%s: ACK out of the synchroniser to a visible base in %0d cycles (%0d to %0d over %0d ACKs without a wait, %0d that waited for a bank or a drain left out), bound %0d",
+             test_name, ack_base_worst, ack_base_best, ack_base_worst, ack_base_measured, ack_base_waited, ACK_BASE_BOUND);
+`else
+    $display("%s: ACK out of the synchroniser to a visible base not measured, since the bench was built without TXS_ACK_PROBES",
+             test_name);
+`endif
+  endfunction
 
   // Waiting helpers
 
@@ -2106,6 +2215,7 @@ module wakarusa_txs_tb;
     // rx edges never meet core edges, whatever the seed
     rx_phase = 0.037 + 0.05 * (seed % 16);
     rng = new(seed);
+    ack_probe_on = test_name inside {"pipeline", "window"};
     if (NUM_PATHS > IGNORED_PATH) fail($sformatf("NUM_PATHS %0d leaves no ACK path field that names no path", NUM_PATHS));
     model = new();
     receiver = new(rng);

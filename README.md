@@ -98,7 +98,7 @@ review finding or a failing test.
 | `models/` | Murphi models of the message protocol and of the pipelines (`make model`) |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | the block's Tcl flow for Yosys and OpenROAD |
-| `scripts/` | the project's own checks (floorplan and scan, scan shift, four-state reset, skew, SLVT, utilisation, rule compliance) and the hand-off views |
+| `scripts/` | the project's own checks (floorplan and scan, scan shift, four-state reset, skew, SLVT, utilisation, rule compliance, ACK to base latency on the RTL) and the hand-off views |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | plan, interface specification, design review, protocol models, integration notes |
 | `runs/` | run table, run records and layout pictures |
