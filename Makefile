@@ -239,4 +239,5 @@ signoff-ci:
 signoff-early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-ci: signoff-ci flow-ci flow-ci-fault check-floorplan-fault signoff-early stamps-check stamps-check-fault
+ci: signoff-ci flow-ci flow-ci-fault check-floorplan-fault signoff-early stamps-check stamps-check-fault \
+    check-ack-base check-ack-base-fault

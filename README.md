@@ -119,7 +119,8 @@ make -j4 ci
 It runs `signoff run signoff/wakarusa_txs.toml --only lock,design,bench,mutants,coverage`, beside it the flow through
 placement with its gate (constraints that match nothing, unconstrained endpoints, macro placement,
 supplies), the gate's and the floorplan check's fault cases, `signoff run --early` on the placed
-database, and the check of the rebuild stamps with its fault cases. `.ci/run` installs what it uses
+database, the check of the rebuild stamps with its fault cases, and the bench built with probes that
+measures the ACK's way from the synchroniser to a visible window base, with its fault case. `.ci/run` installs what it uses
 and calls it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make place-report`, `make chains`,
