@@ -369,6 +369,14 @@ Open items
   corner, above the 80 mW that the drop estimate above assumed; the static drop check passed at
   that power.
 - One QP that stops receiving ACKs can fill the completion ring or the message table and block every
-  QP, including the ``QP_CONTROL`` write that would flush it. Until that is fixed, a core reset is
-  the recovery, and the queue-fetch block should limit each QP's messages not yet completed.
+  QP, including the ``QP_CONTROL`` write that would flush it (design review R18, open in this
+  release). The queue-fetch block must keep each QP's messages not yet completed (accepted on
+  ``wr_*`` and not yet returned on ``cpl_*``) below 32, the message table's size, so that one
+  stalled QP cannot fill the table by itself. That limit does not keep the ring free, because the
+  ring releases in allocation order: a QP whose ACKs stop for longer than the round trip in the
+  table above holds admission for every QP until its ACKs resume. The recovery is a core reset.
+  Hold ``core_rst_n`` low as long as at power-up (8 rx_clk cycles, both clocks running), wait the 128 cycles
+  in which the block clears its macros (``wr_ready`` rises then), and re-enable each QP with a
+  ``QP_CONTROL`` write whose first PSN lies above the QP's old next PSN. Descriptors, completions
+  and ACKs in flight at the reset are lost.
 - The block is not signed off.

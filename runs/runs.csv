@@ -28,3 +28,10 @@ route-5,045c2ff with the flow of 6d10b17,gds (one ECO round),-0.064,-0.413,0.005
 signoff-3,045c2ff with the flow of 6d10b17,gds (one ECO round),-0.058,-0.264,0.004,0,1 router violation; 4 deck markers of V7.M7.EN.1 in 90 of 450 windows,17497,54.4,route-5.rst
 route-6,045c2ff with the flow of 455f621 (ECO from route-5),gds (two ECO rounds),0.003,0.000,0.005,0,0 router violations,17500,54.4,route-6.rst
 signoff-4,045c2ff with the flow of 455f621 (ECO from route-5),gds (two ECO rounds),0.011,0.000,0.004,0,0 router violations; 4 deck markers of V7.M7.EN.1 in 90 of 450 windows,17500,54.4,route-6.rst
+cts-8,045c2ff with the leaf split on every leaf that clocks a register (trial on route-5's placement),cts,-0.004,-0.013,-0.029,not run,not run,18158,56,route-7.rst
+cts-9,045c2ff with the leaf split on leaves of registers only (trial on route-5's placement),cts,-0.000,-0.000,-0.003,not run,not run,17682,55,route-7.rst
+cts-10,045c2ff with the leaf split behind clock gates only (trial on route-5's placement),cts,0.002,not kept,-0.003,not run,not run,17647,55,route-7.rst
+cts-11,045c2ff with the leaf split behind clock gates and dummy loads on the first buffer (trial on route-5's placement),cts,0.004,not kept,-0.005,not run,not run,18051,56,route-7.rst
+cts-12,045c2ff with the flow of c0bd7ca (run of record),cts,0.003,not kept,-0.005,not run,not run,18152,56,route-7.rst
+grt-6,045c2ff with the flow of c0bd7ca (run of record),grt,-0.020,-1.153,0.005,0,not run,18243,56,route-7.rst
+route-7,045c2ff with the flow of c0bd7ca (run of record),route (before the ECO),-0.020,not measured,-0.014,0,2 router violations (M6 shorts with the south-band blockage),18243,56,route-7.rst

@@ -16,15 +16,15 @@ context banks, and leaves the east and west corners free.
 
 ## Status
 
-The design is **not signed off**. The frozen RTL (045c2ff) has been taken through the whole flow to
-GDS with the flow scripts of commit 6d10b17 (run route-5), the whole `signoff run` has run on that
-GDS (run signoff-3), and a second ECO round with the scripts of commit 455f621 (run route-6) closed
-its setup miss and its router violation. The whole `signoff run` on route-6's GDS is run signoff-4.
-Clock slew and one DRC rule stay open, and the own rule-compliance report fails on the clock-trunk
-layer rule. Every open item is listed in `signoff/pending`. The hand-off views were written from route-6's
-database. Route-6 continued route-5's database after its first ECO round; the scripts before the
-ECO are the same at 455f621 and later, so `make signoff` from a clean checkout runs the same steps
-from synthesis, but that whole rebuild has not been run.
+The design is **not signed off**. The last whole `signoff run` is signoff-4 on route-6, and the
+table below gives its figures. Route-6 continued route-5's database, so a run of record from a clean
+checkout followed: route-7, `make -k -j2 signoff SIGNOFF_FLAGS=--record` in an empty build folder,
+with a fix for each class that signoff-4 left open (see `runs/route-7.rst`). It built synthesis to
+detailed routing at commit c0bd7ca. Its ECO stopped in the router on pins without access points
+(DRT-1231), and after four changes to the ECO script it reroutes every net from its guides in each
+round (commit e3b8acc), going on in the same build folder by the content stamps. Its first ECO
+round left setup at -129.8 ps behind the scan-enable tree, and its second round and its sign-off run
+had not finished when this status was written. The open items are listed in `signoff/pending`.
 
 Each figure names the run that made it (see `runs/runs.csv`). Bench, coverage and mutants come
 from signoff-4, and so does everything measured on the layout unless a row names another run.
@@ -35,7 +35,8 @@ from signoff-4, and so does everything measured on the layout unless a row names
 | Conflict-free rate | 1 per cycle | 1000 per 1000 | bench `+test=stream`, run ci-2 | met |
 | Work request to descriptor | at most 9 cycles | 8 | bench `+test=pipeline`, run ci-2 | met |
 | ACK transfer to the next descriptor of a waiting QP | at most 17 cycles at the ports | 16 | bench `+test=window`, run ci-2 | met |
-| Bench, coverage, mutants | every run, 90% lines and branches, 85% and 70% of mutants | 16 of 16 runs, coverage passed, 29 of 30 and 18 of 20 mutants caught | run signoff-4 | met |
+| ACK out of the synchroniser to a window base visible to spraying | at most 6 core cycles | 5 (280 and 855 ACKs without a bank wait) | `make check-ack-base` on c9e1e58 | met |
+| Bench, coverage, mutants | every run, 90% lines and branches, 85% and 70% of mutants | 16 of 16 runs, coverage passed, 29 of 30 and 18 of 20 mutants caught; 30 of 30 and 19 of 20 with the new tests | run signoff-4; `signoff run --only mutants` on d4d0e44 | met |
 | Gate-level bench, equivalence, RTL match, structure, crossings | pass | pass on the final netlist | run signoff-4 | met |
 | Setup and hold at SS, TT and FF, both modes | 0 | met; -58.5 ps behind `scan_en` after one ECO round (run signoff-3) | run signoff-4 | met |
 | Port skew, clock slew | 62.5 ps, 60 ps | port skew met; clock slew 91.2 ps at TT on 54 register clock pins of the completion ring | run signoff-4 | open |
@@ -65,18 +66,27 @@ review finding or a failing test.
 
 ## Known weaknesses
 
-- The clock slew limit (60 ps at TT) is missed by 31 ps on 54 register clock pins of the
-  completion ring's gated trees, whose leaves still span long thin wires (run signoff-4; 127 pins
-  and 99.5 ps before the 20 um leaf diameter, run signoff-2).
+- The clock slew limit (60 ps at TT) was missed by 31 ps on 54 register clock pins of the
+  completion ring's gated trees, whose leaves spanned long thin wires (run signoff-4). The flow now
+  splits those leaves by location (run cts-12: leaves reaching more than 20 um from their buffer
+  fell from 396 to 10 and the core_clk spread on placement parasitics from 100.2 to 90.8 ps), but
+  no sign-off run has measured the slew on a routed database with the split yet.
 - Clock nets that feed clock gates and the roots of the gated trees count as trunk under the
-  product rule, but the router treats them as leaf nets and routes them partly on M2 to M4 (2,952
-  shapes, 3.2 mm, run route-6). The flow has no per-net layer range for them yet.
-- The ECO needs two functional rounds, each with a full detailed-route pass of 15 to 25 minutes
-  and up to 22.6 GB, because the first round's repair judges new nets on placement estimates (its
-  slew repair left a scan-enable branch at 203 ps, -63.6 ps of setup, run route-5).
-- The DRC deck finds V7 cuts without their M7 enclosure (V7.M7.EN.1) near the south edge, in the
-  power grid's M7 to M8 stacks where the M7 straps end. The deck ran on 90 of 450 windows, so the
-  count is a sample.
+  product rule, and the router runs parts of them on M2 to M4. Cutting their guides below M5 back
+  to the pins' gcells (first attempt, run route-7) halved the stretches over 1.2 um, but the router
+  still steps sideways near the pins: 3,424 shapes and 2,192 um outside via stacks, against 2,952
+  and 2,610 um on route-6. 168 of those shapes are on split leaves left with only a dummy load.
+- The ECO routed incrementally until the router stopped on pins whose nets had kept their wires
+  and found no access point left (DRT-1231, route-7). It now reroutes every net from its guides in
+  each round, which costs about 40 minutes a round and moves timing: the first round left -129.8 ps
+  on the scan-enable tree, where hold repair had put BUFx2 cells at its root. The scan-enable and
+  reset distribution still has no tree of its own built before the clock tree.
+- The DRC deck found V7 cuts without their M7 enclosure (V7.M7.EN.1) near the south edge, in the
+  power grid's M7 to M8 stacks where the M7 straps end (run signoff-4, 90 of 450 windows). The grid
+  now keeps every V7 cut 43 nm inside its M8 strap, which no sign-off run has checked yet.
+- The timing model's clock-to-output of `wr_ready` at FF is 13.0 ps earlier than the block's, against
+  the read-back's tolerance of 10 ps, because its output buffer drives 10.5 fF of wire inside the
+  block (views of route-6).
 - One mutant survives, above the bars: `flush_request_q` read as 0 in the term `!flush_request_q`
   of `stopping_next` in the ACK queue. It would only act if the rx side saw the flush acknowledge in
   the cycle that the core restart ends, but the acknowledge rises at least two core cycles after the
