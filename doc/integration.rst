@@ -375,8 +375,8 @@ Open items
   stalled QP cannot fill the table by itself. That limit does not keep the ring free, because the
   ring releases in allocation order: a QP whose ACKs stop for longer than the round trip in the
   table above holds admission for every QP until its ACKs resume. The recovery is a core reset.
-  Hold ``core_rst_n`` low as long as at power-up (8 rx_clk cycles, both clocks running), wait the 128 cycles
-  in which the block clears its macros (``wr_ready`` rises then), and re-enable each QP with a
-  ``QP_CONTROL`` write whose first PSN lies above the QP's old next PSN. Descriptors, completions
-  and ACKs in flight at the reset are lost.
+  Hold ``core_rst_n`` low as long as at power-up (8 rx_clk cycles, both clocks running), wait the
+  128 cycles in which the block clears its macros (``wr_ready`` rises then), and re-enable each QP
+  with a ``QP_CONTROL`` write whose first PSN lies above the QP's old next PSN. Descriptors,
+  completions and ACKs in flight at the reset are lost.
 - The block is not signed off.
