@@ -120,3 +120,11 @@ tree, and the first of them drives 17.2 fF with 139.7 ps of slew::
     25   33.1   82.5   77.8 1393.4 ^ place12581/Y (BUFx5_ASAP7_75t_SL)
     61   74.1   96.3   61.5 1454.8 ^ place12572/Y (BUFx10_ASAP7_75t_SL)
                155.2   43.9 1498.7 ^ u_completion/g_entry[159].u_static_gate.u_icg/SE (ICGx4_ASAP7_75t_R)
+
+The second functional round repaired that on the round's own parasitics (212 nets touched) and
+routed everything again (42 minutes, one short left on ``u_banks/_03070_``)::
+
+    eco: worst setup 8.1 ps, worst hold 3.1 ps, 0 setup and 0 hold endpoints failing
+
+In the shift mode four endpoints then missed hold by up to 7.2 ps, so the shift round repaired them
+and routed everything once more.

@@ -23,8 +23,10 @@ with a fix for each class that signoff-4 left open (see `runs/route-7.rst`). It 
 detailed routing at commit c0bd7ca. Its ECO stopped in the router on pins without access points
 (DRT-1231), and after four changes to the ECO script it reroutes every net from its guides in each
 round (commit e3b8acc), going on in the same build folder by the content stamps. Its first ECO
-round left setup at -129.8 ps behind the scan-enable tree, and its second round and its sign-off run
-had not finished when this status was written. The open items are listed in `signoff/pending`.
+round left setup at -129.8 ps behind the scan-enable tree, and its second round met setup (+8.1 ps)
+and hold (+3.1 ps) in the functional mode on extracted parasitics. Its shift round and its sign-off
+run had not finished when this status was written, so release 1.0, which is to be built from its
+database, is not declared yet. The open items are listed in `signoff/pending`.
 
 Each figure names the run that made it (see `runs/runs.csv`). Bench, coverage and mutants come
 from signoff-4, and so does everything measured on the layout unless a row names another run.
