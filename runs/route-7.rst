@@ -128,3 +128,37 @@ routed everything again (42 minutes, one short left on ``u_banks/_03070_``)::
 
 In the shift mode four endpoints then missed hold by up to 7.2 ps, so the shift round repaired them
 and routed everything once more.
+
+After the shift round (42 minutes of routing)::
+
+    eco: worst setup 5008.4 ps, worst hold 3.7 ps, 0 setup and 0 hold endpoints failing
+
+The router left one short: ``u_banks/_03070_``, a net from a NAND gate at x = 122.3 um to an OA211
+gate at x = 142.6 um, both about 4.5 um from the south edge, runs 68 nm of M6 inside the south band.
+The ECO moves the loads of such a net only when a register-file output drives it, so this one stays.
+
+Own checks
+----------
+
+The project's own checks ran on the final database beside the sign-off run::
+
+    FAIL clock_skew core_clk SS: 19466 sinks, insertion 226.1 to 308.8 ps, mean 276.5 ps, skew 82.7 ps, limit 80 ps
+      earliest u_message_table/gen_fields[6].opcode_field_q[1]$_DFF_P_/CLK, latest u_completion/g_entry[20].msn_q[11]$_DFF_P_/CLK
+    PASS clock_skew rx_clk SS: 819 sinks, insertion 325.7 to 355.9 ps, mean 355.7 ps, skew 30.2 ps, limit 80 ps
+    PASS clock_skew core_clk FF: 19466 sinks, insertion 131.0 to 181.5 ps, mean 162.7 ps, skew 50.4 ps, limit 80 ps
+    PASS clock_skew rx_clk FF: 819 sinks, insertion 190.4 to 208.4 ps, mean 208.3 ps, skew 18.0 ps, limit 80 ps
+    PASS slvt_share: 11.7% of 118226 logic cells, limit 35%
+    PASS utilisation: 49.53% at the start against 50% +- 1, 55.8% final
+    FAIL rules trunk: 3435 violations
+    PASS rules reserved: 0 violations
+    FAIL rules band: 3 violations
+    PASS rules padding: 0 violations
+    PASS scan_shift: 16 chains, 1517 shift cycles at 10.0 ns
+    PASS reset_state: 20 control outputs known after reset
+
+The skew at SS went from 74.2 ps (route-6) to 82.7 ps. The earliest register is the same message
+table flop as on route-6, within 2.2 ps, and the latest is now a completion-ring flop behind a leaf
+buffer copy, 10.7 ps later than route-6's latest. A copy sits at the middle of its group, away
+from the original buffer whose input net feeds it, and the longer feed wire adds delay that the
+builder did not balance. The three band shapes are the
+router's short above.
