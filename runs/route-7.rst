@@ -162,3 +162,12 @@ buffer copy, 10.7 ps later than route-6's latest. A copy sits at the middle of i
 from the original buffer whose input net feeds it, and the longer feed wire adds delay that the
 builder did not balance. The three band shapes are the
 router's short above.
+
+While the sign-off run was going, ``make -o build/flow/6_final.odb views-readback`` in the build
+folder began to rebuild the final stage, and make deleted ``6_final.odb`` when it was stopped. The
+final stage's script, with its outputs sent to a scratch folder, wrote the database again from
+``5_eco.odb`` in 80 seconds. Its DEF and netlist are byte for byte those of the run, and its SDC
+differs only in the date line, so the database was moved into place. The file was missing for
+about two minutes of the sign-off run, and the sign-off results below say which checks that
+touched. A plain ``make views-readback`` rebuilds nothing, so ``-o`` on one target of the final
+stage's group is what set it off.

@@ -8,9 +8,9 @@ north on their own clock (rx_clk), free the window and feed congestion back to t
 Message completions leave north, in MSN order within each QP. The state of 1,024 QPs lives in twenty
 `fakeregfile_128x64` two-port macros. The block is built flat in ASAP7 at core_clk 800 MHz.
 
-![Routed design, run route-6](runs/route-6.png)
+![Routed design, run route-7](runs/route-7.png)
 
-The picture is the routed design of run route-6 without its power grid. The wiring covers the
+The picture is the routed design of run route-7 without its power grid. The wiring covers the
 logic between the north macro row (base and bitmap banks, with the ACK gap) and the south row of
 context banks, and leaves the east and west corners free.
 
@@ -43,15 +43,15 @@ from signoff-4, and so does everything measured on the layout unless a row names
 | Setup and hold at SS, TT and FF, both modes | 0 | met; -58.5 ps behind `scan_en` after one ECO round (run signoff-3) | run signoff-4 | met |
 | Port skew, clock slew | 62.5 ps, 60 ps | port skew met; clock slew 91.2 ps at TT on 54 register clock pins of the completion ring | run signoff-4 | open |
 | Slew, capacitance, port buffers | Liberty and SDC limits | met | run signoff-4 | met |
-| Clock skew per domain | at most 80 ps | core_clk 74.2 ps at SS and 47.8 ps at FF, rx_clk 30.2 and 18.0 ps | own skew check on route-6 | met |
+| Clock skew per domain | at most 80 ps | core_clk 82.7 ps at SS and 50.4 ps at FF, rx_clk 30.2 and 18.0 ps (74.2 ps at SS on route-6) | own skew check on route-7 | open |
 | Routing | no violation | none; the short of route-5 is gone | run signoff-4 | met |
 | DRC | no class beyond a stock block's | 4 markers of V7.M7.EN.1 (V7 enclosure) near the south edge, in 90 of 450 windows | run signoff-4 | open |
 | LVS, parasitics, corners, power, static IR drop | pass | pass; 151.5 mW on the bench workload at TT (all figures in `runs/signoff.csv`) | run signoff-4 | met |
-| Rule compliance | full | 2,952 clock-trunk shapes below M5; south band, reserved tracks and padding clean | own rule-compliance report on route-6 | open |
-| Scan shift, four-state reset | pass | all 16 chains shift; 20 of 20 outputs known after reset | own checks on route-6 | met |
+| Rule compliance | full | 3,435 clock-trunk shapes below M5 (2,952 on route-6); 3 M6 shapes of a router short in the south band; reserved tracks and padding clean | own rule-compliance report on route-7 | open |
+| Scan shift, four-state reset | pass | all 16 chains shift; 20 of 20 outputs known after reset | own checks on route-7 | met |
 | Cells | about 50,000 (sign-off bar 150,000) | 104,051 after synthesis | run signoff-4 | estimate corrected, see below |
-| Outline | 2:1 at 50% starting utilisation | die 298.08 x 149.04 um, 49.53% at the start, 54.4% final | own utilisation check on route-6 | met, frozen |
-| SLVT share | at most 35% | 12.0% | own check on route-6 | met |
+| Outline | 2:1 at 50% starting utilisation | die 298.08 x 149.04 um, 49.53% at the start, 55.8% final | own utilisation check on route-7 | met, frozen |
+| SLVT share | at most 35% | 11.7% | own check on route-7 | met |
 | Sign-off | SIGNOFF PASS | not reached | run signoff-4 | open |
 
 The cell count is about twice the planned 50,000 at every path count. The completion ring alone is
