@@ -321,7 +321,7 @@ The models come from OpenSTA's ``write_timing_model`` and share its simplificati
 single values found with an ideal slew at the input, clock-to-output tables treat the wire inside
 the block as a lumped load on its output buffer, and each output has one clock-to-output arc,
 taken from the latest path. The read-back compares the models with the block at the eight ports,
-with the top's slew at each input and its load at each output (route-6, differences model less
+with the top's slew at each input and its load at each output (route-7, differences model less
 block, largest over rise and fall).
 
 .. list-table::
@@ -344,28 +344,28 @@ block, largest over rise and fall).
      - +2.8 ps
      - ``cpl_ready``
    * - Clock-to-output, latest
-     - -9.5 ps
+     - -9.7 ps
      - ``wr_ready``
-     - -13.0 ps
+     - -13.3 ps
      - ``wr_ready``
    * - Clock-to-output, earliest
-     - +29.1 ps
+     - +29.5 ps
      - ``ack_ready``
-     - +14.6 ps
+     - +14.9 ps
      - ``ack_ready``
 
-The tolerance is 10 ps. It covers the slew effect on the checks (about 6 ps at SS for the 17 to
-23 ps that a BUFx4 gives) and the lumped-wire effect on an output whose buffer sits next to its
-pin (2 ps or less), while a model from the wrong corner or without parasitics is off by tens of
+The tolerance is 10 ps. It covers the slew effect on the checks (about 6 ps at SS for the 17 to 23
+ps that a BUFx4 gives) and the lumped-wire effect on an output whose buffer sits next to its pin (2
+ps or less), while a model from the wrong corner or without parasitics is off by tens of
 picoseconds. ``wr_ready`` misses it at FF, because its output buffer drives 10.5 fF of wire inside
-the block, so the model's clock-to-output is 13.0 ps early at FF and 9.5 ps early at SS with a
-10 fF load. The earliest clock-to-output is not judged, because the model has no such arc. The
-block's earliest output change comes up to 29 ps (SS) and 15 ps (FF) before the model's, so the
-top must add that much hold margin at flops that capture block outputs, or time those paths with
-the block's netlist and SPEF.
+the block, so the model's clock-to-output is 13.3 ps early at FF and 9.7 ps early at SS with a 10 fF
+load (route-7; 13.0 and 9.5 ps on route-6). The earliest clock-to-output is not judged, because the
+model has no such arc. The block's earliest output change comes up to 29 ps (SS) and 15 ps (FF)
+before the model's, so the top must add that much hold margin at flops that capture block outputs,
+or time those paths with the block's netlist and SPEF.
 
 The test top clocks its flops at the clock port, without the block's insertion delay, so its
-hold slack at the block inputs is negative (-174 ps at SS, -127 ps at FF). At the chip, the flops
+hold slack at the block inputs is negative (-204 ps at SS, -142 ps at FF on route-7). At the chip, the flops
 that drive block inputs must be clocked late enough to cover the model's ``min_clock_tree_path``
 of the clock concerned.
 
@@ -382,19 +382,19 @@ Power
 
 The supply pins are ``VDD`` and ``VSS`` on M9, as 1.6 um straps that repeat every 21.6 um per net
 pair across the whole block. The block's own static drop is held within 2.5% per rail (17.5 mV at the
-typical 0.7 V), measured from its M9 pins with each macro counted at 1.5 mW. The estimate is about
-1.4% at a macro for 80 mW in all. The drop of the top-level grid down to those pins adds to the
+typical 0.7 V), measured from its M9 pins with each macro counted at 1.5 mW. The sign-off run on route-7's
+database (signoff-5) measured 152.0 mW on the bench workload at the typical corner and, at that
+power, a worst static drop of 8.0 mV (1.14%) on VDD and 11.1 mV (1.58%) on VSS. The drop of the top-level grid down to those pins adds to the
 block's, so the NIC grid must keep its own share within what the chip's total allows beyond the
 block's 2.5%.
 
 Open items
 ----------
 
-- The views of run route-6 come from a routed database that meets setup and hold at every corner
-  in both modes but misses the clock slew limit on 54 register clock pins and the clock-trunk layer
-  rule (run signoff-4). The block's power on the bench workload is 151.5 mW at the typical
-  corner, above the 80 mW that the drop estimate above assumed; the static drop check passed at
-  that power.
+- The views of run route-7 come from a routed database that meets setup and hold at every corner
+  in both modes (signoff-5) but misses the clock slew limit on one register clock pin, keeps one
+  router short in the south band, and misses the clock-trunk layer rule and the core_clk skew at SS
+  (own checks).
 - One QP that stops receiving ACKs can fill the completion ring or the message table and block every
   QP, including the ``QP_CONTROL`` write that would flush it (design review R18, open in this
   release). The queue-fetch block must keep each QP's messages not yet completed (accepted on

@@ -900,3 +900,14 @@ floorplan settings hold it as 67 steps of eight rows.
    * - Power and IR drop
      - workload run on the final netlist, then the drop analysis
      - from the sign-off run, see the run table
+
+Release 1.0
+-----------
+
+Release 1.0 is the routed database of run route-7 with its hand-off views and the integration
+notes. Its flow stages through detailed routing come from commit c0bd7ca and its ECO from commit
+e3b8acc, both on the RTL frozen at 045c2ff. It is **not signed off**: the sign-off run on its GDS
+(signoff-5) leaves the clock slew of one register clock pin and one router short open, the
+project's own checks miss the core_clk skew at SS and the clock-trunk layer rule, and the release
+bars (``make release``) have not been run on it. Design review R18 stays open. The README lists
+every target against its figure.

@@ -171,3 +171,53 @@ differs only in the date line, so the database was moved into place. The file wa
 about two minutes of the sign-off run, and the sign-off results below say which checks that
 touched. A plain ``make views-readback`` rebuilds nothing, so ``-o`` on one target of the final
 stage's group is what set it off.
+
+Sign-off run signoff-5
+----------------------
+
+The whole ``signoff run`` (8 jobs, ``--record``) ran on route-7's GDS beside the own checks, in 52
+minutes::
+
+    PASS  lock, design, bench (16 of 16), coverage, mutants, gatesim (24 of 24), size, equiv, rtl,
+          structure, crossings, placement, macros, grid, lvs, power, ir, corners, parasitics,
+          slack (36 of 36), electrical, sdc, constrained, exceptions
+    FAIL  drc      rule/V7.M7.EN.1 now clean; fails only on its pending row, which nothing fills
+    OPEN  clocks   slew/func/TT and slew/shift/TT: 79.654 ps (at most 60) at
+                   u_ack_fifo/out_data_q[41]$_DFFE_PP_/CLK, 1 of 20245 pins over; port skew met
+    FAIL  routing  rules/Short/M6: 1, u_banks/_03070_ at 142.592 0.720 um, against the south band's
+                   blockage
+    SIGNOFF FAIL wakarusa_txs (not signed off): 25 passed; failed: routing, drc; open: clocks
+
+    figures: synth_cells=104051 placed_cells=118226 cell_area_um2=18120 utilisation_pct=56.2
+             wire_length_um=810187 power_mw=151.96 ir_drop_mv=11.09 setup_slack_ns=0.005971
+             hold_slack_ns=0.003664 clock_skew_ns=0.0824 port_skew_ns=0.0473
+
+Against signoff-4, setup and hold still pass at every corner and mode, the V7 enclosure markers are
+gone, and the clock slew misses on one pin instead of 54. That pin is a leaf of the register tree,
+which the split leaves as built. The same deck, run with ``--seed 2`` and ``--seed 3`` on 90 other
+windows each (``build/signoff/drc_seed2`` and ``drc_seed3``), passed as well.
+
+The placement check, the first to read the final database, ran before that database went missing,
+and no check failed for want of it. ``runs/signoff.csv`` is the file that this run recorded.
+
+Not run on this database: ``make release`` (the release bars), ``make own-checks-fault`` and
+``make views-fault`` (their scripts did not change). ``make views`` and ``make views-readback`` ran
+on it; the read-back passed every session and failed only on ``wr_ready``'s clock-to-output at FF
+(12.7 and 13.3 ps against 10 ps).
+
+==================================================== ============= =============
+Figure                                               signoff-4     signoff-5
+==================================================== ============= =============
+Setup, worst of all modes and corners                +10.8 ps      +6.0 ps
+Hold, worst of all modes and corners                 +3.6 ps       +3.7 ps
+Register clock pins over the slew limit at TT        54, 91.2 ps   1, 79.7 ps
+V7.M7.EN.1 markers                                   4 in 90       0 in three
+                                                     windows       draws of 90
+Router violations                                    0             1
+Clock skew, core_clk at SS (own check)               74.2 ps       82.7 ps
+Trunk shapes below M5 (own report)                   2,952         3,435
+Cells placed, cell area                              116,180,      118,226,
+                                                     17,500 um2    18,120 um2
+Power at TT on the bench workload                    151.5 mW      152.0 mW
+Static drop, worst rail                              10.7 mV       11.1 mV
+==================================================== ============= =============

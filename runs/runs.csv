@@ -34,4 +34,5 @@ cts-10,045c2ff with the leaf split behind clock gates only (trial on route-5's p
 cts-11,045c2ff with the leaf split behind clock gates and dummy loads on the first buffer (trial on route-5's placement),cts,0.004,not kept,-0.005,not run,not run,18051,56,route-7.rst
 cts-12,045c2ff with the flow of c0bd7ca (run of record),cts,0.003,not kept,-0.005,not run,not run,18152,56,route-7.rst
 grt-6,045c2ff with the flow of c0bd7ca (run of record),grt,-0.020,-1.153,0.005,0,not run,18243,56,route-7.rst
-route-7,045c2ff with the flow of c0bd7ca (run of record),route (before the ECO),-0.020,not measured,-0.014,0,2 router violations (M6 shorts with the south-band blockage),18243,56,route-7.rst
+route-7,045c2ff with the flow of c0bd7ca and the ECO of e3b8acc (run of record),gds (two functional ECO rounds and a shift round),0.006,0.000,0.004,0,1 router violation (M6 short in the south band),18120,56.2,route-7.rst
+signoff-5,045c2ff with the flow of c0bd7ca and the ECO of e3b8acc (run of record),gds (two functional ECO rounds and a shift round),0.006,0.000,0.004,0,1 router violation; 0 deck markers in three draws of 90 windows,18120,56.2,route-7.rst

@@ -16,20 +16,20 @@ context banks, and leaves the east and west corners free.
 
 ## Status
 
-The design is **not signed off**. The last whole `signoff run` is signoff-4 on route-6, and the
-table below gives its figures. Route-6 continued route-5's database, so a run of record from a clean
-checkout followed: route-7, `make -k -j2 signoff SIGNOFF_FLAGS=--record` in an empty build folder,
-with a fix for each class that signoff-4 left open (see `runs/route-7.rst`). It built synthesis to
+The design is **not signed off**. Release 1.0 is the routed database of run route-7, its hand-off
+views and the integration notes. Route-7 is the run of record: `make -k -j2 signoff
+SIGNOFF_FLAGS=--record` in a clean checkout and an empty build folder. It built synthesis to
 detailed routing at commit c0bd7ca. Its ECO stopped in the router on pins without access points
-(DRT-1231), and after four changes to the ECO script it reroutes every net from its guides in each
-round (commit e3b8acc), going on in the same build folder by the content stamps. Its first ECO
-round left setup at -129.8 ps behind the scan-enable tree, and its second round met setup (+8.1 ps)
-and hold (+3.1 ps) in the functional mode on extracted parasitics. Its shift round and its sign-off
-run had not finished when this status was written, so release 1.0, which is to be built from its
-database, is not declared yet. The open items are listed in `signoff/pending`.
+(DRT-1231), and the ECO script changed four times, the build folder going on from the ECO by its
+content stamps, so its figures come from commit e3b8acc. The sign-off run on its GDS, signoff-5,
+ended in SIGNOFF FAIL with 25 checks passing: one router short in the south band, the clock slew of
+one register-tree clock pin (79.7 ps, limit 60), and a pending row that the fixed V7 enclosure left
+empty. The own checks miss the core_clk skew at SS (82.7 ps, limit 80) and the clock-trunk layer
+rule. The release bars (`make release`) have not been run on release 1.0. Every open item is in
+`signoff/pending` and under Known weaknesses, and the run is recorded in `runs/route-7.rst`.
 
-Each figure names the run that made it (see `runs/runs.csv`). Bench, coverage and mutants come
-from signoff-4, and so does everything measured on the layout unless a row names another run.
+Each figure names the run that made it (see `runs/runs.csv`). The sign-off figures come from
+signoff-5 and the layout figures from route-7 unless a row names another run.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -38,21 +38,21 @@ from signoff-4, and so does everything measured on the layout unless a row names
 | Work request to descriptor | at most 9 cycles | 8 | bench `+test=pipeline`, run ci-2 | met |
 | ACK transfer to the next descriptor of a waiting QP | at most 17 cycles at the ports | 16 | bench `+test=window`, run ci-2 | met |
 | ACK out of the synchroniser to a window base visible to spraying | at most 6 core cycles | 5 (280 and 855 ACKs without a bank wait) | `make check-ack-base` on c9e1e58 | met |
-| Bench, coverage, mutants | every run, 90% lines and branches, 85% and 70% of mutants | 16 of 16 runs, coverage passed, 29 of 30 and 18 of 20 mutants caught; 30 of 30 and 19 of 20 with the new tests | run signoff-4; `signoff run --only mutants` on d4d0e44 | met |
-| Gate-level bench, equivalence, RTL match, structure, crossings | pass | pass on the final netlist | run signoff-4 | met |
-| Setup and hold at SS, TT and FF, both modes | 0 | met; -58.5 ps behind `scan_en` after one ECO round (run signoff-3) | run signoff-4 | met |
-| Port skew, clock slew | 62.5 ps, 60 ps | port skew met; clock slew 91.2 ps at TT on 54 register clock pins of the completion ring | run signoff-4 | open |
-| Slew, capacitance, port buffers | Liberty and SDC limits | met | run signoff-4 | met |
+| Bench, coverage, mutants | every run, 90% lines and branches, 85% and 70% of mutants | 16 of 16 runs, 100% lines and branches, 30 of 30 and 19 of 20 mutants caught | run signoff-5 | met |
+| Gate-level bench, equivalence, RTL match, structure, crossings | pass | pass on the final netlist | run signoff-5 | met |
+| Setup and hold at SS, TT and FF, both modes | 0 | setup +6.0 ps, hold +3.7 ps | run signoff-5 | met |
+| Port skew, clock slew | 62.5 ps, 60 ps | port skew 47.3 ps; clock slew 79.7 ps at TT on one register-tree pin (54 pins and 91.2 ps on the gated trees in signoff-4) | run signoff-5 | open |
+| Slew, capacitance, port buffers | Liberty and SDC limits | met | run signoff-5 | met |
 | Clock skew per domain | at most 80 ps | core_clk 82.7 ps at SS and 50.4 ps at FF, rx_clk 30.2 and 18.0 ps (74.2 ps at SS on route-6) | own skew check on route-7 | open |
-| Routing | no violation | none; the short of route-5 is gone | run signoff-4 | met |
-| DRC | no class beyond a stock block's | 4 markers of V7.M7.EN.1 (V7 enclosure) near the south edge, in 90 of 450 windows | run signoff-4 | open |
-| LVS, parasitics, corners, power, static IR drop | pass | pass; 151.5 mW on the bench workload at TT (all figures in `runs/signoff.csv`) | run signoff-4 | met |
+| Routing | no violation | one M6 short with the south band's blockage on `u_banks/_03070_` | run signoff-5 | open |
+| DRC | no class beyond a stock block's | no marker in three draws of 90 of 450 windows (4 of V7.M7.EN.1 in signoff-4) | run signoff-5 and `--seed 2`, `--seed 3` | met |
+| LVS, parasitics, corners, power, static IR drop | pass, drop within 2.5% per rail | pass; 152.0 mW on the bench workload at TT, drop 1.14% on VDD and 1.58% on VSS (all figures in `runs/signoff.csv`) | run signoff-5 | met |
 | Rule compliance | full | 3,435 clock-trunk shapes below M5 (2,952 on route-6); 3 M6 shapes of a router short in the south band; reserved tracks and padding clean | own rule-compliance report on route-7 | open |
 | Scan shift, four-state reset | pass | all 16 chains shift; 20 of 20 outputs known after reset | own checks on route-7 | met |
-| Cells | about 50,000 (sign-off bar 150,000) | 104,051 after synthesis | run signoff-4 | estimate corrected, see below |
+| Cells | about 50,000 (sign-off bar 150,000) | 104,051 after synthesis, 118,226 placed | run signoff-5 | estimate corrected, see below |
 | Outline | 2:1 at 50% starting utilisation | die 298.08 x 149.04 um, 49.53% at the start, 55.8% final | own utilisation check on route-7 | met, frozen |
 | SLVT share | at most 35% | 11.7% | own check on route-7 | met |
-| Sign-off | SIGNOFF PASS | not reached | run signoff-4 | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passing | run signoff-5 | open |
 
 The cell count is about twice the planned 50,000 at every path count. The completion ring alone is
 47,561 cells and the message table 22,980, against 16,000 and 6,000 in the size estimate. The size
@@ -68,11 +68,10 @@ review finding or a failing test.
 
 ## Known weaknesses
 
-- The clock slew limit (60 ps at TT) was missed by 31 ps on 54 register clock pins of the
-  completion ring's gated trees, whose leaves spanned long thin wires (run signoff-4). The flow now
-  splits those leaves by location (run cts-12: leaves reaching more than 20 um from their buffer
-  fell from 396 to 10 and the core_clk spread on placement parasitics from 100.2 to 90.8 ps), but
-  no sign-off run has measured the slew on a routed database with the split yet.
+- The clock slew limit (60 ps at TT) is missed by 19.7 ps on one pin of the register tree,
+  `u_ack_fifo/out_data_q[41]` (run signoff-5). The split of the gated leaves cleared the 54 pins
+  and 91.2 ps of signoff-4, but its leaf buffer copies are fed over longer wires, and the core_clk
+  skew at SS rose from 74.2 to 82.7 ps, over the 80 ps target (own check on route-7).
 - Clock nets that feed clock gates and the roots of the gated trees count as trunk under the
   product rule, and the router runs parts of them on M2 to M4. Cutting their guides below M5 back
   to the pins' gcells (first attempt, run route-7) halved the stretches over 1.2 um, but the router
@@ -83,12 +82,14 @@ review finding or a failing test.
   each round, which costs about 40 minutes a round and moves timing: the first round left -129.8 ps
   on the scan-enable tree, where hold repair had put BUFx2 cells at its root. The scan-enable and
   reset distribution still has no tree of its own built before the clock tree.
-- The DRC deck found V7 cuts without their M7 enclosure (V7.M7.EN.1) near the south edge, in the
-  power grid's M7 to M8 stacks where the M7 straps end (run signoff-4, 90 of 450 windows). The grid
-  now keeps every V7 cut 43 nm inside its M8 strap, which no sign-off run has checked yet.
-- The timing model's clock-to-output of `wr_ready` at FF is 13.0 ps earlier than the block's, against
+- One net, `u_banks/_03070_`, between two gates 4.5 um from the south edge, is routed across the
+  south band on M6 (run signoff-5). The ECO moves the loads of such a net only when a register-file
+  output drives it.
+- The timing model's clock-to-output of `wr_ready` at FF is 13.3 ps earlier than the block's, against
   the read-back's tolerance of 10 ps, because its output buffer drives 10.5 fF of wire inside the
-  block (views of route-6).
+  block (views of route-7).
+- The release bars (`make release`) have not been run on release 1.0, for want of time in the
+  session that built it.
 - One mutant survives, above the bars: `flush_request_q` read as 0 in the term `!flush_request_q`
   of `stopping_next` in the ACK queue. It would only act if the rx side saw the flush acknowledge in
   the cycle that the core restart ends, but the acknowledge rises at least two core cycles after the
@@ -139,8 +140,10 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make place-report`
 `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`, `make views` (the
 hand-off views, with `make views-fault` for their fault cases), `make views-readback` (every view
 read by its consumer, with `make views-readback-fault`), `make own-checks` (with
-`make own-checks-fault`), `make model`, and `make signoff`, which rebuilds everything to
-GDS and runs the whole `signoff run` with the own checks. It takes hours and runs outside CI.
+`make own-checks-fault`), `make model`, `make release` (the release bars on the final
+database), and `make -k -j2 signoff`, which rebuilds everything to GDS and runs the whole `signoff
+run` beside the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for a run of
+record). It takes hours and runs outside CI.
 
 ## Rebuilds
 
