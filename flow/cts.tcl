@@ -105,8 +105,19 @@ proc compare_location {axis a b} {
     set pb [lindex [[$b getInst] getLocation] $axis]
     return [expr {$pa < $pb ? -1 : ($pa > $pb ? 1 : 0)}]
 }
+proc group_middle {group} {
+    set sx 0
+    set sy 0
+    foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+    }
+    return [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+}
 set split_leaves 0
 set leaf_copies 0
+set folded_dummies 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -145,6 +156,40 @@ foreach net [$block getNets] {
         continue
     }
     set groups [location_groups $sinks $leaf_span]
+    # A group of dummy loads alone would leave a leaf that clocks nothing, so it joins the
+    # group of flops whose middle is nearest.
+    set flop_groups {}
+    set dummy_groups {}
+    foreach group $groups {
+        set flops 0
+        foreach iterm $group {
+            if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+                incr flops
+            }
+        }
+        lappend [expr {$flops ? "flop_groups" : "dummy_groups"}] $group
+    }
+    if {![llength $flop_groups]} {
+        continue
+    }
+    foreach group $dummy_groups {
+        lassign [group_middle $group] dx dy
+        set best -1
+        set nearest 0
+        set index 0
+        foreach flop_group $flop_groups {
+            lassign [group_middle $flop_group] fx fy
+            set distance [expr {abs($fx - $dx) + abs($fy - $dy)}]
+            if {$best < 0 || $distance < $best} {
+                set best $distance
+                set nearest $index
+            }
+            incr index
+        }
+        lset flop_groups $nearest [concat [lindex $flop_groups $nearest] $group]
+        incr folded_dummies
+    }
+    set groups $flop_groups
     set buffer [$driver getInst]
     set feed [[$buffer findITerm A] getNet]
     lassign [$buffer getLocation] bx by
@@ -196,7 +241,56 @@ foreach net [$block getNets] {
         incr index
     }
 }
-puts "cts: $split_leaves leaves split by location, $leaf_copies leaf buffer copies"
+puts "cts: $split_leaves leaves split by location, $leaf_copies leaf buffer copies,\
+    $folded_dummies groups of dummy loads alone joined to the nearest flops"
+
+# Flops on a branch net
+# The builder can hang a flop on a net that also feeds the buffers of the level below, where it
+# sees the long branch wire: one such flop had 79.7 ps of clock slew at TT against 60 (signoff-5).
+# Those flops get a leaf buffer of their own at their middle, fed from the branch, so that they
+# sit at the leaf level like every other flop of the tree.
+set leaf_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set branch_leaves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set flops {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[regexp {^(SDF|DFF)} $master]} {
+                lappend flops $iterm
+            } elseif {[regexp {^(BUF|ICG)} $master]} {
+                incr buffers
+            }
+        }
+    }
+    if {$driver eq "" || !$buffers || ![llength $flops]
+            || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    incr branch_leaves
+    set name [string map {/ _ . _ \\ {} [ _ ] _} [$net getName]]
+    set buffer [odb::dbInst_create $block $leaf_master clkbuf_branch_$name]
+    set out [odb::dbNet_create $block clknet_branch_$name]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    foreach iterm $flops {
+        $iterm disconnect
+        $iterm connect $out
+    }
+    lassign [group_middle $flops] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "cts: [llength $flops] flops on branch [$net getName] moved to leaf buffer [$buffer getName]"
+}
+puts "cts: $branch_leaves branch nets with flops given a leaf buffer"
 
 # Leaf nets of each root net, found from the flops' clock pins back to the root without a gate
 set leaves {}

@@ -56,5 +56,40 @@ if {$reserved_blockages == 0 && $track_grid ne "NULL"} {
     }
     set band_top [expr {[$die yMin] + round($south_band_height * $dbu)}]
     odb::dbObstruction_create $block $band_layer [$die xMin] [$die yMin] [$die xMax] $band_top
-    puts "rules: $reserved_blockages reserved $reserved_track_layer tracks, $south_band_layer blocked up to $south_band_height um"
+
+    # Block wiring reaches the layer above the band only through a via pad on the band's layer,
+    # so that layer is blocked over the band as well, between the grid's straps, which join the
+    # layers above. Left open, it drew the router into a short: a net went up through a pad on M6
+    # at 0.72 um and ran north on M7 (u_banks/_03070_, route-7).
+    set above [$tech findRoutingLayer [expr {[$band_layer getRoutingLevel] + 1}]]
+    set spacing [$above getSpacing]
+    set straps {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia] && [$sbox getTechLayer] eq $above && [$sbox yMin] < $band_top} {
+                    lappend straps [list [expr {[$sbox xMin] - $spacing}] [expr {[$sbox xMax] + $spacing}]]
+                }
+            }
+        }
+    }
+    set x [$die xMin]
+    set band_pieces 0
+    foreach strap [lsort -integer -index 0 $straps] {
+        lassign $strap x0 x1
+        if {$x0 > $x} {
+            odb::dbObstruction_create $block $above $x [$die yMin] $x0 $band_top
+            incr band_pieces
+        }
+        set x [expr {max($x, $x1)}]
+    }
+    if {$x < [$die xMax]} {
+        odb::dbObstruction_create $block $above $x [$die yMin] [$die xMax] $band_top
+        incr band_pieces
+    }
+    puts "rules: $reserved_blockages reserved $reserved_track_layer tracks, $south_band_layer blocked up to\
+        $south_band_height um, [$above getName] over the band in $band_pieces pieces between [llength $straps] straps"
 }

@@ -24,6 +24,11 @@ foreach obstruction [$block getObstructions] {
     if {[$layer getName] ni [list $reserved_track_layer $south_band_layer]} {
         continue
     }
+    # Over the south band the reserved track layer is blocked for the block's own router only,
+    # between the grid's straps; the chip's tracks are those that cross the whole block.
+    if {[$layer getName] eq $reserved_track_layer && ([$box yMin] > [$die yMin] || [$box yMax] < [$die yMax])} {
+        continue
+    }
     set grow [$layer getSpacing]
     dict lappend open [$layer getName] [list \
         [expr {max([$box xMin] - $grow, [$die xMin])}] [expr {max([$box yMin] - $grow, [$die yMin])}] \

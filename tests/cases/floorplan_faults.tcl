@@ -64,7 +64,9 @@ dict for {y row} $rows {
 
 # One reserved M7 track left open
 foreach obstruction [$block getObstructions] {
-    if {[[[$obstruction getBBox] getTechLayer] getName] eq $reserved_track_layer} {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $reserved_track_layer
+            && [$box yMin] <= [[$block getDieArea] yMin] && [$box yMax] >= [[$block getDieArea] yMax]} {
         odb::dbObstruction_destroy $obstruction
         break
     }
