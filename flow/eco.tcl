@@ -3,6 +3,7 @@ source flow/settings.tcl
 source flow/kit.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
+source flow/settings/eco.tcl
 source flow/corners.tcl
 set_thread_count $thread_count
 
@@ -19,6 +20,7 @@ source $rc_tcl
 set_dont_use $dont_use
 source flow/rules.tcl
 source flow/trunk_guides.tcl
+source flow/skew_trim.tcl
 
 set block [ord::get_db_block]
 set rcx_rules $platform_dir/rcx_patterns.rules
@@ -103,10 +105,21 @@ if {[file exists $report]} {
 }
 
 # The first functional round always repairs with its margins, later rounds only what fails.
+# Nets that a round adds or changes have no extracted wires, and are timed on their pin loads
+# until the next round. Placement estimates for them stopped the incremental global route in
+# setup repair (GRT-0703), so each round is timed again on its own extraction.
 read_spef $flow_dir/$input.spef
-if {[violations] || ($mode eq "func" && $input eq "5_route")} {
+set first_round [expr {$mode eq "func" && $input eq "5_route"}]
+if {[violations] || $first_round} {
     set before [snapshot]
 
+    # The skew trim comes ahead of the incremental global route, which then routes its buffers'
+    # nets with the rest.
+    if {$first_round} {
+        foreach port $clock_ports {
+            trim_clock_skew $port $skew_trim_window $clock_delay_buffer $skew_trim_steps
+        }
+    }
     global_route -start_incremental
     if {$mode eq "func"} {
         repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
