@@ -152,7 +152,8 @@ $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(call S
 final: $(FLOW_DIR)/6_final.odb
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.sdc &: \
-    $(FLOW_DIR)/5_eco.odb $(call STAMP,final,flow/final.tcl $(CORNERS) $(SETTINGS)/route.tcl $(FLOW_COMMON))
+    $(FLOW_DIR)/5_eco.odb $(call STAMP,final,flow/final.tcl flow/open_nets.tcl flow/trunk_guides.tcl flow/rules.tcl \
+    $(CORNERS) $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl $(SETTINGS)/rules.tcl $(FLOW_COMMON))
 	$(OPENROAD) -log $(FLOW_LOGS)/final.log flow/final.tcl
 
 # GDS from the DEF with the kit's layer map
