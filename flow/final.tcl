@@ -16,8 +16,11 @@ set block [ord::get_db_block]
 
 # Nets left without a wire
 # Route-8's ECO gave three nets of its skew trim no guide, and the detailed router skipped them
-# without a word. A global route of the nets without wires gives them guides, the router routes
-# them on the routed design, and the stage stops if one is still open.
+# without a word. Routed on the routed design, those three stopped the router on a pin of an
+# untouched net without an access point (DRT-1231, u_completion/g_entry[218].qp_q[5]/SE), as in
+# route-7's ECO. So the global router, which leaves routed nets as they are, gives the open nets
+# guides, then every signal wire goes and the whole design is routed again on its guides, the
+# ECO's for every other net. The stage stops if a net is still open.
 set open [unrouted_nets $block]
 if {[llength $open]} {
     puts "final: [llength $open] nets without a wire: [lrange $open 0 4]"
@@ -26,6 +29,14 @@ if {[llength $open]} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     global_route -congestion_iterations $congestion_iterations
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "final: all $destroyed routed nets routed again"
     if {[trunk_guides $block [trunk_nets $block $clock_ports] [lindex $clock_trunk_layers 0]]} {
         error "trunk guides left below [lindex $clock_trunk_layers 0] outside pin gcells"
     }
