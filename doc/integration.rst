@@ -92,7 +92,8 @@ phase, and ``scan_en`` is high. Chains 0 to 13 hold core_clk flops and chains 14
 rx_clk flops.
 
 The insertion delay and skew at the registers and register-file clock pins of each domain, from the
-project's skew check on the routed database of run route-7 (extracted wires, no derate):
+project's skew check on the routed database of run route-7 (extracted wires read through SPEF, no
+derate; the figures first published here were the timing of pin loads alone):
 
 .. list-table::
    :header-rows: 1
@@ -102,21 +103,21 @@ project's skew check on the routed database of run route-7 (extracted wires, no 
      - Mean
      - Skew
    * - core_clk, SS
-     - 226.1 to 308.8 ps
-     - 276.5 ps
-     - 82.7 ps (the target is 80 ps, see open items)
+     - 337.1 to 424.8 ps
+     - 372.7 ps
+     - 87.7 ps (the target is 80 ps, see open items)
    * - core_clk, FF
-     - 131.0 to 181.5 ps
-     - 162.7 ps
-     - 50.4 ps
+     - 201.6 to 270.3 ps
+     - 225.8 ps
+     - 68.7 ps
    * - rx_clk, SS
-     - 325.7 to 355.9 ps
-     - 355.7 ps
-     - 30.2 ps
+     - 369.5 to 414.6 ps
+     - 402.6 ps
+     - 45.1 ps
    * - rx_clk, FF
-     - 190.4 to 208.4 ps
-     - 208.3 ps
-     - 18.0 ps
+     - 220.6 to 250.1 ps
+     - 239.2 ps
+     - 29.4 ps
 
 Both resets are synchronous and active low, and need their clock running.
 
@@ -406,6 +407,7 @@ Open items
   128 cycles in which the block clears its macros (``wr_ready`` rises then), and re-enable each QP
   with a ``QP_CONTROL`` write whose first PSN lies above the QP's old next PSN. Descriptors,
   completions and ACKs in flight at the reset are lost.
-- The core_clk skew at SS is 82.7 ps on route-7, over the 80 ps target, because the copies of the
-  gated leaf buffers that fix the clock slew are fed over longer wires.
+- The core_clk skew at SS is 87.7 ps on route-7, over the 80 ps target: the tree builder balances
+  the gated trees only coarsely. The flow now trims it in the ECO (71.5 ps on route-8's first final
+  database), which is not the release database.
 - The block is not signed off.

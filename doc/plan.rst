@@ -499,7 +499,16 @@ those pins broke the clock slew limit (91.2 ps at TT, run signoff-4). After the 
 leaf behind a gate whose flops span more than 20 um (half perimeter) is split by location, and a copy
 of its buffer, fed from the same net, drives each further group from the group's centre. The leaf
 keeps its level, so the insertion delay and the skew stay where the builder put them. The register
-tree is left as built.
+tree is left as built, except that a flop which the builder hung on a branch net, beside the
+buffers of the next level, gets a leaf buffer of its own (one such flop had 79.7 ps of clock slew,
+run signoff-5).
+
+The builder balances the gated trees only coarsely: timed on route-7's extracted wires, the core_clk
+skew was 87.7 ps at SS. The first functional round of the ECO therefore trims it on the routed
+wires. Each gated tree whose earliest register is clocked more than 72 ps (derated, about 68.6 ps
+without derate) before the latest register of its clock gets a BUFx4 delay buffer at its clock
+gate's clock pin, as long as its own latest register stays clear of the latest, in up to three
+steps, each timed again. On route-8 it placed 112 buffers and the skew at SS came to 71.5 ps.
 
 ``core_clk`` enters at the middle of the south edge. Its trunk rises on M5 through the south band,
 where M6 is reserved, and runs on M5 and M6 to a spine along the middle band with one tap per
@@ -634,14 +643,20 @@ the kit's decks are unchanged.
   side. An SDFHx1 then takes 1.458 um of row instead of 1.35.
 - Every third M7 track (pitch 64 nm, so every 192 nm) and all of M6 in the 6 um band along the south
   edge carry chip-level nets. They are blocked for routing, and no block pin or supply shape goes
-  there.
+  there. Block wiring could reach M7 over the band only through a pad on M6, so M7 is blocked over
+  the band as well, between the grid's M7 straps; left open, it drew the router into an M6 short in
+  the band (run route-7). That blockage is the block's own and stays out of the abstract.
 
 The global router gives its clock layers only to nets on which it finds no register clock pin, and
 even on those it ran stretches of trunk on M4 (run route-6). Before detailed routing the flow
 therefore cuts each trunk net's guides below M5 back to the gcells of its pins and offers every other
 stretch on M5 and M6. The route stage stops if a trunk guide below M5 is left outside a pin's gcell.
-Inside a pin's gcell (0.57 um) the detailed router can still step sideways before it climbs, and the
-report below counts such steps when they are longer than a via landing.
+Inside a pin's gcell (0.54 um) the detailed router can still step sideways before it climbs, and the
+report below counts such steps when they are longer than a via landing (0.3 um). M5 runs
+north-south, so a step between a pin and its net's M5 track needs a horizontal layer, and the router
+takes M4 rather than M6, two vias cheaper. Routing the trunk alone, and blocking M2 to M4 outside
+windows around its pins, did not change that (trials in the record of run route-8), so the rule is
+not met.
 
 A rule-compliance report gives the clock trunk length by layer, shapes on reserved tracks or in the
 band, and padded cells that lack their spacing.
@@ -909,5 +924,6 @@ notes. Its flow stages through detailed routing come from commit c0bd7ca and its
 e3b8acc, both on the RTL frozen at 045c2ff. It is **not signed off**: the sign-off run on its GDS
 (signoff-5) leaves the clock slew of one register clock pin and one router short open, the
 project's own checks miss the core_clk skew at SS and the clock-trunk layer rule, and the release
-bars (``make release``) have not been run on it. Design review R18 stays open. The README lists
+bars (``make release``, run release-1) ended in SIGNOFF FAIL with 26 checks passing, routing, drc
+and clocks failing on the same items. Design review R18 stays open. The README lists
 every target against its figure.

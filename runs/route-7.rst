@@ -163,6 +163,19 @@ from the original buffer whose input net feeds it, and the longer feed wire adds
 builder did not balance. The three band shapes are the
 router's short above.
 
+Correction, found after this record: the skew check extracted the wires but never gave them to the
+timer, so the figures above are the timing of pin loads alone. With the extracted wires read
+through SPEF (the check since commit 9106a11), the same final database gives::
+
+    FAIL clock_skew core_clk SS: 19466 sinks, insertion 337.1 to 424.8 ps, mean 372.7 ps, skew 87.7 ps, limit 80 ps
+      earliest u_banks/history_word_q[1][37]$_DFF_P_/CLK, latest u_banks/gen_base[2].u_base_bank.u_macro/wclk
+    PASS clock_skew rx_clk SS: 819 sinks, insertion 369.5 to 414.6 ps, mean 402.6 ps, skew 45.1 ps, limit 80 ps
+    PASS clock_skew core_clk FF: 19466 sinks, insertion 201.6 to 270.3 ps, mean 225.8 ps, skew 68.7 ps, limit 80 ps
+    PASS clock_skew rx_clk FF: 819 sinks, insertion 220.6 to 250.1 ps, mean 239.2 ps, skew 29.4 ps, limit 80 ps
+
+The earliest register is then behind the history banks' clock gate and the latest is a register
+file's clock pin. Route-6's 74.2 ps came from the same check and is a pin-load figure too.
+
 While the sign-off run was going, ``make -o build/flow/6_final.odb views-readback`` in the build
 folder began to rebuild the final stage, and make deleted ``6_final.odb`` when it was stopped. The
 final stage's script, with its outputs sent to a scratch folder, wrote the database again from
@@ -221,3 +234,19 @@ Cells placed, cell area                              116,180,      118,226,
 Power at TT on the bench workload                    151.5 mW      152.0 mW
 Static drop, worst rail                              10.7 mV       11.1 mV
 ==================================================== ============= =============
+
+Release bars, run release-1
+---------------------------
+
+``make release`` (``signoff run --release``, 6 jobs) ran on route-7's GDS in a later session, in the
+clone at e3b8acc that built it::
+
+    FAIL  drc      fails only on its pending row, which nothing fills
+    FAIL  clocks   slew/func/TT and slew/shift/TT: 79.654 ps (at most 60) at
+                   u_ack_fifo/out_data_q[41]$_DFFE_PP_/CLK, 1 of 20245 pins over
+    FAIL  routing  rules/Short/M6 on u_banks/_03070_, as in signoff-5
+    SIGNOFF FAIL wakarusa_txs (not signed off): 26 passed; failed: routing, drc, clocks
+
+Under the release bars an open item fails, so the clock slew, which signoff-5 showed as open, fails
+here. Every other check passed, the ir check among them.
+

@@ -36,3 +36,10 @@ cts-12,045c2ff with the flow of c0bd7ca (run of record),cts,0.003,not kept,-0.00
 grt-6,045c2ff with the flow of c0bd7ca (run of record),grt,-0.020,-1.153,0.005,0,not run,18243,56,route-7.rst
 route-7,045c2ff with the flow of c0bd7ca and the ECO of e3b8acc (run of record),gds (two functional ECO rounds and a shift round),0.006,0.000,0.004,0,1 router violation (M6 short in the south band),18120,56.2,route-7.rst
 signoff-5,045c2ff with the flow of c0bd7ca and the ECO of e3b8acc (run of record),gds (two functional ECO rounds and a shift round),0.006,0.000,0.004,0,1 router violation; 0 deck markers in three draws of 90 windows,18120,56.2,route-7.rst
+cts-13,045c2ff with the flow of 2cb861c (run of record route-8),cts,0.004,not kept,-0.005,not run,not run,18062,56,route-8.rst
+grt-7,045c2ff with the flow of 2cb861c (run of record route-8),grt,-0.014,-0.066,0.005,0,not run,18174,56,route-8.rst
+drt-trunk-1,045c2ff; trial on route-7's global route: clock trunk routed alone with every other net held,detailed route of the trunk,not run,not run,not run,0,router stopped (signal 11) writing access points back,not run,not run,route-8.rst
+drt-trunk-2,045c2ff; trial on route-7's global route: clock trunk alone with M2 to M4 blocked outside 0.15 um of its pins,detailed route of the trunk,not run,not run,not run,0,1555 router violations after three passes,not run,not run,route-8.rst
+drt-trunk-3,045c2ff; trial on route-7's global route: clock trunk alone with M2 to M4 blocked outside 0.3 um of its pins,detailed route of the trunk,not run,not run,not run,0,57 router violations after three passes,not run,not run,route-8.rst
+release-1,045c2ff with the flow of c0bd7ca and the ECO of e3b8acc (release 1.0),release bars on route-7's GDS,0.006,0.000,0.004,0,1 router violation; drc fails on its stale pending row,18120,56.2,route-7.rst
+signoff-6,045c2ff with the flow of 2cb861c and the ECO of 9106a11 (run of record route-8; stopped after 18 checks),gds (two functional ECO rounds and a shift round; three nets without a wire),not kept,not kept,not kept,0,3 open nets (LVS),18148,55.9,route-8.rst

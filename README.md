@@ -17,16 +17,21 @@ context banks, and leaves the east and west corners free.
 ## Status
 
 The design is **not signed off**. Release 1.0 is the routed database of run route-7, its hand-off
-views and the integration notes. Route-7 is the run of record: `make -k -j2 signoff
-SIGNOFF_FLAGS=--record` in a clean checkout and an empty build folder. It built synthesis to
-detailed routing at commit c0bd7ca. Its ECO stopped in the router on pins without access points
-(DRT-1231), and the ECO script changed four times, the build folder going on from the ECO by its
-content stamps, so its figures come from commit e3b8acc. The sign-off run on its GDS, signoff-5,
-ended in SIGNOFF FAIL with 25 checks passing: one router short in the south band, the clock slew of
-one register-tree clock pin (79.7 ps, limit 60), and a pending row that the fixed V7 enclosure left
-empty. The own checks miss the core_clk skew at SS (82.7 ps, limit 80) and the clock-trunk layer
-rule. The release bars (`make release`) have not been run on release 1.0. Every open item is in
-`signoff/pending` and under Known weaknesses, and the run is recorded in `runs/route-7.rst`.
+views and the integration notes. Route-7 built synthesis to detailed routing at commit c0bd7ca from
+an empty build folder, and its ECO at e3b8acc in the same folder by content stamps. The sign-off
+run on its GDS, signoff-5, ended in SIGNOFF FAIL with 25 checks passing: one router short in the
+south band, the clock slew of one register-tree clock pin (79.7 ps, limit 60), and a pending row
+that the fixed V7 enclosure left empty. The release bars on the same database (`make release` at
+e3b8acc, run release-1) ended in SIGNOFF FAIL with 26 checks passing; routing, drc and clocks
+failed on the same three items. The own checks miss the core_clk skew at SS (87.7 ps, limit 80,
+timed on the extracted wires; the 82.7 ps published first was the timing of pin loads alone) and
+the clock-trunk layer rule. The run is recorded in `runs/route-7.rst`.
+
+Run route-8 rebuilt the design with the fixes for those items: synthesis to detailed routing at
+2cb861c from an empty build folder, the ECO at 9106a11 and the final stage at 5f69f14 in the same
+folder by content stamps (each later commit changes only the stages from which the run went on).
+Its record, `runs/route-8.rst`, gives what it has shown so far. Every open item is in
+`signoff/pending` and under Known weaknesses.
 
 Each figure names the run that made it (see `runs/runs.csv`). The sign-off figures come from
 signoff-5 and the layout figures from route-7 unless a row names another run.
@@ -43,7 +48,7 @@ signoff-5 and the layout figures from route-7 unless a row names another run.
 | Setup and hold at SS, TT and FF, both modes | 0 | setup +6.0 ps, hold +3.7 ps | run signoff-5 | met |
 | Port skew, clock slew | 62.5 ps, 60 ps | port skew 47.3 ps; clock slew 79.7 ps at TT on one register-tree pin (54 pins and 91.2 ps on the gated trees in signoff-4) | run signoff-5 | open |
 | Slew, capacitance, port buffers | Liberty and SDC limits | met | run signoff-5 | met |
-| Clock skew per domain | at most 80 ps | core_clk 82.7 ps at SS and 50.4 ps at FF, rx_clk 30.2 and 18.0 ps (74.2 ps at SS on route-6) | own skew check on route-7 | open |
+| Clock skew per domain | at most 80 ps | core_clk 87.7 ps at SS and 68.7 ps at FF, rx_clk 45.1 and 29.4 ps (the check as corrected in 9106a11; it had timed pin loads alone and given 82.7 ps) | own skew check on route-7 | open |
 | Routing | no violation | one M6 short with the south band's blockage on `u_banks/_03070_` | run signoff-5 | open |
 | DRC | no class beyond a stock block's | no marker in three draws of 90 of 450 windows (4 of V7.M7.EN.1 in signoff-4) | run signoff-5 and `--seed 2`, `--seed 3` | met |
 | LVS, parasitics, corners, power, static IR drop | pass, drop within 2.5% per rail | pass; 152.0 mW on the bench workload at TT, drop 1.14% on VDD and 1.58% on VSS (all figures in `runs/signoff.csv`) | run signoff-5 | met |
@@ -52,7 +57,7 @@ signoff-5 and the layout figures from route-7 unless a row names another run.
 | Cells | about 50,000 (sign-off bar 150,000) | 104,051 after synthesis, 118,226 placed | run signoff-5 | estimate corrected, see below |
 | Outline | 2:1 at 50% starting utilisation | die 298.08 x 149.04 um, 49.53% at the start, 55.8% final | own utilisation check on route-7 | met, frozen |
 | SLVT share | at most 35% | 11.7% | own check on route-7 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passing | run signoff-5 | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passing; release bars SIGNOFF FAIL, 26 checks passing | runs signoff-5 and release-1 | open |
 
 The cell count is about twice the planned 50,000 at every path count. The completion ring alone is
 47,561 cells and the message table 22,980, against 16,000 and 6,000 in the size estimate. The size
@@ -68,28 +73,38 @@ review finding or a failing test.
 
 ## Known weaknesses
 
-- The clock slew limit (60 ps at TT) is missed by 19.7 ps on one pin of the register tree,
-  `u_ack_fifo/out_data_q[41]` (run signoff-5). The split of the gated leaves cleared the 54 pins
-  and 91.2 ps of signoff-4, but its leaf buffer copies are fed over longer wires, and the core_clk
-  skew at SS rose from 74.2 to 82.7 ps, over the 80 ps target (own check on route-7).
+- The clock slew limit (60 ps at TT) was missed by 19.7 ps on one pin of the register tree,
+  `u_ack_fifo/out_data_q[41]`, a flop that the tree builder had hung on a branch net (run
+  signoff-5). Such flops now get a leaf buffer of their own (two of them in run route-8).
+- The own skew check extracted the wires but never gave them to the timer, so its figures up to
+  route-7 were the timing of pin loads alone (82.7 ps at SS on route-7, 74.2 ps on route-6). Read
+  through SPEF, route-7 gives 87.7 ps at SS. The first functional round of the ECO now trims the
+  skew with delay buffers at the clock pins of early gated trees (112 on route-8, 71.5 ps at SS on
+  its first final database).
 - Clock nets that feed clock gates and the roots of the gated trees count as trunk under the
-  product rule, and the router runs parts of them on M2 to M4. Cutting their guides below M5 back
-  to the pins' gcells (first attempt, run route-7) halved the stretches over 1.2 um, but the router
-  still steps sideways near the pins: 3,424 shapes and 2,192 um outside via stacks, against 2,952
-  and 2,610 um on route-6. 168 of those shapes are on split leaves left with only a dummy load.
+  product rule, and the router runs parts of them on M2 to M4: 3,216 shapes outside via stacks at
+  pins on route-8 before its ECO (3,424 on route-7). Three attempts missed: trunk guides cut back
+  to the pins' gcells (route-7), the trunk routed alone (trial drt-trunk-1), and the trunk alone
+  with M2 to M4 blocked outside windows around its pins (trials drt-trunk-2 and -3). M5 runs
+  north-south, so the step between a pin and its net's M5 track is made on M4, which the router
+  prefers to M6 (two vias fewer), and guides cannot be finer than a gcell (0.54 um). The class
+  stays open under the three-attempt rule.
 - The ECO routed incrementally until the router stopped on pins whose nets had kept their wires
   and found no access point left (DRT-1231, route-7). It now reroutes every net from its guides in
-  each round, which costs about 40 minutes a round and moves timing: the first round left -129.8 ps
-  on the scan-enable tree, where hold repair had put BUFx2 cells at its root. The scan-enable and
+  each round, about 38 minutes a round on 12 threads. Its repairs time the nets that they add or
+  change on pin loads alone until the next round: route-8's second round repaired to +1.0 ps and
+  routed to -12.5 ps on scan-enable paths into clock gates, by the ECO's own timing (the sign-off
+  timing of the first final database passed all 36 setup and hold items). The scan-enable and
   reset distribution still has no tree of its own built before the clock tree.
-- One net, `u_banks/_03070_`, between two gates 4.5 um from the south edge, is routed across the
-  south band on M6 (run signoff-5). The ECO moves the loads of such a net only when a register-file
-  output drives it.
+- Route-8's ECO left three nets of its skew trim without a guide, and the detailed router skipped
+  them without a word; the first final database failed LVS and parasitics on them. The final stage
+  now routes such nets and stops if one stays open.
+- Route-7's one short in the south band came from a net that climbed through an M6 pad to M7 over
+  the band. M7 is now blocked over the band between the grid's straps, and route-8's detailed route
+  ended with no violation and no shape in the band.
 - The timing model's clock-to-output of `wr_ready` at FF is 13.3 ps earlier than the block's, against
   the read-back's tolerance of 10 ps, because its output buffer drives 10.5 fF of wire inside the
   block (views of route-7).
-- The release bars (`make release`) have not been run on release 1.0, for want of time in the
-  session that built it.
 - One mutant survives, above the bars: `flush_request_q` read as 0 in the term `!flush_request_q`
   of `stopping_next` in the ACK queue. It would only act if the rx side saw the flush acknowledge in
   the cycle that the core restart ends, but the acknowledge rises at least two core cycles after the
