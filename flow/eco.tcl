@@ -4,6 +4,7 @@ source flow/kit.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
 source flow/settings/eco.tcl
+source flow/settings/grt.tcl
 source flow/corners.tcl
 set_thread_count $thread_count
 
@@ -20,6 +21,7 @@ source $rc_tcl
 set_dont_use $dont_use
 source flow/rules.tcl
 source flow/trunk_guides.tcl
+source flow/open_nets.tcl
 source flow/skew_trim.tcl
 
 set block [ord::get_db_block]
@@ -106,21 +108,19 @@ if {[file exists $report]} {
 
 # The first functional round always repairs with its margins, later rounds only what fails.
 # Nets that a round adds or changes have no extracted wires, and are timed on their pin loads
-# until the next round. Placement estimates for them stopped the incremental global route in
-# setup repair (GRT-0703), so each round is timed again on its own extraction.
+# until the next round: route-8's second round repaired to +1.0 ps and routed to -12.5 ps.
+# Placement estimates for them stopped the incremental global route in setup repair (GRT-0703)
+# in a trial, so each round is timed again on its own extraction.
 read_spef $flow_dir/$input.spef
 set first_round [expr {$mode eq "func" && $input eq "5_route"}]
 if {[violations] || $first_round} {
     set before [snapshot]
 
-    # The skew trim comes ahead of the incremental global route, which then routes its buffers'
-    # nets with the rest.
     if {$first_round} {
         foreach port $clock_ports {
             trim_clock_skew $port $skew_trim_window $clock_delay_buffer $skew_trim_steps
         }
     }
-    global_route -start_incremental
     if {$mode eq "func"} {
         repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -173,13 +173,14 @@ if {[violations] || $first_round} {
             lappend nets $net
         }
     }
-    global_route -end_incremental
 
-    # Every signal wire goes and the router starts afresh on the guides, which the incremental
-    # global route has brought up to date for the touched nets. Routed incrementally, the router
-    # stopped three times on a pin whose net had kept its wire and found no access point left
-    # (DRT-1231, on scan-enable, scan-in and data pins, near changed cells and far from them), and
-    # each stop cost a whole pass.
+    # Every signal wire goes, a global route gives every net fresh guides, and the router starts
+    # afresh on them. Routed incrementally, the router stopped three times on a pin whose net had
+    # kept its wire and found no access point left (DRT-1231, on scan-enable, scan-in and data
+    # pins, near changed cells and far from them), and each stop cost a whole pass. The incremental
+    # global route left three of the skew trim's nets with no guide, which the detailed router
+    # then skipped (route-8); with the wires gone the global router takes every net (71 s on
+    # route-8's routed database, none left without a guide).
     set destroyed 0
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -187,6 +188,10 @@ if {[violations] || $first_round} {
             incr destroyed
         }
     }
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations $congestion_iterations
     puts "eco: $mode reroutes all $destroyed routed nets, [llength $nets] of them touched or reported"
     if {[trunk_guides $block [trunk_nets $block $clock_ports] [lindex $clock_trunk_layers 0]]} {
         error "trunk guides left below [lindex $clock_trunk_layers 0] outside pin gcells"
@@ -195,6 +200,10 @@ if {[violations] || $first_round} {
     detailed_route -output_drc $report_dir/${output}_drc.rpt -verbose 1
     set_thread_count $thread_count
     global_connect
+}
+set open [unrouted_nets $block]
+if {[llength $open]} {
+    error "eco: [llength $open] nets left without a wire: [lrange $open 0 4]"
 }
 check_placement -verbose
 write_db $flow_dir/$output.odb
