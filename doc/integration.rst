@@ -408,6 +408,6 @@ Open items
   with a ``QP_CONTROL`` write whose first PSN lies above the QP's old next PSN. Descriptors,
   completions and ACKs in flight at the reset are lost.
 - The core_clk skew at SS is 87.7 ps on route-7, over the 80 ps target: the tree builder balances
-  the gated trees only coarsely. The flow now trims it in the ECO (71.5 ps on route-8's first final
-  database), which is not the release database.
+  the gated trees only coarsely. The flow now trims it in the ECO (73.1 ps at SS on route-8, which
+  is not the release database).
 - The block is not signed off.

@@ -508,7 +508,7 @@ skew was 87.7 ps at SS. The first functional round of the ECO therefore trims it
 wires. Each gated tree whose earliest register is clocked more than 72 ps (derated, about 68.6 ps
 without derate) before the latest register of its clock gets a BUFx4 delay buffer at its clock
 gate's clock pin, as long as its own latest register stays clear of the latest, in up to three
-steps, each timed again. On route-8 it placed 112 buffers and the skew at SS came to 71.5 ps.
+steps, each timed again. On route-8 it placed 112 buffers and the skew at SS came to 73.1 ps.
 
 ``core_clk`` enters at the middle of the south edge. Its trunk rises on M5 through the south band,
 where M6 is reserved, and runs on M5 and M6 to a spine along the middle band with one tap per
@@ -927,3 +927,8 @@ project's own checks miss the core_clk skew at SS and the clock-trunk layer rule
 bars (``make release``, run release-1) ended in SIGNOFF FAIL with 26 checks passing, routing, drc
 and clocks failing on the same items. Design review R18 stays open. The README lists
 every target against its figure.
+
+Run route-8 (stages through detailed routing at 2cb861c, ECO at 9106a11, final stage at 5f69f14,
+the same RTL) is the candidate for the next release. On its final database every sign-off check
+passed the design (signoff-7), and the own checks pass except the clock-trunk layer rule, which
+stays open after three attempts. Its hand-off views have not been built.

@@ -195,4 +195,105 @@ so the stage now gives the open nets guides from a global route that leaves rout
 routes the whole design again on its guides (commit 5f69f14). The run went on from the final stage
 at that commit.
 
-The rebuilt final stage was still routing when this part of the record was written.
+The final stage found the three nets, gave them guides (1,600 trunk nets, none left below M5
+outside pin gcells) and routed every signal net again in 43 minutes on 12 threads (peak 22.0 GB),
+ending with no violation::
+
+    final: 3 nets without a wire: u_completion/clknet_skew_923199 u_completion/clknet_skew_1323203 u_completion/clknet_skew_3023220
+    final: all 119884 routed nets routed again
+    final: every net has a wire
+
+On its database (``make route-report``, the flow's own timing on SPEF, both corners)::
+
+    cells                119414
+    cell area um2        18147.9
+    utilisation pct      55.9
+    slvt pct             11.6
+    setup wns ns         -0.002
+    setup tns ns         -0.008
+    hold wns ns          0.004
+
+Own checks on the final database
+--------------------------------
+
+``make -k -j2 signoff`` ran the own checks beside the sign-off run::
+
+    PASS clock_skew core_clk SS: 19466 sinks, insertion 367.1 to 440.2 ps, mean 383.0 ps, skew 73.1 ps, limit 80 ps
+    PASS clock_skew rx_clk SS: 819 sinks, insertion 393.4 to 408.0 ps, mean 401.0 ps, skew 14.6 ps, limit 80 ps
+    PASS clock_skew core_clk FF: 19466 sinks, insertion 217.7 to 277.3 ps, mean 231.5 ps, skew 59.6 ps, limit 80 ps
+    PASS clock_skew rx_clk FF: 819 sinks, insertion 230.4 to 244.3 ps, mean 238.0 ps, skew 13.9 ps, limit 80 ps
+    PASS slvt_share: 11.6% of 119414 logic cells, limit 35%
+    PASS utilisation: 49.53% at the start against 50% +- 1, 55.9% final
+    PASS scan_shift: 16 chains, 1517 shift cycles at 10.0 ns
+    PASS reset_state: 20 control outputs known after reset
+    FAIL rules trunk: 3339 violations
+    PASS rules reserved: 0 violations
+    PASS rules band: 0 violations
+    PASS rules padding: 0 violations
+
+The rule report on the final database::
+
+    Clock trunk wire length by layer, um (nets above the leaf level)
+      layer         trunk   via stacks      outside         leaf
+      M2            622.1        119.4        502.7      17980.1
+      M3            930.4        342.0        588.3      22687.6
+      M4           1456.5        317.8       1138.7       6956.2
+      M5          15885.3            -            -        724.0
+      M6          19115.0            -            -        702.7
+      M7            175.0            -            -         41.7
+      1600 trunk nets and 3455 leaf nets, 779.2 um of trunk below M5 in via stacks at pins, 2229.7 um outside them
+    Trunk shapes outside M5 to M7                  3339
+    Shapes on reserved M7 tracks                      0
+    M6 shapes in the south band                       0
+    Padded cells without an empty site                0
+
+The skew trim's 112 buffers brought 112 more trunk nets (1,600 against 1,488 before the ECO) and
+the trunk shapes from 3,216 to 3,339.
+
+Sign-off on the final database
+------------------------------
+
+``make -k -j2 signoff SIGNOFF_FLAGS=--record`` then ran the whole ``signoff run`` (8 jobs),
+signoff-7, on the final GDS beside the own checks (its longest check, routing, took 52 minutes)::
+
+    PASS  lock, size, structure, design, bench (16 of 16), placement, coverage, equiv, crossings,
+          grid, lvs, gatesim (24 of 24), macros, mutants, electrical, parasitics, slack (36 of 36),
+          corners, power, drc, rtl, exceptions, constrained, sdc, ir, goals
+    FAIL  clocks   16 of 17 items passed; fail pending/*: nothing fails under the pending row
+                   wakarusa_txs:clocks: remove the row
+    FAIL  routing  6 of 7 items passed; fail pending/*: nothing fails under the pending row
+                   wakarusa_txs:routing: remove the row
+    SIGNOFF FAIL wakarusa_txs (not signed off): 26 passed; failed: routing, clocks
+
+    figures: synth_cells=104051 placed_cells=119414 cell_area_um2=18148 utilisation_pct=56.3
+             wire_length_um=814213 power_mw=152.18 ir_drop_pct=1.58 setup_slack_ns=0.008023
+             hold_slack_ns=0.003016 clock_skew_ns=0.0705 clock_slew_ps=45.3 port_skew_ns=0.0542
+
+Every check passed on the design. The clock slew of signoff-5 (79.7 ps on one pin) is gone, the
+worst clock pin now at 45.3 ps, and the router left no short in the south band, so the two pending
+rows of those items failed because nothing was left under them. They were removed (commit
+bcc0c72), and the sign-off run was repeated on the same GDS with its own output folder, signoff-8:
+
+    signoff-8 had not finished when this record was written.
+
+Before and after
+----------------
+
+====================================================== =================== ===================
+Figure                                                  route-7 (signoff-5) route-8 (signoff-7)
+====================================================== =================== ===================
+Setup slack, worst mode and corner                      +6.0 ps             +8.0 ps
+Hold slack, worst mode and corner                       +3.7 ps             +3.0 ps
+Clock slew at TT, worst pin                             79.7 ps (1 pin)     45.3 ps
+Port skew                                               47.3 ps             54.2 ps
+Router violations                                       1 (band short)      0
+core_clk skew at SS, own check on extracted wires       87.7 ps             73.1 ps
+core_clk skew at FF, own check on extracted wires       68.7 ps             59.6 ps
+Trunk shapes below M5 outside via stacks                3,435               3,339
+Shapes in the south band                                3                   0
+Cells placed                                            118,226             119,414
+Power on the bench workload at TT                       152.0 mW            152.2 mW
+Static drop, worst rail                                 1.58%               1.58%
+====================================================== =================== ===================
+
+The picture is ``route-8.png`` (``make route-report``, without the power grid).

@@ -16,25 +16,28 @@ context banks, and leaves the east and west corners free.
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is the routed database of run route-7, its hand-off
-views and the integration notes. Route-7 built synthesis to detailed routing at commit c0bd7ca from
-an empty build folder, and its ECO at e3b8acc in the same folder by content stamps. The sign-off
-run on its GDS, signoff-5, ended in SIGNOFF FAIL with 25 checks passing: one router short in the
-south band, the clock slew of one register-tree clock pin (79.7 ps, limit 60), and a pending row
-that the fixed V7 enclosure left empty. The release bars on the same database (`make release` at
-e3b8acc, run release-1) ended in SIGNOFF FAIL with 26 checks passing; routing, drc and clocks
-failed on the same three items. The own checks miss the core_clk skew at SS (87.7 ps, limit 80,
-timed on the extracted wires; the 82.7 ps published first was the timing of pin loads alone) and
-the clock-trunk layer rule. The run is recorded in `runs/route-7.rst`.
+The design is **not signed off**. On run route-8's final database every `signoff run` check passes
+the design, but the run, signoff-7, ended in SIGNOFF FAIL on two rows of `signoff/pending` that
+nothing failed under any more. The repeat without those rows, signoff-8, had not finished when this
+was written.
 
-Run route-8 rebuilt the design with the fixes for those items: synthesis to detailed routing at
-2cb861c from an empty build folder, the ECO at 9106a11 and the final stage at 5f69f14 in the same
-folder by content stamps (each later commit changes only the stages from which the run went on).
-Its record, `runs/route-8.rst`, gives what it has shown so far. Every open item is in
+Run route-8 is the latest run of record. It built synthesis to detailed routing at commit 2cb861c
+from an empty build folder; the ECO at 9106a11 and the final stage at 5f69f14 went on in the same
+folder by content stamps, each later commit changing only the stages from which the run went on.
+On its final database the whole `signoff run`, signoff-7, passed every check and failed only on the
+two pending rows (clock slew, band short) under which nothing failed any more. The own checks pass
+but for the clock-trunk layer rule (3,339 shapes below M5), which stays open after three attempts.
+The run is recorded in `runs/route-8.rst`.
+
+Release 1.0 is the routed database of run route-7, its hand-off views and the integration notes,
+and is **not signed off**: signoff-5 ended in SIGNOFF FAIL with 25 checks passing (one router short
+in the south band, the clock slew of one register-tree clock pin) and the release bars on it
+(`make release`, run release-1) in SIGNOFF FAIL with 26 checks passing. Route-8 is the candidate
+for the next release; its hand-off views have not been built. Every open item is in
 `signoff/pending` and under Known weaknesses.
 
 Each figure names the run that made it (see `runs/runs.csv`). The sign-off figures come from
-signoff-5 and the layout figures from route-7 unless a row names another run.
+signoff-7 and the layout figures from route-8 unless a row names another run.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -43,21 +46,21 @@ signoff-5 and the layout figures from route-7 unless a row names another run.
 | Work request to descriptor | at most 9 cycles | 8 | bench `+test=pipeline`, run ci-2 | met |
 | ACK transfer to the next descriptor of a waiting QP | at most 17 cycles at the ports | 16 | bench `+test=window`, run ci-2 | met |
 | ACK out of the synchroniser to a window base visible to spraying | at most 6 core cycles | 5 (280 and 855 ACKs without a bank wait) | `make check-ack-base` on c9e1e58 | met |
-| Bench, coverage, mutants | every run, 90% lines and branches, 85% and 70% of mutants | 16 of 16 runs, 100% lines and branches, 30 of 30 and 19 of 20 mutants caught | run signoff-5 | met |
-| Gate-level bench, equivalence, RTL match, structure, crossings | pass | pass on the final netlist | run signoff-5 | met |
-| Setup and hold at SS, TT and FF, both modes | 0 | setup +6.0 ps, hold +3.7 ps | run signoff-5 | met |
-| Port skew, clock slew | 62.5 ps, 60 ps | port skew 47.3 ps; clock slew 79.7 ps at TT on one register-tree pin (54 pins and 91.2 ps on the gated trees in signoff-4) | run signoff-5 | open |
-| Slew, capacitance, port buffers | Liberty and SDC limits | met | run signoff-5 | met |
-| Clock skew per domain | at most 80 ps | core_clk 87.7 ps at SS and 68.7 ps at FF, rx_clk 45.1 and 29.4 ps (the check as corrected in 9106a11; it had timed pin loads alone and given 82.7 ps) | own skew check on route-7 | open |
-| Routing | no violation | one M6 short with the south band's blockage on `u_banks/_03070_` | run signoff-5 | open |
-| DRC | no class beyond a stock block's | no marker in three draws of 90 of 450 windows (4 of V7.M7.EN.1 in signoff-4) | run signoff-5 and `--seed 2`, `--seed 3` | met |
-| LVS, parasitics, corners, power, static IR drop | pass, drop within 2.5% per rail | pass; 152.0 mW on the bench workload at TT, drop 1.14% on VDD and 1.58% on VSS (all figures in `runs/signoff.csv`) | run signoff-5 | met |
-| Rule compliance | full | 3,435 clock-trunk shapes below M5 (2,952 on route-6); 3 M6 shapes of a router short in the south band; reserved tracks and padding clean | own rule-compliance report on route-7 | open |
-| Scan shift, four-state reset | pass | all 16 chains shift; 20 of 20 outputs known after reset | own checks on route-7 | met |
-| Cells | about 50,000 (sign-off bar 150,000) | 104,051 after synthesis, 118,226 placed | run signoff-5 | estimate corrected, see below |
-| Outline | 2:1 at 50% starting utilisation | die 298.08 x 149.04 um, 49.53% at the start, 55.8% final | own utilisation check on route-7 | met, frozen |
-| SLVT share | at most 35% | 11.7% | own check on route-7 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passing; release bars SIGNOFF FAIL, 26 checks passing | runs signoff-5 and release-1 | open |
+| Bench, coverage, mutants | every run, 90% lines and branches, 85% and 70% of mutants | 16 of 16 runs, 100% lines and branches, 30 of 30 and 19 of 20 mutants caught | run signoff-7 | met |
+| Gate-level bench, equivalence, RTL match, structure, crossings | pass | pass on the final netlist | run signoff-7 | met |
+| Setup and hold at SS, TT and FF, both modes | 0 | setup +8.0 ps, hold +3.0 ps | run signoff-7 | met |
+| Port skew, clock slew | 62.5 ps, 60 ps | port skew 54.2 ps; clock slew at most 45.3 ps (79.7 ps on one pin in signoff-5) | run signoff-7 | met |
+| Slew, capacitance, port buffers | Liberty and SDC limits | met | run signoff-7 | met |
+| Clock skew per domain | at most 80 ps | core_clk 73.1 ps at SS and 59.6 ps at FF, rx_clk 14.6 and 13.9 ps (87.7 ps at SS on route-7) | own skew check on route-8 | met |
+| Routing | no violation | none (one M6 short in the south band on route-7) | run signoff-7 | met |
+| DRC | no class beyond a stock block's | no marker in the deck's draw of 90 of 450 windows | run signoff-7 | met |
+| LVS, parasitics, corners, power, static IR drop | pass, drop within 2.5% per rail | pass; 152.2 mW on the bench workload at TT, drop at most 1.58% of a rail (all figures in `runs/signoff.csv`) | run signoff-7 | met |
+| Rule compliance | full | 3,339 clock-trunk shapes below M5 outside via stacks at pins (3,435 on route-7); reserved tracks, south band and padding clean | own rule-compliance report on route-8 | open |
+| Scan shift, four-state reset | pass | all 16 chains shift; 20 of 20 outputs known after reset | own checks on route-8 | met |
+| Cells | about 50,000 (sign-off bar 150,000) | 104,051 after synthesis, 119,414 placed | run signoff-7 | estimate corrected, see below |
+| Outline | 2:1 at 50% starting utilisation | die 298.08 x 149.04 um, 49.53% at the start, 55.9% final | own utilisation check on route-8 | met, frozen |
+| SLVT share | at most 35% | 11.6% | own check on route-8 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on two stale pending rows, every check passing the design (release 1.0: SIGNOFF FAIL, 25 passing; release bars 26 passing) | runs signoff-7, signoff-5 and release-1 | open |
 
 The cell count is about twice the planned 50,000 at every path count. The completion ring alone is
 47,561 cells and the message table 22,980, against 16,000 and 6,000 in the size estimate. The size
@@ -73,35 +76,33 @@ review finding or a failing test.
 
 ## Known weaknesses
 
-- The clock slew limit (60 ps at TT) was missed by 19.7 ps on one pin of the register tree,
-  `u_ack_fifo/out_data_q[41]`, a flop that the tree builder had hung on a branch net (run
-  signoff-5). Such flops now get a leaf buffer of their own (two of them in run route-8).
 - The own skew check extracted the wires but never gave them to the timer, so its figures up to
   route-7 were the timing of pin loads alone (82.7 ps at SS on route-7, 74.2 ps on route-6). Read
-  through SPEF, route-7 gives 87.7 ps at SS. The first functional round of the ECO now trims the
-  skew with delay buffers at the clock pins of early gated trees (112 on route-8, 71.5 ps at SS on
-  its first final database).
+  through SPEF, route-7 gives 87.7 ps at SS, over the limit, and release 1.0 carries that skew. The
+  ECO's skew trim brought route-8 to 73.1 ps, 6.9 ps inside the limit.
 - Clock nets that feed clock gates and the roots of the gated trees count as trunk under the
-  product rule, and the router runs parts of them on M2 to M4: 3,216 shapes outside via stacks at
-  pins on route-8 before its ECO (3,424 on route-7). Three attempts missed: trunk guides cut back
-  to the pins' gcells (route-7), the trunk routed alone (trial drt-trunk-1), and the trunk alone
-  with M2 to M4 blocked outside windows around its pins (trials drt-trunk-2 and -3). M5 runs
+  product rule, and the router runs parts of them on M2 to M4: 3,339 shapes outside via stacks at
+  pins on route-8 (3,216 before its ECO, 3,424 on route-7). Three attempts missed: trunk guides cut
+  back to the pins' gcells (route-7), the trunk routed alone (trial drt-trunk-1), and the trunk
+  alone with M2 to M4 blocked outside windows around its pins (trials drt-trunk-2 and -3). M5 runs
   north-south, so the step between a pin and its net's M5 track is made on M4, which the router
   prefers to M6 (two vias fewer), and guides cannot be finer than a gcell (0.54 um). The class
-  stays open under the three-attempt rule.
-- The ECO routed incrementally until the router stopped on pins whose nets had kept their wires
-  and found no access point left (DRT-1231, route-7). It now reroutes every net from its guides in
-  each round, about 38 minutes a round on 12 threads. Its repairs time the nets that they add or
-  change on pin loads alone until the next round: route-8's second round repaired to +1.0 ps and
-  routed to -12.5 ps on scan-enable paths into clock gates, by the ECO's own timing (the sign-off
-  timing of the first final database passed all 36 setup and hold items). The scan-enable and
-  reset distribution still has no tree of its own built before the clock tree.
+  stays open under the three-attempt rule, so the rule-compliance report does not show full
+  compliance.
+- The ECO reroutes every net from its guides in each round, about 38 minutes a round on 12
+  threads, and route-8 took two functional rounds and a shift round. Its repairs time the nets
+  that they add or change on pin loads alone until the next round: route-8's second round repaired
+  to +1.0 ps and routed to -12.5 ps on scan-enable paths into clock gates by the ECO's own timing,
+  while sign-off found +8.0 ps. The scan-enable and reset distribution still has no tree of its own
+  built before the clock tree.
+- The ECO's own timing disagreed with itself: the second round read -49.6 ps from the database and
+  SPEF on which the first round had ended at -22.5 ps. The cause is not known.
 - Route-8's ECO left three nets of its skew trim without a guide, and the detailed router skipped
-  them without a word; the first final database failed LVS and parasitics on them. The final stage
-  now routes such nets and stops if one stays open.
-- Route-7's one short in the south band came from a net that climbed through an M6 pad to M7 over
-  the band. M7 is now blocked over the band between the grid's straps, and route-8's detailed route
-  ended with no violation and no shape in the band.
+  them without a word, so the final stage routed the whole design again (43 minutes). The ECO now
+  global-routes every net in each round, and route and ECO stop on a net without a wire; that ECO
+  has not yet run in a full build.
+- The skew trim delays 112 gated trees by about 20 ps, and hold repair then added 1,505 buffers in
+  the first functional round (361 on route-7), most of them on scan-in paths.
 - The timing model's clock-to-output of `wr_ready` at FF is 13.3 ps earlier than the block's, against
   the read-back's tolerance of 10 ps, because its output buffer drives 10.5 fF of wire inside the
   block (views of route-7).
@@ -156,7 +157,7 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make place-report`
 hand-off views, with `make views-fault` for their fault cases), `make views-readback` (every view
 read by its consumer, with `make views-readback-fault`), `make own-checks` (with
 `make own-checks-fault`), `make model`, `make release` (the release bars on the final
-database), and `make -k -j2 signoff`, which rebuilds everything to GDS and runs the whole `signoff
+database, in a run of its own: the command refuses `--release` beside `--record`), and `make -k -j2 signoff`, which rebuilds everything to GDS and runs the whole `signoff
 run` beside the own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for a run of
 record). It takes hours and runs outside CI.
 
