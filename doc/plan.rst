@@ -929,6 +929,7 @@ and clocks failing on the same items. Design review R18 stays open. The README l
 every target against its figure.
 
 Run route-8 (stages through detailed routing at 2cb861c, ECO at 9106a11, final stage at 5f69f14,
-the same RTL) is the candidate for the next release. On its final database every sign-off check
-passed the design (signoff-7), and the own checks pass except the clock-trunk layer rule, which
-stays open after three attempts. Its hand-off views have not been built.
+the same RTL) is the candidate for the next release. Its final database is signed off: signoff-8
+ended in SIGNOFF PASS. The own checks pass except the clock-trunk layer rule, which stays open
+after three attempts. Its hand-off views have not been built and the release bars have not been
+run on it.

@@ -3,15 +3,18 @@ Run of record route-8
 
 This run rebuilt the frozen design (RTL 045c2ff) with ``make -k -j2 signoff
 SIGNOFF_FLAGS="--record --release"`` in a clean checkout of 2cb861c and an empty build folder. Its
-stages are cts-13, grt-7 and route-8 in ``runs.csv``, and the sign-off run on its GDS, with the
-release bars, is signoff-6.
+stages are cts-13, grt-7 and route-8 in ``runs.csv``. Its sign-off runs are signoff-6 (stopped, on
+the ECO's final database, which had three open nets) and signoff-7 and signoff-8 on the final
+database that the final stage of 5f69f14 routed again.
 
 While synthesis and placement ran, a trial on route-7's routed database showed that the project's
 own skew check had timed pin loads alone (see below) and gave the ECO a skew trim. The run was
 stopped when its ECO began, its checkout was brought to 9106a11, and ``make`` went on from the ECO
 by the content stamps. Commit 9106a11 changes only the ECO's scripts and settings, the skew check
 and the Makefile's ECO stamp, so every stage before the ECO has the same inputs at both commits
-and was built once, from scratch, at 2cb861c. The figures from the ECO onwards come from 9106a11.
+and was built once, from scratch, at 2cb861c. The ECO's figures come from 9106a11. The final
+stage was changed twice after the ECO (1cae628, 5f69f14, see Sign-off), and the run went on from
+the final stage in the same way; the ECO's inputs are the same at those commits.
 
 Changes against route-7
 -----------------------
@@ -180,13 +183,13 @@ simulation was stopped with the run (below).
 Sign-off
 --------
 
-The sign-off run on the first final database, signoff-6 (6 jobs, ``--record``), was stopped once it had shown
-the open nets: of the 18 checks it had finished, LVS failed on the three opens and parasitics on
-the three nets without parasitics at SS, TT and FF, and lock, size, design, structure, bench,
-coverage, crossings, equiv, grid, placement, macros, gatesim (24 of 24), power, electrical, slack
-(36 of 36) and corners passed. ``--record --release`` together is refused by the command
-("CI and releases compare figures with the record; write it in a run of your own"), so the first
-attempt ran no sign-off at all, and the record and the release bars need runs of their own.
+The command refuses ``--record`` and ``--release`` together ("CI and releases compare figures with
+the record; write it in a run of your own"), so ``make signoff`` ran no sign-off at all, and the
+record and the release bars need runs of their own. The sign-off run on the first final database,
+signoff-6 (6 jobs, ``--record``), was stopped once it had shown the open nets: of the 18 checks it
+had finished, LVS failed on the three opens and parasitics on the three nets without parasitics at
+SS, TT and FF, and lock, size, design, structure, bench, coverage, crossings, equiv, grid,
+placement, macros, gatesim (24 of 24), power, electrical, slack (36 of 36) and corners passed.
 
 The final stage was then given a routing step for nets without a wire (commit 1cae628). Routed on
 the routed design, the three nets stopped the router after 12 minutes on a pin of an untouched net
@@ -274,7 +277,17 @@ worst clock pin now at 45.3 ps, and the router left no short in the south band, 
 rows of those items failed because nothing was left under them. They were removed (commit
 bcc0c72), and the sign-off run was repeated on the same GDS with its own output folder, signoff-8:
 
-    signoff-8 had not finished when this record was written.
+    PASS  lock, size, structure, design, bench, placement, coverage, equiv, crossings, grid, lvs,
+          gatesim, macros, electrical, parasitics, corners, slack, mutants, power, drc, rtl,
+          exceptions, constrained, clocks, sdc, ir, routing (6 of 6, 51 minutes), goals
+    SIGNOFF PASS wakarusa_txs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal signoff-7's (only the simulation time differs), and ``--record`` wrote them to
+``runs/signoff.csv``. Route-8's final database is therefore signed off by the command. It is not
+the release: its hand-off views have not been built, the release bars have not been run on it, and
+the clock-trunk layer rule is not met. The run is also not one ``make signoff`` at one commit: the
+stages before the ECO came from 2cb861c, the ECO from 9106a11 and the final stage from 5f69f14, and
+the ECO has changed since (d9f532b).
 
 Before and after
 ----------------

@@ -45,3 +45,4 @@ release-1,045c2ff with the flow of c0bd7ca and the ECO of e3b8acc (release 1.0),
 signoff-6,045c2ff with the flow of 2cb861c and the ECO of 9106a11 (run of record route-8; stopped after 18 checks),gds (two functional ECO rounds and a shift round; three nets without a wire),not kept,not kept,not kept,0,3 open nets (LVS),18148,55.9,route-8.rst
 route-8,045c2ff with the flow of 2cb861c; ECO of 9106a11; final stage of 5f69f14 (run of record),gds (two functional ECO rounds and a shift round; the final stage routed three open nets and the whole design again),0.008,0.000,0.003,0,0,18148,56.3,route-8.rst
 signoff-7,045c2ff with the flow of 2cb861c; ECO of 9106a11; final stage of 5f69f14 (run of record),gds,0.008,0.000,0.003,0,0 router violations; 0 deck markers in the draw of 90 windows,18148,56.3,route-8.rst
+signoff-8,045c2ff with the flow of 2cb861c; ECO of 9106a11; final stage of 5f69f14 (run of record; repeat of signoff-7 without the two stale pending rows),gds,0.008,0.000,0.003,0,0 router violations; 0 deck markers in the draw of 90 windows; SIGNOFF PASS,18148,56.3,route-8.rst

@@ -16,16 +16,18 @@ context banks, and leaves the east and west corners free.
 
 ## Status
 
-The design is **not signed off**. On run route-8's final database every `signoff run` check passes
-the design, but the run, signoff-7, ended in SIGNOFF FAIL on two rows of `signoff/pending` that
-nothing failed under any more. The repeat without those rows, signoff-8, had not finished when this
-was written.
+Run route-8's final database is **signed off**: the repeat of the whole `signoff run` on its GDS,
+signoff-8, ended in SIGNOFF PASS. It is not yet the release, and the product rules are not at full
+compliance: the clock-trunk layer rule stays open (3,339 shapes below M5), and the rule-compliance
+report says so. Release 1.0 (run route-7) is not signed off.
 
 Run route-8 is the latest run of record. It built synthesis to detailed routing at commit 2cb861c
 from an empty build folder; the ECO at 9106a11 and the final stage at 5f69f14 went on in the same
 folder by content stamps, each later commit changing only the stages from which the run went on.
 On its final database the whole `signoff run`, signoff-7, passed every check and failed only on the
-two pending rows (clock slew, band short) under which nothing failed any more. The own checks pass
+two pending rows (clock slew, band short) under which nothing failed any more; with those rows
+removed (commit bcc0c72) the repeat, signoff-8, passed. The figures below come from the database
+built at 5f69f14 and the sign-off runs at bcc0c72 unless a row names another run. The own checks pass
 but for the clock-trunk layer rule (3,339 shapes below M5), which stays open after three attempts.
 The run is recorded in `runs/route-8.rst`.
 
@@ -37,7 +39,7 @@ for the next release; its hand-off views have not been built. Every open item is
 `signoff/pending` and under Known weaknesses.
 
 Each figure names the run that made it (see `runs/runs.csv`). The sign-off figures come from
-signoff-7 and the layout figures from route-8 unless a row names another run.
+signoff-7 (the same as signoff-8's) and the layout figures from route-8 unless a row names another run.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -60,7 +62,7 @@ signoff-7 and the layout figures from route-8 unless a row names another run.
 | Cells | about 50,000 (sign-off bar 150,000) | 104,051 after synthesis, 119,414 placed | run signoff-7 | estimate corrected, see below |
 | Outline | 2:1 at 50% starting utilisation | die 298.08 x 149.04 um, 49.53% at the start, 55.9% final | own utilisation check on route-8 | met, frozen |
 | SLVT share | at most 35% | 11.6% | own check on route-8 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on two stale pending rows, every check passing the design (release 1.0: SIGNOFF FAIL, 25 passing; release bars 26 passing) | runs signoff-7, signoff-5 and release-1 | open |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS on route-8's final database (signoff-7 failed only on two stale pending rows); release 1.0 (route-7): SIGNOFF FAIL with 25 checks passing, release bars 26 | runs signoff-8, signoff-7, signoff-5 and release-1 | met on route-8 |
 
 The cell count is about twice the planned 50,000 at every path count. The completion ring alone is
 47,561 cells and the message table 22,980, against 16,000 and 6,000 in the size estimate. The size
