@@ -143,7 +143,7 @@ $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef &: $(FLOW_DIR)/5_grt.odb $(call
 eco: $(FLOW_DIR)/5_eco.odb
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(call STAMP,eco,flow/eco.tcl flow/skew_trim.tcl flow/trunk_guides.tcl flow/rules.tcl \
-    $(CORNERS) $(SETTINGS)/cts.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl $(SETTINGS)/rules.tcl \
+    $(CORNERS) $(SETTINGS)/cts.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/route.tcl $(SETTINGS)/rules.tcl \
     flow/open_nets.tcl $(FLOW_COMMON))
 	MODE=func INPUT=5_route OUTPUT=5_3_eco_func $(OPENROAD) -log $(FLOW_LOGS)/eco_func.log flow/eco.tcl
 	MODE=func INPUT=5_3_eco_func OUTPUT=5_4_eco_func $(OPENROAD) -log $(FLOW_LOGS)/eco_func_2.log flow/eco.tcl

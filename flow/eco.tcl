@@ -4,7 +4,6 @@ source flow/kit.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
 source flow/settings/eco.tcl
-source flow/settings/grt.tcl
 source flow/corners.tcl
 set_thread_count $thread_count
 
@@ -116,6 +115,10 @@ set first_round [expr {$mode eq "func" && $input eq "5_route"}]
 if {[violations] || $first_round} {
     set before [snapshot]
 
+    # The incremental global route starts ahead of every change, the skew trim's included, so that
+    # it takes each net that a change makes or touches. Started after the trim (route-8), it left
+    # three of the trim's nets without a guide, which the detailed router then skipped.
+    global_route -start_incremental
     if {$first_round} {
         foreach port $clock_ports {
             trim_clock_skew $port $skew_trim_window $clock_delay_buffer $skew_trim_steps
@@ -174,13 +177,19 @@ if {[violations] || $first_round} {
         }
     }
 
-    # Every signal wire goes, a global route gives every net fresh guides, and the router starts
-    # afresh on them. Routed incrementally, the router stopped three times on a pin whose net had
-    # kept its wire and found no access point left (DRT-1231, on scan-enable, scan-in and data
-    # pins, near changed cells and far from them), and each stop cost a whole pass. The incremental
-    # global route left three of the skew trim's nets with no guide, which the detailed router
-    # then skipped (route-8); with the wires gone the global router takes every net (71 s on
-    # route-8's routed database, none left without a guide).
+    global_route -end_incremental
+    set unguided [unguided_nets $block]
+    if {[llength $unguided]} {
+        error "eco: [llength $unguided] nets without a guide after the global route: [lrange $unguided 0 4]"
+    }
+
+    # Every signal wire goes and the router starts afresh on the guides, which the incremental
+    # global route has brought up to date for the touched nets. Routed incrementally, the router
+    # stopped three times on a pin whose net had kept its wire and found no access point left
+    # (DRT-1231, on scan-enable, scan-in and data pins, near changed cells and far from them), and
+    # each stop cost a whole pass. A whole global route in each round (route-9) gave every net new
+    # guides, and its second round ended at -58.1 ps of setup, where route-8's, on kept guides,
+    # ended at -12.5 ps from the same start.
     set destroyed 0
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -188,10 +197,6 @@ if {[violations] || $first_round} {
             incr destroyed
         }
     }
-    foreach {layer adjustment} $layer_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -congestion_iterations $congestion_iterations
     puts "eco: $mode reroutes all $destroyed routed nets, [llength $nets] of them touched or reported"
     if {[trunk_guides $block [trunk_nets $block $clock_ports] [lindex $clock_trunk_layers 0]]} {
         error "trunk guides left below [lindex $clock_trunk_layers 0] outside pin gcells"

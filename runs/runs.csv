@@ -46,3 +46,8 @@ signoff-6,045c2ff with the flow of 2cb861c and the ECO of 9106a11 (run of record
 route-8,045c2ff with the flow of 2cb861c; ECO of 9106a11; final stage of 5f69f14 (run of record),gds (two functional ECO rounds and a shift round; the final stage routed three open nets and the whole design again),0.008,0.000,0.003,0,0,18148,56.3,route-8.rst
 signoff-7,045c2ff with the flow of 2cb861c; ECO of 9106a11; final stage of 5f69f14 (run of record),gds,0.008,0.000,0.003,0,0 router violations; 0 deck markers in the draw of 90 windows,18148,56.3,route-8.rst
 signoff-8,045c2ff with the flow of 2cb861c; ECO of 9106a11; final stage of 5f69f14 (run of record; repeat of signoff-7 without the two stale pending rows),gds,0.008,0.000,0.003,0,0 router violations; 0 deck markers in the draw of 90 windows; SIGNOFF PASS,18148,56.3,route-8.rst
+cts-14,045c2ff with the flow of 06b1011 (clean rebuild route-9),cts,0.004,not kept,-0.005,not run,not run,18062,56,route-9.rst
+grt-8,045c2ff with the flow of 06b1011 (clean rebuild route-9),grt,-0.014,-0.066,0.005,0,not run,18174,56,route-9.rst
+route-9,045c2ff with the flow of 06b1011 (clean rebuild; stopped in the ECO's shift round),eco after two functional rounds (whole global route in each round; did not converge),-0.058,not measured,-0.014,0,0 router violations after each round,not measured,not measured,route-9.rst
+eco-guides-1,045c2ff with the flow of 06b1011 (trial on route-9's routed database),first ECO round to its global route with route-8's order (3 nets without a guide),not measured,not measured,not measured,not measured,not run,not measured,not measured,route-9.rst
+eco-guides-2,045c2ff with the ECO of the commit after 06b1011 (trial on route-9's routed database),first ECO round to its global route (0 nets without a guide),not measured,not measured,not measured,not measured,not run,not measured,not measured,route-9.rst

@@ -1,0 +1,108 @@
+Run route-9
+===========
+
+This run rebuilt the frozen design (RTL 045c2ff) with ``make -k -j2 signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of commit 06b1011 and an empty build folder, on a new
+machine of the same kind with nothing carried over from earlier runs, so that every stage and the
+sign-off run would come from one commit. Its stages are cts-14, grt-8 and route-9 in ``runs.csv``.
+It did not reach sign-off as a run of record: its ECO did not converge (below), and the flow was
+changed after it (commit after 06b1011, see the last section).
+
+Against route-8 only the ECO and the final stage had changed (commits 1cae628, 5f69f14 and
+d9f532b): each ECO round that repairs dropped every signal wire, global-routed the whole design
+and routed it again from the new guides, where route-8's ECO kept its guides and brought only the
+touched nets up to date by an incremental global route; and route and ECO stop on a net left
+without a wire.
+
+Stages before the ECO
+---------------------
+
+Synthesis, scan, floorplan, grid, placement, chains, clock tree, global route and detailed route
+repeated route-8's: the same scripts and settings at the same thread counts gave the same tool
+lines and figures on the new machine. The tree stage::
+
+    cts: 782 leaves split by location, 1211 leaf buffer copies, 174 groups of dummy loads alone joined to the nearest flops
+    cts: 2 branch nets with flops given a leaf buffer
+    cts: 11 buffers at the rx_clk root, mean arrival 394.8 ps against 381.7 ps on core_clk
+
+The global route ended without overflow (1,021,072 um), and the detailed router with no violation
+after 62 minutes on 12 threads (peak 20.3 GB). This machine routes about 1.6 times slower than the
+one that ran route-8 (about 40 minutes there). The routed design's extracted timing, as the ECO read
+it, equals route-8's::
+
+    eco: worst setup -2.1 ps, worst hold -9.4 ps, 1 setup and 43 hold endpoints failing
+
+ECO
+---
+
+The first round's skew trim and repairs also repeated route-8's (112 delay buffers, 55 slew
+buffers, setup repaired to +1.3 ps in the session, 1,505 hold buffers)::
+
+    skew trim: core_clk step 1, 19466 sinks, 362.7 to 457.8 ps, skew 95.1 ps against a window of 72.0 ps
+    skew trim: core_clk step 3, 19466 sinks, 383.2 to 457.8 ps, skew 74.6 ps against a window of 72.0 ps
+    eco: func reroutes all 117892 routed nets, 3176 of them touched or reported
+
+From there the whole global route gave every net new guides, and the rounds ended further from
+closure than route-8's on kept guides:
+
+=========== ============================== ================================ ==============================
+Round       At its start                   Repair (in the session)          After its routing
+=========== ============================== ================================ ==============================
+func 1      -2.1 ps setup, -9.4 ps hold    112 delay, 55 slew and 1,505     -14.8 ps setup (3), -22.4 ps
+                                           hold buffers; +1.3 ps, +5.0 ps   hold (42); route-8: -22.5 ps,
+                                                                            -5.7 ps
+func 2      -40.9 ps setup (113), -22.4 ps 36 slew buffers, 27 resized, 4   -58.1 ps setup (446), -13.8 ps
+            hold (42)                      cloned, 388 hold buffers;        hold (39); route-8: -12.5 ps,
+                                           +0.6 ps, +5.0 ps                 +3.6 ps
+shift       hold -13.8 ps (42)             226 hold buffers                 stopped in its detailed route
+=========== ============================== ================================ ==============================
+
+Each round took 70 minutes, almost all of it in the detailed router (route-8: 37 to 38 minutes).
+The second round repaired to +0.6 ps and its rerouting took that to -58.1 ps, against -12.5 ps for
+route-8's second round from the same start. The likely cause, by reasoning and not measured net by
+net: with new guides for every net, the wires of untouched nets change as well, so that the
+parasitics on which a round repaired no longer hold after it, while with kept guides only the
+touched nets move. The ECO did not converge, and the run was stopped in
+the shift round's detailed route, 5 hours 35 minutes after it began; no GDS was made and no sign-off
+run was started.
+
+The worst path after the second round, timed on its extracted wires (slow corner, functional mode)::
+
+    scan_en (in)                                    1052.9
+    input94/Y (BUFx16f_ASAP7_75t_SL)      57.2 fF   1075.1
+    place12279/Y (BUFx6f_ASAP7_75t_SL)    27.5 fF   1182.8
+    place12215/Y (BUFx8_ASAP7_75t_SL)     57.0 fF   1257.1
+    place12209/Y (BUFx10_ASAP7_75t_SL)    18.5 fF   1298.3
+    wire23356/Y (BUFx16f_ASAP7_75t_R)     79.7 fF   1345.0
+    u_completion/g_entry[35].u_static_gate.u_icg/SE  slew 219.3 ps  1415.6
+    data required time (ICG clock at 243.7 ps, setup 98.6 ps)        1357.5
+    slack                                                              -58.1
+
+The 446 failing endpoints are clock gates' SE pins and registers' SE pins on the scan-enable
+distribution that placement's repair built and that each round rebuffers: the scan-enable
+distribution still has no tree of its own built before the clock tree (Known weaknesses in the
+README).
+
+The change that followed
+------------------------
+
+The ECO now keeps the guides again and starts the incremental global route ahead of every change,
+the skew trim included, and it stops on a signal net left without a guide after that global route
+as well as on one left without a wire. In route-8's ECO the incremental global route started after
+the trim, and three of the trim's nets ended without a guide.
+
+Two trials on route-9's routed database ran the first functional round up to the end of its global
+route (8 and 3 threads, the rest of the round as in the flow) and counted the signal nets with two
+or more pins and no guide, with the check that the ECO now makes:
+
+=============== ============================================== =====================================
+Trial           Incremental global route started                Nets without a guide
+=============== ============================================== =====================================
+eco-guides-1    after the skew trim (route-8's ECO)             3: ``u_completion/clknet_skew_923199``,
+                                                                ``clknet_skew_1323203``,
+                                                                ``clknet_skew_3023220``
+eco-guides-2    ahead of the skew trim (the ECO now)            0 of 3,176 touched nets
+=============== ============================================== =====================================
+
+The first trial names route-8's three open nets, so the order was their cause, and the check fails
+on it as it should. The ECO with kept guides has not yet run through its detailed routes.

@@ -31,6 +31,17 @@ built at 5f69f14 and the sign-off runs at bcc0c72 unless a row names another run
 but for the clock-trunk layer rule (3,339 shapes below M5), which stays open after three attempts.
 The run is recorded in `runs/route-8.rst`.
 
+A clean rebuild at commit 06b1011, run route-9 (one `make -k -j2 signoff SIGNOFF_FLAGS=--record`
+from an empty build folder), repeated route-8 exactly up to the ECO and was stopped in the ECO's
+shift round: that ECO, which global-routed the whole design again in each round, ended its second
+functional round at -58.1 ps of setup, against -12.5 ps for route-8's ECO on kept guides from the
+same start. The ECO has since gone back to kept guides, with the incremental global route started
+ahead of the skew trim and a stop on any net left without a guide; it has not yet run in a full
+build. The run is recorded in `runs/route-9.rst`. The closure run that the project wants, one
+`make signoff` at one commit from a clean checkout ending in SIGNOFF PASS, has therefore not been
+made. Route-8's databases were on a machine that has since been replaced and are not kept; route-9
+showed that its stages through detailed routing repeat exactly from the committed files.
+
 Release 1.0 is the routed database of run route-7, its hand-off views and the integration notes,
 and is **not signed off**: signoff-5 ended in SIGNOFF FAIL with 25 checks passing (one router short
 in the south band, the clock slew of one register-tree clock pin) and the release bars on it
@@ -92,7 +103,7 @@ review finding or a failing test.
   stays open under the three-attempt rule, so the rule-compliance report does not show full
   compliance.
 - The ECO reroutes every net from its guides in each round, about 38 minutes a round on 12
-  threads, and route-8 took two functional rounds and a shift round. Its repairs time the nets
+  threads (70 minutes on route-9's machine), and route-8 took two functional rounds and a shift round. Its repairs time the nets
   that they add or change on pin loads alone until the next round: route-8's second round repaired
   to +1.0 ps and routed to -12.5 ps on scan-enable paths into clock gates by the ECO's own timing,
   while sign-off found +8.0 ps. The scan-enable and reset distribution still has no tree of its own
@@ -100,9 +111,15 @@ review finding or a failing test.
 - The ECO's own timing disagreed with itself: the second round read -49.6 ps from the database and
   SPEF on which the first round had ended at -22.5 ps. The cause is not known.
 - Route-8's ECO left three nets of its skew trim without a guide, and the detailed router skipped
-  them without a word, so the final stage routed the whole design again (43 minutes). The ECO now
-  global-routes every net in each round, and route and ECO stop on a net without a wire; that ECO
-  has not yet run in a full build.
+  them without a word, so the final stage routed the whole design again (43 minutes). Its
+  incremental global route started after the trim. A whole global route in each round instead
+  (run route-9) did not converge: -58.1 ps of setup after the second functional round. The ECO now
+  keeps the guides, starts the incremental global route ahead of the trim, and stops on a net left
+  without a guide or without a wire; that ECO has not yet run in a full build.
+- On the machine that ran route-9, a clean rebuild takes about 2 hours 20 minutes to the routed
+  design and 70 minutes for each ECO round (62 and 70 minutes of them in the detailed router), so
+  that synthesis to GDS with three ECO rounds and the sign-off run come to 7 hours or more, more than
+  one session leaves for a run that must land in it.
 - The skew trim delays 112 gated trees by about 20 ps, and hold repair then added 1,505 buffers in
   the first functional round (361 on route-7), most of them on scan-in paths.
 - The timing model's clock-to-output of `wr_ready` at FF is 13.3 ps earlier than the block's, against
