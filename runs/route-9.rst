@@ -6,7 +6,7 @@ SIGNOFF_FLAGS=--record`` in a clean clone of commit 06b1011 and an empty build f
 machine of the same kind with nothing carried over from earlier runs, so that every stage and the
 sign-off run would come from one commit. Its stages are cts-14, grt-8 and route-9 in ``runs.csv``.
 It did not reach sign-off as a run of record: its ECO did not converge (below), and the flow was
-changed after it (commit after 06b1011, see the last section).
+changed after it (commit a0943bf, see the last section).
 
 Against route-8 only the ECO and the final stage had changed (commits 1cae628, 5f69f14 and
 d9f532b): each ECO round that repairs dropped every signal wire, global-routed the whole design
