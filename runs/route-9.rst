@@ -105,4 +105,14 @@ eco-guides-2    ahead of the skew trim (the ECO now)            0 of 3,176 touch
 =============== ============================================== =====================================
 
 The first trial names route-8's three open nets, so the order was their cause, and the check fails
-on it as it should. The ECO with kept guides has not yet run through its detailed routes.
+on it as it should.
+
+A third trial, eco-keep-1, ran the first functional round of the ECO at a0943bf whole on route-9's
+routed database (8 threads, 12 in the detailed router, outside the build folder). Its detailed
+route ended with no violation after 68 minutes, no net was left without a wire, and its own
+timing on its extraction::
+
+    eco: worst setup -20.8 ps, worst hold -5.6 ps, 16 setup and 10 hold endpoints failing
+
+against -22.5 ps and -5.7 ps for route-8's first round and -14.8 ps and -22.4 ps for route-9's.
+The second functional round and the shift round with kept guides have not been run from it.

@@ -51,3 +51,4 @@ grt-8,045c2ff with the flow of 06b1011 (clean rebuild route-9),grt,-0.014,-0.066
 route-9,045c2ff with the flow of 06b1011 (clean rebuild; stopped in the ECO's shift round),eco after two functional rounds (whole global route in each round; did not converge),-0.058,not measured,-0.014,0,0 router violations after each round,not measured,not measured,route-9.rst
 eco-guides-1,045c2ff with the flow of 06b1011 (trial on route-9's routed database),first ECO round to its global route with route-8's order (3 nets without a guide),not measured,not measured,not measured,not measured,not run,not measured,not measured,route-9.rst
 eco-guides-2,045c2ff with the ECO of a0943bf (trial on route-9's routed database),first ECO round to its global route (0 nets without a guide),not measured,not measured,not measured,not measured,not run,not measured,not measured,route-9.rst
+eco-keep-1,045c2ff with the ECO of a0943bf (trial on route-9's routed database),first functional ECO round (kept guides; no net without a wire),-0.0208,not measured,-0.0056,not measured,0 router violations,not measured,not measured,route-9.rst

@@ -36,8 +36,10 @@ from an empty build folder), repeated route-8 exactly up to the ECO and was stop
 shift round: that ECO, which global-routed the whole design again in each round, ended its second
 functional round at -58.1 ps of setup, against -12.5 ps for route-8's ECO on kept guides from the
 same start. The ECO has since gone back to kept guides, with the incremental global route started
-ahead of the skew trim and a stop on any net left without a guide; it has not yet run in a full
-build. The run is recorded in `runs/route-9.rst`. The closure run that the project wants, one
+ahead of the skew trim and a stop on any net left without a guide; a trial of its first round on
+route-9's routed database (eco-keep-1) routed with no open net and ended at -20.8 ps of setup and
+-5.6 ps of hold (route-8's first round: -22.5 and -5.7), but it has not yet run in a full build.
+The run is recorded in `runs/route-9.rst`. The closure run that the project wants, one
 `make signoff` at one commit from a clean checkout ending in SIGNOFF PASS, has therefore not been
 made. Route-8's databases were on a machine that has since been replaced and are not kept; route-9
 showed that its stages through detailed routing repeat exactly from the committed files.
