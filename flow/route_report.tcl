@@ -7,12 +7,15 @@ set_thread_count $thread_count
 read_kit_corners
 read_db $flow_dir/6_final.odb
 set ::clock_tree_built 1
-read_mode func
 
+# The SPEF is read before the constraints, as the sign-off's timing reads them: the port budgets
+# count from a register near the mean clock arrival, chosen while the constraints are read, and
+# chosen on pin loads alone the register can sit 15 ps or more from the extracted mean.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/6_final.spef
 read_spef $flow_dir/6_final.spef
+read_mode func
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

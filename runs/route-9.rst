@@ -116,3 +116,62 @@ timing on its extraction::
 
 against -22.5 ps and -5.7 ps for route-8's first round and -14.8 ps and -22.4 ps for route-9's.
 The second functional round and the shift round with kept guides have not been run from it.
+
+The second functional round on kept guides
+------------------------------------------
+
+Trial eco-keep-2 ran the second functional round of the ECO at a0943bf on eco-keep-1's database
+and SPEF (8 threads, 12 in the detailed router, outside the build folder), the session that
+``make`` runs second::
+
+    eco: worst setup -46.9 ps, worst hold -5.6 ps, 278 setup and 10 hold endpoints failing
+    eco: func reroutes all 119272 routed nets, 536 of them touched or reported
+    eco: worst setup -2.1 ps, worst hold 3.9 ps, 1 setup and 0 hold endpoints failing
+
+It inserted 13 slew buffers, resized 47 cells, cloned 8 and inserted 224 hold buffers, and its
+detailed route ended with no violation after 61 minutes (peak 24.1 GB). Route-8's second round on
+kept guides had ended at -12.5 ps.
+
+Why each round reads its start worse than the last round ended
+--------------------------------------------------------------
+
+Every round so far read its input worse than the round before had ended on the same database and
+SPEF (route-8: -49.6 ps against -22.5 ps; eco-keep-2: -46.9 ps against -20.8 ps). The port budgets
+count from a register near the mean clock arrival, which the constraints choose while they are
+read (``at_mean_arrival``), and the ECO reads the constraints before the SPEF, so that the register
+is chosen on pin loads alone. The sign-off's timing extracts first and then reads the constraints.
+Four sessions on eco-keep-1's and eco-keep-2's databases (trial sdc-order-1, OpenROAD with the
+flow's corners, 1 thread) timed the same database and SPEF in both orders:
+
+===================== ========================= ================================ ====================
+Database and SPEF     Order                     Reference register (core_clk)     Worst setup, hold
+===================== ========================= ================================ ====================
+eco-keep-1            constraints, then SPEF    ``g_entry[110].qp_q[3]``          -46.9 ps, -5.6 ps
+                      (the ECO)
+eco-keep-1            SPEF, then constraints    ``g_entry[66].msn_q[13]``         -30.3 ps, -5.6 ps
+                      (the sign-off)
+eco-keep-2            constraints, then SPEF    ``g_entry[110].qp_q[3]``          -2.1 ps, +3.9 ps
+eco-keep-2            SPEF, then constraints    ``g_entry[221].msn_q[14]``        +14.3 ps, +3.9 ps
+===================== ========================= ================================ ====================
+
+The worst path is the same in both orders, ``scan_en`` into a clock gate's SE pin, and the launch
+clock's latency at the reference register differs by 16.7 ps (419.6 against 402.9 ps at SS). So
+the ECO times the port paths about 16 ps worse than the sign-off does, and it repairs them against
+that figure. The first round's own -20.8 ps came from a reference chosen on the design before its
+skew trim (by reasoning: that session did not print its register). On the sign-off's reading the second round's result has +14.3 ps of
+setup, where the round's own figure is -2.1 ps.
+
+A fifth session read eco-keep-1's database in the sign-off's order, estimated every net from its
+placement, read the SPEF again so that the resizer estimates only the nets that it adds or changes
+while every other net keeps its extracted wires, and ran the round's repairs without routing. The
+estimates read back exactly (-30.3 ps, -5.6 ps after the second read), but setup repair reached
+only -26.2 ps (13 resized, 1 buffer, 1 clone): with wire loads on the nets that it makes, the
+resizer finds no move that speeds up the scan-enable distribution into the clock gates, whose
+clocks arrive 130 to 150 ps before the registers'. On pin loads alone (the ECO as it is), the same
+round reached +0.5 ps in the session. The ECO therefore keeps its order for now, and the 16 ps by
+which it reads the port paths worse stand in for the wire loads that its repairs do not see; the
+README lists this under Known weaknesses.
+
+The shift-mode hold of eco-keep-2's database, in the ECO's order: -7.5 ps on three first stages of
+the ACK queue's synchronisers (``u_core_control_sync.stage_q[0][0]``, ``[0][2]`` and
+``u_read_gray_sync.stage_q[0][0]``, D pins), so the shift round will repair and route again.

@@ -110,8 +110,16 @@ review finding or a failing test.
   to +1.0 ps and routed to -12.5 ps on scan-enable paths into clock gates by the ECO's own timing,
   while sign-off found +8.0 ps. The scan-enable and reset distribution still has no tree of its own
   built before the clock tree.
-- The ECO's own timing disagreed with itself: the second round read -49.6 ps from the database and
-  SPEF on which the first round had ended at -22.5 ps. The cause is not known.
+- The ECO reads the constraints before the SPEF, so the register from which the port budgets count
+  (the one nearest the mean clock arrival) is chosen on pin loads alone, where the sign-off extracts
+  first. On the same database and SPEF the ECO's order reads the worst port path, `scan_en` into a
+  clock gate, 16.6 ps worse than the sign-off's order (-46.9 against -30.3 ps on eco-keep-1's
+  database, -2.1 against +14.3 ps on eco-keep-2's; trial sdc-order-1). This is why each round read
+  its start worse than the last had ended (route-8: -49.6 against -22.5 ps). The ECO repairs to its
+  own figure, so those 16 ps act as an unplanned margin for the wire loads that its repairs do not
+  see; with the sign-off's order and estimated wires on the nets that it makes, the repair stopped at
+  -26.2 ps. The order stays until the scan-enable distribution has a tree of its own.
+  `flow/route_report.tcl` reads the SPEF first since route-10.
 - Route-8's ECO left three nets of its skew trim without a guide, and the detailed router skipped
   them without a word, so the final stage routed the whole design again (43 minutes). Its
   incremental global route started after the trim. A whole global route in each round instead
