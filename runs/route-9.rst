@@ -175,3 +175,30 @@ README lists this under Known weaknesses.
 The shift-mode hold of eco-keep-2's database, in the ECO's order: -7.5 ps on three first stages of
 the ACK queue's synchronisers (``u_core_control_sync.stage_q[0][0]``, ``[0][2]`` and
 ``u_read_gray_sync.stage_q[0][0]``, D pins), so the shift round will repair and route again.
+
+The timing model's clock-to-output at FF
+----------------------------------------
+
+Trial views-wr-1 built the FF timing model (``scripts/views_timing.tcl``) from eco-keep-2's
+database, read it back (``scripts/views_model.tcl``) and timed the block's ports
+(``scripts/views_block.tcl``), as ``make views views-readback`` does, outside the build folder. It
+repeats the pending read-back item of route-7: ``wr_ready``'s clock-to-output in the model is 12.7
+ps (rise) and 13.3 ps (fall) before the block's (352.2 against 364.8 ps), the other three outputs
+under test are within 1.7 ps, and every input's setup and hold within 2.8 ps.
+
+The block's path to ``wr_ready`` at FF, without derates or port load::
+
+    u_ingress/ready_q$_SDFF_PN0_/QN         41.5   258.7
+    u_ingress/place11651/Y (BUFx2)          24.6   284.0
+    u_ingress/_1252_/Y (INVx3)               9.5   307.5
+    output369/Y (BUFx2, 20.7 fF)            20.4   328.0
+    wr_ready (slew 120.7 ps)                35.3   363.3
+
+The port buffer ``output369`` drives 35 ps of wire to its pin (the other outputs' paths were not
+traced). Two more models were written from the same database and SPEF in sessions that do not
+extract (one reading the SPEF before the constraints, one after, as the script does). Both give the
+same tables, 23.5 ps later than the script's on ``wr_ready``, and read back they put every output
+9.5 to 12.7 ps after the block's (``wr_ready`` +10.8 and +9.5 ps). So the model's output arcs
+change with the session that writes it, by a cause not found, and the one output with a long port
+wire is the one outside the tolerance in the script's session. Placing each port buffer beside its
+pin is the design change that would remove the long wire; it has not been made.

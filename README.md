@@ -133,8 +133,10 @@ review finding or a failing test.
 - The skew trim delays 112 gated trees by about 20 ps, and hold repair then added 1,505 buffers in
   the first functional round (361 on route-7), most of them on scan-in paths.
 - The timing model's clock-to-output of `wr_ready` at FF is 13.3 ps earlier than the block's, against
-  the read-back's tolerance of 10 ps, because its output buffer drives 10.5 fF of wire inside the
-  block (views of route-7).
+  the read-back's tolerance of 10 ps (views of route-7; the same on eco-keep-2's database, trial
+  views-wr-1). Its port buffer drives 35 ps of wire to the pin. Models written from the same SPEF in
+  sessions that do not extract put every output 9.5 to 12.7 ps after the block's instead, so the
+  model's output arcs depend on the session that writes them, by a cause not found.
 - One mutant survives, above the bars: `flush_request_q` read as 0 in the term `!flush_request_q`
   of `stopping_next` in the ACK queue. It would only act if the rx side saw the flush acknowledge in
   the cycle that the core restart ends, but the acknowledge rises at least two core cycles after the
