@@ -26,6 +26,11 @@ estimate_parasitics -placement
 repair_design
 write_db $flow_dir/3_2_repaired.odb
 
+# The clock gates' scan-enable tree, placed at its clusters' centres
+source flow/scan_tree.tcl
+build_scan_tree [ord::get_db_block] $scan_enable_port $scan_tree_gates $scan_tree_leaf_cell \
+    $scan_tree_leaf_fanout $scan_tree_mid_cell $scan_tree_mid_fanout $scan_tree_root_cell
+
 # Legalisation with the padding of the product rules
 detailed_placement
 optimize_mirroring

@@ -55,3 +55,4 @@ eco-keep-1,045c2ff with the ECO of a0943bf (trial on route-9's routed database),
 eco-keep-2,045c2ff with the ECO of a0943bf (trial on eco-keep-1's database),second functional ECO round (kept guides; no net without a wire; own timing),-0.0021,not measured,0.0039,not measured,0 router violations,not measured,not measured,route-9.rst
 sdc-order-1,045c2ff with the ECO of a0943bf (timing sessions on eco-keep-1's and eco-keep-2's databases),eco-keep-2's database with the SPEF read before the constraints as in sign-off,0.0143,not measured,0.0039,not measured,not run,not measured,not measured,route-9.rst
 views-wr-1,045c2ff with the view scripts of 4a0f1c0 (trial on eco-keep-2's database),FF timing model and its read-back (wr_ready 12.7 ps early; 9.5 to 12.7 ps late for every output from models written without extraction in the session),not measured,not measured,not measured,not measured,not run,not measured,not measured,route-9.rst
+scan-tree-1,045c2ff with the flow of 88f3df2 and the clock gates' scan-enable tree (trial on route-10's placed database),grt (chains; clock tree; global route and its repair; not routed),0.0021,0.0,0.0049,0,not run,not measured,not measured,route-10.rst

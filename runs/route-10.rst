@@ -1,0 +1,92 @@
+Run route-10
+============
+
+This run rebuilt the frozen design (RTL 045c2ff) with ``make -k -j2 signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of commit 88f3df2 and an empty build folder, started at
+21:10 UTC, so that every stage and the sign-off run come from one commit. Against route-9 only the
+ECO had changed (commit a0943bf: kept guides, the incremental global route started ahead of the
+skew trim, a stop on a net without a guide).
+
+Stages before the ECO
+---------------------
+
+Synthesis to detailed routing repeated route-9 (and route-8) exactly: the same tool lines, among
+them::
+
+    cts: 782 leaves split by location, 1211 leaf buffer copies, 174 groups of dummy loads alone joined to the nearest flops
+    [INFO GRT-0018] Total wirelength: 1021072 um
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: worst setup -2.1 ps, worst hold -9.4 ps, 1 setup and 43 hold endpoints failing
+
+The routed database was written 2 hours 18 minutes after the start; the detailed router took 55
+minutes on 12 threads (peak 20.3 GB), with a CI run at low priority beside it for 25 minutes.
+
+ECO
+---
+
+The ECO ran at a0943bf (kept guides). Its first two functional rounds repeated the trials
+eco-keep-1 and eco-keep-2 on route-9's routed database exactly, the same tool lines at the same
+thread counts::
+
+    eco: func reroutes all 116388 routed nets, 3176 of them touched or reported
+    eco: worst setup -20.8 ps, worst hold -5.6 ps, 16 setup and 10 hold endpoints failing
+    eco: worst setup -46.9 ps, worst hold -5.6 ps, 278 setup and 10 hold endpoints failing
+    eco: func reroutes all 119272 routed nets, 536 of them touched or reported
+    eco: worst setup -2.1 ps, worst hold 3.9 ps, 1 setup and 0 hold endpoints failing
+
+The first round took 77 minutes (23:29 to 00:46 UTC), the second 87 minutes (to 02:13, beside
+trials at low priority), almost all of it in the detailed router on 12 threads. Read in the sign-off's order (SPEF before the
+constraints), the second round's database and SPEF have +14.3 ps of setup and +3.9 ps of hold
+(trial sdc-order-1 in ``route-9.rst``).
+
+The shift round started at 02:13 UTC. Its input has three hold misses in the shift mode, -7.5 ps
+at most, on the first stages of the ACK queue's synchronisers (``route-9.rst``), so it repairs and
+routes again.
+
+State of the run
+----------------
+
+When this record was written the run was in the ECO's shift round, with the final stage, the GDS
+and the sign-off run still to come. Nothing below the ECO has been measured yet.
+
+Trial scan-tree-1: a scan-enable tree of the clock gates
+--------------------------------------------------------
+
+Every ECO round's worst paths run from ``scan_en`` into clock gates' SE pins. Placement's repair
+buffers ``scan_en`` as one net of 20,795 sinks (20,245 register SE pins and 550 clock-gate SE pins)
+through 628 buffers up to six levels deep, and a clock gate's clock arrives 130 to 150 ps before
+its registers', so its SE pin has the shortest budget. Trial scan-tree-1 gave the 550 clock gates a
+tree of their own on this run's placed database (outside the build folder, at low priority beside
+the ECO): 35 leaf buffers (BUFx6f) at the centres of location clusters of about 16 gates, 5 mid
+buffers (BUFx12f) at the centres of clusters of leaf buffers, and a root buffer (BUFx16f) beside
+the port buffer; the registers stay on the tree that repair built. The chains, clock tree and
+global route stages of the flow then ran on it unchanged.
+
+On placement estimates (ideal clocks), the arrival at the clock gates' SE pins::
+
+    scan tree before: 550 clock-gate SE paths, arrival mean 985.6 ps, max 1106.9 ps
+    scan tree after: 550 clock-gate SE paths, arrival mean 927.5 ps, max 952.4 ps
+
+=============================================== ====================== ======================
+Stage figure (flow's own timing)                route-10               scan-tree-1
+=============================================== ====================== ======================
+Clock tree: endpoints failing setup before      473, 332 resized,      163, 23 resized,
+repair, repair                                  10 removed, 2 cloned   1 removed
+Clock tree stage end, setup and hold            +4.0 ps, -4.6 ps       -0.8 ps, -15.3 ps
+Global route, before repair                     -64.1 ps, 257          -124.8 ps, 2,815
+                                                endpoints              endpoints
+Global route stage end, setup, hold, TNS        -13.6 ps, +4.7 ps,     +2.1 ps, +4.9 ps,
+                                                -66.1 ps               0.0 ps
+Global route wire length                        1,021,072 um           1,027,119 um
+=============================================== ====================== ======================
+
+Before its repair the trial's global route read -124.8 ps at 2,815 endpoints, against -64.1 ps at
+257 for route-10; those paths were not traced (the tree's root and mid nets span much of the die,
+and global-route parasitics load long nets more than placement estimates do, by reasoning). Its
+repair then ended the stage with no setup miss, where route-10's ended at -13.6 ps. On placement
+estimates of the trial's global-route database the worst paths had moved from the clock gates to
+registers' SE pins on the old tree (-5.2 ps, ``u_completion/g_entry[8].last_psn_q[3]/SE``). The hold repair of the
+tree stage stopped at -17.4 ps with 94 hold buffers (route-10: 8,946 buffers, +5.0 ps), and the
+shift stage and the global route stage then repaired hold to +5.0 and +4.9 ps; why the tree stage's
+hold repair stopped was not found. The trial did not route. The flow now builds this tree in its
+placement stage (``flow/scan_tree.tcl``); no full run has been made with it.

@@ -44,6 +44,20 @@ The run is recorded in `runs/route-9.rst`. The closure run that the project want
 made. Route-8's databases were on a machine that has since been replaced and are not kept; route-9
 showed that its stages through detailed routing repeat exactly from the committed files.
 
+Run route-10 is the closure run: one `make -k -j2 signoff SIGNOFF_FLAGS=--record` in a clean clone
+of commit 88f3df2 with an empty build folder. It repeated route-9 exactly through detailed routing,
+and its ECO on kept guides repeated the trials eco-keep-1 and eco-keep-2 (second functional round:
+-2.1 ps of setup and +3.9 ps of hold by the ECO's own reading, +14.3 ps of setup in the sign-off's
+order of reading). When this was written it was in the ECO's shift round, with the final stage,
+the GDS and the sign-off run to come; nothing after the second round has been measured. It is
+recorded in `runs/route-10.rst`.
+
+Since 88f3df2 the placement stage gives the clock gates a scan-enable tree of their own
+(`flow/scan_tree.tcl`). Trial scan-tree-1 ran it on route-10's placed database through the clock
+tree and the global route, where the stage ended at +2.1 ps of setup against -13.6 ps for
+route-10, but it has not been routed or signed off, so the figures below do not come from it, and
+`make` at the current commit rebuilds from placement with the tree.
+
 Release 1.0 is the routed database of run route-7, its hand-off views and the integration notes,
 and is **not signed off**: signoff-5 ended in SIGNOFF FAIL with 25 checks passing (one router short
 in the south band, the clock slew of one register-tree clock pin) and the release bars on it
@@ -108,8 +122,9 @@ review finding or a failing test.
   threads (70 minutes on route-9's machine), and route-8 took two functional rounds and a shift round. Its repairs time the nets
   that they add or change on pin loads alone until the next round: route-8's second round repaired
   to +1.0 ps and routed to -12.5 ps on scan-enable paths into clock gates by the ECO's own timing,
-  while sign-off found +8.0 ps. The scan-enable and reset distribution still has no tree of its own
-  built before the clock tree.
+  while sign-off found +8.0 ps. The clock gates' scan-enable pins get a tree of their own in the
+  placement stage in the commits after route-10's (not yet in a full run); the registers' scan-enable pins and the
+  resets have none.
 - The ECO reads the constraints before the SPEF, so the register from which the port budgets count
   (the one nearest the mean clock arrival) is chosen on pin loads alone, where the sign-off extracts
   first. On the same database and SPEF the ECO's order reads the worst port path, `scan_en` into a
@@ -119,13 +134,13 @@ review finding or a failing test.
   own figure, so those 16 ps act as an unplanned margin for the wire loads that its repairs do not
   see; with the sign-off's order and estimated wires on the nets that it makes, the repair stopped at
   -26.2 ps. The order stays until the scan-enable distribution has a tree of its own.
-  `flow/route_report.tcl` reads the SPEF first since route-10.
+  `flow/route_report.tcl` reads the SPEF first since commit 4a0f1c0.
 - Route-8's ECO left three nets of its skew trim without a guide, and the detailed router skipped
   them without a word, so the final stage routed the whole design again (43 minutes). Its
   incremental global route started after the trim. A whole global route in each round instead
   (run route-9) did not converge: -58.1 ps of setup after the second functional round. The ECO now
   keeps the guides, starts the incremental global route ahead of the trim, and stops on a net left
-  without a guide or without a wire; that ECO has not yet run in a full build.
+  without a guide or without a wire; in route-10 its two functional rounds routed with no open net.
 - On the machine that ran route-9, a clean rebuild takes about 2 hours 20 minutes to the routed
   design and 70 minutes for each ECO round (62 and 70 minutes of them in the detailed router), so
   that synthesis to GDS with three ECO rounds and the sign-off run come to 7 hours or more, more than
