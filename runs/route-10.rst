@@ -39,15 +39,21 @@ trials at low priority), almost all of it in the detailed router on 12 threads. 
 constraints), the second round's database and SPEF have +14.3 ps of setup and +3.9 ps of hold
 (trial sdc-order-1 in ``route-9.rst``).
 
-The shift round started at 02:13 UTC. Its input has three hold misses in the shift mode, -7.5 ps
-at most, on the first stages of the ACK queue's synchronisers (``route-9.rst``), so it repairs and
-routes again.
+The shift round (02:13 to 03:36 UTC) found three hold misses in the shift mode on the first stages
+of the ACK queue's synchronisers, as predicted from eco-keep-2's database (``route-9.rst``),
+inserted 78 hold buffers and routed again in 69 minutes with no violation (peak 24.0 GB)::
+
+    eco: worst setup 5031.7 ps, worst hold -7.5 ps, 0 setup and 3 hold endpoints failing
+    eco: shift reroutes all 119731 routed nets, 156 of them touched or reported
+    eco: worst setup 5028.2 ps, worst hold 2.9 ps, 0 setup and 0 hold endpoints failing
+
+The three ECO rounds took 4 hours 7 minutes together.
 
 State of the run
 ----------------
 
-When this record was written the run was in the ECO's shift round, with the final stage, the GDS
-and the sign-off run still to come. Nothing below the ECO has been measured yet.
+When this record was written the final stage had started (03:36 UTC), with the GDS and the
+sign-off run still to come; nothing after the ECO had been measured.
 
 Trial scan-tree-1: a scan-enable tree of the clock gates
 --------------------------------------------------------
