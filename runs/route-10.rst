@@ -49,11 +49,73 @@ inserted 78 hold buffers and routed again in 69 minutes with no violation (peak 
 
 The three ECO rounds took 4 hours 7 minutes together.
 
-State of the run
-----------------
+Final database
+--------------
 
-When this record was written the final stage had started (03:36 UTC), with the GDS and the
-sign-off run still to come; nothing after the ECO had been measured.
+No net was left without a wire, so the final stage only placed filler; the GDS was written at
+03:37 UTC, 6 hours 27 minutes after the start. The route report of 4a0f1c0 (the SPEF read before
+the constraints, as in sign-off; run by hand on this database, with the flow's own timing at both
+corners)::
+
+    cells                119414
+    cell area um2        18148.0
+    utilisation pct      55.9
+    slvt pct             11.6
+    setup wns ns         0.008
+    setup tns ns         0.000
+    hold wns ns          0.004
+    setup violations     0
+    hold violations      0
+
+The picture is ``route-10.png`` (without the power grid).
+
+Own checks on the final database
+--------------------------------
+
+``make -k -j2 signoff`` ran the own checks beside the sign-off run::
+
+    PASS clock_skew core_clk SS: 19466 sinks, insertion 366.8 to 436.7 ps, mean 382.6 ps, skew 70.0 ps, limit 80 ps
+    PASS clock_skew rx_clk SS: 819 sinks, insertion 393.3 to 407.9 ps, mean 401.0 ps, skew 14.6 ps, limit 80 ps
+    PASS clock_skew core_clk FF: 19466 sinks, insertion 217.1 to 274.1 ps, mean 231.3 ps, skew 57.1 ps, limit 80 ps
+    PASS clock_skew rx_clk FF: 819 sinks, insertion 230.4 to 244.2 ps, mean 238.1 ps, skew 13.8 ps, limit 80 ps
+    PASS slvt_share: 11.6% of 119414 logic cells, limit 35%
+    FAIL rules trunk: 3359 violations
+    PASS rules reserved: 0 violations
+    PASS rules band: 0 violations
+    PASS rules padding: 0 violations
+    PASS utilisation: 49.53% at the start against 50% +- 1, 55.9% final
+
+The scan shift simulation and the four-state reset check were still running when this record was
+last written.
+
+The rule report's trunk table::
+
+    Clock trunk wire length by layer, um (nets above the leaf level)
+      layer         trunk   via stacks      outside         leaf
+      M2            606.0        114.0        492.0      18001.7
+      M3            928.4        346.0        582.4      22672.5
+      M4           1468.3        316.0       1152.3       6936.7
+      M5          15877.4            -            -        728.5
+      M6          19115.5            -            -        708.2
+      M7            176.2            -            -         41.5
+      1600 trunk nets and 3455 leaf nets, 776.0 um of trunk below M5 in via stacks at pins, 2226.6 um outside them
+
+The clock-trunk class stays open under the three-attempt rule (``signoff/pending``): 3,359 shapes,
+against 3,339 on route-8 (both 1,600 trunk nets).
+
+Sign-off
+--------
+
+The whole ``signoff run`` (8 jobs, ``--record``) started on the GDS at about 03:37 UTC. When this
+record was last written (04:17 UTC) these checks had passed::
+
+    PASS  lock, design (14 of 14), size, structure, bench (16 of 16), coverage, placement, equiv,
+          crossings, grid, lvs, gatesim (24 of 24), macros, mutants, power, electrical (13 of 13),
+          parasitics, slack (36 of 36), corners (11 of 11)
+
+and drc, rtl, exceptions, constrained, clocks, sdc, ir, routing and goals were still running (the
+routing check took 51 minutes on the machine of route-8). No verdict had been reached, so route-10
+is not yet signed off and ``runs/signoff.csv`` still holds signoff-8's figures.
 
 Trial scan-tree-1: a scan-enable tree of the clock gates
 --------------------------------------------------------

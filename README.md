@@ -48,8 +48,11 @@ Run route-10 is the closure run: one `make -k -j2 signoff SIGNOFF_FLAGS=--record
 of commit 88f3df2 with an empty build folder. It repeated route-9 exactly through detailed routing,
 and its ECO on kept guides repeated the trials eco-keep-1 and eco-keep-2 (second functional round:
 -2.1 ps of setup and +3.9 ps of hold by the ECO's own reading, +14.3 ps of setup in the sign-off's
-order of reading), and its shift round ended with no hold miss in the shift mode (+2.9 ps). When
-this was written its final stage had started, with the GDS and the sign-off run to come. It is
+order of reading), and its shift round ended with no hold miss in the shift mode (+2.9 ps). Its
+final database has +8 ps of setup and +4 ps of hold by the flow's own route report, and the own
+checks passed but for the clock-trunk class (3,359 shapes). Its sign-off run had passed 19 checks,
+slack (36 of 36) among them, and was still running drc, routing, ir and the rest when this was
+written: route-10 is not yet signed off. It is
 recorded in `runs/route-10.rst`.
 
 Since 88f3df2 the placement stage gives the clock gates a scan-enable tree of their own
