@@ -84,9 +84,8 @@ Own checks on the final database
     PASS rules band: 0 violations
     PASS rules padding: 0 violations
     PASS utilisation: 49.53% at the start against 50% +- 1, 55.9% final
-
-The scan shift simulation and the four-state reset check were still running when this record was
-last written.
+    PASS scan_shift: 16 chains, 1517 shift cycles at 10.0 ns
+    PASS reset_state: 20 control outputs known after reset
 
 The rule report's trunk table::
 
@@ -107,13 +106,13 @@ Sign-off
 --------
 
 The whole ``signoff run`` (8 jobs, ``--record``) started on the GDS at about 03:37 UTC. When this
-record was last written (04:17 UTC) these checks had passed::
+record was last written (04:26 UTC) these checks had passed::
 
     PASS  lock, design (14 of 14), size, structure, bench (16 of 16), coverage, placement, equiv,
           crossings, grid, lvs, gatesim (24 of 24), macros, mutants, power, electrical (13 of 13),
-          parasitics, slack (36 of 36), corners (11 of 11)
+          parasitics, slack (36 of 36), corners (11 of 11), drc, rtl
 
-and drc, rtl, exceptions, constrained, clocks, sdc, ir, routing and goals were still running (the
+and exceptions, constrained, clocks, sdc, ir, routing and goals were still running (the
 routing check took 51 minutes on the machine of route-8). No verdict had been reached, so route-10
 is not yet signed off and ``runs/signoff.csv`` still holds signoff-8's figures.
 
