@@ -106,14 +106,14 @@ Sign-off
 --------
 
 The whole ``signoff run`` (8 jobs, ``--record``) started on the GDS at about 03:37 UTC. When this
-record was last written (04:43 UTC) these checks had passed::
+record was last written (04:50 UTC) these checks had passed::
 
     PASS  lock, design (14 of 14), size, structure, bench (16 of 16), coverage, placement, equiv,
           crossings, grid, lvs, gatesim (24 of 24), macros, mutants, power, electrical (13 of 13),
           parasitics, slack (36 of 36), corners (11 of 11), drc, rtl, exceptions, constrained,
-          clocks (16 of 16), sdc (23 of 23)
+          clocks (16 of 16), sdc (23 of 23), ir
 
-and ir, routing and goals were still running (the
+and routing and goals were still running (the
 routing check took 51 minutes on the machine of route-8). No verdict had been reached, so route-10
 is not yet signed off and ``runs/signoff.csv`` still holds signoff-8's figures.
 

@@ -51,8 +51,8 @@ and its ECO on kept guides repeated the trials eco-keep-1 and eco-keep-2 (second
 order of reading), and its shift round ended with no hold miss in the shift mode (+2.9 ps). Its
 final database has +8 ps of setup and +4 ps of hold by the flow's own route report, and the own
 checks passed (scan shift of all 16 chains and four-state reset included) but for the clock-trunk
-class (3,359 shapes). Its sign-off run had passed 25 checks, slack (36 of 36), clocks, LVS and DRC
-among them, and was still running routing, ir and goals when this was written: route-10 is not yet
+class (3,359 shapes). Its sign-off run had passed 26 checks, slack (36 of 36), clocks, IR, LVS and
+DRC among them, and was still running routing and goals when this was written: route-10 is not yet
 signed off. It is
 recorded in `runs/route-10.rst`.
 
