@@ -105,17 +105,87 @@ against 3,339 on route-8 (both 1,600 trunk nets).
 Sign-off
 --------
 
-The whole ``signoff run`` (8 jobs, ``--record``) started on the GDS at about 03:37 UTC. When this
-record was last written (04:50 UTC) these checks had passed::
+The whole ``signoff run`` (8 jobs, ``--record``) ran on the GDS as the last step of the same
+``make -k -j2 signoff``. The session that started it ended before its routing and goals checks did;
+the next session ran ``make -k -j2 signoff SIGNOFF_FLAGS=--record`` again in the same folder, where
+every stage stamp was still up to date at 88f3df2 (``make -n`` listed only the stamps, the sign-off
+run and the own checks), so the sign-off run and the own checks were the only steps repeated. That
+run, signoff-10, took 4,542 s (the routing check was the last to end) and gave::
 
-    PASS  lock, design (14 of 14), size, structure, bench (16 of 16), coverage, placement, equiv,
-          crossings, grid, lvs, gatesim (24 of 24), macros, mutants, power, electrical (13 of 13),
-          parasitics, slack (36 of 36), corners (11 of 11), drc, rtl, exceptions, constrained,
-          clocks (16 of 16), sdc (23 of 23), ir
+    PASS  lock, size, design (14 of 14), structure, bench (16 of 16), placement, coverage, equiv,
+          crossings, grid (7 of 7), lvs (7 of 7), gatesim (24 of 24), macros, mutants, power,
+          electrical (13 of 13), parasitics, slack (36 of 36), corners (11 of 11), drc, rtl,
+          exceptions, constrained (19 of 19), clocks (16 of 16), sdc (23 of 23), ir, routing (6 of 6),
+          goals (2 of 2)
+    N/A   frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS wakarusa_txs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-and routing and goals were still running (the
-routing check took 51 minutes on the machine of route-8). No verdict had been reached, so route-10
-is not yet signed off and ``runs/signoff.csv`` still holds signoff-8's figures.
+Figures read from its report:
+
+=============================================== ==============================================
+Item                                            signoff-10
+=============================================== ==============================================
+Setup, worst of func and shift at SS, TT, FF    +8.3 ps (func SS, ``u_ack/a1_ack_q[3]`` to
+                                                ``u_window/c2_first_q``)
+Hold, worst                                     +3.1 ps (func FF, a scan-in path of the message
+                                                table)
+Port skew core_clk (func, SS / TT / FF)         51.3 / 44.1 / 40.7 ps, limit 62.5
+Clock slew at TT                                45.9 ps, limit 60
+Slew, capacitance, port buffers                 0 pins over, 0 ports without a buffer
+Routing                                         0 open of 120,122 nets, 0 shorts, 0 violations,
+                                                814,106 um
+DRC                                             0 markers judged in the deck's draw of 90 of 450
+                                                windows (71,037 stock-class markers not judged)
+Static IR drop                                  VDD 1.14%, VSS 1.58% (limit 2.5%)
+Power (bench workload, TT)                      152.2 mW
+Coverage, mutants                               100% lines and branches; 30 of 30 and 19 of 20
+Goals                                           989 descriptors per 1000 cycles; die 44,426 um2
+=============================================== ==============================================
+
+The own checks of the same ``make`` passed again but for the clock-trunk class (3,359 shapes,
+``FAIL rules trunk``), so ``make`` ended with status 2 under ``-k``. ``runs/signoff.csv`` holds
+signoff-10's figures since this record.
+
+Before and after the closure work
+---------------------------------
+
+Route-6 and its sign-off run signoff-4 are where the closure work began; route-10 and signoff-10
+are the run of record (the DRC draw's cover of the other windows is in ``route-7.rst``).
+
+=============================================== ====================== ======================
+Item                                            route-6 (signoff-4)    route-10 (signoff-10)
+=============================================== ====================== ======================
+Clock slew at TT, limit 60 ps                   91.2 ps on 54 pins     45.9 ps, 0 pins over
+Clock-trunk shapes below M5 outside via stacks  2,952                  3,359 (open)
+DRC V7.M7.EN.1 markers in the draw              4                      0
+ECO rounds                                      two functional rounds  two functional rounds
+                                                and a shift round,     and a shift round, all
+                                                the second functional  scripted stages of one
+                                                one run on route-5's   ``make``
+                                                database at a later
+                                                commit
+Setup, hold (sign-off, every mode and corner)   +10.8 ps, +3.6 ps      +8.3 ps, +3.1 ps
+Own skew check, core_clk at SS                  74.2 ps (pin loads)    70.0 ps (SPEF)
+Verdict                                         24 checks passing      SIGNOFF PASS, 28 checks
+Build                                           stages copied between  one ``make`` from an
+                                                folders                empty folder at 88f3df2
+=============================================== ====================== ======================
+
+Hand-off views
+--------------
+
+``make views views-readback`` ran in the same folder at 88f3df2 on the final database. It wrote the
+GDS, LEF, netlist, SS and FF timing models and SPEF, the SDC of each mode and corner, and the
+rule-compliance report (3,359 trunk shapes; reserved tracks, south band and padding clean). The
+read-back passed every session (LEF placed and routed in a top, GDS in KLayout, both models timed
+in a top, the SPEF with the routed database, the netlist with each SDC; 621 ports in each view)
+and failed on two items, the same as on route-7's views::
+
+    FAIL timing FF: clock to output, max at wr_ready (rise) model 351.42 ps, block 364.29 ps
+    FAIL timing FF: clock to output, max at wr_ready (fall) model 346.45 ps, block 359.94 ps
+
+At SS the same arcs are 8.9 and 9.8 ps early, inside the tolerance of 10 ps; every other judged
+arc is within 6.9 ps. The views were not committed (they are build outputs, 690 MB).
 
 Trial scan-tree-1: a scan-enable tree of the clock gates
 --------------------------------------------------------

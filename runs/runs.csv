@@ -56,4 +56,5 @@ eco-keep-2,045c2ff with the ECO of a0943bf (trial on eco-keep-1's database),seco
 sdc-order-1,045c2ff with the ECO of a0943bf (timing sessions on eco-keep-1's and eco-keep-2's databases),eco-keep-2's database with the SPEF read before the constraints as in sign-off,0.0143,not measured,0.0039,not measured,not run,not measured,not measured,route-9.rst
 views-wr-1,045c2ff with the view scripts of 4a0f1c0 (trial on eco-keep-2's database),FF timing model and its read-back (wr_ready 12.7 ps early; 9.5 to 12.7 ps late for every output from models written without extraction in the session),not measured,not measured,not measured,not measured,not run,not measured,not measured,route-9.rst
 scan-tree-1,045c2ff with the flow of 88f3df2 and the clock gates' scan-enable tree (trial on route-10's placed database),grt (chains; clock tree; global route and its repair; not routed),0.0021,0.0,0.0049,0,not run,not measured,not measured,route-10.rst
-route-10,045c2ff with the flow of 88f3df2 (clean rebuild; one make signoff from an empty build folder),final (route report of 4a0f1c0: SPEF read before the constraints),0.008,0.000,0.004,0,0 router violations in each stage; sign-off still running when recorded,18148.0,55.9,route-10.rst
+route-10,045c2ff with the flow of 88f3df2 (clean rebuild; one make signoff from an empty build folder),final (route report of 4a0f1c0: SPEF read before the constraints),0.008,0.000,0.004,0,0 router violations in each stage; 0 deck markers in the draw of 90 windows; SIGNOFF PASS (signoff-10),18148.0,55.9,route-10.rst
+signoff-10,045c2ff with the flow of 88f3df2 (run of record: one make signoff from an empty build folder; sign-off run repeated in the same folder with every stage stamp up to date),gds,0.008,0.000,0.003,0,0 router violations; 0 deck markers in the draw of 90 windows; SIGNOFF PASS,18148,55.9,route-10.rst

@@ -8,92 +8,74 @@ north on their own clock (rx_clk), free the window and feed congestion back to t
 Message completions leave north, in MSN order within each QP. The state of 1,024 QPs lives in twenty
 `fakeregfile_128x64` two-port macros. The block is built flat in ASAP7 at core_clk 800 MHz.
 
-![Routed design, run route-7](runs/route-7.png)
+![Routed design, run route-10](runs/route-10.png)
 
-The picture is the routed design of run route-7 without its power grid. The wiring covers the
+The picture is the routed design of run route-10 without its power grid. The wiring covers the
 logic between the north macro row (base and bitmap banks, with the ACK gap) and the south row of
 context banks, and leaves the east and west corners free.
 
 ## Status
 
-Run route-8's final database is **signed off**: the repeat of the whole `signoff run` on its GDS,
-signoff-8, ended in SIGNOFF PASS. It is not yet the release, and the product rules are not at full
-compliance: the clock-trunk layer rule stays open (3,339 shapes below M5), and the rule-compliance
-report says so. Release 1.0 (run route-7) is not signed off.
+Run route-10 is the run of record and is **signed off**: one `make -k -j2 signoff
+SIGNOFF_FLAGS=--record` in a clean clone of commit **88f3df2** with an empty build folder built
+synthesis, placement, the clock tree, global and detailed routing, three scripted ECO rounds (two
+functional, one shift), the final database and the GDS, and its whole `signoff run`, signoff-10,
+ended in **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record
+not applicable). The session that started the run ended before the sign-off run's last two checks;
+the same `make` line was run again in the same folder with every stage stamp up to date at 88f3df2,
+so only the sign-off run and the own checks were repeated. The record is `runs/route-10.rst`.
 
-Run route-8 is the latest run of record. It built synthesis to detailed routing at commit 2cb861c
-from an empty build folder; the ECO at 9106a11 and the final stage at 5f69f14 went on in the same
-folder by content stamps, each later commit changing only the stages from which the run went on.
-On its final database the whole `signoff run`, signoff-7, passed every check and failed only on the
-two pending rows (clock slew, band short) under which nothing failed any more; with those rows
-removed (commit bcc0c72) the repeat, signoff-8, passed. The figures below come from the database
-built at 5f69f14 and the sign-off runs at bcc0c72 unless a row names another run. The own checks pass
-but for the clock-trunk layer rule (3,339 shapes below M5), which stays open after three attempts.
-The run is recorded in `runs/route-8.rst`.
+The product rules are **not at full compliance**. The own checks on route-10 pass (scan shift of
+all 16 chains, four-state reset, skew, SLVT share, utilisation; reserved M7 tracks, the south M6
+band and cell padding clean) but for the clock-trunk layer rule: 3,359 shapes of clock nets above
+the leaf level run on M2 to M4 outside via stacks at pins. That class stays open in
+`signoff/pending` after three attempts, and the rule-compliance report says so. The hand-off views
+of route-10 were built and read back; the read-back fails on one port, `wr_ready`, whose FF model
+is 12.9 and 13.5 ps early against a tolerance of 10 ps (pending as well).
 
-A clean rebuild at commit 06b1011, run route-9 (one `make -k -j2 signoff SIGNOFF_FLAGS=--record`
-from an empty build folder), repeated route-8 exactly up to the ECO and was stopped in the ECO's
-shift round: that ECO, which global-routed the whole design again in each round, ended its second
-functional round at -58.1 ps of setup, against -12.5 ps for route-8's ECO on kept guides from the
-same start. The ECO has since gone back to kept guides, with the incremental global route started
-ahead of the skew trim and a stop on any net left without a guide; a trial of its first round on
-route-9's routed database (eco-keep-1) routed with no open net and ended at -20.8 ps of setup and
--5.6 ps of hold (route-8's first round: -22.5 and -5.7), but it has not yet run in a full build.
-The run is recorded in `runs/route-9.rst`. The closure run that the project wants, one
-`make signoff` at one commit from a clean checkout ending in SIGNOFF PASS, has therefore not been
-made. Route-8's databases were on a machine that has since been replaced and are not kept; route-9
-showed that its stages through detailed routing repeat exactly from the committed files.
-
-Run route-10 is the closure run: one `make -k -j2 signoff SIGNOFF_FLAGS=--record` in a clean clone
-of commit 88f3df2 with an empty build folder. It repeated route-9 exactly through detailed routing,
-and its ECO on kept guides repeated the trials eco-keep-1 and eco-keep-2 (second functional round:
--2.1 ps of setup and +3.9 ps of hold by the ECO's own reading, +14.3 ps of setup in the sign-off's
-order of reading), and its shift round ended with no hold miss in the shift mode (+2.9 ps). Its
-final database has +8 ps of setup and +4 ps of hold by the flow's own route report, and the own
-checks passed (scan shift of all 16 chains and four-state reset included) but for the clock-trunk
-class (3,359 shapes). Its sign-off run had passed 26 checks, slack (36 of 36), clocks, IR, LVS and
-DRC among them, and was still running routing and goals when this was written: route-10 is not yet
-signed off. It is
-recorded in `runs/route-10.rst`.
+Release 1.0 is the routed database of run route-7, its hand-off views and the integration notes,
+and is **not signed off**: signoff-5 ended in SIGNOFF FAIL with 25 checks passing and the release
+bars on it (`make release`, run release-1) in SIGNOFF FAIL with 26 checks passing. Route-10 is the
+candidate for the next release; the release bars allow no open item, so with the two pending rows
+it cannot pass them yet.
 
 Since 88f3df2 the placement stage gives the clock gates a scan-enable tree of their own
 (`flow/scan_tree.tcl`). Trial scan-tree-1 ran it on route-10's placed database through the clock
 tree and the global route, where the stage ended at +2.1 ps of setup against -13.6 ps for
-route-10, but it has not been routed or signed off, so the figures below do not come from it, and
-`make` at the current commit rebuilds from placement with the tree.
+route-10, but it has not been routed or signed off, so no figure below comes from it, and `make` at
+the current commit rebuilds from placement with the tree and does not repeat route-10.
 
-Release 1.0 is the routed database of run route-7, its hand-off views and the integration notes,
-and is **not signed off**: signoff-5 ended in SIGNOFF FAIL with 25 checks passing (one router short
-in the south band, the clock slew of one register-tree clock pin) and the release bars on it
-(`make release`, run release-1) in SIGNOFF FAIL with 26 checks passing. Route-8 is the candidate
-for the next release; its hand-off views have not been built. Every open item is in
-`signoff/pending` and under Known weaknesses.
+Earlier runs: route-8 (commit 2cb861c to 5f69f14, stages continued in one folder) was signed off by
+signoff-8 on a machine that has since been replaced; route-9 (a clean rebuild at 06b1011) repeated
+it exactly to detailed routing and was stopped in an ECO that did not converge. Both are recorded in
+`runs/`.
 
 Each figure names the run that made it (see `runs/runs.csv`). The sign-off figures come from
-signoff-7 (the same as signoff-8's) and the layout figures from route-8 unless a row names another run.
+signoff-10 and the layout figures from route-10 at 88f3df2 unless a row names another run.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Descriptor rate, workload with bank conflicts | at least 900 per 1000 cycles | 989 | bench `+test=workload`, run ci-2 | met |
-| Conflict-free rate | 1 per cycle | 1000 per 1000 | bench `+test=stream`, run ci-2 | met |
+| Descriptor rate, workload with bank conflicts | at least 900 per 1000 cycles | 989 | bench `+test=workload`, run signoff-10 | met |
+| Conflict-free rate | 1 per cycle | 1000 per 1000 | bench `+test=stream`, run signoff-10 | met |
 | Work request to descriptor | at most 9 cycles | 8 | bench `+test=pipeline`, run ci-2 | met |
 | ACK transfer to the next descriptor of a waiting QP | at most 17 cycles at the ports | 16 | bench `+test=window`, run ci-2 | met |
-| ACK out of the synchroniser to a window base visible to spraying | at most 6 core cycles | 5 (280 and 855 ACKs without a bank wait) | `make check-ack-base` on c9e1e58 | met |
-| Bench, coverage, mutants | every run, 90% lines and branches, 85% and 70% of mutants | 16 of 16 runs, 100% lines and branches, 30 of 30 and 19 of 20 mutants caught | run signoff-7 | met |
-| Gate-level bench, equivalence, RTL match, structure, crossings | pass | pass on the final netlist | run signoff-7 | met |
-| Setup and hold at SS, TT and FF, both modes | 0 | setup +8.0 ps, hold +3.0 ps | run signoff-7 | met |
-| Port skew, clock slew | 62.5 ps, 60 ps | port skew 54.2 ps; clock slew at most 45.3 ps (79.7 ps on one pin in signoff-5) | run signoff-7 | met |
-| Slew, capacitance, port buffers | Liberty and SDC limits | met | run signoff-7 | met |
-| Clock skew per domain | at most 80 ps | core_clk 73.1 ps at SS and 59.6 ps at FF, rx_clk 14.6 and 13.9 ps (87.7 ps at SS on route-7) | own skew check on route-8 | met |
-| Routing | no violation | none (one M6 short in the south band on route-7) | run signoff-7 | met |
-| DRC | no class beyond a stock block's | no marker in the deck's draw of 90 of 450 windows | run signoff-7 | met |
-| LVS, parasitics, corners, power, static IR drop | pass, drop within 2.5% per rail | pass; 152.2 mW on the bench workload at TT, drop at most 1.58% of a rail (all figures in `runs/signoff.csv`) | run signoff-7 | met |
-| Rule compliance | full | 3,339 clock-trunk shapes below M5 outside via stacks at pins (3,435 on route-7); reserved tracks, south band and padding clean | own rule-compliance report on route-8 | open |
-| Scan shift, four-state reset | pass | all 16 chains shift; 20 of 20 outputs known after reset | own checks on route-8 | met |
-| Cells | about 50,000 (sign-off bar 150,000) | 104,051 after synthesis, 119,414 placed | run signoff-7 | estimate corrected, see below |
-| Outline | 2:1 at 50% starting utilisation | die 298.08 x 149.04 um, 49.53% at the start, 55.9% final | own utilisation check on route-8 | met, frozen |
-| SLVT share | at most 35% | 11.6% | own check on route-8 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS on route-8's final database (signoff-7 failed only on two stale pending rows); release 1.0 (route-7): SIGNOFF FAIL with 25 checks passing, release bars 26 | runs signoff-8, signoff-7, signoff-5 and release-1 | met on route-8 |
+| ACK out of the synchroniser to a window base visible to spraying | at most 6 core cycles | 5 (280 and 855 ACKs without a bank wait) | `make check-ack-base` in route-10's `make` at 88f3df2 | met |
+| Bench, coverage, mutants | every run, 90% lines and branches, 85% and 70% of mutants | 16 of 16 runs, 100% lines and branches, 30 of 30 and 19 of 20 mutants caught | run signoff-10 | met |
+| Gate-level bench, equivalence, RTL match, structure, crossings | pass | pass on the final netlist (gate-level bench 24 of 24) | run signoff-10 | met |
+| Setup and hold at SS, TT and FF, both modes | 0 | setup +8.3 ps, hold +3.1 ps | run signoff-10 | met |
+| Port skew, clock slew | 62.5 ps, 60 ps | port skew 51.3 ps (core_clk, SS); clock slew at most 45.9 ps | run signoff-10 | met |
+| Slew, capacitance, port buffers | Liberty and SDC limits | met, 0 pins over | run signoff-10 | met |
+| Clock skew per domain | at most 80 ps | core_clk 70.0 ps at SS and 57.1 ps at FF, rx_clk 14.6 and 13.8 ps (87.7 ps at SS on route-7) | own skew check on route-10 | met |
+| Routing | no violation | 0 opens of 120,122 nets, 0 shorts, 0 violations | run signoff-10 | met |
+| DRC | no class beyond a stock block's | no marker in the deck's draw of 90 of 450 windows | run signoff-10 | met |
+| LVS, parasitics, corners, power, static IR drop | pass, drop within 2.5% per rail | pass; 152.2 mW on the bench workload at TT, drop at most 1.58% of a rail (all figures in `runs/signoff.csv`) | run signoff-10 | met |
+| Rule compliance | full | 3,359 clock-trunk shapes below M5 outside via stacks at pins (3,339 on route-8, 2,952 on route-6); reserved tracks, south band and padding clean | own rule-compliance report on route-10 | open |
+| Scan shift, four-state reset | pass | all 16 chains shift; 20 of 20 outputs known after reset | own checks on route-10 | met |
+| Hand-off views | every view read by its consumer | all sessions read; `wr_ready` FF model 12.9 and 13.5 ps early, tolerance 10 ps | `make views-readback` on route-10 | open |
+| Cells | about 50,000 (sign-off bar 150,000) | 104,051 after synthesis, 119,414 placed | run signoff-10 | estimate corrected, see below |
+| Outline | 2:1 at 50% starting utilisation | die 298.08 x 149.04 um, 49.53% at the start, 55.9% final | own utilisation check on route-10 | met, frozen |
+| SLVT share | at most 35% | 11.6% | own check on route-10 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS on route-10's final database from one clean `make` at 88f3df2; release 1.0 (route-7): SIGNOFF FAIL with 25 checks passing, release bars 26 | runs signoff-10, signoff-5 and release-1 | met on route-10 |
 
 The cell count is about twice the planned 50,000 at every path count. The completion ring alone is
 47,561 cells and the message table 22,980, against 16,000 and 6,000 in the size estimate. The size
@@ -114,8 +96,8 @@ review finding or a failing test.
   through SPEF, route-7 gives 87.7 ps at SS, over the limit, and release 1.0 carries that skew. The
   ECO's skew trim brought route-8 to 73.1 ps, 6.9 ps inside the limit.
 - Clock nets that feed clock gates and the roots of the gated trees count as trunk under the
-  product rule, and the router runs parts of them on M2 to M4: 3,339 shapes outside via stacks at
-  pins on route-8 (3,216 before its ECO, 3,424 on route-7). Three attempts missed: trunk guides cut
+  product rule, and the router runs parts of them on M2 to M4: 3,359 shapes outside via stacks at
+  pins on route-10 (3,339 on route-8, 3,424 on route-7). Three attempts missed: trunk guides cut
   back to the pins' gcells (route-7), the trunk routed alone (trial drt-trunk-1), and the trunk
   alone with M2 to M4 blocked outside windows around its pins (trials drt-trunk-2 and -3). M5 runs
   north-south, so the step between a pin and its net's M5 track is made on M4, which the router
@@ -123,7 +105,8 @@ review finding or a failing test.
   stays open under the three-attempt rule, so the rule-compliance report does not show full
   compliance.
 - The ECO reroutes every net from its guides in each round, about 38 minutes a round on 12
-  threads (70 minutes on route-9's machine), and route-8 took two functional rounds and a shift round. Its repairs time the nets
+  threads on route-8's machine (77 to 87 minutes on route-10's), and route-8 and route-10 took two
+  functional rounds and a shift round. Its repairs time the nets
   that they add or change on pin loads alone until the next round: route-8's second round repaired
   to +1.0 ps and routed to -12.5 ps on scan-enable paths into clock gates by the ECO's own timing,
   while sign-off found +8.0 ps. The clock gates' scan-enable pins get a tree of their own in the
@@ -151,9 +134,9 @@ review finding or a failing test.
   one session leaves for a run that must land in it.
 - The skew trim delays 112 gated trees by about 20 ps, and hold repair then added 1,505 buffers in
   the first functional round (361 on route-7), most of them on scan-in paths.
-- The timing model's clock-to-output of `wr_ready` at FF is 13.3 ps earlier than the block's, against
-  the read-back's tolerance of 10 ps (views of route-7; the same on eco-keep-2's database, trial
-  views-wr-1). Its port buffer drives 35 ps of wire to the pin. Models written from the same SPEF in
+- The timing model's clock-to-output of `wr_ready` at FF is 12.9 (rise) and 13.5 ps (fall) earlier
+  than the block's, against the read-back's tolerance of 10 ps (views of route-10; 12.7 and 13.3 ps
+  on route-7's and on eco-keep-2's database, trial views-wr-1). Its port buffer drives 35 ps of wire to the pin. Models written from the same SPEF in
   sessions that do not extract put every output 9.5 to 12.7 ps after the block's instead, so the
   model's output arcs depend on the session that writes them, by a cause not found.
 - One mutant survives, above the bars: `flush_request_q` read as 0 in the term `!flush_request_q`
