@@ -57,7 +57,7 @@ $(FLOW_DIR)/2_3_grid.odb: $(FLOW_DIR)/2_2_floorplan.odb $(call STAMP,grid,flow/g
 # Placement
 place: $(FLOW_DIR)/3_place.odb
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_3_grid.odb $(call STAMP,place,flow/place.tcl flow/scan_tree.tcl flow/rules.tcl constraints/func.sdc \
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_3_grid.odb $(call STAMP,place,flow/place.tcl flow/port_buffers.tcl flow/scan_tree.tcl flow/rules.tcl constraints/func.sdc \
     $(SETTINGS)/place.tcl $(SETTINGS)/rules.tcl $(SETTINGS)/synth.tcl $(FLOW_COMMON))
 	$(OPENROAD) -log $(FLOW_LOGS)/place.log flow/place.tcl
 

@@ -21,6 +21,11 @@ global_placement -timing_driven -density $place_density \
     -timing_driven_net_reweight_overflow $timing_reweight_overflow
 write_db $flow_dir/3_1_global.odb
 
+# Port buffers onto their pins
+source flow/port_buffers.tcl
+report_port_buffers [ord::get_db_block] "after global placement"
+place_port_buffers [ord::get_db_block]
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design
@@ -35,6 +40,7 @@ build_scan_tree [ord::get_db_block] $scan_enable_port $scan_tree_gates $scan_tre
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+report_port_buffers [ord::get_db_block] "after legalisation"
 
 # Supplies of the buffers that placement added
 global_connect

@@ -42,8 +42,13 @@ it cannot pass them yet.
 Since 88f3df2 the placement stage gives the clock gates a scan-enable tree of their own
 (`flow/scan_tree.tcl`). Trial scan-tree-1 ran it on route-10's placed database through the clock
 tree and the global route, where the stage ended at +2.1 ps of setup against -13.6 ps for
-route-10, but it has not been routed or signed off, so no figure below comes from it, and `make` at
-the current commit rebuilds from placement with the tree and does not repeat route-10.
+route-10, but it has not been routed or signed off, so no figure below comes from it. Since then
+the placement stage also moves each port buffer onto its pin after global placement
+(`flow/port_buffers.tcl`): on route-10 the buffer of `wr_ready` stood 69.5 um from its pin, which
+is where its timing model parts from the block (see Known weaknesses). Trial port-buffers-1 placed
+route-10's floorplan with both changes: every port buffer within 4.4 um of its pin (139 of 369 over
+10 um before), worst setup +6.0 ps on placement estimates as without the move. `make` at the
+current commit therefore rebuilds from placement and does not repeat route-10.
 
 Earlier runs: route-8 (commit 2cb861c to 5f69f14, stages continued in one folder) was signed off by
 signoff-8 on a machine that has since been replaced; route-9 (a clean rebuild at 06b1011) repeated
