@@ -21,7 +21,7 @@ global_placement -timing_driven -density $place_density \
     -timing_driven_net_reweight_overflow $timing_reweight_overflow
 write_db $flow_dir/3_1_global.odb
 
-# Port buffers onto their pins
+# Output port buffers onto their pins
 source flow/port_buffers.tcl
 report_port_buffers [ord::get_db_block] "after global placement"
 place_port_buffers [ord::get_db_block]

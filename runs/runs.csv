@@ -58,3 +58,6 @@ views-wr-1,045c2ff with the view scripts of 4a0f1c0 (trial on eco-keep-2's datab
 scan-tree-1,045c2ff with the flow of 88f3df2 and the clock gates' scan-enable tree (trial on route-10's placed database),grt (chains; clock tree; global route and its repair; not routed),0.0021,0.0,0.0049,0,not run,not measured,not measured,route-10.rst
 route-10,045c2ff with the flow of 88f3df2 (clean rebuild; one make signoff from an empty build folder),final (route report of 4a0f1c0: SPEF read before the constraints),0.008,0.000,0.004,0,0 router violations in each stage; 0 deck markers in the draw of 90 windows; SIGNOFF PASS (signoff-10),18148.0,55.9,route-10.rst
 signoff-10,045c2ff with the flow of 88f3df2 (run of record: one make signoff from an empty build folder; sign-off run repeated in the same folder with every stage stamp up to date),gds,0.008,0.000,0.003,0,0 router violations; 0 deck markers in the draw of 90 windows; SIGNOFF PASS,18148,55.9,route-10.rst
+scan-tree-2,045c2ff with the flow of 2b0771b (trial from route-10's grid database),eco (all three rounds; not finalised or signed off),0.0064,not measured,0.0034,0,0 router violations in each round,not measured,not measured,scan-tree-2.rst
+port-buffers-1,045c2ff with the flow of c940c7b (trial from route-10's grid database),grt,-0.0155,-0.0805,0.0050,0,not run,not measured,not measured,scan-tree-2.rst
+port-buffers-2,045c2ff with output port buffers on their pins (trial from route-10's grid database),grt,0.0005,0.0,0.0050,0,not run,not measured,not measured,scan-tree-2.rst

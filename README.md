@@ -42,13 +42,19 @@ it cannot pass them yet.
 Since 88f3df2 the placement stage gives the clock gates a scan-enable tree of their own
 (`flow/scan_tree.tcl`). Trial scan-tree-1 ran it on route-10's placed database through the clock
 tree and the global route, where the stage ended at +2.1 ps of setup against -13.6 ps for
-route-10, but it has not been routed or signed off, so no figure below comes from it. Since then
-the placement stage also moves each port buffer onto its pin after global placement
+route-10. Trial scan-tree-2 then ran the flow of 2b0771b (the tree built by the placement stage)
+from route-10's floorplan through detailed routing and the whole ECO: global route ended at
++0.6 ps, and the ECO still took three rounds (routed ends by the ECO's own reading: -8.8, +6.4 ps
+of setup; shift hold +3.4 ps), so the tree did not bring the ECO to one round. Since then the
+placement stage also moves each output port's buffer onto its pin after global placement
 (`flow/port_buffers.tcl`): on route-10 the buffer of `wr_ready` stood 69.5 um from its pin, which
-is where its timing model parts from the block (see Known weaknesses). Trial port-buffers-1 placed
-route-10's floorplan with both changes: every port buffer within 4.4 um of its pin (139 of 369 over
-10 um before), worst setup +6.0 ps on placement estimates as without the move. `make` at the
-current commit therefore rebuilds from placement and does not repeat route-10.
+is where its timing model parts from the block (see Known weaknesses). With every input buffer
+moved as well (trial port-buffers-1) the reset's port buffer drove a long wire into its tree and
+global route ended at -15.5 ps; with outputs only (trial port-buffers-2) every output buffer lies
+within 3.3 um of its pin (45 of 196 over 10 um before) and global route ended at +0.5 ps of setup
+and +5.0 ps of hold. Neither change has been signed off, no figure below comes from them, and
+`make` at the current commit rebuilds from placement and does not repeat route-10. The trials are
+recorded in `runs/scan-tree-2.rst`.
 
 Earlier runs: route-8 (commit 2cb861c to 5f69f14, stages continued in one folder) was signed off by
 signoff-8 on a machine that has since been replaced; route-9 (a clean rebuild at 06b1011) repeated
