@@ -236,10 +236,14 @@ those tracks and in that band, and nowhere else.
 
 Each timing model is written by OpenROAD's ``write_timing_model`` in a session that loads only its
 own corner. With both corners loaded, the fast model would get the slow clock-to-output and hide
-hold misses at the top. The session reads the routed database, the extracted parasitics and the
-``func`` constraints with the clock trees propagated. The constraints are a copy without
+hold misses at the top. The session reads the routed database, the ``func`` constraints with the
+clock trees propagated and then the extracted parasitics, or with ``VIEWS_SPEF`` a SPEF of the same
+database written earlier. Both give the same model. The constraints are a copy without
 ``set_driving_cell``, because the model would otherwise add the BUFx4 driver to every arc from an
-input, the clock ports included.
+input, the clock ports included. The output loads are set to 0 before the SPEF is read. OpenSTA
+keeps each net's parasitics reduced under the port loads of the first timing after the SPEF is
+read, and the model generator does not drop those reductions, so a model written after a timing
+under the constraints' 10 fF put every output 7.8 to 12.7 ps late at FF and 16.5 to 27.8 ps at SS.
 
 A model holds the setup and hold checks of each input against its clock, a clock-to-output arc with
 a load table for each output, and the insertion delay of each clock port (``min_clock_tree_path``
@@ -360,7 +364,9 @@ ps that a BUFx4 gives) and the lumped-wire effect on an output whose buffer sits
 ps or less), while a model from the wrong corner or without parasitics is off by tens of
 picoseconds. ``wr_ready`` misses it at FF, because its output buffer drives 10.5 fF of wire inside
 the block, so the model's clock-to-output is 13.3 ps early at FF and 9.7 ps early at SS with a 10 fF
-load (route-7; 13.0 and 9.5 ps on route-6). The earliest clock-to-output is not judged, because the
+load (route-7; 13.0 and 9.5 ps on route-6). Since the placement stage puts each output buffer on
+its pin, ``wr_ready``'s net holds 0.2 fF, and its model is 0.6 ps early at both corners on the
+routed database of cd03cc2 before the ECO. The earliest clock-to-output is not judged, because the
 model has no such arc. The block's earliest output change comes up to 29 ps (SS) and 15 ps (FF)
 before the model's, so the top must add that much hold margin at flops that capture block outputs,
 or time those paths with the block's netlist and SPEF.

@@ -202,3 +202,6 @@ same tables, 23.5 ps later than the script's on ``wr_ready``, and read back they
 change with the session that writes it, by a cause not found, and the one output with a long port
 wire is the one outside the tolerance in the script's session. Placing each port buffer beside its
 pin is the design change that would remove the long wire; it has not been made.
+
+Trial views-session-1 later found the cause, output loads kept in the parasitics that OpenSTA had
+reduced under the constraints' 10 fF before the model was written.

@@ -61,3 +61,4 @@ signoff-10,045c2ff with the flow of 88f3df2 (run of record: one make signoff fro
 scan-tree-2,045c2ff with the flow of 2b0771b (trial from route-10's grid database),eco (all three rounds; not finalised or signed off),0.0064,not measured,0.0034,0,0 router violations in each round,not measured,not measured,scan-tree-2.rst
 port-buffers-1,045c2ff with the flow of c940c7b (trial from route-10's grid database),grt,-0.0155,-0.0805,0.0050,0,not run,not measured,not measured,scan-tree-2.rst
 port-buffers-2,045c2ff with output port buffers on their pins (trial from route-10's grid database),grt,0.0005,0.0,0.0050,0,not run,not measured,not measured,scan-tree-2.rst
+views-session-1,045c2ff with the flow of cd03cc2 and the view scripts of this commit (trial on the routed database before its ECO),timing models in seven session kinds and the views read back (every judged arc within 6.9 ps; wr_ready -0.57 and -0.53 ps at FF; GDS not made),not measured,not measured,not measured,not measured,not run,not measured,not measured,views-session-1.rst

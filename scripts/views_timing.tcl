@@ -13,9 +13,19 @@ set sdc constraints/func.sdc
 if {[info exists ::env(VIEWS_SDC)]} {
     set sdc $::env(VIEWS_SDC)
 }
-set rcx_rules $platform_dir/rcx_patterns.rules
-foreach path [concat $database $sdc $rcx_rules $liberty($corner)] {
+foreach path [concat $database $sdc $liberty($corner)] {
     require_file $path
+}
+
+# Extraction, or a SPEF of the same database written earlier
+set spef $views_dir/${design}_$suffix.spef
+set rcx_rules $platform_dir/rcx_patterns.rules
+set source_spef {}
+if {[info exists ::env(VIEWS_SPEF)]} {
+    set source_spef $::env(VIEWS_SPEF)
+    require_file $source_spef
+} else {
+    require_file $rcx_rules
 }
 
 # Constraints for the model
@@ -52,19 +62,25 @@ require_routed $block
 
 # Parasitics
 # ASAP7 has one set of extraction rules, so both corners get the same RC.
-set spef $views_dir/${design}_$suffix.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $spef
+if {$source_spef eq ""} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $spef
+} elseif {[file normalize $source_spef] ne [file normalize $spef]} {
+    file copy -force $source_spef $spef
+}
 
-# The SPEF is read after the constraints. Their port budgets time the design while they are
-# read, and parasitics reduced then would keep the wrong loads.
 set ::clock_tree_built 1
 read_sdc $model_sdc
-read_spef $spef
 
 # Timing model
-# Nothing may be timed between reading the SPEF and writing the model. A report there leaves
-# delays for the SDC's output loads, which the model then keeps on top of its own load tables.
+# The output loads are cleared and the SPEF is read only now, so that no net keeps a reduction
+# made under the SDC's loads. OpenSTA reduces a net's parasitics with the port loads of the first
+# timing after the SPEF is read, and keeps that reduction until the SPEF is read again.
+# write_timing_model takes the loads off but not the reductions, so any timing under the loads
+# (the port budgets time the design while the constraints are read) made every output arc late by
+# the delay of that load.
+set_load 0 [all_outputs]
+read_spef $spef
 write_timing_model -library_name ${design}_$suffix -cell_name $design $views_dir/${design}_$suffix.lib
 report_parasitic_annotation

@@ -147,9 +147,17 @@ review finding or a failing test.
   the first functional round (361 on route-7), most of them on scan-in paths.
 - The timing model's clock-to-output of `wr_ready` at FF is 12.9 (rise) and 13.5 ps (fall) earlier
   than the block's, against the read-back's tolerance of 10 ps (views of route-10; 12.7 and 13.3 ps
-  on route-7's and on eco-keep-2's database, trial views-wr-1). Its port buffer drives 35 ps of wire to the pin. Models written from the same SPEF in
-  sessions that do not extract put every output 9.5 to 12.7 ps after the block's instead, so the
-  model's output arcs depend on the session that writes them, by a cause not found.
+  on route-7's and on eco-keep-2's database, trial views-wr-1). Its port buffer drives 35 ps of wire
+  to the pin, which the model lumps onto the buffer. With the output buffers on their pins, the
+  routed database of cd03cc2 (before its ECO) gives 0.57 and 0.53 ps early at FF and every judged
+  arc within 6.9 ps (trial views-session-1); its final database has not been read back.
+- Models used to depend on the session that wrote them. OpenSTA reduces each net's parasitics
+  under the port loads of the first timing after the SPEF is read, and `write_timing_model` keeps
+  those reductions, so a session that timed the SPEF under the constraints' 10 fF (as the port
+  budgets do when the constraints are read after it) put every output 7.8 to 12.7 ps (FF) and
+  16.5 to 27.8 ps (SS) after the block's. `scripts/views_timing.tcl` now clears the output loads
+  before it reads the SPEF, and writes the same models whether it extracts or reads an earlier
+  SPEF (`VIEWS_SPEF`), as trial views-session-1 showed.
 - One mutant survives, above the bars: `flush_request_q` read as 0 in the term `!flush_request_q`
   of `stopping_next` in the ACK queue. It would only act if the rx side saw the flush acknowledge in
   the cycle that the core restart ends, but the acknowledge rises at least two core cycles after the
