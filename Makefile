@@ -118,7 +118,7 @@ $(FLOW_DIR)/4_1_chains.odb: $(FLOW_DIR)/3_place.odb $(call STAMP,chains,flow/cha
 # Clock trees and repair at both corners
 cts: $(FLOW_DIR)/4_cts.odb
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_chains.odb $(call STAMP,cts,flow/cts.tcl flow/shift_hold.tcl flow/rules.tcl $(CORNERS) \
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_chains.odb $(call STAMP,cts,flow/cts.tcl flow/skew_trim.tcl flow/shift_hold.tcl flow/rules.tcl $(CORNERS) \
     $(SETTINGS)/cts.tcl $(SETTINGS)/rules.tcl $(FLOW_COMMON))
 	$(OPENROAD) -log $(FLOW_LOGS)/cts.log flow/cts.tcl
 	STAGE=cts $(OPENROAD) -log $(FLOW_LOGS)/cts_shift.log flow/shift_hold.tcl
@@ -142,12 +142,19 @@ $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef &: $(FLOW_DIR)/5_grt.odb $(call
 # Timing ECO on extracted parasitics
 eco: $(FLOW_DIR)/5_eco.odb
 
-$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(call STAMP,eco,flow/eco.tcl flow/skew_trim.tcl flow/trunk_guides.tcl flow/rules.tcl \
+# A round edits the functional mode, then the shift mode, then checks the functional mode again,
+# and routes once. The second round changes and routes nothing when the first has left no violation.
+ECO_ROUND = MODE=func INPUT=$(1) ROUTED=$(1) OUTPUT=$(2)_func $(OPENROAD) -log $(FLOW_LOGS)/$(2)_func.log flow/eco.tcl && \
+    MODE=shift INPUT=$(2)_func ROUTED=$(1) OUTPUT=$(2)_shift $(OPENROAD) -log $(FLOW_LOGS)/$(2)_shift.log flow/eco.tcl && \
+    MODE=func INPUT=$(2)_shift ROUTED=$(1) OUTPUT=$(2)_check $(OPENROAD) -log $(FLOW_LOGS)/$(2)_check.log flow/eco.tcl && \
+    INPUT=$(2)_check ROUTED=$(1) OUTPUT=$(3) $(OPENROAD) -log $(FLOW_LOGS)/$(2)_route.log flow/eco_route.tcl
+
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(call STAMP,eco,flow/eco.tcl flow/eco_route.tcl \
+    flow/spef_drop.py flow/skew_trim.tcl flow/trunk_guides.tcl flow/rules.tcl \
     $(CORNERS) $(SETTINGS)/cts.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/route.tcl $(SETTINGS)/rules.tcl \
     flow/open_nets.tcl $(FLOW_COMMON))
-	MODE=func INPUT=5_route OUTPUT=5_3_eco_func $(OPENROAD) -log $(FLOW_LOGS)/eco_func.log flow/eco.tcl
-	MODE=func INPUT=5_3_eco_func OUTPUT=5_4_eco_func $(OPENROAD) -log $(FLOW_LOGS)/eco_func_2.log flow/eco.tcl
-	MODE=shift INPUT=5_4_eco_func OUTPUT=5_eco $(OPENROAD) -log $(FLOW_LOGS)/eco_shift.log flow/eco.tcl
+	$(call ECO_ROUND,5_route,5_3_eco,5_4_eco)
+	$(call ECO_ROUND,5_4_eco,5_5_eco,5_eco)
 
 # Filler and the final database, DEF, netlist and SDC
 final: $(FLOW_DIR)/6_final.odb
@@ -242,4 +249,15 @@ signoff-early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 ci: signoff-ci flow-ci flow-ci-fault check-floorplan-fault signoff-early stamps-check stamps-check-fault \
-    check-ack-base check-ack-base-fault
+    check-ack-base check-ack-base-fault spef-drop-check
+
+# The ECO's SPEF filter on two nets: the listed one goes, and a SPEF cut inside a net stops it
+.PHONY: spef-drop-check
+spef-drop-check:
+	mkdir -p build/tests
+	printf 'u_ack/ptr_q[0]\nu_ack/new_net\n' > build/tests/spef_drop.txt
+	python3 flow/spef_drop.py tests/cases/spef_drop.spef build/tests/spef_drop.txt build/tests/spef_drop.spef
+	test "$$(grep -c '^\*D_NET' build/tests/spef_drop.spef)" -eq 1
+	grep -q '^\*D_NET \*2 ' build/tests/spef_drop.spef
+	head -n 38 tests/cases/spef_drop.spef > build/tests/spef_cut.spef
+	! python3 flow/spef_drop.py build/tests/spef_cut.spef build/tests/spef_drop.txt build/tests/spef_cut_out.spef

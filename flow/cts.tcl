@@ -404,6 +404,17 @@ if {$first > 0} {
     puts [format "cts: %d buffers at the rx_clk root, mean arrival %.1f ps against %.1f ps on core_clk" \
         [expr {$first + max($rest, 0)}] [mean_clock_arrival rx_clk slow] [mean_clock_arrival core_clk slow]]
 }
+
+# Early gated trees delayed
+# The builder balances the small trees behind clock gates only coarsely, and the earliest of them
+# came 80 ps or more before the latest register-file clock pins. Each gated tree whose earliest
+# register lies more than the window before the latest sink gets a delay buffer at its clock
+# gate, here, where placement and the repairs below take the buffers in, so that the routed
+# design needs no trim.
+source flow/skew_trim.tcl
+foreach port $clock_ports {
+    trim_clock_skew $port $cts_skew_window $clock_delay_buffer $skew_trim_steps
+}
 detailed_placement
 report_clock_skew
 report_worst_slack -max -digits 1

@@ -7,15 +7,15 @@ source flow/settings/eco.tcl
 source flow/corners.tcl
 set_thread_count $thread_count
 
-# Up to two functional rounds, each in a session of its own, then hold in the shift mode
+# A round edits in the functional mode, then in the shift mode, each in a session of its own, and
+# eco_route.tcl routes once after both.
 set mode $::env(MODE)
 set input $::env(INPUT)
+set routed $::env(ROUTED)
 set output $::env(OUTPUT)
 
 read_kit_corners
 read_db $flow_dir/$input.odb
-set ::clock_tree_built 1
-read_mode $mode
 source $rc_tcl
 set_dont_use $dont_use
 source flow/rules.tcl
@@ -24,16 +24,6 @@ source flow/open_nets.tcl
 source flow/skew_trim.tcl
 
 set block [ord::get_db_block]
-set rcx_rules $platform_dir/rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
-
-# Extraction drops the router's patches from the wires in memory, so a session extracts only after
-# its database is written, and the next session reads that SPEF.
-proc extract {name} {
-    extract_parasitics -ext_model_file $::rcx_rules
-    write_spef $::flow_dir/$name.spef
-    read_spef $::flow_dir/$name.spef
-}
 
 proc violations {} {
     set setup [sta::worst_slack -max]
@@ -82,8 +72,8 @@ proc touched_nets {before} {
 # Nets that the router left with a violation, and those of them cut by a blockage
 set report_nets {}
 set blocked_nets {}
-set report $report_dir/[expr {$input eq "5_route" ? "route" : $input}]_drc.rpt
-if {[file exists $report]} {
+set report $report_dir/[expr {$routed eq "5_route" ? "route" : $routed}]_drc.rpt
+if {$mode eq "func" && [file exists $report]} {
     set file [open $report]
     foreach {- sources} [regexp -all -inline {srcs:([^\n]*)} [read $file]] {
         foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
@@ -105,30 +95,67 @@ if {[file exists $report]} {
     close $file
 }
 
-# The first functional round always repairs with its margins, later rounds only what fails.
-# Nets that a round adds or changes have no extracted wires, and are timed on their pin loads
-# until the next round: route-8's second round repaired to +1.0 ps and routed to -12.5 ps.
-# Placement estimates for them stopped the incremental global route in setup repair (GRT-0703)
-# in a trial, so each round is timed again on its own extraction.
-read_spef $flow_dir/$input.spef
-set first_round [expr {$mode eq "func" && $input eq "5_route"}]
+# Parasitics as the sign-off reads them, then the constraints
+# The port budgets pick their reference register while the constraints are read, so the wires must
+# be in place by then: read on pin loads, the reference moved and the scan-enable paths came out
+# 16.6 ps worse than at sign-off. Every net gets a placement estimate first and the extracted
+# wires of the routed design over it, so that a net that a repair makes or changes is timed on its
+# estimate rather than on its pin loads. Nets that an earlier edit of the round changed keep their
+# estimates, since their extracted wires no longer fit. Estimates from the global route stopped the
+# session with a floating-point exception after EST-0026 warnings on clock nets.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+set spef $flow_dir/$routed.spef
+set changed_file $flow_dir/${input}_touched.txt
+set changed {}
+if {$input ne $routed} {
+    if {![file exists $changed_file]} {
+        error "eco: $changed_file is missing"
+    }
+    set file [open $changed_file]
+    set changed [split [string trim [read $file]] \n]
+    close $file
+    set spef $flow_dir/${output}_kept.spef
+    puts [exec python3 flow/spef_drop.py $flow_dir/$routed.spef $changed_file $spef]
+}
+read_spef $spef
+set ::clock_tree_built 1
+read_mode $mode
+
+# Nets that the functional edit found short of setup slack stay as they are.
+set kept_nets {}
+if {$mode eq "shift"} {
+    set file [open $flow_dir/${input}_setup_critical.txt]
+    foreach name [split [string trim [read $file]] \n] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: no net $name from the functional edit"
+        }
+        $net setDoNotTouch 1
+        lappend kept_nets $net
+    }
+    close $file
+}
+
+# The first round always repairs to its margins, a later one only what fails.
+set first_round [expr {$routed eq "5_route"}]
+set nets {}
 if {[violations] || $first_round} {
     set before [snapshot]
 
     # The incremental global route starts ahead of every change, the skew trim's included, so that
-    # it takes each net that a change makes or touches. Started after the trim (route-8), it left
-    # three of the trim's nets without a guide, which the detailed router then skipped.
+    # it takes each net that a change makes or touches.
     global_route -start_incremental
-    if {$first_round} {
+    if {$first_round && $mode eq "func" && $input eq $routed} {
         foreach port $clock_ports {
             trim_clock_skew $port $skew_trim_window $clock_delay_buffer $skew_trim_steps
         }
     }
     if {$mode eq "func"} {
         repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
-        repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
     }
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 
     # The loads of a register-file output that the router could not take across its bank pair
     # without the blocked M6 move into the channel that the pin faces.
@@ -170,7 +197,6 @@ if {[violations] || $first_round} {
         $inst setPlacementStatus PLACED
     }
     set nets [touched_nets $before]
-
     foreach net $report_nets {
         if {$net ni $nets} {
             lappend nets $net
@@ -182,35 +208,42 @@ if {[violations] || $first_round} {
     if {[llength $unguided]} {
         error "eco: [llength $unguided] nets without a guide after the global route: [lrange $unguided 0 4]"
     }
+    check_placement -verbose
+    violations
+}
 
-    # Every signal wire goes and the router starts afresh on the guides, which the incremental
-    # global route has brought up to date for the touched nets. Routed incrementally, the router
-    # stopped three times on a pin whose net had kept its wire and found no access point left
-    # (DRT-1231, on scan-enable, scan-in and data pins, near changed cells and far from them), and
-    # each stop cost a whole pass. A whole global route in each round (route-9) gave every net new
-    # guides, and its second round ended at -58.1 ps of setup, where route-8's, on kept guides,
-    # ended at -12.5 ps from the same start.
-    set destroyed 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr destroyed
+# Nets that functional setup needs, kept out of the shift edit
+# The shift mode times no functional path, so its hold repair could lengthen a net that a
+# functional path shares with a scan path. The functional edit lists every net whose driver has less
+# setup slack than the margin, and the shift edit does not touch them.
+set critical_file $flow_dir/${output}_setup_critical.txt
+if {$mode eq "func"} {
+    set critical {}
+    foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $eco_shift_setup_margin} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {[llength $net]} {
+                lappend critical [[sta::sta_to_db_net $net] getName]
+            }
         }
     }
-    puts "eco: $mode reroutes all $destroyed routed nets, [llength $nets] of them touched or reported"
-    if {[trunk_guides $block [trunk_nets $block $clock_ports] [lindex $clock_trunk_layers 0]]} {
-        error "trunk guides left below [lindex $clock_trunk_layers 0] outside pin gcells"
-    }
-    set_thread_count $route_thread_count
-    detailed_route -output_drc $report_dir/${output}_drc.rpt -verbose 1
-    set_thread_count $thread_count
-    global_connect
+    puts "eco: [llength $critical] nets with less than $eco_shift_setup_margin ps of setup slack kept from the shift edit"
+    set file [open $critical_file w]
+    puts -nonewline $file [join [lsort -unique $critical] \n]
+    close $file
+} else {
+    file copy -force $flow_dir/${input}_setup_critical.txt $critical_file
 }
-set open [unrouted_nets $block]
-if {[llength $open]} {
-    error "eco: [llength $open] nets left without a wire: [lrange $open 0 4]"
+
+foreach net $kept_nets {
+    $net setDoNotTouch 0
 }
-check_placement -verbose
+
+# Changed nets of the round so far, for the next session
+set names [lsort -unique [concat $changed [lmap net $nets {$net getName}]]]
+puts "eco: $mode edit changed [llength $nets] nets, [llength $names] in the round"
+set file [open $flow_dir/${output}_touched.txt w]
+puts -nonewline $file [join $names \n]
+close $file
 write_db $flow_dir/$output.odb
-extract $output
-violations

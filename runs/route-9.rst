@@ -80,8 +80,7 @@ The worst path after the second round, timed on its extracted wires (slow corner
 
 The 446 failing endpoints are clock gates' SE pins and registers' SE pins on the scan-enable
 distribution that placement's repair built and that each round rebuffers: the scan-enable
-distribution still has no tree of its own built before the clock tree (Known weaknesses in the
-README).
+distribution still has no tree of its own built before the clock tree (``history.rst``).
 
 The change that followed
 ------------------------
@@ -170,7 +169,7 @@ resizer finds no move that speeds up the scan-enable distribution into the clock
 clocks arrive 130 to 150 ps before the registers'. On pin loads alone (the ECO as it is), the same
 round reached +0.5 ps in the session. The ECO therefore keeps its order for now, and the 16 ps by
 which it reads the port paths worse stand in for the wire loads that its repairs do not see; the
-README lists this under Known weaknesses.
+``history.rst`` keeps this.
 
 The shift-mode hold of eco-keep-2's database, in the ECO's order: -7.5 ps on three first stages of
 the ACK queue's synchronisers (``u_core_control_sync.stage_q[0][0]``, ``[0][2]`` and

@@ -62,3 +62,7 @@ scan-tree-2,045c2ff with the flow of 2b0771b (trial from route-10's grid databas
 port-buffers-1,045c2ff with the flow of c940c7b (trial from route-10's grid database),grt,-0.0155,-0.0805,0.0050,0,not run,not measured,not measured,scan-tree-2.rst
 port-buffers-2,045c2ff with output port buffers on their pins (trial from route-10's grid database),grt,0.0005,0.0,0.0050,0,not run,not measured,not measured,scan-tree-2.rst
 views-session-1,045c2ff with the flow of cd03cc2 and the view scripts of this commit (trial on the routed database before its ECO),timing models in seven session kinds and the views read back (every judged arc within 6.9 ps; wr_ready -0.57 and -0.53 ps at FF; GDS not made),not measured,not measured,not measured,not measured,not run,not measured,not measured,views-session-1.rst
+route-11,045c2ff with the flow of cd03cc2 (clean make route from an empty build folder),route,-0.0045,not measured,-0.0097,0,0 router violations,not measured,not measured,route-11.rst
+eco-round-1,045c2ff with route-11's routed database and the ECO of one route a round (trial; shift edit unguarded),eco (two rounds; not finalised),-0.0000,not measured,0.0039,0,0 router violations in each round,not measured,not measured,route-11.rst
+cts-trim-1,045c2ff with gated trees delayed in the clock-tree stage (trial from route-11's chains database),grt,0.0004,0.0,0.0050,0,not run,not measured,not measured,cts-trim.rst
+chain-order-1,045c2ff with cts-trim-1 and scan chains ordered by clock leaf (trial from route-11's chains database),grt,-0.0211,not measured,0.0050,0,not run,not measured,not measured,cts-trim.rst

@@ -21,3 +21,8 @@ set macro_clock_buffer BUFx24_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_guess 40.0
 set clock_ndr none
+# Window of the clock-gate delays, late arrivals at SS on placement estimates with the 1.05
+# derate. The routed spread came 3.7 ps under the estimated one, but single gated trees came up to
+# 29 ps later, so the window keeps 8 ps under the 72 ps that the ECO's trim allows.
+set cts_skew_window 64.0
+set skew_trim_steps 3

@@ -16,53 +16,20 @@ context banks, and leaves the east and west corners free.
 
 ## Status
 
-Run route-10 is the run of record and is **signed off**: one `make -k -j2 signoff
-SIGNOFF_FLAGS=--record` in a clean clone of commit **88f3df2** with an empty build folder built
-synthesis, placement, the clock tree, global and detailed routing, three scripted ECO rounds (two
-functional, one shift), the final database and the GDS, and its whole `signoff run`, signoff-10,
-ended in **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record
-not applicable). The session that started the run ended before the sign-off run's last two checks;
-the same `make` line was run again in the same folder with every stage stamp up to date at 88f3df2,
-so only the sign-off run and the own checks were repeated. The record is `runs/route-10.rst`.
+- **Signed off:** run route-10, one `make -k -j2 signoff SIGNOFF_FLAGS=--record` from an empty
+  build folder at commit **88f3df2**, gave **SIGNOFF PASS** in signoff-10 (28 checks). Its own
+  checks pass but for the clock-trunk layer rule, and its views read back but for `wr_ready`'s FF
+  model. The figures below come from it unless a row names another run.
+- **Release:** release 1.0 is route-7, which is not signed off. Release 1.1 is to be route-10's
+  successor, rebuilt from its release commit within one session; it has not been declared.
+- **Since route-10:** the placement stage builds the clock gates' scan-enable tree and puts each
+  output's port buffer on its pin, the clock-tree stage delays the early gated trees, the ECO edits
+  both modes and routes once a round, and the timing models no longer depend on the session that
+  writes them. These changes have been run only as trials (route-11, cts-trim-2,
+  views-session-1), so `make` at the current commit does not repeat route-10.
 
-The product rules are **not at full compliance**. The own checks on route-10 pass (scan shift of
-all 16 chains, four-state reset, skew, SLVT share, utilisation; reserved M7 tracks, the south M6
-band and cell padding clean) but for the clock-trunk layer rule: 3,359 shapes of clock nets above
-the leaf level run on M2 to M4 outside via stacks at pins. That class stays open in
-`signoff/pending` after three attempts, and the rule-compliance report says so. The hand-off views
-of route-10 were built and read back; the read-back fails on one port, `wr_ready`, whose FF model
-is 12.9 and 13.5 ps early against a tolerance of 10 ps (pending as well).
-
-Release 1.0 is the routed database of run route-7, its hand-off views and the integration notes,
-and is **not signed off**: signoff-5 ended in SIGNOFF FAIL with 25 checks passing and the release
-bars on it (`make release`, run release-1) in SIGNOFF FAIL with 26 checks passing. Route-10 is the
-candidate for the next release; the release bars allow no open item, so with the two pending rows
-it cannot pass them yet.
-
-Since 88f3df2 the placement stage gives the clock gates a scan-enable tree of their own
-(`flow/scan_tree.tcl`). Trial scan-tree-1 ran it on route-10's placed database through the clock
-tree and the global route, where the stage ended at +2.1 ps of setup against -13.6 ps for
-route-10. Trial scan-tree-2 then ran the flow of 2b0771b (the tree built by the placement stage)
-from route-10's floorplan through detailed routing and the whole ECO: global route ended at
-+0.6 ps, and the ECO still took three rounds (routed ends by the ECO's own reading: -8.8, +6.4 ps
-of setup; shift hold +3.4 ps), so the tree did not bring the ECO to one round. Since then the
-placement stage also moves each output port's buffer onto its pin after global placement
-(`flow/port_buffers.tcl`): on route-10 the buffer of `wr_ready` stood 69.5 um from its pin, which
-is where its timing model parts from the block (see Known weaknesses). With every input buffer
-moved as well (trial port-buffers-1) the reset's port buffer drove a long wire into its tree and
-global route ended at -15.5 ps; with outputs only (trial port-buffers-2) every output buffer lies
-within 3.3 um of its pin (45 of 196 over 10 um before) and global route ended at +0.5 ps of setup
-and +5.0 ps of hold. Neither change has been signed off, no figure below comes from them, and
-`make` at the current commit rebuilds from placement and does not repeat route-10. The trials are
-recorded in `runs/scan-tree-2.rst`.
-
-Earlier runs: route-8 (commit 2cb861c to 5f69f14, stages continued in one folder) was signed off by
-signoff-8 on a machine that has since been replaced; route-9 (a clean rebuild at 06b1011) repeated
-it exactly to detailed routing and was stopped in an ECO that did not converge. Both are recorded in
-`runs/`.
-
-Each figure names the run that made it (see `runs/runs.csv`). The sign-off figures come from
-signoff-10 and the layout figures from route-10 at 88f3df2 unless a row names another run.
+Runs, trials and the history of the flow are in `runs/` (the table is `runs/runs.csv`; weaknesses
+found and fixed in earlier runs are in `runs/history.rst`).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -82,7 +49,7 @@ signoff-10 and the layout figures from route-10 at 88f3df2 unless a row names an
 | LVS, parasitics, corners, power, static IR drop | pass, drop within 2.5% per rail | pass; 152.2 mW on the bench workload at TT, drop at most 1.58% of a rail (all figures in `runs/signoff.csv`) | run signoff-10 | met |
 | Rule compliance | full | 3,359 clock-trunk shapes below M5 outside via stacks at pins (3,339 on route-8, 2,952 on route-6); reserved tracks, south band and padding clean | own rule-compliance report on route-10 | open |
 | Scan shift, four-state reset | pass | all 16 chains shift; 20 of 20 outputs known after reset | own checks on route-10 | met |
-| Hand-off views | every view read by its consumer | all sessions read; `wr_ready` FF model 12.9 and 13.5 ps early, tolerance 10 ps | `make views-readback` on route-10 | open |
+| Hand-off views | every view read by its consumer | all sessions read on route-10; `wr_ready` FF model 12.9 and 13.5 ps early there, tolerance 10 ps. On route-11's routed database before its ECO, 0.57 and 0.53 ps, every judged arc within 6.9 ps | `make views-readback` on route-10; trial views-session-1 | open until a final database's views are read back |
 | Cells | about 50,000 (sign-off bar 150,000) | 104,051 after synthesis, 119,414 placed | run signoff-10 | estimate corrected, see below |
 | Outline | 2:1 at 50% starting utilisation | die 298.08 x 149.04 um, 49.53% at the start, 55.9% final | own utilisation check on route-10 | met, frozen |
 | SLVT share | at most 35% | 11.6% | own check on route-10 | met |
@@ -93,74 +60,14 @@ The cell count is about twice the planned 50,000 at every path count. The comple
 estimate is corrected rather than the function cut, and `NUM_PATHS` is 8, the value of 8 to 32 that
 comes nearest the estimate (110,299 cells at 16).
 
-## RTL freeze
+## Open items
 
-The RTL is frozen at commit 045c2ff, with `NUM_PATHS` = 8. The outline is held at the size solved
-for that netlist: die 298.08 x 149.04 um (44,425 um2), core 293.76 x 144.72 um, 2:1 with the long
-side east-west, at 49.6% starting utilisation. A later RTL change needs a reason from a report, a
-review finding or a failing test.
-
-## Known weaknesses
-
-- The own skew check extracted the wires but never gave them to the timer, so its figures up to
-  route-7 were the timing of pin loads alone (82.7 ps at SS on route-7, 74.2 ps on route-6). Read
-  through SPEF, route-7 gives 87.7 ps at SS, over the limit, and release 1.0 carries that skew. The
-  ECO's skew trim brought route-8 to 73.1 ps, 6.9 ps inside the limit.
-- Clock nets that feed clock gates and the roots of the gated trees count as trunk under the
-  product rule, and the router runs parts of them on M2 to M4: 3,359 shapes outside via stacks at
-  pins on route-10 (3,339 on route-8, 3,424 on route-7). Three attempts missed: trunk guides cut
-  back to the pins' gcells (route-7), the trunk routed alone (trial drt-trunk-1), and the trunk
-  alone with M2 to M4 blocked outside windows around its pins (trials drt-trunk-2 and -3). M5 runs
-  north-south, so the step between a pin and its net's M5 track is made on M4, which the router
-  prefers to M6 (two vias fewer), and guides cannot be finer than a gcell (0.54 um). The class
-  stays open under the three-attempt rule, so the rule-compliance report does not show full
-  compliance.
-- The ECO reroutes every net from its guides in each round, about 38 minutes a round on 12
-  threads on route-8's machine (77 to 87 minutes on route-10's), and route-8 and route-10 took two
-  functional rounds and a shift round. Its repairs time the nets
-  that they add or change on pin loads alone until the next round: route-8's second round repaired
-  to +1.0 ps and routed to -12.5 ps on scan-enable paths into clock gates by the ECO's own timing,
-  while sign-off found +8.0 ps. The clock gates' scan-enable pins get a tree of their own in the
-  placement stage in the commits after route-10's (not yet in a full run); the registers' scan-enable pins and the
-  resets have none.
-- The ECO reads the constraints before the SPEF, so the register from which the port budgets count
-  (the one nearest the mean clock arrival) is chosen on pin loads alone, where the sign-off extracts
-  first. On the same database and SPEF the ECO's order reads the worst port path, `scan_en` into a
-  clock gate, 16.6 ps worse than the sign-off's order (-46.9 against -30.3 ps on eco-keep-1's
-  database, -2.1 against +14.3 ps on eco-keep-2's; trial sdc-order-1). This is why each round read
-  its start worse than the last had ended (route-8: -49.6 against -22.5 ps). The ECO repairs to its
-  own figure, so those 16 ps act as an unplanned margin for the wire loads that its repairs do not
-  see; with the sign-off's order and estimated wires on the nets that it makes, the repair stopped at
-  -26.2 ps. The order stays until the scan-enable distribution has a tree of its own.
-  `flow/route_report.tcl` reads the SPEF first since commit 4a0f1c0.
-- Route-8's ECO left three nets of its skew trim without a guide, and the detailed router skipped
-  them without a word, so the final stage routed the whole design again (43 minutes). Its
-  incremental global route started after the trim. A whole global route in each round instead
-  (run route-9) did not converge: -58.1 ps of setup after the second functional round. The ECO now
-  keeps the guides, starts the incremental global route ahead of the trim, and stops on a net left
-  without a guide or without a wire; in route-10 its two functional rounds routed with no open net.
-- On the machine that ran route-9, a clean rebuild takes about 2 hours 20 minutes to the routed
-  design and 70 minutes for each ECO round (62 and 70 minutes of them in the detailed router), so
-  that synthesis to GDS with three ECO rounds and the sign-off run come to 7 hours or more, more than
-  one session leaves for a run that must land in it.
-- The skew trim delays 112 gated trees by about 20 ps, and hold repair then added 1,505 buffers in
-  the first functional round (361 on route-7), most of them on scan-in paths.
-- The timing model's clock-to-output of `wr_ready` at FF is 12.9 (rise) and 13.5 ps (fall) earlier
-  than the block's, against the read-back's tolerance of 10 ps (views of route-10; 12.7 and 13.3 ps
-  on route-7's and on eco-keep-2's database, trial views-wr-1). Its port buffer drives 35 ps of wire
-  to the pin, which the model lumps onto the buffer. With the output buffers on their pins, the
-  routed database of cd03cc2 (before its ECO) gives 0.57 and 0.53 ps early at FF and every judged
-  arc within 6.9 ps (trial views-session-1); its final database has not been read back.
-- Models used to depend on the session that wrote them. OpenSTA reduces each net's parasitics
-  under the port loads of the first timing after the SPEF is read, and `write_timing_model` keeps
-  those reductions, so a session that timed the SPEF under the constraints' 10 fF (as the port
-  budgets do when the constraints are read after it) put every output 7.8 to 12.7 ps (FF) and
-  16.5 to 27.8 ps (SS) after the block's. `scripts/views_timing.tcl` now clears the output loads
-  before it reads the SPEF, and writes the same models whether it extracts or reads an earlier
-  SPEF (`VIEWS_SPEF`), as trial views-session-1 showed.
+- Rule compliance: 3,359 clock-trunk shapes run on M2 to M4 outside via stacks at pins on
+  route-10. Three router-side attempts missed, so the class stays in `signoff/pending` and the
+  rule-compliance report does not show full compliance (`runs/route-10.rst`).
+- Hand-off views: the `wr_ready` fix has been read back only on a routed database before its ECO.
 - One mutant survives, above the bars: `flush_request_q` read as 0 in the term `!flush_request_q`
-  of `stopping_next` in the ACK queue. It would only act if the rx side saw the flush acknowledge in
-  the cycle that the core restart ends, but the acknowledge rises at least two core cycles after the
+  of `stopping_next` in the ACK queue. The acknowledge rises at least two core cycles after the
   restart falls and both cross in the same synchroniser, so no input sequence reaches it. Its
   equivalence proof does not finish within the mutants check's minute.
 - One QP that stops receiving ACKs holds the head of the completion ring, and the ring and the
@@ -169,6 +76,13 @@ review finding or a failing test.
   queue-fetch block to limit each QP's messages not yet completed.
 - The bench's check that its path count equals the design's was seen to fail on a copy of the RTL
   with another `NUM_PATHS`, which is not kept in `tests/cases/`.
+
+## RTL freeze
+
+The RTL is frozen at commit 045c2ff, with `NUM_PATHS` = 8. The outline is held at the size solved
+for that netlist: die 298.08 x 149.04 um (44,425 um2), core 293.76 x 144.72 um, 2:1 with the long
+side east-west, at 49.6% starting utilisation. A later RTL change needs a reason from a report, a
+review finding or a failing test.
 
 ## Layout of the repository
 
@@ -201,7 +115,7 @@ It runs `signoff run signoff/wakarusa_txs.toml --only lock,design,bench,mutants,
 placement with its gate (constraints that match nothing, unconstrained endpoints, macro placement,
 supplies), the gate's and the floorplan check's fault cases, `signoff run --early` on the placed
 database, the check of the rebuild stamps with its fault cases, and the bench built with probes that
-measures the ACK's way from the synchroniser to a visible window base, with its fault case. `.ci/run` installs what it uses
+measures the ACK's way from the synchroniser to a visible window base, with its fault case. It also runs the ECO's SPEF filter on a two-net case and on a SPEF cut inside a net, which it must reject. `.ci/run` installs what it uses
 and calls it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make place-report`, `make chains`,
