@@ -209,7 +209,6 @@ if {[violations] || $first_round} {
         error "eco: [llength $unguided] nets without a guide after the global route: [lrange $unguided 0 4]"
     }
     check_placement -verbose
-    violations
 }
 
 # Nets that functional setup needs, kept out of the shift edit

@@ -77,5 +77,40 @@ The order is not in the flow; a variant that keeps the walk's wire length was no
 Cts-trim-2: the trim in the flow, routed
 ----------------------------------------
 
-Cts-trim-1 again (the flow without the chain order), taken through detailed routing and the
-single-round ECO.
+Cts-trim-1 again (the flow of 9440208 but for a comment), taken through detailed routing, the ECO
+of one route a round, the final stage, the GDS and ``make -k -j2 signoff`` in the trial's folder.
+Its clock tree and global route repeated cts-trim-1's tool lines exactly. The detailed router took
+30 minutes on 12 threads (peak 20.4 GB). Read in the sign-off's order, the routed design has +4.3 ps
+of setup and -7.3 ps of hold (39 endpoints), and its skew needs no trim::
+
+    eco: worst setup 4.3 ps, worst hold -7.3 ps, 0 setup and 39 hold endpoints failing
+    skew trim: core_clk step 1, 19466 sinks, 373.0 to 440.6 ps, skew 67.6 ps against a window of 72.0 ps
+    [INFO RSZ-0032] Inserted 536 hold buffers.
+    eco: 5498 nets with less than 100 ps of setup slack kept from the shift edit
+    eco: worst setup 5025.7 ps, worst hold -9.9 ps, 0 setup and 9 hold endpoints failing       (shift edit)
+    eco: worst setup 10.1 ps, worst hold -0.5 ps, 0 setup and 1 hold endpoints failing         (functional check)
+    eco: all 117026 routed nets routed again, 1217 of them changed in the round
+    eco: routed, worst setup -0.2 ps, worst hold -0.1 ps, 1 setup and 1 hold endpoints failing
+
+=============================================== ====================== ======================
+Figure                                          route-11 (eco-round-1) cts-trim-2
+=============================================== ====================== ======================
+Routed core_clk spread at SS, derated           79.8 ps                67.6 ps
+Skew trim in the ECO                            7 delay buffers        none
+Global route hold buffers (func and shift)      848 and 5              862 and 7
+First round's hold buffers (func and shift)     553 and 7              536 and 8
+First round routed, setup and hold              -55.1 ps, +3.7 ps      -0.2 ps, -0.1 ps
+First round, minutes (edits and route)          39                     about 50, beside CI
+=============================================== ====================== ======================
+
+The first round missed by 0.2 ps of setup at ``u_completion/done_q[13]`` and by 0.1 ps of hold at one
+endpoint, so the second round ran. The functional check had read that hold endpoint at -0.5 ps and
+its repair inserted nothing there (one endpoint found, no buffer), and the setup endpoint lost 10 ps
+between the check's estimate and the routed design, the whole margin. The aim of one round is not
+reached yet. Two further steps were not tried: a delay cell at the load pin of an endpoint that
+hold repair leaves (``insert_buffer -load_pins``), and a larger setup margin.
+
+The functional edit's own closing line reads -18.8 ps of setup at 58 endpoints, and the functional
+check's closing line the same although it changed nothing; a fresh session on the same databases
+reads +10.1 ps. Those lines came after the incremental global route and were not the design's
+timing, so the edit sessions no longer print them; the next session's opening line is the figure.

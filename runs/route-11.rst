@@ -41,7 +41,9 @@ Before, each mode had its own round with its own full reroute. The round on rout
     eco: all 117288 routed nets routed again, 1268 of them changed in the round
     eco: routed, worst setup -55.1 ps, worst hold 3.7 ps, 29 setup and 0 hold endpoints failing
 
-The functional edit took 4 minutes, the shift edit 2 and the route 33. The routed round missed
+The functional edit took 4 minutes, the shift edit 2 and the route 33. The edits' closing lines
+are the sessions' own readings after their incremental global routes, which later proved
+unreliable (``cts-trim.rst``). The routed round missed
 setup by 55.1 ps on paths from ``u_ack/a1_ack_q[9]`` into ``u_window``. Its database showed three
 new hold buffers (``hold24002`` to ``hold24004``) in series on the register's output net, ahead of
 the functional fanout. A copy of the functional edit, run again with a report of that path, shows

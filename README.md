@@ -66,6 +66,11 @@ comes nearest the estimate (110,299 cells at 16).
   route-10. Three router-side attempts missed, so the class stays in `signoff/pending` and the
   rule-compliance report does not show full compliance (`runs/route-10.rst`).
 - Hand-off views: the `wr_ready` fix has been read back only on a routed database before its ECO.
+- ECO rounds: the aim is one round. On trial cts-trim-2 the first round routed to -0.2 ps of setup
+  and -0.1 ps of hold at one endpoint each, so the second round ran (`runs/cts-trim.rst`).
+- The scan chains are still ordered by location alone. Ordering them by clock leaf (trial
+  chain-order-1) took the global route's hold buffers from 848 to 3 but doubled the scan wiring and
+  ended global route at -21.1 ps, so it is not in the flow.
 - One mutant survives, above the bars: `flush_request_q` read as 0 in the term `!flush_request_q`
   of `stopping_next` in the ACK queue. The acknowledge rises at least two core cycles after the
   restart falls and both cross in the same synchroniser, so no input sequence reaches it. Its
