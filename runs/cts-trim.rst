@@ -103,6 +103,10 @@ First round routed, setup and hold              -55.1 ps, +3.7 ps      -0.2 ps, 
 First round, minutes (edits and route)          39                     about 50, beside CI
 =============================================== ====================== ======================
 
+The second round repaired both (208 nets changed, +10.4 ps on estimates, no shift change). Its
+route was stopped by the machine's memory limit beside another trial's detailed route (two routers
+at about 20 GB each) and was run again alone from the same edited database.
+
 The first round missed by 0.2 ps of setup at ``u_completion/done_q[13]`` and by 0.1 ps of hold at one
 endpoint, so the second round ran. The functional check had read that hold endpoint at -0.5 ps and
 its repair inserted nothing there (one endpoint found, no buffer), and the setup endpoint lost 10 ps

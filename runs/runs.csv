@@ -66,3 +66,4 @@ route-11,045c2ff with the flow of cd03cc2 (clean make route from an empty build 
 eco-round-1,045c2ff with route-11's routed database and the ECO of one route a round (trial; shift edit unguarded),eco (two rounds; not finalised),-0.0000,not measured,0.0039,0,0 router violations in each round,not measured,not measured,route-11.rst
 cts-trim-1,045c2ff with gated trees delayed in the clock-tree stage (trial from route-11's chains database),grt,0.0004,0.0,0.0050,0,not run,not measured,not measured,cts-trim.rst
 chain-order-1,045c2ff with cts-trim-1 and scan chains ordered by clock leaf (trial from route-11's chains database),grt,-0.0211,not measured,0.0050,0,not run,not measured,not measured,cts-trim.rst
+trunk-stacks-1,045c2ff with via stacks at trunk pins laid before detailed routing (trial from route-11's global-route database; scripts not adopted),route,-0.0049,-0.0274,-0.0091,0,0 router violations by its own count; 916 (10 shorts) by a separate DRC check against 581 for route-11,not measured,not measured,trunk-stacks-1.rst

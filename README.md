@@ -64,7 +64,10 @@ comes nearest the estimate (110,299 cells at 16).
 
 - Rule compliance: 3,359 clock-trunk shapes run on M2 to M4 outside via stacks at pins on
   route-10. Three router-side attempts missed, so the class stays in `signoff/pending` and the
-  rule-compliance report does not show full compliance (`runs/route-10.rst`).
+  rule-compliance report does not show full compliance (`runs/route-10.rst`). A fourth attempt,
+  via stacks laid at every trunk pin before routing (trial trunk-stacks-1), brought the count to 0
+  but added 335 DRC violations and 10 shorts that the router's own count does not see and took
+  core_clk skew to 80.9 ps at SS, so it is not in the flow (`runs/trunk-stacks-1.rst`).
 - Hand-off views: the `wr_ready` fix has been read back only on a routed database before its ECO.
 - ECO rounds: the aim is one round. On trial cts-trim-2 the first round routed to -0.2 ps of setup
   and -0.1 ps of hold at one endpoint each, so the second round ran (`runs/cts-trim.rst`).
