@@ -118,3 +118,30 @@ The functional edit's own closing line reads -18.8 ps of setup at 58 endpoints, 
 check's closing line the same although it changed nothing; a fresh session on the same databases
 reads +10.1 ps. Those lines came after the incremental global route and were not the design's
 timing, so the edit sessions no longer print them; the next session's opening line is the figure.
+
+The second round routed to +4.4 ps of setup and +3.8 ps of hold by the ECO's reading, and the final
+stage, the GDS and the sign-off run of ``make -k -j2 signoff`` followed in the same folder (without
+``--record``, since the folder's databases do not come from one commit)::
+
+    SIGNOFF PASS wakarusa_txs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS clock_skew core_clk SS: 19466 sinks, insertion 355.5 to 419.7 ps, mean 376.4 ps, skew 64.3 ps, limit 80 ps
+    PASS clock_skew core_clk FF: 19466 sinks, insertion 211.3 to 263.2 ps, mean 227.6 ps, skew 52.0 ps, limit 80 ps
+    PASS slvt_share: 11.6% of 117872 logic cells, limit 35%
+    FAIL rules trunk: 3258 violations
+
+=============================================== ====================== ======================
+Sign-off figure                                 route-10 (signoff-10)  cts-trim-2
+=============================================== ====================== ======================
+Setup, hold (every mode and corner)             +8.3 ps, +3.1 ps       +1.3 ps, +2.8 ps
+Clock slew at TT, port skew                     45.9 ps, 51.3 ps       32.4 ps, 41.1 ps
+Own skew check, core_clk at SS and FF           70.0 ps, 57.1 ps       64.3 ps, 52.0 ps
+IR drop, power                                  1.58%, 152.2 mW        1.58%, 152.1 mW
+Routing and DRC                                 0 violations           0 violations
+Clock-trunk shapes (own rule report)            3,359                  3,258
+ECO                                             three rounds, 233 min  two rounds, about 95
+                                                                       min beside other runs
+=============================================== ====================== ======================
+
+Sign-off read setup 3.1 ps below the ECO's last reading (+1.3 against +4.4 ps). The views of this
+database were not built, and its picture was not drawn.
+

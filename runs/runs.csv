@@ -67,3 +67,4 @@ eco-round-1,045c2ff with route-11's routed database and the ECO of one route a r
 cts-trim-1,045c2ff with gated trees delayed in the clock-tree stage (trial from route-11's chains database),grt,0.0004,0.0,0.0050,0,not run,not measured,not measured,cts-trim.rst
 chain-order-1,045c2ff with cts-trim-1 and scan chains ordered by clock leaf (trial from route-11's chains database),grt,-0.0211,not measured,0.0050,0,not run,not measured,not measured,cts-trim.rst
 trunk-stacks-1,045c2ff with via stacks at trunk pins laid before detailed routing (trial from route-11's global-route database; scripts not adopted),route,-0.0049,-0.0274,-0.0091,0,0 router violations by its own count; 916 (10 shorts) by a separate DRC check against 581 for route-11,not measured,not measured,trunk-stacks-1.rst
+cts-trim-2,045c2ff with the flow of 9440208 (trial from route-11's chains database; second ECO route run again alone after a memory stop),gds,0.0013,not measured,0.0028,0,0 router violations in each stage; DRC 0; SIGNOFF PASS (29 checks; not recorded),not measured,not measured,cts-trim.rst

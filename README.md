@@ -25,8 +25,10 @@ context banks, and leaves the east and west corners free.
 - **Since route-10:** the placement stage builds the clock gates' scan-enable tree and puts each
   output's port buffer on its pin, the clock-tree stage delays the early gated trees, the ECO edits
   both modes and routes once a round, and the timing models no longer depend on the session that
-  writes them. These changes have been run only as trials (route-11, cts-trim-2,
-  views-session-1), so `make` at the current commit does not repeat route-10.
+  writes them. These changes have been run only as trials, so `make` at the current commit does
+  not repeat route-10. Trial cts-trim-2 (the flow of 9440208 from route-11's chains database) took
+  two ECO rounds and gave SIGNOFF PASS (29 checks; setup +1.3 ps, hold +2.8 ps, core_clk skew
+  64.3 ps at SS), with the trunk class failing as on route-10 (`runs/cts-trim.rst`).
 
 Runs, trials and the history of the flow are in `runs/` (the table is `runs/runs.csv`; weaknesses
 found and fixed in earlier runs are in `runs/history.rst`).
