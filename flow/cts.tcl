@@ -246,7 +246,7 @@ puts "cts: $split_leaves leaves split by location, $leaf_copies leaf buffer copi
 
 # Flops on a branch net
 # The builder can hang a flop on a net that also feeds the buffers of the level below, where it
-# sees the long branch wire: one such flop had 79.7 ps of clock slew at TT against 60 (signoff-5).
+# sees the long branch wire: one such flop had 79.7 ps of clock slew at TT against a limit of 60.
 # Those flops get a leaf buffer of their own at their middle, fed from the branch, so that they
 # sit at the leaf level like every other flop of the tree.
 set leaf_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]

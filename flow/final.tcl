@@ -15,12 +15,11 @@ read_mode func
 set block [ord::get_db_block]
 
 # Nets left without a wire
-# Route-8's ECO gave three nets of its skew trim no guide, and the detailed router skipped them
+# An ECO once gave three nets of its skew trim no guide, and the detailed router skipped them
 # without a word. Routed on the routed design, those three stopped the router on a pin of an
-# untouched net without an access point (DRT-1231, u_completion/g_entry[218].qp_q[5]/SE), as in
-# route-7's ECO. So the global router, which leaves routed nets as they are, gives the open nets
-# guides, then every signal wire goes and the whole design is routed again on its guides, the
-# ECO's for every other net. The stage stops if a net is still open.
+# untouched net without an access point (DRT-1231). So the global router, which leaves routed nets
+# as they are, gives the open nets guides, then every signal wire goes and the whole design is
+# routed again on its guides, the ECO's for every other net. The stage stops if a net is still open.
 set open [unrouted_nets $block]
 if {[llength $open]} {
     puts "final: [llength $open] nets without a wire: [lrange $open 0 4]"

@@ -1,15 +1,15 @@
 # Output port buffers at their pins
 #
 # buffer_ports puts one buffer on each port net, and global placement then sets it anywhere on the
-# line between the pin and the logic, since both of its nets have two pins. On route-10 the buffer
-# of wr_ready stood 69.5 um from its pin, and the timing model's clock-to-output of that port was
-# 12.9 ps (FF) earlier than the block's, where ports whose buffer drives a short wire to the pin
-# agree within 2 ps. This moves each output port's buffer to the pin, clamped into the core, so
-# that the long wire lies between cells inside the block; legalisation then takes it to the nearest
-# free site. Input buffers stay where placement put them: the input arcs of route-10's models agree
-# within 7 ps however far the buffer stands, and with every input buffer at its pin (trial
-# port-buffers-1) the reset's buffer drove a long wire into its tree, and global route ended at
-# -15.5 ps on reset paths against +0.6 ps without the move (trial scan-tree-2).
+# line between the pin and the logic, since both of its nets have two pins. On one routed design the
+# buffer of wr_ready stood 69.5 um from its pin, and the timing model's clock-to-output of that port
+# was 12.9 ps (FF) earlier than the block's, where ports whose buffer drives a short wire to the pin
+# agree within 2 ps. This moves each output port's buffer to the pin, clamped into the core, so that
+# the long wire lies between cells inside the block; legalisation then takes it to the nearest free
+# site. Input buffers stay where placement put them: the input arcs of the models agree within 7 ps
+# however far the buffer stands, and with every input buffer at its pin the reset's buffer drove a
+# long wire into its tree, and global route ended at -15.5 ps on reset paths against +0.6 ps without
+# the move.
 #
 # Sourced by the placement stage after global placement, before electrical repair.
 

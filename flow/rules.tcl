@@ -60,7 +60,7 @@ if {$reserved_blockages == 0 && $track_grid ne "NULL"} {
     # Block wiring reaches the layer above the band only through a via pad on the band's layer,
     # so that layer is blocked over the band as well, between the grid's straps, which join the
     # layers above. Left open, it drew the router into a short: a net went up through a pad on M6
-    # at 0.72 um and ran north on M7 (u_banks/_03070_, route-7).
+    # at 0.72 um and ran north on M7.
     set above [$tech findRoutingLayer [expr {[$band_layer getRoutingLevel] + 1}]]
     set spacing [$above getSpacing]
     set straps {}

@@ -1,5 +1,5 @@
 # Clock skew trimmed on extracted wires
-# The tree builder balances the small trees behind clock gates only coarsely. On route-7's final
+# The tree builder balances the small trees behind clock gates only coarsely. On an earlier final
 # database, timed on its extracted wires at SS without derates, the core_clk skew was 87.7 ps
 # against a limit of 80, its earliest registers behind gated trees. In the first functional round
 # of the ECO, every gated tree whose earliest register lies more than the window before the latest

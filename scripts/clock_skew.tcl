@@ -26,7 +26,7 @@ read_sdc constraints/func.sdc
 
 # Extracted wires, and no derate, so that the figures are the tree's own. The extractor's result
 # reaches the timer only through SPEF: read without it, the timer saw pin loads alone and gave
-# 226.1 to 308.8 ps on route-7 where its wires give 337.1 to 425.1 ps.
+# 226.1 to 308.8 ps on one routed design where its wires give 337.1 to 425.1 ps.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef_channel [file tempfile spef_file clock_skew.spef]

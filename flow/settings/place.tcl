@@ -4,8 +4,7 @@ set place_density 0.62
 set timing_reweight_overflow {30}
 
 # The clock gates' scan-enable tree: about 16 gates a leaf buffer and 7 leaf buffers a mid buffer,
-# which put the latest clock-gate SE pin 155 ps nearer the port on placement estimates (trial
-# scan-tree-1)
+# which put the latest clock-gate SE pin 155 ps nearer the port on placement estimates
 set scan_tree_gates ICG*
 set scan_tree_leaf_cell BUFx6f_ASAP7_75t_L
 set scan_tree_leaf_fanout 16
