@@ -21,8 +21,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Cells without filler and taps
+# Cells without filler and taps; hold buffers are the cells that repair_timing -hold names hold*
 set cells 0
+set hold_buffers 0
 set slvt 0
 set buffers 0
 set cell_area 0.0
@@ -42,10 +43,14 @@ foreach inst [$block getInsts] {
     if {[string match *_SL [$master getName]]} {
         incr slvt
     }
+    if {[string match hold* [$inst getName]]} {
+        incr hold_buffers
+    }
 }
 
 set summary [open $report_dir/route_summary.txt w]
 puts $summary [format "cells                %d" $cells]
+puts $summary [format "hold buffers         %d" $hold_buffers]
 puts $summary [format "cell area um2        %.1f" $cell_area]
 puts $summary [format "utilisation pct      %.1f" [expr {100.0 * ($cell_area + $macro_area) / ([$core dx] * [$core dy] / double($dbu) / $dbu)}]]
 puts $summary [format "slvt pct             %.1f" [expr {100.0 * $slvt / $cells}]]
