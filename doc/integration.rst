@@ -59,8 +59,8 @@ block's registers, with a BUFx4 driver and a 10 fF load at each port.
      - both
      - 40% of the 10 ns shift period
 
-The registers on port paths sit within 30 ps of the mean clock arrival, and hold at the ports is
-met for a minimum outside delay of 0.
+The registers on port paths sit within 41.1 ps of the mean clock arrival at SS (the sign-off's port
+skew bar is 62.5 ps; run signoff-12), and hold at the ports is met for a minimum outside delay of 0.
 
 Pins and layers
 ---------------
@@ -92,8 +92,8 @@ phase, and ``scan_en`` is high. Chains 0 to 13 hold core_clk flops and chains 14
 rx_clk flops.
 
 The insertion delay and skew at the registers and register-file clock pins of each domain, from the
-project's skew check on the routed database of run route-7 (extracted wires read through SPEF, no
-derate; the figures first published here were the timing of pin loads alone):
+project's skew check on the release 1.1 database, run route-12 (extracted wires read through SPEF,
+no derate):
 
 .. list-table::
    :header-rows: 1
@@ -103,21 +103,25 @@ derate; the figures first published here were the timing of pin loads alone):
      - Mean
      - Skew
    * - core_clk, SS
-     - 337.1 to 424.8 ps
-     - 372.7 ps
-     - 87.7 ps (the target is 80 ps, see open items)
+     - 355.5 to 419.7 ps
+     - 376.4 ps
+     - 64.3 ps
    * - core_clk, FF
-     - 201.6 to 270.3 ps
-     - 225.8 ps
-     - 68.7 ps
+     - 211.3 to 263.2 ps
+     - 227.6 ps
+     - 52.0 ps
    * - rx_clk, SS
-     - 369.5 to 414.6 ps
-     - 402.6 ps
-     - 45.1 ps
+     - 395.0 to 410.7 ps
+     - 402.7 ps
+     - 15.6 ps
    * - rx_clk, FF
-     - 220.6 to 250.1 ps
+     - 231.7 to 246.2 ps
      - 239.2 ps
-     - 29.4 ps
+     - 14.4 ps
+
+The sign-off's own clock figures on the same database (signoff-12), with the 5% derate: a clock
+slew of at most 32.4 ps at TT (limit 60 ps) and a port skew of 41.1 ps for core_clk and 7.3 ps for
+rx_clk at SS.
 
 Both resets are synchronous and active low, and need their clock running.
 
@@ -310,14 +314,36 @@ clock pin nearest the mean arrival, and OpenSTA then counts a port delay from th
 arrival for setup and its early arrival for hold, on inputs and outputs alike. The handed-off files
 have those arrivals measured on the routed database with its SPEF, at their corner, and written
 out by ``scripts/views_sdc.tcl``. An input delay adds the arrival and an output delay subtracts
-it. For example, at SS in ``func`` the core_clk reference arrives early at 342.01 ps and late at
-391.65 ps, so the 560 ps budget of ``wr_data`` becomes ``-max 951.65`` and ``-min 342.01``, and
-that of ``wr_ready`` becomes ``-max 168.35`` and ``-min -342.01``. Clocks are propagated
-unconditionally. Each file names its source constraints and database in its header.
+it. On the release 1.1 database (route-12) the references arrive as follows, in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Early arrival
+     - Late arrival
+   * - core_clk, SS
+     - 340.31 ps
+     - 396.93 ps
+   * - core_clk, FF
+     - 208.76 ps
+     - 238.02 ps
+   * - rx_clk, SS
+     - 371.79 ps
+     - 422.95 ps
+   * - rx_clk, FF
+     - 221.76 ps
+     - 251.18 ps
+
+For example, at SS the 560 ps budget of ``wr_data`` becomes ``-max 956.93`` and ``-min 340.31``,
+and that of ``wr_ready`` becomes ``-max 163.07`` and ``-min -340.31``. In ``shift`` the core_clk
+reference is another register (SS 346.68 and 396.84 ps, FF 211.03 and 241.64 ps). Clocks are
+propagated unconditionally. Each file names its source constraints and database in its header.
 
 On route-6, the block timed with each of the four files has the same worst setup and hold slack
 as with the sign-off constraints of its mode at that corner, within 0.01 ps, in every port group
-(wr, desc, ack, cpl, resets, scan).
+(wr, desc, ack, cpl, resets, scan). That comparison was not repeated on route-12; its read-back
+reads the four files onto the netlist without an error or a warning.
 
 Model accuracy
 ~~~~~~~~~~~~~~
@@ -326,8 +352,8 @@ The models come from OpenSTA's ``write_timing_model`` and share its simplificati
 single values found with an ideal slew at the input, clock-to-output tables treat the wire inside
 the block as a lumped load on its output buffer, and each output has one clock-to-output arc,
 taken from the latest path. The read-back compares the models with the block at the eight ports,
-with the top's slew at each input and its load at each output (route-7, differences model less
-block, largest over rise and fall).
+with the top's slew at each input and its load at each output (release 1.1 database, route-12;
+differences model less block, largest over rise and fall).
 
 .. list-table::
    :header-rows: 1
@@ -339,40 +365,38 @@ block, largest over rise and fall).
      - FF, largest
      - FF, port
    * - Setup
-     - -6.8 ps
+     - -7.1 ps
      - ``cpl_ready``
-     - -2.8 ps
+     - -2.9 ps
      - ``cpl_ready``
    * - Hold
-     - +6.8 ps
+     - +7.1 ps
      - ``cpl_ready``
-     - +2.8 ps
+     - +2.9 ps
      - ``cpl_ready``
    * - Clock-to-output, latest
-     - -9.7 ps
-     - ``wr_ready``
-     - -13.3 ps
-     - ``wr_ready``
-   * - Clock-to-output, earliest
-     - +29.5 ps
+     - -0.6 ps
      - ``ack_ready``
-     - +14.9 ps
+     - -0.6 ps
+     - ``ack_ready``
+   * - Clock-to-output, earliest
+     - +29.6 ps
+     - ``ack_ready``
+     - +14.8 ps
      - ``ack_ready``
 
 The tolerance is 10 ps. It covers the slew effect on the checks (about 6 ps at SS for the 17 to 23
 ps that a BUFx4 gives) and the lumped-wire effect on an output whose buffer sits next to its pin (2
 ps or less), while a model from the wrong corner or without parasitics is off by tens of
-picoseconds. ``wr_ready`` misses it at FF, because its output buffer drives 10.5 fF of wire inside
-the block, so the model's clock-to-output is 13.3 ps early at FF and 9.7 ps early at SS with a 10 fF
-load (route-7; 13.0 and 9.5 ps on route-6). Since the placement stage puts each output buffer on
-its pin, ``wr_ready``'s net holds 0.2 fF, and its model is 0.6 ps early at both corners on the
-routed database of cd03cc2 before the ECO. The earliest clock-to-output is not judged, because the
-model has no such arc. The block's earliest output change comes up to 29 ps (SS) and 15 ps (FF)
+picoseconds. Every output's buffer now stands on its pin, so ``wr_ready``'s model is early by 0.57 ps
+on the rise at both corners and by 0.50 ps (SS) and 0.52 ps (FF) on the fall; on release 1.0, whose buffer drove 10.5 fF of wire
+inside the block, it was 13.3 ps early at FF. The earliest clock-to-output is not judged, because
+the model has no such arc. The block's earliest output change comes up to 29 ps (SS) and 15 ps (FF)
 before the model's, so the top must add that much hold margin at flops that capture block outputs,
 or time those paths with the block's netlist and SPEF.
 
 The test top clocks its flops at the clock port, without the block's insertion delay, so its
-hold slack at the block inputs is negative (-204 ps at SS, -142 ps at FF on route-7). At the chip, the flops
+hold slack at the block inputs is negative (-192.9 ps at SS, -137.6 ps at FF on route-12). At the chip, the flops
 that drive block inputs must be clocked late enough to cover the model's ``min_clock_tree_path``
 of the clock concerned.
 
@@ -389,19 +413,29 @@ Power
 
 The supply pins are ``VDD`` and ``VSS`` on M9, as 1.6 um straps that repeat every 21.6 um per net
 pair across the whole block. The block's own static drop is held within 2.5% per rail (17.5 mV at the
-typical 0.7 V), measured from its M9 pins with each macro counted at 1.5 mW. The sign-off run on route-7's
-database (signoff-5) measured 152.0 mW on the bench workload at the typical corner and, at that
-power, a worst static drop of 8.0 mV (1.14%) on VDD and 11.1 mV (1.58%) on VSS. The drop of the top-level grid down to those pins adds to the
+typical 0.7 V), measured from its M9 pins with each macro counted at 1.5 mW. The sign-off run on the release 1.1
+database (signoff-12, run route-12) measured 152.1 mW on the bench workload at the typical corner
+(2.9 mW of it leakage) and, at that
+power, a worst static drop of 8.0 mV (1.14%) on VDD, at the base bank 3 register file, and 11.1 mV
+(1.58%) on VSS, at the context bank 2 register file. The drop of the top-level grid down to those pins adds to the
 block's, so the NIC grid must keep its own share within what the chip's total allows beyond the
 block's 2.5%.
+
+Cells
+-----
+
+The release 1.1 database (route-12) holds 117,872 standard cells besides the twenty register files,
+without taps and filler: 18,029 um2 of cell area, 55.6% of the core with the macros. Of those cells
+9,867 are hold buffers (cells named ``hold*`` by the repair; 8,448 from the clock-tree stage, 827
+from global route and 592 from the two ECO rounds), and 11.6% are SLVT. Synthesis gave 104,051
+cells.
 
 Open items
 ----------
 
-- The views of run route-7 come from a routed database that meets setup and hold at every corner
-  in both modes (signoff-5) but misses the clock slew limit on one register clock pin, keeps one
-  router short in the south band, and misses the clock-trunk layer rule and the core_clk skew at SS
-  (own checks).
+- The clock-trunk layer rule of the manufacturability rules is not met: 3,258 clock-trunk shapes
+  run on M2 to M4 outside via stacks at pins (route-12). The reserved M7 tracks, the south M6 band
+  and the cell padding are clean, so the chip's routing resources are as specified.
 - One QP that stops receiving ACKs can fill the completion ring or the message table and block every
   QP, including the ``QP_CONTROL`` write that would flush it (design review R18, open in this
   release). The queue-fetch block must keep each QP's messages not yet completed (accepted on
@@ -413,7 +447,6 @@ Open items
   128 cycles in which the block clears its macros (``wr_ready`` rises then), and re-enable each QP
   with a ``QP_CONTROL`` write whose first PSN lies above the QP's old next PSN. Descriptors,
   completions and ACKs in flight at the reset are lost.
-- The core_clk skew at SS is 87.7 ps on route-7, over the 80 ps target: the tree builder balances
-  the gated trees only coarsely. The flow now trims it in the ECO (73.1 ps at SS on route-8, which
-  is not the release database).
-- The block is not signed off.
+- Release 1.1 is signed off (signoff-12, SIGNOFF PASS). The timing models take each arc from the
+  block within 7.1 ps, but the earliest clock-to-output of an output is up to 29.6 ps (SS) before
+  the model's, as under Model accuracy.

@@ -522,7 +522,9 @@ so that the macros are clocked with the flops that drive them and the hold buffe
 register file has its own leaf buffer beside its clock pins, a BUFx24 because the two pins load it
 with 50 fF, about four times a flop leaf. Skew
 within each domain stays below 80 ps, and the registers on port paths stay within 30 ps of the mean
-arrival that the port budgets count from.
+arrival that the port budgets count from. That aim of the plan is missed: on route-12 the port
+registers of core_clk lie up to 41.1 ps from the mean at SS, within the sign-off's port skew bar of
+62.5 ps.
 
 Scan
 ----
@@ -916,6 +918,29 @@ floorplan settings hold it as 67 steps of eight rows.
      - workload run on the final netlist, then the drop analysis
      - from the sign-off run, see the run table
 
+Release 1.1
+-----------
+
+Release 1.1 is commit e926770 and the final database that it builds, run route-12, with its hand-off
+views, the integration notes and the run records. Route-12 was one ``make -k -j2 signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of commit e926770 with an empty build folder, on the RTL
+frozen at 045c2ff. The commits after e926770 change documentation, run records, the pending list and
+the route report only, and no input of any stage's content stamp, so they rebuild the same database.
+It is **signed off**: the sign-off run (signoff-12) ended in SIGNOFF PASS with 28 checks passing and
+its figures recorded. The own checks pass (scan shift of all 16 chains, four-state reset, skew per
+domain at SS and FF, SLVT share, utilisation, ACK to base latency) except the clock-trunk layer rule
+of the rule-compliance report, 3,258 shapes, which stays open after four attempts. The hand-off
+views were built from the final database and every view was read back by its consumer (``make views
+views-readback``: all ten sessions pass, every judged arc within 7.1 ps). The release bars (``make
+release``, run release-2, on the same database) gave SIGNOFF PASS with 29 checks passing. They judge
+the sign-off command's checks only: the clock-trunk row of ``signoff/pending`` is a row of the
+project's own, which they do not read.
+
+Still open in this release: the clock-trunk layer rule (so the rule-compliance report does not show
+full compliance), design review R18 (one QP whose ACKs stop can block every QP until a core reset),
+and one surviving mutant of the ACK queue, which no input sequence reaches. The build takes two ECO
+rounds where one was the aim. The README lists every target against its figure.
+
 Release 1.0
 -----------
 
@@ -928,8 +953,6 @@ bars (``make release``, run release-1) ended in SIGNOFF FAIL with 26 checks pass
 and clocks failing on the same items. Design review R18 stays open. The README lists
 every target against its figure.
 
-Run route-8 (stages through detailed routing at 2cb861c, ECO at 9106a11, final stage at 5f69f14,
-the same RTL) is the candidate for the next release. Its final database is signed off: signoff-8
-ended in SIGNOFF PASS. The own checks pass except the clock-trunk layer rule, which stays open
-after three attempts. Its hand-off views have not been built and the release bars have not been
-run on it.
+Runs route-8 and route-10 (commits 2cb861c to 5f69f14 and 88f3df2, the same RTL) were signed off
+(signoff-8 and signoff-10) but not released: ``make`` at later commits no longer rebuilds them.
+Release 1.1 supersedes release 1.0.

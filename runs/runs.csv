@@ -68,3 +68,6 @@ cts-trim-1,045c2ff with gated trees delayed in the clock-tree stage (trial from 
 chain-order-1,045c2ff with cts-trim-1 and scan chains ordered by clock leaf (trial from route-11's chains database),grt,-0.0211,not measured,0.0050,0,not run,not measured,not measured,cts-trim.rst
 trunk-stacks-1,045c2ff with via stacks at trunk pins laid before detailed routing (trial from route-11's global-route database; scripts not adopted),route,-0.0049,-0.0274,-0.0091,0,0 router violations by its own count; 916 (10 shorts) by a separate DRC check against 581 for route-11,not measured,not measured,trunk-stacks-1.rst
 cts-trim-2,045c2ff with the flow of 9440208 (trial from route-11's chains database; second ECO route run again alone after a memory stop),gds,0.0013,not measured,0.0028,0,0 router violations in each stage; DRC 0; SIGNOFF PASS (29 checks; not recorded),not measured,not measured,cts-trim.rst
+route-12,045c2ff with the flow of e926770 (run of record of release 1.1: one make signoff from an empty build folder in a clean clone),final (route report of 773af69: SPEF read before the constraints),0.004,0.000,0.004,0,0 router violations in each stage; 0 deck markers judged in the draw of 90 windows; SIGNOFF PASS (signoff-12),18029.4,55.6,route-12.rst
+signoff-12,045c2ff with the flow of e926770 (run of record: the sign-off run of route-12's make signoff; --record),gds,0.0013,0.000,0.0028,0,0 router violations; 0 deck markers judged in the draw of 90 windows; SIGNOFF PASS (28 checks; record written),18029,56.0,route-12.rst
+release-2,045c2ff with the flow of e926770 (release 1.1),release bars on route-12's GDS,0.0013,0.000,0.0028,0,0 router violations; SIGNOFF PASS (29 checks),18029,56.0,route-12.rst

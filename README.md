@@ -8,54 +8,55 @@ north on their own clock (rx_clk), free the window and feed congestion back to t
 Message completions leave north, in MSN order within each QP. The state of 1,024 QPs lives in twenty
 `fakeregfile_128x64` two-port macros. The block is built flat in ASAP7 at core_clk 800 MHz.
 
-![Routed design, run route-10](runs/route-10.png)
+![Routed design, run route-12 (release 1.1)](runs/route-12.png)
 
-The picture is the routed design of run route-10 without its power grid. The wiring covers the
-logic between the north macro row (base and bitmap banks, with the ACK gap) and the south row of
-context banks, and leaves the east and west corners free.
+The picture is the final database of run route-12, release 1.1, without its power grid. The wiring
+covers the logic between the north macro row (base and bitmap banks, with the ACK gap) and the
+south row of context banks, and leaves the east and west corners free.
 
 ## Status
 
-- **Signed off:** run route-10, one `make -k -j2 signoff SIGNOFF_FLAGS=--record` from an empty
-  build folder at commit **88f3df2**, gave **SIGNOFF PASS** in signoff-10 (28 checks). Its own
-  checks pass but for the clock-trunk layer rule, and its views read back but for `wr_ready`'s FF
-  model. The figures below come from it unless a row names another run.
-- **Release:** release 1.0 is route-7, which is not signed off. Release 1.1 is to be route-10's
-  successor, rebuilt from its release commit within one session; it has not been declared.
-- **Since route-10:** the placement stage builds the clock gates' scan-enable tree and puts each
-  output's port buffer on its pin, the clock-tree stage delays the early gated trees, the ECO edits
-  both modes and routes once a round, and the timing models no longer depend on the session that
-  writes them. These changes have been run only as trials, so `make` at the current commit does
-  not repeat route-10. Trial cts-trim-2 (the flow of 9440208 from route-11's chains database) took
-  two ECO rounds and gave SIGNOFF PASS (29 checks; setup +1.3 ps, hold +2.8 ps, core_clk skew
-  64.3 ps at SS), with the trunk class failing as on route-10 (`runs/cts-trim.rst`).
+- **Release 1.1 is signed off.** It is commit **e926770** and run route-12: one `make -k -j2 signoff
+  SIGNOFF_FLAGS=--record` from an empty build folder in a clean clone of that commit gave **SIGNOFF
+  PASS** (signoff-12: 28 checks passed, its figures recorded in `runs/signoff.csv`) 3 h 7 min after
+  the start. The commits after e926770 change documentation, run records, the pending list and the
+  route report only, none of them an input of a stage's content stamp, so `make` at any of them
+  rebuilds the same database. The figures below come from route-12 and signoff-12 unless a row names
+  another run.
+- Own checks on that database pass but for the clock-trunk layer rule (3,258 shapes), which stays
+  open after four attempts. The hand-off views were built and every view was read back.
+- The release bars (`make release`, run release-2, on the same database) gave SIGNOFF PASS (29
+  checks passed). They judge the command's own checks only; the clock-trunk row of
+  `signoff/pending` is a project row that they do not read, so it stays open beside them.
+- Release 1.0 (route-7, not signed off) is superseded. What stays open is listed below.
 
-Runs, trials and the history of the flow are in `runs/` (the table is `runs/runs.csv`; weaknesses
-found and fixed in earlier runs are in `runs/history.rst`).
+Runs, trials and the history of the flow are in `runs/` (the table is `runs/runs.csv`, the run of
+record is `runs/route-12.rst`; weaknesses found and fixed in earlier runs are in
+`runs/history.rst`).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Descriptor rate, workload with bank conflicts | at least 900 per 1000 cycles | 989 | bench `+test=workload`, run signoff-10 | met |
-| Conflict-free rate | 1 per cycle | 1000 per 1000 | bench `+test=stream`, run signoff-10 | met |
+| Descriptor rate, workload with bank conflicts | at least 900 per 1000 cycles | 989 | bench `+test=workload`, run signoff-12 | met |
+| Conflict-free rate | 1 per cycle | 1000 per 1000 | bench `+test=stream`, run signoff-12 | met |
 | Work request to descriptor | at most 9 cycles | 8 | bench `+test=pipeline`, run ci-2 | met |
 | ACK transfer to the next descriptor of a waiting QP | at most 17 cycles at the ports | 16 | bench `+test=window`, run ci-2 | met |
-| ACK out of the synchroniser to a window base visible to spraying | at most 6 core cycles | 5 (280 and 855 ACKs without a bank wait) | `make check-ack-base` in route-10's `make` at 88f3df2 | met |
-| Bench, coverage, mutants | every run, 90% lines and branches, 85% and 70% of mutants | 16 of 16 runs, 100% lines and branches, 30 of 30 and 19 of 20 mutants caught | run signoff-10 | met |
-| Gate-level bench, equivalence, RTL match, structure, crossings | pass | pass on the final netlist (gate-level bench 24 of 24) | run signoff-10 | met |
-| Setup and hold at SS, TT and FF, both modes | 0 | setup +8.3 ps, hold +3.1 ps | run signoff-10 | met |
-| Port skew, clock slew | 62.5 ps, 60 ps | port skew 51.3 ps (core_clk, SS); clock slew at most 45.9 ps | run signoff-10 | met |
-| Slew, capacitance, port buffers | Liberty and SDC limits | met, 0 pins over | run signoff-10 | met |
-| Clock skew per domain | at most 80 ps | core_clk 70.0 ps at SS and 57.1 ps at FF, rx_clk 14.6 and 13.8 ps (87.7 ps at SS on route-7) | own skew check on route-10 | met |
-| Routing | no violation | 0 opens of 120,122 nets, 0 shorts, 0 violations | run signoff-10 | met |
-| DRC | no class beyond a stock block's | no marker in the deck's draw of 90 of 450 windows | run signoff-10 | met |
-| LVS, parasitics, corners, power, static IR drop | pass, drop within 2.5% per rail | pass; 152.2 mW on the bench workload at TT, drop at most 1.58% of a rail (all figures in `runs/signoff.csv`) | run signoff-10 | met |
-| Rule compliance | full | 3,359 clock-trunk shapes below M5 outside via stacks at pins (3,339 on route-8, 2,952 on route-6); reserved tracks, south band and padding clean | own rule-compliance report on route-10 | open |
-| Scan shift, four-state reset | pass | all 16 chains shift; 20 of 20 outputs known after reset | own checks on route-10 | met |
-| Hand-off views | every view read by its consumer | all sessions read on route-10; `wr_ready` FF model 12.9 and 13.5 ps early there, tolerance 10 ps. On route-11's routed database before its ECO, 0.57 and 0.53 ps, every judged arc within 6.9 ps | `make views-readback` on route-10; trial views-session-1 | open until a final database's views are read back |
-| Cells | about 50,000 (sign-off bar 150,000) | 104,051 after synthesis, 119,414 placed | run signoff-10 | estimate corrected, see below |
-| Outline | 2:1 at 50% starting utilisation | die 298.08 x 149.04 um, 49.53% at the start, 55.9% final | own utilisation check on route-10 | met, frozen |
-| SLVT share | at most 35% | 11.6% | own check on route-10 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS on route-10's final database from one clean `make` at 88f3df2; release 1.0 (route-7): SIGNOFF FAIL with 25 checks passing, release bars 26 | runs signoff-10, signoff-5 and release-1 | met on route-10 |
+| ACK out of the synchroniser to a window base visible to spraying | at most 6 core cycles | 5 (280 and 855 ACKs without a bank wait) | `make check-ack-base` in route-12's `make` at e926770 | met |
+| Bench, coverage, mutants | every run, 90% lines and branches, 85% and 70% of mutants | 16 of 16 runs, 100% lines and branches, 30 of 30 and 19 of 20 mutants caught | run signoff-12 | met |
+| Gate-level bench, equivalence, RTL match, structure, crossings | pass | pass on the final netlist (gate-level bench 24 of 24) | run signoff-12 | met |
+| Setup and hold at SS, TT and FF, both modes | 0 | setup +1.3 ps, hold +2.8 ps | run signoff-12 | met |
+| Port skew, clock slew | 62.5 ps, 60 ps | port skew 41.1 ps (core_clk, SS); clock slew at most 32.4 ps | run signoff-12 | met |
+| Slew, capacitance, port buffers | Liberty and SDC limits | met, 0 pins over | run signoff-12 | met |
+| Clock skew per domain | at most 80 ps | core_clk 64.3 ps at SS and 52.0 ps at FF, rx_clk 15.6 and 14.4 ps | own skew check on route-12 | met |
+| Routing | no violation | 0 opens of 118,580 nets, 0 shorts, 0 violations | run signoff-12 | met |
+| DRC | no class beyond a stock block's | no marker in the deck's draw of 90 of 450 windows (71,018 markers in 15 rules that stock blocks also break, not judged) | run signoff-12 | met |
+| LVS, parasitics, corners, power, static IR drop | pass, drop within 2.5% per rail | pass; 152.1 mW on the bench workload at TT, drop at most 1.58% of a rail (all figures in `runs/signoff.csv`) | run signoff-12 | met |
+| Rule compliance | full | 3,258 clock-trunk shapes below M5 outside via stacks at pins (3,359 on route-10); reserved tracks, south band and padding clean | own rule-compliance report on route-12 | open |
+| Scan shift, four-state reset | pass | all 16 chains shift; 20 of 20 outputs known after reset | own checks on route-12 | met |
+| Hand-off views | every view read by its consumer | all ten read-back sessions pass; every judged model arc within 7.1 ps of the block (`wr_ready` at FF 0.57 ps) | `make views views-readback` on route-12 | met |
+| Cells | about 50,000 (sign-off bar 150,000) | 104,051 after synthesis, 117,872 final (9,867 of them hold buffers) | run signoff-12, route report on route-12 | estimate corrected, see below |
+| Outline | 2:1 at 50% starting utilisation | die 298.08 x 149.04 um, 49.53% at the start, 55.6% final | own utilisation check on route-12 | met, frozen |
+| SLVT share | at most 35% | 11.6% | own check on route-12 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS on route-12's final database from one clean `make` at e926770; release bars SIGNOFF PASS (29 checks) | runs signoff-12 and release-2 | met |
 
 The cell count is about twice the planned 50,000 at every path count. The completion ring alone is
 47,561 cells and the message table 22,980, against 16,000 and 6,000 in the size estimate. The size
@@ -64,15 +65,15 @@ comes nearest the estimate (110,299 cells at 16).
 
 ## Open items
 
-- Rule compliance: 3,359 clock-trunk shapes run on M2 to M4 outside via stacks at pins on
-  route-10. Three router-side attempts missed, so the class stays in `signoff/pending` and the
+- Rule compliance: 3,258 clock-trunk shapes run on M2 to M4 outside via stacks at pins on
+  route-12. Three router-side attempts missed, so the class stays in `signoff/pending` and the
   rule-compliance report does not show full compliance (`runs/route-10.rst`). A fourth attempt,
   via stacks laid at every trunk pin before routing (trial trunk-stacks-1), brought the count to 0
   but added 335 DRC violations and 10 shorts that the router's own count does not see and took
   core_clk skew to 80.9 ps at SS, so it is not in the flow (`runs/trunk-stacks-1.rst`).
-- Hand-off views: the `wr_ready` fix has been read back only on a routed database before its ECO.
-- ECO rounds: the aim is one round. On trial cts-trim-2 the first round routed to -0.2 ps of setup
-  and -0.1 ps of hold at one endpoint each, so the second round ran (`runs/cts-trim.rst`).
+- ECO rounds: the aim is one round. Route-12's first round routed to -0.2 ps of setup and -0.1 ps
+  of hold at one endpoint each, so the second round ran; the two took 38 and 37 minutes
+  (`runs/route-12.rst`, causes in `runs/cts-trim.rst`).
 - The scan chains are still ordered by location alone. Ordering them by clock leaf (trial
   chain-order-1) took the global route's hold buffers from 848 to 3 but doubled the scan wiring and
   ended global route at -21.1 ps, so it is not in the flow.
@@ -86,6 +87,10 @@ comes nearest the estimate (110,299 cells at 16).
   queue-fetch block to limit each QP's messages not yet completed.
 - The bench's check that its path count equals the design's was seen to fail on a copy of the RTL
   with another `NUM_PATHS`, which is not kept in `tests/cases/`.
+- The sign-off's RTL match is not a full proof: 53 of its 63,900 compare points (among them
+  `u_config.deferred_address_q`) rest on 20,000 random cycles (signoff-12's note).
+- The plan's aim of 30 ps between port registers and the mean clock arrival is missed (41.1 ps at
+  SS), though the sign-off's bar of 62.5 ps is met.
 
 ## RTL freeze
 
