@@ -249,7 +249,7 @@ signoff-early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 ci: signoff-ci flow-ci flow-ci-fault check-floorplan-fault signoff-early stamps-check stamps-check-fault \
-    check-ack-base check-ack-base-fault spef-drop-check
+    check-ack-base check-ack-base-fault check-bench-paths-fault spef-drop-check
 
 # The ECO's SPEF filter on two nets: the listed one goes, and a SPEF cut inside a net stops it
 .PHONY: spef-drop-check

@@ -14,7 +14,7 @@ SIMULATION_LIMIT := 3600
 OPENROAD_LIMIT := 1800
 
 .PHONY: own-checks own-checks-fault check-scan-shift check-reset-state check-clock-skew check-slvt \
-    check-rules check-utilisation check-ack-base check-ack-base-fault
+    check-rules check-utilisation check-ack-base check-ack-base-fault check-bench-paths-fault
 
 own-checks: check-scan-shift check-reset-state check-clock-skew check-slvt check-rules check-utilisation check-ack-base
 
@@ -113,6 +113,17 @@ check-ack-base-fault:
 	    $(ACK_BASE)/fault/window.log
 	@echo "check-ack-base failed on a bound of 4"
 
+# The bench with a path count other than the design's must fail its first reads, in every run.
+check-bench-paths-fault:
+	mkdir -p $(ACK_BASE)/paths/obj
+	sed -f tests/cases/bench_paths.sed tb/txs_model_pkg.sv > $(ACK_BASE)/paths/txs_model_pkg.sv
+	grep -q 'localparam int NUM_PATHS = 4;' $(ACK_BASE)/paths/txs_model_pkg.sv
+	$(call PROBE_BENCH,$(ACK_BASE)/paths/obj,$(patsubst tb/txs_model_pkg.sv,$(ACK_BASE)/paths/txs_model_pkg.sv,$(BENCH_FILES)))
+	timeout $(SIMULATION_LIMIT) $(ACK_BASE)/paths/obj/bench +test=config > $(ACK_BASE)/paths/config.log 2>&1 || true
+	grep -E '^BENCH' $(ACK_BASE)/paths/config.log
+	grep -Eq '^BENCH FAIL.*so the design has more paths than NUM_PATHS 4' $(ACK_BASE)/paths/config.log
+	@echo "the bench failed on a path count of 4 against the design's 8"
+
 # Each check must fail on its own bad input, made from the final netlist or database by a script
 # in tests/cases, and with its own FAIL line.
 FAULTS := $(CHECKS)/faults
@@ -120,7 +131,7 @@ FAULT_MAKE = $(MAKE) --no-print-directory CHECK_RUN=$(FAULTS) CHECK_REPORT=$(FAU
 FAULT_INPUT = CHECK_NETLIST=$(CHECK_NETLIST) CHECK_DB=$(CHECK_DB) FAULT_DIR=$(FAULTS) timeout $(OPENROAD_LIMIT) \
     $(OPENROAD) -log $(FAULTS)/$(1)_input.log tests/cases/$(1)_fault.tcl
 
-own-checks-fault: $(CELL_MODELS) check-ack-base-fault
+own-checks-fault: $(CELL_MODELS) check-ack-base-fault check-bench-paths-fault
 	mkdir -p $(FAULTS)
 	$(call FAULT_INPUT,scan_shift)
 	! $(FAULT_MAKE) check-scan-shift CHECK_NETLIST=$(FAULTS)/scan_shift.v > $(FAULTS)/scan_shift.log 2>&1

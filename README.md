@@ -19,10 +19,10 @@ south row of context banks, and leaves the east and west corners free.
 - **Release 1.1 is signed off.** It is commit **e926770** and run route-12: one `make -k -j2 signoff
   SIGNOFF_FLAGS=--record` from an empty build folder in a clean clone of that commit gave **SIGNOFF
   PASS** (signoff-12: 28 checks passed, its figures recorded in `runs/signoff.csv`) 3 h 7 min after
-  the start. The commits after e926770 change documentation, run records, the pending list and the
-  route report only, none of them an input of a stage's content stamp, so `make` at any of them
-  rebuilds the same database. The figures below come from route-12 and signoff-12 unless a row names
-  another run.
+  the start. The commits after e926770 change documentation, run records, the pending list, the
+  route report and a fault case of the bench only, none of them an input of a stage's content stamp,
+  so `make` at any of them rebuilds the same database. The figures below come from route-12 and
+  signoff-12 unless a row names another run.
 - Own checks on that database pass but for the clock-trunk layer rule (3,258 shapes), which stays
   open after four attempts. The hand-off views were built and every view was read back.
 - The release bars (`make release`, run release-2, on the same database) gave SIGNOFF PASS (29
@@ -85,8 +85,6 @@ comes nearest the estimate (110,299 cells at 16).
   message table can then fill and block every QP, including the `QP_CONTROL` write that would flush
   it (design review R18). A core reset is the recovery, and the integration notes ask the
   queue-fetch block to limit each QP's messages not yet completed.
-- The bench's check that its path count equals the design's was seen to fail on a copy of the RTL
-  with another `NUM_PATHS`, which is not kept in `tests/cases/`.
 - The sign-off's RTL match is not a full proof: 53 of its 63,900 compare points (among them
   `u_config.deferred_address_q`) rest on 20,000 random cycles (signoff-12's note).
 - The plan's aim of 30 ps between port registers and the mean clock arrival is missed (41.1 ps at
@@ -126,12 +124,14 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` also needs D
 make -j4 ci
 ```
 
-It runs `signoff run signoff/wakarusa_txs.toml --only lock,design,bench,mutants,coverage`, beside it the flow through
-placement with its gate (constraints that match nothing, unconstrained endpoints, macro placement,
-supplies), the gate's and the floorplan check's fault cases, `signoff run --early` on the placed
-database, the check of the rebuild stamps with its fault cases, and the bench built with probes that
-measures the ACK's way from the synchroniser to a visible window base, with its fault case. It also runs the ECO's SPEF filter on a two-net case and on a SPEF cut inside a net, which it must reject. `.ci/run` installs what it uses
-and calls it.
+It runs `signoff run signoff/wakarusa_txs.toml --only lock,design,bench,mutants,coverage`, beside it
+the flow through placement with its gate (constraints that match nothing, unconstrained endpoints,
+macro placement, supplies), the gate's and the floorplan check's fault cases, `signoff run --early`
+on the placed database, the check of the rebuild stamps with its fault cases, and the bench built
+with probes that measures the ACK's way from the synchroniser to a visible window base, with its
+fault case, and the bench built with a path count of 4 against the design's 8, which must fail its
+first reads (`make check-bench-paths-fault`). It also runs the ECO's SPEF filter on a two-net case
+and on a SPEF cut inside a net, which it must reject. `.ci/run` installs what it uses and calls it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make place-report`, `make chains`,
 `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`, `make views` (the
