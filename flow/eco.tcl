@@ -119,6 +119,23 @@ if {$input ne $routed} {
     puts [exec python3 flow/spef_drop.py $flow_dir/$routed.spef $changed_file $spef]
 }
 read_spef $spef
+# read_spef drops every estimate made before it, so the nets that the kept SPEF leaves out, those
+# changed earlier in the round, get their placement estimates again.
+if {[llength $changed]} {
+    set wanted [dict create]
+    foreach name $changed {
+        dict set wanted $name 1
+    }
+    set estimated 0
+    foreach net [get_nets -hierarchical *] {
+        set db_net [sta::sta_to_db_net $net]
+        if {$db_net ne "NULL" && [dict exists $wanted [$db_net getName]]} {
+            est::estimate_parasitic_net $net
+            incr estimated
+        }
+    }
+    puts "eco: $estimated changed nets estimated again after the SPEF"
+}
 set ::clock_tree_built 1
 read_mode $mode
 
