@@ -924,22 +924,30 @@ Release 1.1
 Release 1.1 is commit e926770 and the final database that it builds, run route-12, with its hand-off
 views, the integration notes and the run records. Route-12 was one ``make -k -j2 signoff
 SIGNOFF_FLAGS=--record`` in a clean clone of commit e926770 with an empty build folder, on the RTL
-frozen at 045c2ff. The commits after e926770 change documentation, run records, the pending list,
-the route report and a fault case of the bench only, and no input of any stage's content stamp, so
-they rebuild the same database. It is **signed off**: the sign-off run (signoff-12) ended in SIGNOFF
-PASS with 28 checks passing and its figures recorded. The own checks pass (scan shift of all 16
-chains, four-state reset, skew per domain at SS and FF, SLVT share, utilisation, ACK to base
-latency) except the clock-trunk layer rule of the rule-compliance report, 3,258 shapes, which stays
-open after four attempts. The hand-off views were built from the final database and every view was
-read back by its consumer (``make views views-readback``: all ten sessions pass, every judged arc
-within 7.1 ps). The release bars (``make release``, run release-2, on the same database) gave
-SIGNOFF PASS with 29 checks passing. They judge the sign-off command's checks only: the clock-trunk
-row of ``signoff/pending`` is a row of the project's own, which they do not read.
+frozen at 045c2ff. The commits from e926770 to 65d146d change documentation, run records, the
+pending list, the route report and a fault case of the bench only, and no input of any stage's
+content stamp, so they rebuild the same database; from e5d9d3b on, the ECO differs (see below). It
+is **signed off**: the sign-off run (signoff-12) ended in SIGNOFF PASS with 28 checks passing and
+its figures recorded. The own checks pass (scan shift of all 16 chains, four-state reset, skew per
+domain at SS and FF, SLVT share, utilisation, ACK to base latency) except the clock-trunk layer rule
+of the rule-compliance report, 3,258 shapes, which stays open after four attempts. The hand-off
+views were built from the final database and every view was read back by its consumer (``make views
+views-readback``: all ten sessions pass, every judged arc within 7.1 ps). The release bars (``make
+release``, run release-2, on the same database) gave SIGNOFF PASS with 29 checks passing. They judge
+the sign-off command's checks only: the clock-trunk row of ``signoff/pending`` is a row of the
+project's own, which they do not read.
 
 Still open in this release: the clock-trunk layer rule (so the rule-compliance report does not show
 full compliance), design review R18 (one QP whose ACKs stop can block every QP until a core reset),
 and one surviving mutant of the ACK queue, which no input sequence reaches. The build takes two ECO
 rounds where one was the aim. The README lists every target against its figure.
+
+After the release, commit e5d9d3b changed the ECO: read_spef had dropped the placement estimates of
+the nets that an earlier session of the round changed, so the shift edit and the functional check
+timed them on pin loads; they are now estimated again after the SPEF, and the repair margins are 20
+ps of setup and 10 ps of hold. On route-12's routed database one round then routed clean (trial
+eco-fix-1), and that database, taken on to sign-off in the trial's folder, gave SIGNOFF PASS
+(``runs/eco-estimates.rst``). It is not a release: no clean build of e5d9d3b has run.
 
 Release 1.0
 -----------

@@ -71,3 +71,4 @@ cts-trim-2,045c2ff with the flow of 9440208 (trial from route-11's chains databa
 route-12,045c2ff with the flow of e926770 (run of record of release 1.1: one make signoff from an empty build folder in a clean clone),final (route report of 773af69: SPEF read before the constraints),0.004,0.000,0.004,0,0 router violations in each stage; 0 deck markers judged in the draw of 90 windows; SIGNOFF PASS (signoff-12),18029.4,55.6,route-12.rst
 signoff-12,045c2ff with the flow of e926770 (run of record: the sign-off run of route-12's make signoff; --record),gds,0.0013,0.000,0.0028,0,0 router violations; 0 deck markers judged in the draw of 90 windows; SIGNOFF PASS (28 checks; record written),18029,56.0,route-12.rst
 release-2,045c2ff with the flow of e926770 (release 1.1),release bars on route-12's GDS,0.0013,0.000,0.0028,0,0 router violations; SIGNOFF PASS (29 checks),18029,56.0,route-12.rst
+eco-fix-1,045c2ff with the ECO of e5d9d3b (trial from route-12's routed database; changed nets estimated again after the SPEF; margins 20 and 10 ps),gds (one ECO round; second round changed nothing),0.0166,0.000,0.0073,0,0 router violations; SIGNOFF PASS (29 checks; not recorded),18316,56.7,eco-estimates.rst

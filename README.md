@@ -19,16 +19,24 @@ south row of context banks, and leaves the east and west corners free.
 - **Release 1.1 is signed off.** It is commit **e926770** and run route-12: one `make -k -j2 signoff
   SIGNOFF_FLAGS=--record` from an empty build folder in a clean clone of that commit gave **SIGNOFF
   PASS** (signoff-12: 28 checks passed, its figures recorded in `runs/signoff.csv`) 3 h 7 min after
-  the start. The commits after e926770 change documentation, run records, the pending list, the
-  route report and a fault case of the bench only, none of them an input of a stage's content stamp,
-  so `make` at any of them rebuilds the same database. The figures below come from route-12 and
-  signoff-12 unless a row names another run.
+  the start. The commits from e926770 to 65d146d change documentation, run records, the pending
+  list, the route report and a fault case of the bench only, none of them an input of a stage's
+  content stamp, so `make` at any of them rebuilds the same database. The figures below come from
+  route-12 and signoff-12 unless a row names another run.
 - Own checks on that database pass but for the clock-trunk layer rule (3,258 shapes), which stays
   open after four attempts. The hand-off views were built and every view was read back.
 - The release bars (`make release`, run release-2, on the same database) gave SIGNOFF PASS (29
   checks passed). They judge the command's own checks only; the clock-trunk row of
   `signoff/pending` is a project row that they do not read, so it stays open beside them.
 - Release 1.0 (route-7, not signed off) is superseded. What stays open is listed below.
+- **Since release 1.1** (commit e5d9d3b): the ECO gives the nets changed earlier in a round their
+  placement estimates again after reading the SPEF, which had dropped them, and repairs with 20 ps
+  of setup and 10 ps of hold in hand. On route-12's routed database one round then routed clean
+  (+16.7 ps setup, +7.9 ps hold) and the second changed nothing, at the cost of 3,857 more hold
+  buffers (trial eco-fix-1, `runs/eco-estimates.rst`). `make` at e5d9d3b and later builds
+  another database than release 1.1 from the ECO on. Taken to sign-off in its trial folder, it gave
+  SIGNOFF PASS (29 checks; setup +16.6 ps, hold +7.3 ps), with the own checks as on route-12 (trunk
+  class 3,191); no clean build of this commit has run yet.
 
 Runs, trials and the history of the flow are in `runs/` (the table is `runs/runs.csv`, the run of
 record is `runs/route-12.rst`; weaknesses found and fixed in earlier runs are in
@@ -71,9 +79,10 @@ comes nearest the estimate (110,299 cells at 16).
   via stacks laid at every trunk pin before routing (trial trunk-stacks-1), brought the count to 0
   but added 335 DRC violations and 10 shorts that the router's own count does not see and took
   core_clk skew to 80.9 ps at SS, so it is not in the flow (`runs/trunk-stacks-1.rst`).
-- ECO rounds: the aim is one round. Route-12's first round routed to -0.2 ps of setup and -0.1 ps
-  of hold at one endpoint each, so the second round ran; the two took 38 and 37 minutes
-  (`runs/route-12.rst`, causes in `runs/cts-trim.rst`).
+- ECO rounds: release 1.1 took two rounds (38 and 37 minutes), its first routed to -0.2 ps of
+  setup and -0.1 ps of hold at one endpoint each (`runs/route-12.rst`). The flow since e5d9d3b
+  reached one round on the same routed database (trial eco-fix-1); no clean build from an empty
+  folder has run it yet.
 - The scan chains are still ordered by location alone. Ordering them by clock leaf (trial
   chain-order-1) took the global route's hold buffers from 848 to 3 but doubled the scan wiring and
   ended global route at -21.1 ps, so it is not in the flow.
