@@ -1,16 +1,18 @@
-// Completion buffer of 256 entries, released oldest done first.
-// Entries are taken in allocation order around a ring and become done when a
-// base broadcast of their QP passes the last PSN or when they are flushed. The
-// search takes two cycles, the first finding the two oldest done entries in
-// each group of sixteen and the second picking the group while it skips the
-// entry released just before, which the first stage still counted. Releases
-// and read-back responses wait in their own queues in front of the port register.
+// Completion buffer of 256 entries. A message takes the lowest free entry and
+// joins the chain of its QP's held entries, so any released entry is reused and
+// an entry can be released only after the one before it in its chain. Entries
+// become done when a base broadcast of their QP passes the last PSN or when
+// they are flushed. The release search takes two cycles, the first finding the
+// two lowest releasable entries in each group of sixteen above a round-robin
+// pointer and the second picking the group while it skips the entry released
+// just before, which the first stage still counted. Releases and read-back
+// responses wait in their own queues in front of the port register, and a
+// flushed message's completion also waits there for the descriptors that were
+// queued when it was released, so none of them follows it.
 module txs_completion (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
-    input  logic        reserve,
-    output logic [1:0]  free_entries,
     input  logic        allocate,
     input  logic [9:0]  allocate_qp,
     input  logic [15:0] allocate_msn,
@@ -31,6 +33,8 @@ module txs_completion (
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic        flush_qp_valid,
     input  logic [9:0]  flush_qp,
+    input  logic        descriptor_push,
+    input  logic        descriptor_taken,
     input  logic        readback_reserve,
     output logic        readback_can_reserve,
     input  logic        readback_push,
@@ -92,58 +96,82 @@ module txs_completion (
     return base[7] ^ last[7] ^ (base[6:0] > last[6:0]);
   endfunction
 
-  // Ring and reservations
-  logic [8:0] head_q;
-  logic [8:0] tail_q;
-  logic [8:0] occupied_q;
-  logic [8:0] occupied_next;
-  logic [1:0] free_entries_q;
-  logic       head_step;
+  function automatic logic [3:0] lowest(input logic [15:0] vector);
+    logic [3:0] index;
+    index = '0;
+    for (int bit_index = 15; bit_index >= 0; bit_index--) begin
+      if (vector[bit_index]) begin
+        index = 4'(bit_index);
+      end
+    end
+    return index;
+  endfunction
 
   logic [ENTRIES-1:0] held_q;
   logic [ENTRIES-1:0] recorded_q;
   logic [ENTRIES-1:0] done_q;
   logic [ENTRIES-1:0] flushed_q;
+  logic [ENTRIES-1:0] waiting_q;
+  logic [ENTRIES-1:0] linked_q;
   logic [9:0]         entry_qp [ENTRIES];
   logic [15:0]        entry_msn [ENTRIES];
   logic [3:0]         entry_opcode [ENTRIES];
   logic [7:0]         entry_last_psn [ENTRIES];
+  logic [7:0]         entry_previous [ENTRIES];
 
-  assign head_step = (head_q != tail_q) && !held_q[head_q[7:0]];
-  assign occupied_next = occupied_q + 9'(reserve) - 9'(head_step);
+  // Free entry for the next allocation. The in-flight limit at the west port
+  // counts every message from acceptance to the transfer of its completion, and
+  // an entry is freed before that transfer, so an allocation always finds one.
+  logic [ENTRIES-1:0] allocate_hit;
+  logic [ENTRIES-1:0] free_vector;
+  logic [GROUPS-1:0]  free_group;
+  logic [7:0]         free_index;
+  logic [7:0]         free_index_q;
+
+  assign free_vector = ~held_q & ~allocate_hit;
+
+  always_comb begin
+    logic [3:0] group_index;
+    for (int group = 0; group < GROUPS; group++) begin
+      free_group[group] = |free_vector[group*GROUP_SIZE +: GROUP_SIZE];
+    end
+    group_index = lowest(free_group);
+    free_index = {group_index, lowest(free_vector[group_index*GROUP_SIZE +: GROUP_SIZE])};
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_q <= '0;
-      tail_q <= '0;
-      occupied_q <= '0;
-      free_entries_q <= '0;
+      free_index_q <= '0;
     end else begin
-      if (head_step) begin
-        head_q <= head_q + 9'd1;
-      end
-      if (allocate) begin
-        tail_q <= tail_q + 9'd1;
-      end
-      occupied_q <= occupied_next;
-      unique case (occupied_next)
-        9'd256: free_entries_q <= 2'd0;
-        9'd255: free_entries_q <= 2'd1;
-        9'd254: free_entries_q <= 2'd2;
-        default: free_entries_q <= 2'd3;
-      endcase
+      free_index_q <= free_index;
     end
   end
 
-  // free entries counted up to three, enough for the west port's look-ahead
-  assign free_entries = free_entries_q;
-  assign allocate_index = tail_q[7:0];
+  assign allocate_index = free_index_q;
+
+  // QP chains. The youngest held entry of the allocated QP is the only one
+  // not yet linked, and the new entry waits for it.
+  logic [ENTRIES-1:0] chain_tail;
+  logic               chain_join;
+  logic [7:0]         chain_tail_index;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      chain_tail[entry] = held_q[entry] && !linked_q[entry] && (entry_qp[entry] == allocate_qp);
+    end
+    chain_join = |chain_tail;
+    chain_tail_index = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (chain_tail[entry]) begin
+        chain_tail_index |= 8'(entry);
+      end
+    end
+  end
 
   // Entry fields, clock-gated per entry. A record and a flush by index come
   // from the same pipeline stage and never together, so they share a decoder.
   logic [7:0]         psn_write;
   logic [7:0]         mark_index;
-  logic [ENTRIES-1:0] allocate_hit;
   logic [ENTRIES-1:0] mark_hit;
   logic [ENTRIES-1:0] record_hit;
   logic [ENTRIES-1:0] flush_hit;
@@ -158,8 +186,9 @@ module txs_completion (
     logic [15:0] msn_q;
     logic [3:0]  opcode_q;
     logic [7:0]  last_psn_q;
+    logic [7:0]  previous_q;
 
-    assign allocate_hit[entry] = allocate && (tail_q[7:0] == 8'(entry));
+    assign allocate_hit[entry] = allocate && (free_index_q == 8'(entry));
     assign mark_hit[entry] = (mark_index == 8'(entry));
     assign record_hit[entry] = record && mark_hit[entry];
     assign flush_hit[entry] = flush_index_valid && mark_hit[entry];
@@ -182,6 +211,7 @@ module txs_completion (
       qp_q <= allocate_qp;
       msn_q <= allocate_msn;
       opcode_q <= allocate_opcode;
+      previous_q <= chain_tail_index;
     end
 
     always_ff @(posedge psn_clk) begin
@@ -192,15 +222,26 @@ module txs_completion (
     assign entry_msn[entry] = msn_q;
     assign entry_opcode[entry] = opcode_q;
     assign entry_last_psn[entry] = last_psn_q;
+    assign entry_previous[entry] = previous_q;
   end
 
   // Entry state. A QP flush and a base broadcast share one QP comparator per
   // entry, which holds because a QP flush only comes with the ack pipeline
   // stopped and empty.
   logic [ENTRIES-1:0] release_hit;
+  logic [ENTRIES-1:0] chain_free;
   logic [9:0]         compare_qp;
+  logic               release_valid_q;
+  logic [7:0]         release_index_q;
 
   assign compare_qp = flush_qp_valid ? flush_qp : broadcast_qp;
+
+  // an entry whose previous entry was released in the cycle before may go now
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      chain_free[entry] = release_valid_q && (entry_previous[entry] == release_index_q);
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -224,6 +265,18 @@ module txs_completion (
         end
       end
 
+      if (allocate_hit[entry]) begin
+        waiting_q[entry] <= chain_join;
+        linked_q[entry] <= 1'b0;
+      end else begin
+        if (chain_free[entry]) begin
+          waiting_q[entry] <= 1'b0;
+        end
+        if (allocate && chain_tail[entry]) begin
+          linked_q[entry] <= 1'b1;
+        end
+      end
+
       if (!rst_n) begin
         held_q[entry] <= 1'b0;
         done_q[entry] <= 1'b0;
@@ -239,31 +292,34 @@ module txs_completion (
     end
   end
 
-  // Search, first cycle. The group that holds the head is split, because its
-  // entries below the head are the youngest of all, and that wrap part gets
-  // its own pair of candidates.
-  logic [3:0]  head_group;
-  logic [15:0] head_mask;
+  // Search, first cycle. The group that holds the round-robin pointer is
+  // split, because its entries below the pointer come last, and that wrap part
+  // gets its own pair of candidates.
+  logic [7:0]  pointer_q;
+  logic [ENTRIES-1:0] ready;
+  logic [3:0]  pointer_group;
+  logic [15:0] pointer_mask;
   pair_t [GROUPS-1:0] group_pair;
   pair_t       wrap_pair;
   pair_t [GROUPS-1:0] group_pair_q;
   pair_t       wrap_pair_q;
   logic [GROUPS-1:0] upper_region_q;
-  logic [3:0]  head_group_q;
+  logic [3:0]  pointer_group_q;
 
-  assign head_group = head_q[7:4];
-  assign head_mask = 16'hffff << head_q[3:0];
+  assign ready = done_q & (~waiting_q | chain_free);
+  assign pointer_group = pointer_q[7:4];
+  assign pointer_mask = 16'hffff << pointer_q[3:0];
 
   always_comb begin
     for (int group = 0; group < GROUPS; group++) begin
       logic [15:0] vector;
-      vector = done_q[group*GROUP_SIZE +: GROUP_SIZE];
-      if (4'(group) == head_group) begin
-        vector = vector & head_mask;
+      vector = ready[group*GROUP_SIZE +: GROUP_SIZE];
+      if (4'(group) == pointer_group) begin
+        vector = vector & pointer_mask;
       end
       group_pair[group] = first_two(vector);
     end
-    wrap_pair = first_two(done_q[head_group*GROUP_SIZE +: GROUP_SIZE] & ~head_mask);
+    wrap_pair = first_two(ready[pointer_group*GROUP_SIZE +: GROUP_SIZE] & ~pointer_mask);
   end
 
   always_ff @(posedge clk) begin
@@ -278,16 +334,14 @@ module txs_completion (
 
   always_ff @(posedge clk) begin
     for (int group = 0; group < GROUPS; group++) begin
-      upper_region_q[group] <= (4'(group) >= head_group);
+      upper_region_q[group] <= (4'(group) >= pointer_group);
     end
-    head_group_q <= head_group;
+    pointer_group_q <= pointer_group;
   end
 
   // Search, second cycle. The entry released in the cycle before is still done
   // in the first stage's view, so a group whose first candidate is that entry
   // offers its second one.
-  logic              release_valid_q;
-  logic [7:0]        release_index_q;
   logic              release_can_reserve;
   logic [GROUPS-1:0] option_valid;
   logic [3:0]        option_local [GROUPS];
@@ -307,7 +361,7 @@ module txs_completion (
       option_valid[group] = stale ? group_pair_q[group].second_valid : group_pair_q[group].first_valid;
       option_local[group] = stale ? group_pair_q[group].second : group_pair_q[group].first;
     end
-    stale = release_valid_q && (release_index_q[7:4] == head_group_q) &&
+    stale = release_valid_q && (release_index_q[7:4] == pointer_group_q) &&
             (wrap_pair_q.first == release_index_q[3:0]);
     wrap_valid = stale ? wrap_pair_q.second_valid : wrap_pair_q.first_valid;
     wrap_local = stale ? wrap_pair_q.second : wrap_pair_q.first;
@@ -343,7 +397,7 @@ module txs_completion (
       end
     end
     if (wrap_grant) begin
-      release_index |= {head_group_q, wrap_local};
+      release_index |= {pointer_group_q, wrap_local};
     end
   end
 
@@ -356,15 +410,19 @@ module txs_completion (
       group = 4'(entry / GROUP_SIZE);
       local_index = 4'(entry % GROUP_SIZE);
       release_hit[entry] = ((upper_grant[group] || lower_grant[group]) && (option_local[group] == local_index)) ||
-                           (wrap_grant && (head_group_q == group) && (wrap_local == local_index));
+                           (wrap_grant && (pointer_group_q == group) && (wrap_local == local_index));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_valid_q <= 1'b0;
+      pointer_q <= '0;
     end else begin
       release_valid_q <= release_valid;
+      if (release_valid_q) begin
+        pointer_q <= release_index_q + 8'd1;
+      end
     end
   end
 
@@ -418,17 +476,46 @@ module txs_completion (
     .out_ready(readback_out_ready)
   );
 
+  // Descriptors ahead of the latest flushed release. A flushed message's
+  // descriptors may still wait in the output queue while desc_ready is low, so
+  // its completion holds at the head of the release queue until every
+  // descriptor queued when it was released has transferred.
+  logic [3:0] queued_q;
+  logic [3:0] queued_next;
+  logic [3:0] fence_q;
+  logic       release_fenced;
+
+  assign queued_next = queued_q + 4'(descriptor_push) - 4'(descriptor_taken);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued_q <= '0;
+      fence_q <= '0;
+    end else begin
+      queued_q <= queued_next;
+      if (release_valid_q && release_word[30]) begin
+        fence_q <= queued_next;
+      end else if (descriptor_taken && (fence_q != '0)) begin
+        fence_q <= fence_q - 4'd1;
+      end
+    end
+  end
+
+  assign release_fenced = release_out_data[30] && (fence_q != '0);
+
   // Port register, alternating between the queues when both wait
   logic        cpl_valid_q;
   logic [63:0] cpl_data_q;
   logic        prefer_readback_q;
   logic        advance;
+  logic        release_waiting;
   logic        grant_readback;
   logic        grant_release;
 
   assign advance = !cpl_valid_q || cpl_ready;
-  assign grant_readback = readback_out_valid && (!release_out_valid || prefer_readback_q);
-  assign grant_release = release_out_valid && !grant_readback;
+  assign release_waiting = release_out_valid && !release_fenced;
+  assign grant_readback = readback_out_valid && (!release_waiting || prefer_readback_q);
+  assign grant_release = release_waiting && !grant_readback;
   assign readback_out_ready = advance && grant_readback;
   assign release_out_ready = advance && grant_release;
 

@@ -1,9 +1,10 @@
 // West port and C1 decode of work requests.
 // Accepted requests wait in a three-entry buffer behind a registered wr_ready, which does not depend on
-// the decode. Every message takes its completion reservation as it transfers, so wr_ready drops before a
-// 257th message could be in flight and before the completion ring could run out of room for a message
-// already accepted. In C1 a message is admitted into the message table once an entry is free, a request of
-// kind 3 is counted and dropped, and a configuration operation waits for the config unit to take it.
+// the decode. Every message is counted from its transfer to the transfer of its completion, so wr_ready
+// drops before a 257th message could be in flight, and the completion buffer, which frees an entry before
+// its completion leaves, always has an entry for a message already accepted. In C1 a message is admitted
+// into the message table once an entry is free, a request of kind 3 is counted and dropped, and a
+// configuration operation waits for the config unit to take it.
 module txs_ingress
   import txs_pkg::*;
 (
@@ -12,8 +13,6 @@ module txs_ingress
   input logic sweep_busy,
   input logic sweep_last,
   input logic completion_sent,
-  input logic [1:0] completion_free,
-  output logic message_accepted,
 
   // west port
   input logic wr_valid,
@@ -52,7 +51,6 @@ module txs_ingress
   logic message_accepted_q;
   logic [8:0] in_flight_q;
   logic in_flight_room;
-  logic completion_room;
   logic accept;
   logic pop;
   logic head_valid;
@@ -79,11 +77,8 @@ module txs_ingress
     end
   end
 
-  // messages between acceptance and completion, and ring entries reserved; a transfer in this cycle is
-  // assumed whenever ready is high
+  // messages between acceptance and completion; a transfer in this cycle is assumed whenever ready is high
   assign in_flight_room = (in_flight_q + 9'(message_accepted_q) + 9'(ready_q)) < 9'd256;
-  assign completion_room = completion_free > (2'(message_accepted_q) + 2'(ready_q));
-  assign message_accepted = message_accepted_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -95,7 +90,7 @@ module txs_ingress
       message_accepted_q <= accept & (wr_data[1:0] == KIND_MESSAGE);
       in_flight_q <= in_flight_q + 9'(message_accepted_q) - 9'(completion_sent);
       count_q <= count_q + 2'(accept) - 2'(pop);
-      ready_q <= (~sweep_busy | sweep_last) & ((count_q < 2'd2) | ((count_q == 2'd2) & ~accept)) & in_flight_room & completion_room;
+      ready_q <= (~sweep_busy | sweep_last) & ((count_q < 2'd2) | ((count_q == 2'd2) & ~accept)) & in_flight_room;
     end
   end
 

@@ -45,8 +45,6 @@ module wakarusa_txs
 
   // admission
   logic table_has_free;
-  logic [1:0] completion_free;
-  logic message_accepted;
   logic admit;
   logic [QP_WIDTH-1:0] admit_qp;
   logic [3:0] admit_opcode;
@@ -207,8 +205,6 @@ module wakarusa_txs
     .sweep_busy(sweep_busy),
     .sweep_last(sweep_last),
     .completion_sent(completion_sent_q),
-    .completion_free(completion_free),
-    .message_accepted(message_accepted),
     .wr_valid(wr_valid),
     .wr_ready(wr_ready),
     .wr_data(wr_data[REQUEST_WIDTH-1:0]),
@@ -523,8 +519,6 @@ module wakarusa_txs
     .clk(core_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
-    .reserve(message_accepted),
-    .free_entries(completion_free),
     .allocate(allocate),
     .allocate_qp(allocate_qp),
     .allocate_msn(allocate_msn),
@@ -543,6 +537,8 @@ module wakarusa_txs
     .broadcast_base(broadcast_base),
     .flush_qp_valid(mark_flush),
     .flush_qp(mark_qp),
+    .descriptor_push(descriptor_push),
+    .descriptor_taken(desc_valid & desc_ready),
     .readback_reserve(readback_reserve),
     .readback_can_reserve(readback_can_reserve),
     .readback_push(readback_push),
