@@ -24,7 +24,8 @@ Message model
 work request when a table entry and a completion reservation are free, the window unit sends one
 packet of a QP's oldest message when the window check passes, the network delivers descriptors in
 any order, the receiver acknowledges, and the network delays, reorders, duplicates or loses ACKs
-before the ack unit takes them. The completion unit releases the oldest done entry. The receiver
+before the ack unit takes them. The completion unit releases any done entry that has no older
+entry of its QP, in any order across QPs. The receiver
 keeps its cumulative PSN and the PSNs received above it, and each of its ACKs is a snapshot of
 them, so stale and out-of-order ACKs arise from reordering alone.
 
@@ -437,9 +438,10 @@ states one, the model follows it, and the list says so.
   older ones can see its 8-bit last PSN alias later (M10).
 - **Error state.** The error state is raised at the QP's next window check, as the interface
   specification says, because the ack unit does not read the context. Until that check the QP's
-  ACKs are processed as usual, and completions that the faulty ACK made done leave as type 0. A
-  faulty cumulative PSN between the base and the next PSN cannot be told from a good one. The
-  partly sent message is flushed first, then the others in MSN order (M11).
+  ACKs are processed as usual, and completions of fully sent messages that the faulty ACK made
+  done leave as type 0. A faulty cumulative PSN between the base and the next PSN cannot be told
+  from a good one. The partly sent message completes with type 1, even when the faulty ACK passed
+  its last PSN, and the others follow in MSN order (M11).
 - **Duplicate ACK.** An ACK with ``d`` = 0 is processed. It clears the bits of its selective mask,
   moves neither the base nor the window, and broadcasts. Every accepted ACK broadcasts, and a
   broadcast unblocks every entry of its QP, so a parked QP may pick once more and park again.
@@ -484,7 +486,8 @@ selective mask of one PSN. The pipeline model leaves out ECN and the halving of 
 ``WINDOW_LIMIT`` register, the error state and flushes, configuration operations and their drain,
 the ACK queue and its synchroniser (an ACK goes from the receive side straight to A0), the output
 queues and their slots (``desc_ready`` and ``cpl_ready`` stay high, and the completion unit releases
-one entry a cycle), the two-stage search for the oldest done entry, and bank layouts other than QPs
+one entry a cycle, the first done one with no older entry of its QP), the two-stage search with its
+round-robin pointer and the QP chains that stand for the age order, and bank layouts other than QPs
 0 and 8 or 0 and 1. The context banks have no port conflict in the model, as in the plan.
 
 Neither model searches for loops that make no progress. The deadlock checks rely on cutting every

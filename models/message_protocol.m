@@ -663,29 +663,25 @@ ruleset limit: window_t do
   end;
 end;
 
--- Completion unit releases the oldest done entry
+-- Completion unit releases any done entry with no older entry of its QP
 
-rule "completion leaves"
-  exists i: completion_index_t do completions[i].valid & completions[i].done end
-==>
-var oldest: completion_index_t;
-    found: boolean;
-    q: qp_t;
-begin
-  found := false;
-  for i: completion_index_t do
-    if !found & completions[i].valid & completions[i].done then
-      oldest := i;
-      found := true;
+ruleset i: completion_index_t do
+  rule "completion leaves"
+    completions[i].valid & completions[i].done &
+    !exists j: completion_index_t do
+      j < i & completions[j].valid & completions[j].qp = completions[i].qp
+    end
+  ==>
+  var q: qp_t;
+  begin
+    q := completions[i].qp;
+    assert completions[i].msn = released[q] "completion out of MSN order";
+    if exists j: completion_index_t do j < i & completions[j].valid end then
+      cover "completion passes an older entry of another QP" true;
     end;
+    released[q] := released[q] + 1;
+    CompletionRemove(i);
   end;
-  q := completions[oldest].qp;
-  assert completions[oldest].msn = released[q] "completion out of MSN order";
-  if exists i: completion_index_t do i < oldest & completions[i].valid end then
-    cover "completion passes an older entry of another QP" true;
-  end;
-  released[q] := released[q] + 1;
-  CompletionRemove(oldest);
 end;
 
 -- Properties

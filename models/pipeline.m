@@ -771,11 +771,14 @@ ruleset picking: boolean; pick_slot: table_index_t;
       end;
     end;
 
-    -- Completion unit releases the oldest done entry
+    -- Completion unit releases the first done entry with no older entry of its QP
 
     found := false;
     for i: completion_index_t do
-      if !found & completions[i].valid & completions[i].done then
+      if !found & completions[i].valid & completions[i].done &
+         !exists j: completion_index_t do
+           j < i & completions[j].valid & completions[j].qp = completions[i].qp
+         end then
         oldest := i;
         found := true;
       end;
