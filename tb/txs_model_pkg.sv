@@ -115,6 +115,10 @@ package txs_model_pkg;
     bit closed;
     bit open_at_accept;
     longint deadline;
+    // Transfer cycles of the last descriptor and of the completion, -1 before them
+    longint last_sent_at;
+    longint last_sent_psn;
+    longint completed_at;
   endclass
 
   typedef struct {
@@ -176,7 +180,7 @@ package txs_model_pkg;
     int in_flight_peak;
     int next_id;
 
-    // Whether the last descriptor taken belonged to messages flushed by a QP_CONTROL write
+    // Whether the last descriptor taken belonged to a flushed message
     bit last_was_old;
 
     // Checks switched on by the test in phases that meet their conditions
@@ -265,8 +269,13 @@ package txs_model_pkg;
       return (cwnd[q] < window_limit) ? cwnd[q] : window_limit;
     endfunction
 
+    // A message still to be sent, neither flushed nor left over from before a QP_CONTROL write
+    function bit is_current(txs_message m);
+      return m.epoch == epoch[m.qp] && !m.flushed;
+    endfunction
+
     function bit has_current(int q);
-      return send_list[q].size() != 0 && send_list[q][send_list[q].size() - 1].epoch == epoch[q];
+      return send_list[q].size() != 0 && is_current(send_list[q][send_list[q].size() - 1]);
     endfunction
 
     function bit window_open(int q);
@@ -311,25 +320,25 @@ package txs_model_pkg;
       end
     endfunction
 
-    function void enter_error(int q);
-      txs_message kept[$];
+    // Packets that passed their window check before the error may still wait in the output queue, so the
+    // flushed messages stay listed for those descriptors, like the leftovers of a QP_CONTROL write
+    function void enter_error(int q, longint ready_now);
       error[q] = 1;
       qp_errors++;
       foreach (send_list[q][i]) begin
-        if (send_list[q][i].epoch == epoch[q]) begin
+        if (is_current(send_list[q][i])) begin
           send_list[q][i].flushed = 1;
           close(send_list[q][i]);
-        end else begin
-          kept.push_back(send_list[q][i]);
         end
       end
-      send_list[q] = kept;
+      old_next_abs[q] = next_abs[q];
+      old_grace[q] = ready_now + EPOCH_GRACE;
     endfunction
 
     // A work request accepted on the west port, in stream order
     function string accept(bit [255:0] word, longint now, longint ready_now, bit settled, int adopt_path);
       case (word[1:0])
-        KIND_MESSAGE: return accept_message(word, now);
+        KIND_MESSAGE: return accept_message(word, now, ready_now);
         KIND_WRITE: config_write(word[17:2], word[49:18], now, ready_now);
         KIND_READ: queue_read(word[17:2], settled, adopt_path);
         default: bad_requests++;
@@ -337,7 +346,7 @@ package txs_model_pkg;
       return "";
     endfunction
 
-    function string accept_message(bit [255:0] word, longint now);
+    function string accept_message(bit [255:0] word, longint now, longint ready_now);
       txs_message m;
       int q;
       q = int'(word[11:2]);
@@ -355,6 +364,9 @@ package txs_model_pkg;
       m.accepted = now;
       m.msn = msn[q];
       m.last_abs = -1;
+      m.last_sent_at = -1;
+      m.last_sent_psn = -1;
+      m.completed_at = -1;
       msn[q] = (msn[q] + 1) & 16'hFFFF;
       cpl_list[q].push_back(m);
       in_flight++;
@@ -369,7 +381,7 @@ package txs_model_pkg;
         m.flushed = 1;
         close(m);
       end else if (base_abs[q] > next_abs[q] && !has_current(q)) begin
-        enter_error(q);
+        enter_error(q, ready_now);
         m.flushed = 1;
         close(m);
       end else begin
@@ -432,7 +444,7 @@ package txs_model_pkg;
       held[q] = 0;
     endfunction
 
-    // Messages flushed by a QP_CONTROL write stay listed for their last descriptors but are not pending
+    // Flushed messages stay listed for their last descriptors but are not pending
     function bit pending_sends();
       for (int i = pending_qps.size() - 1; i >= 0; i--) begin
         if (has_current(pending_qps[i])) return 1;
@@ -443,12 +455,12 @@ package txs_model_pkg;
     function longint unsent(int q);
       longint count;
       count = 0;
-      foreach (send_list[q][i]) if (send_list[q][i].epoch == epoch[q]) count += send_list[q][i].packets - send_list[q][i].sent;
+      foreach (send_list[q][i]) if (is_current(send_list[q][i])) count += send_list[q][i].packets - send_list[q][i].sent;
       return count;
     endfunction
 
     function txs_message first_current(int q);
-      foreach (send_list[q][i]) if (send_list[q][i].epoch == epoch[q]) return send_list[q][i];
+      foreach (send_list[q][i]) if (is_current(send_list[q][i])) return send_list[q][i];
       return null;
     endfunction
 
@@ -609,8 +621,8 @@ package txs_model_pkg;
       q = int'(d[9:0]);
       path = int'(d[38:34]);
 
-      // Leftover descriptors of messages flushed by a QP_CONTROL write
-      while (send_list[q].size() != 0 && send_list[q][0].epoch != epoch[q]) begin
+      // Leftover descriptors of flushed messages
+      while (send_list[q].size() != 0 && !is_current(send_list[q][0])) begin
         m = send_list[q][0];
         if (ready_now <= old_grace[q] && (expected_descriptor(m, old_next_abs[q]) & PATH_MASK) == (d & PATH_MASK)) break;
         void'(send_list[q].pop_front());
@@ -618,11 +630,18 @@ package txs_model_pkg;
       if (send_list[q].size() == 0)
         return $sformatf("descriptor qp %0d psn %06h msn %0d index %0d with no packet of that QP due", q, d[33:10], d[54:39], d[89:74]);
       m = send_list[q][0];
-      old = (m.epoch != epoch[q]);
+      old = !is_current(m);
       last_was_old = old;
       abs_psn = old ? old_next_abs[q] : next_abs[q];
       if ((expected_descriptor(m, abs_psn) & PATH_MASK) != (d & PATH_MASK))
         return $sformatf("descriptor %032h, expected %032h (path aside)", d, expected_descriptor(m, abs_psn));
+
+      // A host reuses a message's buffers once its completion has transferred
+      if (m.completed_at >= 0)
+        return $sformatf("descriptor qp %0d msn %0d psn %06h transferred at cycle %0d, after the completion of its message at cycle %0d",
+                         q, m.msn, d[33:10], now, m.completed_at);
+      m.last_sent_at = now;
+      m.last_sent_psn = abs_psn;
       if (path >= NUM_PATHS) return $sformatf("descriptor qp %0d psn %06h on path %0d", q, d[33:10], path);
 
       problem = "";
@@ -703,6 +722,10 @@ package txs_model_pkg;
         return $sformatf("completion of qp %0d msn %0d before its last PSN was acknowledged", q, m.msn);
       if (c[1:0] == CPL_FLUSHED && !m.flushed)
         return $sformatf("completion of qp %0d msn %0d flushed with the QP enabled", q, m.msn);
+      if (m.last_sent_at == now)
+        return $sformatf("completion of qp %0d msn %0d transferred at cycle %0d, on the edge of its descriptor psn %06h",
+                         q, m.msn, now, m.last_sent_psn[23:0]);
+      m.completed_at = now;
       void'(cpl_list[q].pop_front());
       if (c[1:0] == CPL_FLUSHED) flushed_count++;
       close(m);
@@ -787,7 +810,7 @@ package txs_model_pkg;
         end
       end
 
-      if (base_abs[q] > next_abs[q] && has_current(q) && !error[q]) enter_error(q);
+      if (base_abs[q] > next_abs[q] && has_current(q) && !error[q]) enter_error(q, ready_now);
       if (!(next_abs[q] - old_base < old_window) && window_open(q)) opened_at[q] = now;
       if (wake_checks && !was_open && has_current(q) && window_open(q) && wake_deadline[q] < 0)
         wake_deadline[q] = now + WAKE_LATENCY;

@@ -179,7 +179,7 @@ module wakarusa_txs_tb;
     $display("FIGURE cycles %0d", cycle);
     $display("test %s: %0d work requests, %0d descriptors, %0d completions, %0d ACKs",
              test_name, wr_count, desc_count, cpl_count, acks_taken);
-    $display("checked: %0d paths predicted, %0d first-packet latencies (worst %0d), %0d window wake-ups (worst %0d), %0d descriptors after a QP_CONTROL write",
+    $display("checked: %0d paths predicted, %0d first-packet latencies (worst %0d), %0d window wake-ups (worst %0d), %0d descriptors of flushed messages",
              model.paths_predicted, model.latency_checked, model.latency_worst, model.wakes_checked, model.wake_worst, old_descriptors);
     $display("since the last core reset: %0d bad requests, %0d ACKs dropped disabled, %0d out of range, %0d QP errors, %0d flushed",
              model.bad_requests, model.drops_disabled, model.drops_range, model.qp_errors, model.flushed_count);
@@ -1951,7 +1951,7 @@ module wakarusa_txs_tb;
     pass();
   endtask
 
-  // The 256-message bound: full rate at the stated round trip, and the stall beyond it
+  // The 256-message bound: full rate at the stated round trip, the stall beyond it, and a QP whose ACKs stop
   task automatic run_inflight();
     int qps[$];
     int permille;
@@ -2052,7 +2052,83 @@ module wakarusa_txs_tb;
       wait_idle(2000);
     end
     audit(qps[0:1]);
+
+    disable_stalled_qp(qps[0], qps[1:19]);
     pass();
+  endtask
+
+  // QP_CONTROL write that disables a QP whose ACKs have stopped, while its one message holds the oldest ring entry
+  // and the other QPs take the ring around behind it many times
+  task automatic disable_stalled_qp(int stalled, int others[$]);
+    // Once the traffic stops, the other QPs drain within their 25-cycle ACK delay and the block's own latency,
+    // well under 100 cycles, so the write has ten times that to reach the front
+    localparam int CONTROL_BOUND = 1000;
+    localparam int BUSY_CYCLES = 3700;
+    localparam int WEDGED_CYCLES = 1000;
+    longint completed;
+    longint behind;
+    longint flushed;
+    longint ready_seen;
+    longint start;
+    receiver.set_delay(5, 0);
+    receiver.jitter = 20;
+    receiver.coalesce = 0;
+    receiver.ack_every = 1;
+
+    // One packet of the stalled QP, sent and never acknowledged
+    receiver.stop_qp(stalled);
+    message(stalled, 100);
+    wait_qp_sent(stalled, 100, $sformatf("the one packet of qp %0d was not sent", stalled));
+    completed = model.round_trip_count;
+
+    // Other QPs busy, messages of 1 to 6 packets
+    generate_from(others);
+    single_permille = 300;
+    most_packets = 6;
+    small_bytes = 0;
+    generate_on = 1'b1;
+    start = cycle;
+    ready_seen = cycle;
+    while (cycle - start < BUSY_CYCLES) begin
+      @(posedge core_clk);
+      if (wr_ready || !wr_valid) ready_seen = cycle;
+      if (cycle - ready_seen >= WEDGED_CYCLES) break;
+      foreach (others[i])
+        if (model.cpl_list[others[i]].size() >= 32)
+          fail($sformatf("qp %0d has %0d messages not yet completed, so the traffic breaks the host's limit of 31",
+                         others[i], model.cpl_list[others[i]].size()));
+    end
+    if (cycle - start < BUSY_CYCLES)
+      $display("inflight: a work request waited from cycle %0d with wr_ready low, busy phase ended at cycle %0d",
+               ready_seen + 1, cycle);
+    generate_on = 1'b0;
+    behind = model.round_trip_count - completed;
+
+    // A request already presented must stay until taken, so the write goes in behind it
+    requests.delete();
+    flushed = model.flushed_count;
+    disable_qp(stalled, 24'd0);
+    start = cycle;
+    while (requests.size() != 0 || wr_valid) begin
+      @(posedge core_clk);
+      if (wr_ready) ready_seen = cycle;
+      if (cycle - start > CONTROL_BOUND)
+        fail($sformatf("QP_CONTROL write disabling qp %0d not taken within %0d cycles, wr_ready last high at cycle %0d (its msn 0 unacknowledged, %0d later messages completed)",
+                       stalled, CONTROL_BOUND, ready_seen, behind));
+    end
+    wait_qp_completed(stalled, 300, $sformatf("qp %0d msn 0 not completed after the QP_CONTROL write that disabled it", stalled));
+    if (model.flushed_count != flushed + 1)
+      fail($sformatf("%0d messages flushed by the QP_CONTROL write of qp %0d, 1 intended", model.flushed_count - flushed, stalled));
+    $display("inflight: qp %0d disabled and flushed with %0d later messages completed behind its own", stalled, behind);
+    if (behind < 2 * MAX_IN_FLIGHT)
+      fail($sformatf("only %0d messages completed behind qp %0d msn 0, fewer than twice the %0d ring entries",
+                     behind, stalled, MAX_IN_FLIGHT));
+
+    // Every other QP admitted again
+    foreach (others[i]) message(others[i], rng.between(1, 6 * mtu_now()));
+    wait_taken_or_fail(500, $sformatf("work requests of the other QPs not taken after qp %0d was disabled", stalled));
+    wait_idle(2000);
+    audit('{stalled, others[0]});
   endtask
 
   // QP enable and disable, flushes, error state, PSN wrap
@@ -2196,7 +2272,102 @@ module wakarusa_txs_tb;
     wait_taken_or_fail(500, "work requests after qp 7 was enabled again not taken");
     wait_idle(2000);
     audit('{7, never});
+
+    // A flushed message completes only after its descriptors already in the output queue have transferred, or
+    // with those never sent. Both flush paths are taken with desc_ready low: a QP_CONTROL write, with enable 0
+    // and with enable 1, and the error state after an ACK past the next PSN.
+    pick_qps(3, qps);
+    receiver.auto_ack = 1'b0;
+    control_with_queue(qps[8], 1'b0);
+    control_with_queue(qps[9], 1'b1);
+    error_with_queue(qps[10]);
+    read_reg(REG_QP_ERROR, 1'b1);
+    read_reg(REG_FLUSHED, 1'b1);
+    wait_reads(500);
     pass();
+  endtask
+
+  // The QP's first eight descriptors fill the output queue before the write
+  task automatic control_with_queue(int qp, bit enable);
+    bit [23:0] first;
+    longint flushed;
+    longint sent;
+    string phase;
+    phase = $sformatf("QP_CONTROL enable %0b", enable);
+    first = random_first();
+    enable_qp(qp, first);
+    wait_taken(100);
+    cycles(10);
+    desc_ready_permille = 0;
+    cycles(2);
+    sent = desc_count;
+    message(qp, 40 * 512);
+    wait_taken(100);
+    cycles(50);
+    if (desc_count != sent) fail($sformatf("%s: descriptor transferred with desc_ready low", phase));
+    if (!desc_valid || int'(desc_data[9:0]) != qp)
+      fail($sformatf("%s: no descriptor of qp %0d waits in the output queue", phase, qp));
+
+    // Write with the queue full
+    flushed = model.flushed_count;
+    if (enable) enable_qp(qp, first + 24'd1000);
+    else disable_qp(qp, first);
+    wait_taken_or_fail(100, $sformatf("%s: QP_CONTROL write of qp %0d not taken", phase, qp));
+    cycles(300);
+    desc_ready_permille = 1000;
+    wait_qp_completed(qp, 500, $sformatf("%s: qp %0d msn 0 not completed after its flush", phase, qp));
+    cycles(40);
+    if (model.flushed_count != flushed + 1)
+      fail($sformatf("%s: %0d messages of qp %0d flushed, 1 intended", phase, model.flushed_count - flushed, qp));
+    $display("qp: %s, %0d descriptors of qp %0d msn 0 sent before its type 1 completion", phase,
+             desc_count - sent, qp);
+
+    // The new epoch starts at the first PSN of the write
+    if (enable) begin
+      message(qp, 3 * 512);
+      drain_with_acks();
+      audit('{qp});
+    end
+  endtask
+
+  // A window of 4 puts four descriptors in the output queue and parks the QP, then an ACK past its next PSN
+  // wakes it into the error state
+  task automatic error_with_queue(int qp);
+    bit [23:0] first;
+    longint errors;
+    longint flushed;
+    longint sent;
+    string phase;
+    phase = "error state";
+    first = random_first();
+    write_reg(REG_CWND_INIT, 4);
+    enable_qp(qp, first);
+    write_reg(REG_CWND_INIT, 64);
+    wait_taken(100);
+    cycles(10);
+    desc_ready_permille = 0;
+    cycles(2);
+    sent = desc_count;
+    message(qp, 40 * 512);
+    wait_taken(100);
+    cycles(50);
+    if (desc_count != sent) fail($sformatf("%s: descriptor transferred with desc_ready low", phase));
+    if (!desc_valid || int'(desc_data[9:0]) != qp)
+      fail($sformatf("%s: no descriptor of qp %0d waits in the output queue", phase, qp));
+
+    // ACK past the next PSN
+    errors = model.qp_errors;
+    flushed = model.flushed_count;
+    send_ack(qp, first + 24'd10);
+    cycles(300);
+    if (model.qp_errors != errors + 1) fail($sformatf("%s: the model did not put qp %0d in the error state", phase, qp));
+    desc_ready_permille = 1000;
+    wait_qp_completed(qp, 500, $sformatf("%s: qp %0d msn 0 not completed after its flush", phase, qp));
+    cycles(40);
+    if (model.flushed_count != flushed + 1)
+      fail($sformatf("%s: %0d messages of qp %0d flushed, 1 intended", phase, model.flushed_count - flushed, qp));
+    $display("qp: %s, %0d descriptors of qp %0d msn 0 sent before its type 1 completion", phase,
+             desc_count - sent, qp);
   endtask
 
   // Setup and dispatch
