@@ -123,9 +123,9 @@ runs are named by their plusarg, flow runs by their make target.
        2, so 262 messages lie between acceptance and completion at the ports. The interface
        specification says at most 256.
      - medium
-     - Reservation moved to the west-port transfer, so the input buffer is inside the ring's 256.
-       The specification now gives 256 in the ring and 4 more in the completion output queue, 260
-       at the ports.
+     - The west port counts every message from its transfer to the transfer of its completion,
+       so the input buffer and the completion output queue are inside the 256. The specification
+       gives 256 at the ports.
      - ``+test=inflight`` (``cpl_ready`` low)
    * - R18
      - QP 7 loses a packet, so its cumulative ACK stops. Its message holds the ring's head, and
@@ -133,10 +133,16 @@ runs are named by their plusarg, flow runs by their make target.
        ``QP_CONTROL`` write that would flush QP 7 cannot enter. 32 queued messages of one stalled
        QP fill the message table alike.
      - high
-     - Open. Proposed: reuse any released ring entry (keeping an age for the oldest-done search),
-       have the queue-fetch block limit each QP's messages not yet completed, and state the limit
-       in the specification. A core reset is the only recovery until then.
-     - ``+test=inflight`` (one stalled message, 256 behind it)
+     - Fixed. Any released ring entry is reused. A message takes the lowest free entry and waits
+       for the previous entry of its QP, which keeps MSN order without ring order, and the west
+       port waits for no ring room, which the in-flight limit already keeps. The specification asks
+       the queue-fetch block to keep each QP's messages not yet completed below 32, so one stalled
+       QP cannot fill the message table. Several stalled QPs together can still fill the table
+       (32 messages waiting to issue) or the in-flight limit (256 open messages), and then only a
+       core reset frees the block.
+     - ``+test=inflight`` (last phase: one stalled message, over 512 later ones completed
+       behind it, the ``QP_CONTROL`` write accepted and the message flushed). It failed before
+       the fix.
    * - R19
      - QPs 0 and 8 share a bitmap bank. While one issues, ACKs of the other conflict three cycles
        running and each costs a slot: ``k / (k + 1)``, 0.8 at one ACK per 4 packets.
@@ -207,7 +213,7 @@ runs are named by their plusarg, flow runs by their make target.
 Second review
 -------------
 
-A second reading of the plan against the requirements gave five more cases. Each was run on the
+A second reading of the plan against the requirements gave six more cases. Each was run on the
 design as it stood, and the row says what that showed.
 
 .. list-table::
@@ -263,6 +269,17 @@ design as it stood, and the row says what that showed.
        the write could still take a completion entry after the flush, which the configuration fix
        of S3 removed.
      - ``+test=qp`` (disable with 64 outstanding and 31 parked, 40 more requests, enable again)
+   * - S6
+     - ``desc_ready`` is low with eight descriptors of QP 3's message in the output queue when a
+       ``QP_CONTROL`` write flushes the message. Its type 1 completion leaves seven cycles later,
+       and the eight descriptors follow once ``desc_ready`` rises, after the host has reused the
+       message's buffer. The flush of a partly sent message at the error state is alike.
+     - high
+     - Fixed. A flushed completion waits at the head of the completion queue until every
+       descriptor that was in the output queue at its release has transferred.
+     - ``+test=qp`` (last phase: both flush paths with ``desc_ready`` low), and in every run the
+       scoreboard fails a descriptor that transfers after its message's completion. It failed
+       before the fix.
 
 Protocol models
 ---------------

@@ -68,7 +68,7 @@ Pins and layers
 ``wr_*`` pins lie on the west edge and ``desc_*`` on the east edge, both in the band between the
 two macro rows and in bit order. The ACK pins, ``rx_clk`` and ``rx_rst_n`` lie in a 32 um gap in the
 middle of the north edge, and the ``cpl_*`` pins in the north-east corner beyond the last macro.
-``core_clk`` and ``core_rst_n`` lie within 8 um of the middle of the south edge, ``scan_en`` and
+``core_clk``, ``core_rst_n`` and ``scan_en`` lie within 8 um of the middle of the south edge,
 ``scan_in`` west of the south macro row and ``scan_out`` east of it. Signals use M1 to M7. Pins are
 on M4 on the west and east edges and on M5 on the north and south edges, at least two tracks apart.
 
@@ -159,10 +159,10 @@ should hand out QP numbers round-robin over ``qp[2:0]``. The ACK port takes one 
 0.78 per core cycle. With bank waits the ack unit can slow to one ACK per three core cycles, and
 ``ack_ready`` then falls.
 
-The block holds 256 messages between acceptance and the completion output queue, and four more in that queue. At 0.9 descriptors per cycle that
-lasts 284 cycles (355 ns) for single-packet messages, of which the block itself uses about 22. The
-round trip outside the block, from a descriptor's transfer to the transfer of the ACK that covers
-it, may therefore be at most:
+The block holds at most 256 messages from acceptance to the transfer of their completions. At 0.9
+descriptors per cycle that lasts 284 cycles (355 ns) for single-packet messages, of which the
+block itself uses about 22. The round trip outside the block, from a descriptor's transfer to the
+transfer of the ACK that covers it, may therefore be at most:
 
 .. list-table::
    :header-rows: 1
@@ -178,8 +178,9 @@ it, may therefore be at most:
    * - 8
      - 2,246 cycles, 2.81 us
 
-Completion entries are freed in allocation order, so the bound applies to the oldest message in
-flight. A longer round trip slows admission (``wr_ready`` low) and loses nothing.
+Any released completion entry is reused, so the bound applies to the average round trip, and a
+message whose ACK stops holds only its own entry. A longer round trip slows admission
+(``wr_ready`` low) and loses nothing.
 
 To re-enable a QP, write ``QP_CONTROL`` with a first PSN above the QP's old next PSN (modulo 2^24).
 A late ACK of the old connection then lies below the new base and is dropped. With a lower first PSN
@@ -436,17 +437,16 @@ Open items
 - The clock-trunk layer rule of the manufacturability rules is not met: 3,258 clock-trunk shapes
   run on M2 to M4 outside via stacks at pins (route-12). The reserved M7 tracks, the south M6 band
   and the cell padding are clean, so the chip's routing resources are as specified.
-- One QP that stops receiving ACKs can fill the completion ring or the message table and block every
-  QP, including the ``QP_CONTROL`` write that would flush it (design review R18, open in this
-  release). The queue-fetch block must keep each QP's messages not yet completed (accepted on
-  ``wr_*`` and not yet returned on ``cpl_*``) below 32, the message table's size, so that one
-  stalled QP cannot fill the table by itself. That limit does not keep the ring free, because the
-  ring releases in allocation order: a QP whose ACKs stop for longer than the round trip in the
-  table above holds admission for every QP until its ACKs resume. The recovery is a core reset.
-  Hold ``core_rst_n`` low as long as at power-up (8 rx_clk cycles, both clocks running), wait the
-  128 cycles in which the block clears its macros (``wr_ready`` rises then), and re-enable each QP
-  with a ``QP_CONTROL`` write whose first PSN lies above the QP's old next PSN. Descriptors,
-  completions and ACKs in flight at the reset are lost.
+- A QP that stops receiving ACKs holds only its own completion entries, and the ``QP_CONTROL``
+  write that flushes it is accepted while other QPs go on. Stalled QPs together can still block
+  every QP: with 32 messages of theirs waiting to issue they fill the message table, and with 256
+  open messages they reach the in-flight limit, so no request is taken, the ``QP_CONTROL`` write
+  included. With fewer than 32 open messages per QP (Completions in the interface specification)
+  that takes at least two stalled QPs whose windows are closed, or nine stalled QPs at the limit.
+  The recovery is then a core reset. Hold ``core_rst_n`` low as long as at power-up (8 rx_clk
+  cycles, both clocks running), wait the 128 cycles in which the block clears its macros
+  (``wr_ready`` rises then), and re-enable each QP with a ``QP_CONTROL`` write whose first PSN lies
+  above the QP's old next PSN. Descriptors, completions and ACKs in flight at the reset are lost.
 - Release 1.1 is signed off (signoff-12, SIGNOFF PASS). The timing models take each arc from the
   block within 7.1 ps, but the earliest clock-to-output of an output is up to 29.6 ps (SS) before
   the model's, as under Model accuracy.

@@ -38,7 +38,7 @@ from a flop.
      - in
      - 1
      -
-     - ACK input clock, 1.6 ns, asynchronous to ``core_clk``
+     - ACK input clock, 1.6 ns or slower, asynchronous to ``core_clk``
    * - ``rx_rst_n``
      - in
      - 1
@@ -271,11 +271,13 @@ of 1 to 64 packets. A packet with PSN ``p`` is sent only when ``(p - base) mod 2
 fails the check waits, and every later packet of its QP waits with it, until an ACK moves the
 QP's base or window. Packets of other QPs are not held up.
 
-With no window stall, no bank conflict and ``desc_ready`` high, a work request accepted in cycle
-``t`` gives ``desc_valid`` for its first packet by cycle ``t + 9``, and the block sends one
-descriptor in every cycle while it has packets to send. One QP can send packets in consecutive
-cycles. On an idle block, with every packet accepted before sent and no ACK in progress, the first
-packet of a message accepted in cycle ``t`` has ``desc_valid`` in cycle ``t + 7`` exactly.
+With no window stall, no bank conflict, ``desc_ready`` high and no packet of another message
+waiting, a work request accepted in cycle ``t`` gives ``desc_valid`` for its first packet by cycle
+``t + 9``. Otherwise the message takes its round-robin turn among the messages with packets to
+send. The block sends one descriptor in every cycle while it has packets to send. One QP can send
+packets in consecutive cycles. On an idle block, with every packet accepted before sent and no ACK
+in progress, the first packet of a message accepted in cycle ``t`` has ``desc_valid`` in cycle ``t
++ 7`` exactly.
 
 The check is made after the packet has been issued, so a packet that fails it leaves a cycle
 without a descriptor, and so does every later packet of its QP issued in the three cycles after
@@ -309,7 +311,8 @@ read as a signed number:
 
 An ACK whose cumulative PSN passes the QP's next PSN acknowledges packets that were never sent.
 The QP then enters the error state at its next window check, and the event counts in
-``QP_ERROR``.
+``QP_ERROR``. A message that is only partly sent when its QP enters the error state completes with
+type 1, even when the faulty ACK passed its last PSN.
 
 An ACK that finds the ACK queue empty leaves the synchroniser, the core side of the queue, at most
 8 core cycles after its transfer. With no bank conflict, a window check uses its new base and window
@@ -324,30 +327,37 @@ Completions
 
 A message completes when the base of its QP passes its last PSN. Completions of one QP leave in
 MSN order. Completions of different QPs, and read-back responses relative to completions, may
-leave in any order. Read-back responses leave in the order of their reads. A message holds one of
-the 256 entries of the completion ring from its transfer on the west port until its completion
-enters the completion output queue, which holds four more. At most 260 messages therefore lie
-between acceptance and the transfer of their completions, and ``wr_ready`` is low while no ring
-entry is free. Entries are reused in ring order, so while the oldest message waits for its ACK,
-``wr_ready`` can fall with fewer than 256 messages in flight. A message whose packets wait for the
-window keeps its place.
+leave in any order. Read-back responses leave in the order of their reads. At most 256 messages
+lie between acceptance and the transfer of their completions, and ``wr_ready`` is low while 256
+are in flight or no ring entry is free. A message holds one of the 256 entries of the completion
+ring until its completion enters the completion output queue. Any released entry is reused, and
+the ring frees an entry before its completion leaves, so every message in flight finds one. A
+message that waits for its ACK therefore holds only its own entry, and the other QPs go on. A
+message whose packets wait for the window keeps its place.
+
+Messages not yet issued wait in a message table of 32 entries. The queue-fetch block must keep the
+messages of each QP that are not yet completed (accepted on ``wr_*`` and not yet returned on
+``cpl_*``) below 32, so that one QP whose packets wait for the window cannot fill the table.
 
 A message of a QP that is disabled or in the error state is flushed: it sends no further
-descriptor and completes with type 1 in MSN order. Messages of a QP in the error state keep being
+descriptor and completes with type 1 in MSN order. Its completion transfers only after every
+descriptor of the message has transferred, so a descriptor that waits in the output queue while
+``desc_ready`` is low holds the completion back. Messages of a QP in the error state keep being
 flushed until a ``QP_CONTROL`` write.
 
 Spraying
 --------
 
-Each path ``p`` below ``NUM_PATHS`` has a weight ``w`` (``PATH_WEIGHT``), a congestion level
-``L`` of 0 to 7 and a credit of 0 to 255, all 0 after reset. A path is eligible when its weight
-is not 0. For every packet, if no eligible path has a credit above zero, every eligible path
-first gains ``max(1, w >> L)``. The packet then goes to the eligible path with the largest
-credit, the lowest number on a tie, and that credit drops by one.
+Each path ``p`` below ``NUM_PATHS`` has a weight ``w`` (``PATH_WEIGHT``), a congestion level ``L``
+of 0 to 7 and a credit of 0 to 255, weight 1, level and credit 0 after reset. A path is eligible
+when its weight is not 0. For every packet, if no eligible path has a credit above zero, every
+eligible path first gains ``max(1, w >> L)``. The packet then goes to the eligible path with the
+largest credit, the lowest number on a tie, and that credit drops by one.
 Over a long run each path therefore carries a share of the packets close to ``max(1, w >> L)``
 over the sum of those values. When every weight is 0, every packet goes to path 0.
 
-Weights and congestion levels take effect at the next refill. The ACK's path field changes only
+A weight of 0 makes its path ineligible from the write on, and the path keeps its credit. Other
+weights and congestion levels take effect at the next refill. The ACK's path field changes only
 that path's congestion level and delay estimate, never a credit.
 
 Configuration registers
@@ -357,7 +367,9 @@ Reads of an address that is not listed return 0, and writes to it are ignored. E
 listed reads 0. A configuration operation takes effect after every work request accepted before
 it has been decoded and before any accepted after it. On an idle block an operation delays only a
 message accepted in the very next cycle, whose first packet then has ``desc_valid`` in cycle
-``t + 8`` instead of ``t + 7``. A request of kind 3 delays nothing.
+``t + 8`` instead of ``t + 7``. While packets wait, a run of n reads and writes back to back costs
+6 + n descriptor cycles, because it drains both pipelines first. A request of kind 3 delays
+nothing.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +394,8 @@ message accepted in the very next cycle, whose first packet then has ``desc_vali
    * - 0x0100
      - ``WINDOW_LIMIT``
      - RW
-     - ``[6:0]`` 1 to 64, 64 after reset. A write outside 1 to 64 stores the nearest of the two.
+     - ``[6:0]`` 1 to 64, 64 after reset. Bits [6:0] of the write data are taken, and a value
+       outside 1 to 64 stores the nearest of the two.
    * - 0x0101
      - ``MTU``
      - RW
@@ -390,7 +403,8 @@ message accepted in the very next cycle, whose first packet then has ``desc_vali
    * - 0x0102
      - ``CWND_INIT``
      - RW
-     - ``[6:0]`` congestion window given by an enable, 1 to 64, 16 after reset. Clamped like ``WINDOW_LIMIT``.
+     - ``[6:0]`` congestion window given by an enable, 1 to 64, 16 after reset. Bits [6:0] of
+       the write data are taken, and a value outside 1 to 64 stores the nearest of the two.
    * - 0x0110
      - ``BAD_REQUEST``
      - RO
@@ -426,7 +440,8 @@ message accepted in the very next cycle, whose first packet then has ``desc_vali
    * - 0x2000 + 8q + 1
      - ``QP_CONTEXT_HIGH[q]``
      - RO
-     - ``[15:0]`` MSN, ``[31:16]`` packets left in the current message
+     - ``[15:0]`` MSN of the next message to start (messages started or flushed since the
+       enable, modulo 2^16), ``[31:16]`` packets left in the current message
    * - 0x2000 + 8q + 2
      - ``QP_BASE[q]``
      - RO
@@ -441,7 +456,9 @@ message accepted in the very next cycle, whose first packet then has ``desc_vali
      - ``[31:0]`` outstanding bits of PSNs 32 to 63 modulo 64
 
 The counters count from 0 after a core reset and wrap at 2^32. Counters are not written by
-configuration writes.
+configuration writes. ``DESCRIPTORS`` and ``PATH_PACKETS`` count a descriptor as it enters the
+eight-entry output queue, so they can run up to eight ahead of ``desc_*``. ``FLUSHED`` counts a
+completion as it transfers. A read can miss an event of the two cycles before its own transfer.
 
 A ``QP_CONTROL`` write first flushes every message of the QP that has not completed, in MSN
 order, as type 1 completions. It then sets the QP's next PSN and base to the first PSN, its MSN
@@ -476,7 +493,7 @@ Requests that meet on one resource
    * - A read-back and completions
      - Order is free between them. Read-backs keep their own order.
    * - Work requests while 256 messages are in flight or the message table is full
-     - ``wr_ready`` stays low. Nothing is lost.
+     - ``wr_ready`` stays low once the three-entry input buffer is full. Nothing is lost.
    * - ``desc_ready`` or ``cpl_ready`` low for any time
      - Nothing is lost or duplicated. The block stops sending and resumes in order.
 
@@ -486,18 +503,19 @@ Resets
 Both resets are synchronous and active low, one for each clock domain. No port accepts a
 transfer while the logic behind it is in reset.
 
-A core reset clears all core state, including the output queues and the counters, restores
-every register to its reset value and then clears all twenty memories in 128 cycles. Every QP is
-disabled after that. ``wr_ready`` stays low during the reset and the 128 cycles and rises in the
-cycle after them. A rising edge of ``core_clk`` that samples ``core_rst_n`` low transfers nothing
-on ``wr_*``, even when ``wr_ready`` is still high from the cycle before, and the sender must treat
-that edge as no transfer. ``desc_valid`` and ``cpl_valid`` are low from the cycle after that edge,
-and a descriptor or completion that transfers on the edge itself counts as sent. Descriptors and
-completions not yet sent are lost. ``ack_ready`` falls within one core_clk cycle and three rx_clk
-cycles of the first core_clk edge that samples ``core_rst_n`` low, and every ACK accepted before it
-falls is discarded. It stays low until the ACK queue between the two clock domains has been
-flushed, and the core side processes no ACK during the 128 cycles after a core reset. An ACK
-discarded so is recovered by the next cumulative ACK of the same QP.
+A core reset clears all core state, including the output queues and the counters, restores every
+register to its reset value and then clears all twenty memories in 128 cycles. Every QP is disabled
+after that. A core reset alone can be as short as one ``core_clk`` cycle. ``wr_ready`` stays low
+during the reset and the 128 cycles and rises in the cycle after them. A rising edge of
+``core_clk`` that samples ``core_rst_n`` low transfers nothing on ``wr_*``, even when ``wr_ready``
+is still high from the cycle before, and the sender must treat that edge as no transfer.
+``desc_valid`` and ``cpl_valid`` are low from the cycle after that edge, and a descriptor or
+completion that transfers on the edge itself counts as sent. Descriptors and completions not yet
+sent are lost. ``ack_ready`` falls within one core_clk cycle and three rx_clk cycles of the first
+core_clk edge that samples ``core_rst_n`` low, and every ACK accepted before it falls is discarded.
+It stays low until the ACK queue between the two clock domains has been flushed, and the core side
+processes no ACK during the 128 cycles after a core reset. An ACK discarded so is recovered by the
+next cumulative ACK of the same QP.
 
 An rx reset alone clears only ``ack_ready`` and the ACK input registers. It discards no ACK: every
 ACK accepted before the rx reset, whether in the ACK queue or in the input registers, is processed

@@ -73,7 +73,7 @@ Units
      - Job
      - Main state
    * - ingress
-     - west port flops and two-entry buffer, decode of messages and configuration operations, MTU
+     - west port flops and three-entry buffer, decode of messages and configuration operations, MTU
        segmentation, admission
      - message table of 32 entries
    * - config
@@ -92,7 +92,7 @@ Units
      - ACK queue from rx_clk, pipeline A1 to A4, congestion window, base broadcast
      - queue of 8 words
    * - completion
-     - completion ring, oldest-done release, completion and read-back output queues
+     - completion ring with QP chains, completion and read-back output queues
      - 256 entries
 
 ``NUM_PATHS`` (8 to 32, 16 planned) sizes only the spray unit and the path field width. The per-cycle
@@ -116,7 +116,7 @@ Counting from the cycle ``t`` in which a work request transfers on the west port
      - Work
    * - C0
      - t
-     - Transfer on the pins, captured at the end of the cycle into the two-entry input buffer.
+     - Transfer on the pins, captured at the end of the cycle into the three-entry input buffer.
    * - C1
      - t+1
      - The buffer head is decoded. A message is admitted into the message table once a table entry
@@ -350,22 +350,32 @@ delay estimate. When all weights are 0, all packets go to path 0.
 Completion ring
 ---------------
 
-A message reserves a completion entry in the cycle after it transfers on the west port, so neither
-admission nor C5 ever waits for one. ``wr_ready`` counts the reservations of the transfer in the
-current cycle and of the one before it, so a message in the input buffer always has its entry. The
-entry is written when the first packet passes C5 and records the QP, MSN, opcode and the low 8 bits
-of the last PSN. It is done when a base broadcast of its QP passes that PSN, or when the message is
-flushed. Done entries of one QP always form a prefix in MSN order, because the base passes their last
-PSNs in that order.
+Every message counts against the west port's limit of 256 from its transfer until its
+completion transfers, and ``wr_ready`` counts the transfers of the current cycle and of the one
+before it. The ring frees an entry before that transfer, so the ring always has an entry for a
+message in flight, and neither admission nor C5 ever waits for one. The entry is written when the
+first packet passes C5 and records the QP, MSN, opcode and the low 8 bits of the last PSN. It is
+done when a base broadcast of its QP passes that PSN, or when the message is flushed.
 
-Entries are allocated in order around a ring of 256. The oldest done entry is released each cycle,
-found in two stages (the two oldest done entries of each group of sixteen, then the oldest group).
-Released entries go into a four-entry completion queue, and read-back responses into a second
-four-entry queue, both feeding ``cpl_*``. The ring frees space only from its head, so an entry is
-reused once all older entries have been released. Entries released ahead of an older message that is
-not done yet keep their place in the count, so ``wr_ready`` can fall with fewer than 256 messages in
-flight. Example: with ``cpl_ready`` held low, 217 messages are in flight and 39 entries behind the
-unreleased head have left, which leaves no entry to reserve.
+A message takes the lowest free entry, found a cycle ahead, so any released entry is reused. The
+new entry also joins the chain of its QP: the youngest held entry of that QP, the one not yet
+linked, becomes its predecessor, and the new entry waits until that predecessor has been released.
+The QP compare for the chain is a third comparator in each entry, beside the shared one of the
+broadcasts and flushes. An entry that is done and not waiting can be released, one per cycle,
+found in two stages (the two lowest such entries of each group of sixteen above a round-robin
+pointer, then the first group from the pointer on). A chain therefore releases one entry every
+other cycle, and other QPs fill the cycles between. Released entries go into a four-entry
+completion queue, and read-back responses into a second four-entry queue, both feeding
+``cpl_*``. Example: QP 7 stops receiving ACKs with one message in flight. Its entry stays held,
+the other 255 entries serve the other QPs, and the ``QP_CONTROL`` write that flushes QP 7 is
+accepted as soon as it arrives.
+
+A flushed message can still have descriptors in the descriptor queue while ``desc_ready`` is low.
+When its entry is released, the queue's occupancy is copied into a fence counter, which counts
+down with each descriptor transfer, and the type 1 completion waits at the head of the completion
+queue until the counter is 0. A later flushed release reloads the counter, which can only make
+the wait longer, and the wait ends once the queue has sent what it held then. Read-back responses
+pass a waiting completion.
 
 Round-trip bound
 ~~~~~~~~~~~~~~~~
@@ -392,8 +402,8 @@ transfer to the ACK transfer may therefore be at most
    * - 8
      - 2,246 cycles, 2.81 us
 
-Because the ring frees from its head, the bound applies to the oldest message in flight, not to the
-average. Longer round trips stall admission in a documented way and lose nothing.
+The bound applies to the average round trip, since any released entry is reused. Longer round
+trips stall admission in a documented way and lose nothing.
 
 Output queues
 -------------
@@ -614,16 +624,16 @@ Pins
      - north, completion corner
      - M5
      - 6.3 um
-   * - ``core_clk``, ``core_rst_n``
-     - 2
+   * - ``core_clk``, ``core_rst_n``, ``scan_en``
+     - 3
      - south, within 8 um of the centre
      - M5
      - 0.2 um
-   * - ``scan_en``, ``scan_in``
-     - 17
+   * - ``scan_in``
+     - 16
      - south, west of the context row
      - M5
-     - 1.6 um
+     - 1.5 um
    * - ``scan_out``
      - 16
      - south, east of the context row
