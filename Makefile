@@ -84,7 +84,7 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 	$(OPENROAD) -log $(FLOW_LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 
 # The check must fail on a database damaged by the faults in tests/cases, each with its own line.
-FLOORPLAN_FAULTS := macro_orientation macro_channels pins padding reserved_tracks scan_flops
+FLOORPLAN_FAULTS := macro_orientation macro_channels pins padding reserved_tracks scan_flops outline_held
 
 check-floorplan-fault: $(FLOW_DIR)/3_place.odb
 	$(OPENROAD) -log $(FLOW_LOGS)/floorplan_faults.log tests/cases/floorplan_faults.tcl

@@ -57,8 +57,20 @@ if {$sized eq "NULL"} {
     verdict utilisation 0 "the database does not record the cell area it was sized with"
 } else {
     set start [expr {100.0 * ([$sized getValue] * $dbu * $dbu + $macro_area) / $core_area}]
-    verdict utilisation [expr {abs($start - $utilisation_pct) <= 1.0}] \
-        [format "%.1f%% at the floorplan against %.1f%%" $start $utilisation_pct]
+    if {[info exists frozen_core_steps]} {
+        # A held outline was solved for the netlist of the RTL freeze, so here it is checked for
+        # its size, and the netlist's own starting utilisation is judged by the utilisation check
+        # of the final database.
+        set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+        set steps [expr {double([$core dy]) / (8 * $row_height)}]
+        verdict outline_held [expr {abs($steps - $frozen_core_steps) < 0.01}] \
+            [format "core %.2f steps of eight rows, %d held since RTL freeze" $steps $frozen_core_steps]
+        puts [format "NOT JUDGED utilisation: %.1f%% at the floorplan against %.1f%%, judged by the utilisation check of the final database" \
+            $start $utilisation_pct]
+    } else {
+        verdict utilisation [expr {abs($start - $utilisation_pct) <= 1.0}] \
+            [format "%.1f%% at the floorplan against %.1f%%" $start $utilisation_pct]
+    }
 }
 
 # Macro orientation and legality

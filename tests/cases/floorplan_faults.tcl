@@ -77,5 +77,12 @@ set plain [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75
 $plain setLocation [[$block getCoreArea] xMin] [[$block getCoreArea] yMin]
 $plain setPlacementStatus PLACED
 
+# The core one step of eight rows short of the held outline
+set core [$block getCoreArea]
+set step [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set short [odb::Rect]
+$short init [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMax] - $step}]
+$block setCoreArea $short
+
 file mkdir $flow_dir/faults
 write_db $flow_dir/faults/3_place.odb
