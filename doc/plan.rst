@@ -374,8 +374,8 @@ A flushed message can still have descriptors in the descriptor queue while ``des
 When its entry is released, the queue's occupancy is copied into a fence counter, which counts
 down with each descriptor transfer, and the type 1 completion waits at the head of the completion
 queue until the counter is 0. A later flushed release reloads the counter, which can only make
-the wait longer, and the wait ends once the queue has sent what it held then. Read-back responses
-pass a waiting completion.
+the wait longer, and the wait ends once the queue has sent what it held then. Completions behind
+it wait with it, and read-back responses pass it.
 
 Round-trip bound
 ~~~~~~~~~~~~~~~~
@@ -894,7 +894,12 @@ The RTL is frozen at commit 045c2ff. From then on an RTL change needs a reason f
 review finding or a failing test. The outline is held at the size solved for that netlist: a die of
 298.08 x 149.04 um (44,425 um2) and a core of 293.76 x 144.72 um, 2:1 with the long side east-west,
 at 49.6% starting utilisation (15,467 um2 of scan-inserted cells and 5,618 um2 of macros). The
-floorplan settings hold it as 67 steps of eight rows.
+floorplan settings hold it as 67 steps of eight rows, and the locked limits hold the die area.
+
+Commit 89bf7e7 changed the RTL for two failing tests (design review R18 and S6). The completion
+ring's QP chains took the completion buffer from 47,561 to 58,649 cells and added 2,018 um2 of
+scan-inserted cells, so that netlist starts at 54.3% of the held outline, where 70 steps would give
+50%. The table gives the figures of both netlists.
 
 .. list-table::
    :header-rows: 1
@@ -907,20 +912,22 @@ floorplan settings hold it as 67 steps of eight rows.
      - synthesis report by unit, buffers and ties aside, planning total 50,000
      - 104,464 (completion 47,392, message table 23,445, banks 7,071, descriptor queue 5,275,
        spray 5,250, ACK queue 4,452, window 4,175, ack 2,921, config 2,818, ingress 1,656), run
-       place-6
+       place-6. At 89bf7e7 114,907 (completion 58,649, message table 22,980, banks 7,128,
+       descriptor queue 5,268, spray 5,191, ACK queue 4,465, window 4,046, ack 2,921, config
+       2,899, ingress 1,350), run route-13
    * - ``NUM_PATHS``
      - the value within 8 to 32 that comes nearest the planned cell count, provided the spray loop
        keeps positive slack (see One-cycle loops)
      - 8 (110,299 cells at 16)
    * - Cell area of the scan netlist
      - sum of cell areas after the scan swap, planning estimate 9,300 um2
-     - 15,467 um2
+     - 15,467 um2; 17,457 um2 at 89bf7e7 (route-13)
    * - Die and core outline
      - solved from the area as under Floorplan
      - die 298.08 x 149.04 um, core 293.76 x 144.72 um
    * - Starting utilisation
-     - cell and macro area over the core area, 50% by construction
-     - 49.6%
+     - cell and macro area over the core area, 50% by construction at RTL freeze
+     - 49.6%; 54.3% at 89bf7e7 in the held outline (route-13)
    * - Utilisation after placement, hold buffers, SLVT share
      - placed and routed design
      - 49.9% and 14.3% SLVT after placement (place-6); routed figures in the run table

@@ -101,10 +101,14 @@ comes nearest the estimate (110,299 cells at 16).
 
 ## RTL freeze
 
-The RTL is frozen at commit 045c2ff, with `NUM_PATHS` = 8. The outline is held at the size solved
-for that netlist: die 298.08 x 149.04 um (44,425 um2), core 293.76 x 144.72 um, 2:1 with the long
-side east-west, at 49.6% starting utilisation. A later RTL change needs a reason from a report, a
-review finding or a failing test.
+The RTL was frozen at commit 045c2ff, with `NUM_PATHS` = 8, and the outline was solved for that
+netlist: die 298.08 x 149.04 um (44,425 um2), core 293.76 x 144.72 um, 2:1 with the long side
+east-west, at 49.5% starting utilisation. The locked limits hold the die area at 44,426 um2. Since
+then the RTL has changed once, at commit 89bf7e7, for two failing tests: the completion ring
+reuses any released entry, and a flushed message's completion waits for the descriptors queued
+ahead of it. That change added 2,018 um2 of cells, so the netlist now starts at 54.3% of the held
+outline (see Open items). A later RTL change needs a reason from a report, a review finding or a
+failing test.
 
 ## Layout of the repository
 
