@@ -59,8 +59,8 @@ block's registers, with a BUFx4 driver and a 10 fF load at each port.
      - both
      - 40% of the 10 ns shift period
 
-The registers on port paths sit within 41.1 ps of the mean clock arrival at SS (the sign-off's port
-skew bar is 62.5 ps; run signoff-12), and hold at the ports is met for a minimum outside delay of 0.
+The registers on port paths sit within 49.7 ps of the mean clock arrival at SS (the sign-off's port
+skew bar is 62.5 ps; run signoff-13), and hold at the ports is met for a minimum outside delay of 0.
 
 Pins and layers
 ---------------
@@ -92,7 +92,7 @@ phase, and ``scan_en`` is high. Chains 0 to 13 hold core_clk flops and chains 14
 rx_clk flops.
 
 The insertion delay and skew at the registers and register-file clock pins of each domain, from the
-project's skew check on the release 1.1 database, run route-12 (extracted wires read through SPEF,
+project's skew check on the release 1.2 database, run route-13 (extracted wires read through SPEF,
 no derate):
 
 .. list-table::
@@ -103,25 +103,25 @@ no derate):
      - Mean
      - Skew
    * - core_clk, SS
-     - 355.5 to 419.7 ps
-     - 376.4 ps
-     - 64.3 ps
+     - 401.4 to 472.8 ps
+     - 419.5 ps
+     - 71.4 ps
    * - core_clk, FF
-     - 211.3 to 263.2 ps
-     - 227.6 ps
-     - 52.0 ps
+     - 237.8 to 300.8 ps
+     - 254.5 ps
+     - 63.0 ps
    * - rx_clk, SS
-     - 395.0 to 410.7 ps
-     - 402.7 ps
-     - 15.6 ps
+     - 420.4 to 462.3 ps
+     - 434.2 ps
+     - 41.9 ps
    * - rx_clk, FF
-     - 231.7 to 246.2 ps
-     - 239.2 ps
-     - 14.4 ps
+     - 245.6 to 284.0 ps
+     - 258.3 ps
+     - 38.3 ps
 
-The sign-off's own clock figures on the same database (signoff-12), with the 5% derate: a clock
-slew of at most 32.4 ps at TT (limit 60 ps) and a port skew of 41.1 ps for core_clk and 7.3 ps for
-rx_clk at SS.
+The sign-off's own clock figures on the same database (signoff-13), with the 5% derate: a clock
+slew of at most 56.2 ps at TT (limit 60 ps) and a port skew of 49.7 ps for core_clk and 27.0 ps
+for rx_clk at SS.
 
 Both resets are synchronous and active low, and need their clock running.
 
@@ -315,7 +315,7 @@ clock pin nearest the mean arrival, and OpenSTA then counts a port delay from th
 arrival for setup and its early arrival for hold, on inputs and outputs alike. The handed-off files
 have those arrivals measured on the routed database with its SPEF, at their corner, and written
 out by ``scripts/views_sdc.tcl``. An input delay adds the arrival and an output delay subtracts
-it. On the release 1.1 database (route-12) the references arrive as follows, in ``func``:
+it. On the release 1.2 database (route-13) the references arrive as follows, in ``func``:
 
 .. list-table::
    :header-rows: 1
@@ -324,26 +324,26 @@ it. On the release 1.1 database (route-12) the references arrive as follows, in 
      - Early arrival
      - Late arrival
    * - core_clk, SS
-     - 340.31 ps
-     - 396.93 ps
+     - 381.05 ps
+     - 442.24 ps
    * - core_clk, FF
-     - 208.76 ps
-     - 238.02 ps
+     - 232.22 ps
+     - 267.90 ps
    * - rx_clk, SS
-     - 371.79 ps
-     - 422.95 ps
+     - 401.25 ps
+     - 455.32 ps
    * - rx_clk, FF
-     - 221.76 ps
-     - 251.18 ps
+     - 238.05 ps
+     - 269.08 ps
 
-For example, at SS the 560 ps budget of ``wr_data`` becomes ``-max 956.93`` and ``-min 340.31``,
-and that of ``wr_ready`` becomes ``-max 163.07`` and ``-min -340.31``. In ``shift`` the core_clk
-reference is another register (SS 346.68 and 396.84 ps, FF 211.03 and 241.64 ps). Clocks are
+For example, at SS the 560 ps budget of ``wr_data`` becomes ``-max 1002.24`` and ``-min 381.05``,
+and that of ``wr_ready`` becomes ``-max 117.76`` and ``-min -381.05``. In ``shift`` the core_clk
+reference is another register (SS 380.18 and 436.28 ps, FF 231.42 and 264.29 ps). Clocks are
 propagated unconditionally. Each file names its source constraints and database in its header.
 
 On route-6, the block timed with each of the four files has the same worst setup and hold slack
 as with the sign-off constraints of its mode at that corner, within 0.01 ps, in every port group
-(wr, desc, ack, cpl, resets, scan). That comparison was not repeated on route-12; its read-back
+(wr, desc, ack, cpl, resets, scan). That comparison was not repeated on route-13; its read-back
 reads the four files onto the netlist without an error or a warning.
 
 Model accuracy
@@ -353,7 +353,7 @@ The models come from OpenSTA's ``write_timing_model`` and share its simplificati
 single values found with an ideal slew at the input, clock-to-output tables treat the wire inside
 the block as a lumped load on its output buffer, and each output has one clock-to-output arc,
 taken from the latest path. The read-back compares the models with the block at the eight ports,
-with the top's slew at each input and its load at each output (release 1.1 database, route-12;
+with the top's slew at each input and its load at each output (release 1.2 database, route-13;
 differences model less block, largest over rise and fall).
 
 .. list-table::
@@ -366,38 +366,38 @@ differences model less block, largest over rise and fall).
      - FF, largest
      - FF, port
    * - Setup
-     - -7.1 ps
-     - ``cpl_ready``
-     - -2.9 ps
-     - ``cpl_ready``
+     - -7.7 ps
+     - ``desc_ready``
+     - -3.0 ps
+     - ``desc_ready``
    * - Hold
-     - +7.1 ps
-     - ``cpl_ready``
-     - +2.9 ps
-     - ``cpl_ready``
+     - +7.7 ps
+     - ``desc_ready``
+     - +3.1 ps
+     - ``desc_ready``
    * - Clock-to-output, latest
-     - -0.6 ps
-     - ``ack_ready``
-     - -0.6 ps
-     - ``ack_ready``
+     - -0.7 ps
+     - ``desc_data[64]``
+     - -0.7 ps
+     - ``desc_data[64]``
    * - Clock-to-output, earliest
-     - +29.6 ps
+     - +29.5 ps
      - ``ack_ready``
-     - +14.8 ps
+     - +15.0 ps
      - ``ack_ready``
 
 The tolerance is 10 ps. It covers the slew effect on the checks (about 6 ps at SS for the 17 to 23
 ps that a BUFx4 gives) and the lumped-wire effect on an output whose buffer sits next to its pin (2
 ps or less), while a model from the wrong corner or without parasitics is off by tens of
-picoseconds. Every output's buffer now stands on its pin, so ``wr_ready``'s model is early by 0.57 ps
-on the rise at both corners and by 0.50 ps (SS) and 0.52 ps (FF) on the fall; on release 1.0, whose buffer drove 10.5 fF of wire
+picoseconds. Every output's buffer now stands on its pin, so ``wr_ready``'s model is early by 0.59 ps
+(SS) and 0.58 ps (FF) on the rise and by 0.51 ps (SS) and 0.53 ps (FF) on the fall; on release 1.0, whose buffer drove 10.5 fF of wire
 inside the block, it was 13.3 ps early at FF. The earliest clock-to-output is not judged, because
-the model has no such arc. The block's earliest output change comes up to 29 ps (SS) and 15 ps (FF)
+the model has no such arc. The block's earliest output change comes up to 29.5 ps (SS) and 15 ps (FF)
 before the model's, so the top must add that much hold margin at flops that capture block outputs,
 or time those paths with the block's netlist and SPEF.
 
 The test top clocks its flops at the clock port, without the block's insertion delay, so its
-hold slack at the block inputs is negative (-192.9 ps at SS, -137.6 ps at FF on route-12). At the chip, the flops
+hold slack at the block inputs is negative (-222.1 ps at SS, -154.1 ps at FF on route-13). At the chip, the flops
 that drive block inputs must be clocked late enough to cover the model's ``min_clock_tree_path``
 of the clock concerned.
 
@@ -414,28 +414,27 @@ Power
 
 The supply pins are ``VDD`` and ``VSS`` on M9, as 1.6 um straps that repeat every 21.6 um per net
 pair across the whole block. The block's own static drop is held within 2.5% per rail (17.5 mV at the
-typical 0.7 V), measured from its M9 pins with each macro counted at 1.5 mW. The sign-off run on the release 1.1
-database (signoff-12, run route-12) measured 152.1 mW on the bench workload at the typical corner
+typical 0.7 V), measured from its M9 pins with each macro counted at 1.5 mW. The sign-off run on the release 1.2
+database (signoff-13, run route-13) measured 157.4 mW on the bench workload at the typical corner
 (2.9 mW of it leakage) and, at that
-power, a worst static drop of 8.0 mV (1.14%) on VDD, at the base bank 3 register file, and 11.1 mV
-(1.58%) on VSS, at the context bank 2 register file. The drop of the top-level grid down to those pins adds to the
+power, a worst static drop of 8.0 mV (1.14%) on VDD, at the base bank 3 register file, and 11.2 mV
+(1.60%) on VSS, at the context bank 2 register file. The drop of the top-level grid down to those pins adds to the
 block's, so the NIC grid must keep its own share within what the chip's total allows beyond the
 block's 2.5%.
 
 Cells
 -----
 
-The release 1.1 database (route-12) holds 117,872 standard cells besides the twenty register files,
-without taps and filler: 18,029 um2 of cell area, 55.6% of the core with the macros. Of those cells
-9,867 are hold buffers (cells named ``hold*`` by the repair; 8,448 from the clock-tree stage, 827
-from global route and 592 from the two ECO rounds), and 11.6% are SLVT. Synthesis gave 104,051
-cells.
+The release 1.2 database (route-13) holds 138,925 standard cells besides the twenty register files,
+without taps and filler: 20,962 um2 of cell area, 62.5% of the core with the macros. Of those cells
+17,970 are hold buffers (cells named ``hold*`` by the repair), and 10.8% are SLVT. Synthesis gave
+114,907 cells.
 
 Open items
 ----------
 
-- The clock-trunk layer rule of the manufacturability rules is not met: 3,258 clock-trunk shapes
-  run on M2 to M4 outside via stacks at pins (route-12). The reserved M7 tracks, the south M6 band
+- The clock-trunk layer rule of the manufacturability rules is not met: 3,561 clock-trunk shapes
+  run on M2 to M4 outside via stacks at pins (route-13). The reserved M7 tracks, the south M6 band
   and the cell padding are clean, so the chip's routing resources are as specified.
 - A QP that stops receiving ACKs holds only its own completion entries, and the ``QP_CONTROL``
   write that flushes it is accepted while other QPs go on. Stalled QPs together can still block
@@ -447,6 +446,10 @@ Open items
   cycles, both clocks running), wait the 128 cycles in which the block clears its macros
   (``wr_ready`` rises then), and re-enable each QP with a ``QP_CONTROL`` write whose first PSN lies
   above the QP's old next PSN. Descriptors, completions and ACKs in flight at the reset are lost.
-- Release 1.1 is signed off (signoff-12, SIGNOFF PASS). The timing models take each arc from the
-  block within 7.1 ps, but the earliest clock-to-output of an output is up to 29.6 ps (SS) before
+- Release 1.2 is signed off (signoff-13, SIGNOFF PASS). The timing models take each arc from the
+  block within 7.8 ps, but the earliest clock-to-output of an output is up to 29.5 ps (SS) before
   the model's, as under Model accuracy.
+- The outline is that of RTL freeze, held by the locked die area, so release 1.2's netlist starts
+  at 54.3% of it against the 50% that sized it (the own utilisation check fails). The floorplan
+  places pins, macros, reserved tracks and the south band by the same rules in the same outline as
+  for release 1.1.

@@ -935,10 +935,30 @@ scan-inserted cells, so that netlist starts at 54.3% of the held outline, where 
      - workload run on the final netlist, then the drop analysis
      - from the sign-off run, see the run table
 
+Release 1.2
+-----------
+
+Release 1.2 is the RTL of commit 89bf7e7 and the final database that it builds, run route-13, with
+its hand-off views, the integration notes and the run records. The RTL change mends two defects of
+release 1.1 with a failing test each: the completion ring reuses any released entry, with QP
+chains for MSN order, so a QP whose ACKs stop no longer blocks the ``QP_CONTROL`` write that
+flushes it (design review R18), and a type 1 completion waits for the descriptors that were queued
+at its release (S6). Route-13 was one ``make -k -j2 gds`` in a clean clone of 89bf7e7 with an empty
+build folder, and then ``make -k -j2 signoff SIGNOFF_FLAGS=--record`` in the same folder at
+commit 3648b13, whose later changes are documents, the bench, the models, the pending list and
+the placed-design check, none of them an input of a stage's content stamp, so nothing was rebuilt.
+It is **signed off**: the sign-off run (signoff-13) ended in SIGNOFF PASS with 28 checks passing
+and its figures recorded. The own checks pass (scan shift of all 16 chains, four-state reset, skew
+per domain at SS and FF, SLVT share, ACK to base latency) except the clock-trunk layer rule (3,561
+shapes) and the starting utilisation (54.3% against 50%: the locked die area holds the outline of
+RTL freeze). The hand-off views were built from the final database and every view was read back
+(``make views views-readback``: all ten sessions pass, every judged arc within 7.8 ps). The ECO
+closed the routed design in one round.
+
 Release 1.1
 -----------
 
-Release 1.1 is commit e926770 and the final database that it builds, run route-12, with its hand-off
+Release 1.1, superseded by release 1.2, is commit e926770 and the final database that it builds, run route-12, with its hand-off
 views, the integration notes and the run records. Route-12 was one ``make -k -j2 signoff
 SIGNOFF_FLAGS=--record`` in a clean clone of commit e926770 with an empty build folder, on the RTL
 frozen at 045c2ff. The commits from e926770 to 65d146d change documentation, run records, the

@@ -1,8 +1,8 @@
 name,figure,value
-wakarusa_txs,bench_beyond_rate_permille,554
+wakarusa_txs,bench_beyond_rate_permille,556
 wakarusa_txs,bench_beyond_round_trip_cycles,453
-wakarusa_txs,bench_bound_rate_permille,966
-wakarusa_txs,bench_bound_round_trip_cycles,260
+wakarusa_txs,bench_bound_rate_permille,968
+wakarusa_txs,bench_bound_round_trip_cycles,261
 wakarusa_txs,bench_cycles,12345
 wakarusa_txs,bench_desc_rate_permille,989
 wakarusa_txs,bench_stream_0_permille,1000
@@ -11,16 +11,16 @@ wakarusa_txs,bench_stream_2_permille,1000
 wakarusa_txs,bench_stream_3_permille,1000
 wakarusa_txs,bench_window_end_ns,14710.6
 wakarusa_txs,bench_window_start_ns,2210.6
-wakarusa_txs,cell_area_um2,18029.4
+wakarusa_txs,cell_area_um2,20961.7
 wakarusa_txs,core_area_um2,42512.9
 wakarusa_txs,die_area_um2,44425.8
 wakarusa_txs,excepted_endpoints,2659
 wakarusa_txs,exceptions,6
-wakarusa_txs,hold_slack_ns,0.002843
+wakarusa_txs,hold_slack_ns,0.003341
 wakarusa_txs,max_delays_ns,1.25
 wakarusa_txs,period_ns,1.25
-wakarusa_txs,power_mw,152.066
-wakarusa_txs,setup_slack_ns,0.001337
-wakarusa_txs,synth_cells,104051
-wakarusa_txs,timed_endpoints,107967
-wakarusa_txs,wire_length_um,814762
+wakarusa_txs,power_mw,157.391
+wakarusa_txs,setup_slack_ns,0.009326
+wakarusa_txs,synth_cells,114907
+wakarusa_txs,timed_endpoints,120742
+wakarusa_txs,wire_length_um,973417

@@ -8,96 +8,96 @@ north on their own clock (rx_clk), free the window and feed congestion back to t
 Message completions leave north, in MSN order within each QP. The state of 1,024 QPs lives in twenty
 `fakeregfile_128x64` two-port macros. The block is built flat in ASAP7 at core_clk 800 MHz.
 
-![Routed design, run route-12 (release 1.1)](runs/route-12.png)
+![Routed design, run route-13 (release 1.2)](runs/route-13.png)
 
-The picture is the final database of run route-12, release 1.1, without its power grid. The wiring
+The picture is the final database of run route-13, release 1.2, without its power grid. The wiring
 covers the logic between the north macro row (base and bitmap banks, with the ACK gap) and the
-south row of context banks, and leaves the east and west corners free.
+south row of context banks, and most of the east and west corners.
 
 ## Status
 
-- **Release 1.1 is signed off.** It is commit **e926770** and run route-12: one `make -k -j2 signoff
-  SIGNOFF_FLAGS=--record` from an empty build folder in a clean clone of that commit gave **SIGNOFF
-  PASS** (signoff-12: 28 checks passed, its figures recorded in `runs/signoff.csv`) 3 h 7 min after
-  the start. The commits from e926770 to 65d146d change documentation, run records, the pending
-  list, the route report and a fault case of the bench only, none of them an input of a stage's
-  content stamp, so `make` at any of them rebuilds the same database. The figures below come from
-  route-12 and signoff-12 unless a row names another run.
-- Own checks on that database pass but for the clock-trunk layer rule (3,258 shapes), which stays
-  open after four attempts. The hand-off views were built and every view was read back.
-- The release bars (`make release`, run release-2, on the same database) gave SIGNOFF PASS (29
-  checks passed). They judge the command's own checks only; the clock-trunk row of
-  `signoff/pending` is a project row that they do not read, so it stays open beside them.
-- Release 1.0 (route-7, not signed off) is superseded. What stays open is listed below.
-- **Since release 1.1** (commit e5d9d3b): the ECO gives the nets changed earlier in a round their
-  placement estimates again after reading the SPEF, which had dropped them, and repairs with 20 ps
-  of setup and 10 ps of hold in hand. On route-12's routed database one round then routed clean
-  (+16.7 ps setup, +7.9 ps hold) and the second changed nothing, at the cost of 3,857 more hold
-  buffers (trial eco-fix-1, `runs/eco-estimates.rst`). `make` at e5d9d3b and later builds
-  another database than release 1.1 from the ECO on. Taken to sign-off in its trial folder, it gave
-  SIGNOFF PASS (29 checks; setup +16.6 ps, hold +7.3 ps), with the own checks as on route-12 (trunk
-  class 3,191); no clean build of this commit has run yet.
+- **Release 1.2 is signed off.** It is the RTL of commit **89bf7e7**, which mends two defects of
+  release 1.1 (a QP whose ACKs stop no longer blocks the `QP_CONTROL` write that flushes it, and a
+  flushed message's completion no longer leaves ahead of its descriptors), built as run route-13:
+  one `make -k -j2 gds` from an empty build folder in a clean clone of 89bf7e7 (GDS 2 h 55 min
+  after the start), then, in the same folder at commit 3648b13, whose later changes touch no input
+  of a stage's content stamp, `make -k -j2 signoff SIGNOFF_FLAGS=--record`, which rebuilt nothing
+  and gave **SIGNOFF PASS** (signoff-13: 28 checks passed, figures recorded in `runs/signoff.csv`).
+  The figures below come from route-13 and signoff-13 unless a row names another run.
+- Own checks on that database pass but for the clock-trunk layer rule (3,561 shapes), open after
+  four attempts, and the starting utilisation (54.3% against 50% +- 1), open because the locked
+  die area holds the outline of RTL freeze (see RTL freeze). The hand-off views were built and
+  every view was read back.
+- The ECO closed the routed design in one round, the first clean build with the ECO of e5d9d3b.
+- Release 1.1 (route-12, commit e926770) is superseded; its figures are in `runs/route-12.rst`.
+  What stays open is listed below.
 
 Runs, trials and the history of the flow are in `runs/` (the table is `runs/runs.csv`, the run of
-record is `runs/route-12.rst`; weaknesses found and fixed in earlier runs are in
+record is `runs/route-13.rst`; weaknesses found and fixed in earlier runs are in
 `runs/history.rst`).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Descriptor rate, workload with bank conflicts | at least 900 per 1000 cycles | 989 | bench `+test=workload`, run signoff-12 | met |
-| Conflict-free rate | 1 per cycle | 1000 per 1000 | bench `+test=stream`, run signoff-12 | met |
-| Work request to descriptor | at most 9 cycles | 8 | bench `+test=pipeline`, run ci-2 | met |
-| ACK transfer to the next descriptor of a waiting QP | at most 17 cycles at the ports | 16 | bench `+test=window`, run ci-2 | met |
-| ACK out of the synchroniser to a window base visible to spraying | at most 6 core cycles | 5 (280 and 855 ACKs without a bank wait) | `make check-ack-base` in route-12's `make` at e926770 | met |
-| Bench, coverage, mutants | every run, 90% lines and branches, 85% and 70% of mutants | 16 of 16 runs, 100% lines and branches, 30 of 30 and 19 of 20 mutants caught | run signoff-12 | met |
-| Gate-level bench, equivalence, RTL match, structure, crossings | pass | pass on the final netlist (gate-level bench 24 of 24) | run signoff-12 | met |
-| Setup and hold at SS, TT and FF, both modes | 0 | setup +1.3 ps, hold +2.8 ps | run signoff-12 | met |
-| Port skew, clock slew | 62.5 ps, 60 ps | port skew 41.1 ps (core_clk, SS); clock slew at most 32.4 ps | run signoff-12 | met |
-| Slew, capacitance, port buffers | Liberty and SDC limits | met, 0 pins over | run signoff-12 | met |
-| Clock skew per domain | at most 80 ps | core_clk 64.3 ps at SS and 52.0 ps at FF, rx_clk 15.6 and 14.4 ps | own skew check on route-12 | met |
-| Routing | no violation | 0 opens of 118,580 nets, 0 shorts, 0 violations | run signoff-12 | met |
-| DRC | no class beyond a stock block's | no marker in the deck's draw of 90 of 450 windows (71,018 markers in 15 rules that stock blocks also break, not judged) | run signoff-12 | met |
-| LVS, parasitics, corners, power, static IR drop | pass, drop within 2.5% per rail | pass; 152.1 mW on the bench workload at TT, drop at most 1.58% of a rail (all figures in `runs/signoff.csv`) | run signoff-12 | met |
-| Rule compliance | full | 3,258 clock-trunk shapes below M5 outside via stacks at pins (3,359 on route-10); reserved tracks, south band and padding clean | own rule-compliance report on route-12 | open |
-| Scan shift, four-state reset | pass | all 16 chains shift; 20 of 20 outputs known after reset | own checks on route-12 | met |
-| Hand-off views | every view read by its consumer | all ten read-back sessions pass; every judged model arc within 7.1 ps of the block (`wr_ready` at FF 0.57 ps) | `make views views-readback` on route-12 | met |
-| Cells | about 50,000 (sign-off bar 150,000) | 104,051 after synthesis, 117,872 final (9,867 of them hold buffers) | run signoff-12, route report on route-12 | estimate corrected, see below |
-| Outline | 2:1 at 50% starting utilisation | die 298.08 x 149.04 um, 49.53% at the start, 55.6% final | own utilisation check on route-12 | met, frozen |
-| SLVT share | at most 35% | 11.6% | own check on route-12 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS on route-12's final database from one clean `make` at e926770; release bars SIGNOFF PASS (29 checks) | runs signoff-12 and release-2 | met |
+| Descriptor rate, workload with bank conflicts | at least 900 per 1000 cycles | 989 | bench `+test=workload`, run signoff-13 | met |
+| Conflict-free rate | 1 per cycle | 1000 per 1000 | bench `+test=stream`, run signoff-13 | met |
+| Work request to descriptor | at most 9 cycles | 8 (worst of 480) | bench `+test=pipeline`, run signoff-13 | met |
+| ACK transfer to the next descriptor of a waiting QP | at most 17 cycles at the ports | 16 (worst of 118) | bench `+test=window`, run signoff-13 | met |
+| `QP_CONTROL` write for a QP whose ACKs stopped | taken, the QP's messages flushed in MSN order, other QPs admitted again | taken within the bench's 1,000 cycles, 1,191 later messages completed behind the stalled one | bench `+test=inflight` (last phase), run signoff-13 | met |
+| Descriptors of a flushed message | none after its completion | 8, 8 and 4 descriptors transfer before the type 1 completions (`QP_CONTROL` enable 0 and 1, error state); none after a completion in any run | bench `+test=qp` (last phase) and the scoreboard, run signoff-13 | met |
+| ACK out of the synchroniser to a window base visible to spraying | at most 6 core cycles | 5 (280 and 861 ACKs without a bank wait) | `make check-ack-base` in route-13's `make signoff` | met |
+| Bench, coverage, mutants | every run, 90% lines and branches, 85% and 70% of mutants | 16 of 16 runs, 100% lines and branches, 30 of 30 and 19 of 20 mutants caught | run signoff-13 | met |
+| Gate-level bench, equivalence, RTL match, structure, crossings | pass | pass on the final netlist (gate-level bench 24 of 24) | run signoff-13 | met |
+| Setup and hold at SS, TT and FF, both modes | 0 | setup +9.3 ps, hold +3.3 ps | run signoff-13 | met |
+| Port skew, clock slew | 62.5 ps, 60 ps | port skew 49.7 ps (core_clk, SS); clock slew at most 56.2 ps | run signoff-13 | met |
+| Slew, capacitance, port buffers | Liberty and SDC limits | met, 0 pins over | run signoff-13 | met |
+| Clock skew per domain | at most 80 ps | core_clk 71.4 ps at SS and 63.0 ps at FF, rx_clk 41.9 and 38.3 ps | own skew check on route-13 | met |
+| Routing | no violation | 0 opens of 139,644 nets, 0 shorts, 0 violations | run signoff-13 | met |
+| DRC | no class beyond a stock block's | no marker in the deck's draw of 90 of 450 windows (73,516 markers in 14 rules that stock blocks also break, not judged) | run signoff-13 | met |
+| LVS, parasitics, corners, power, static IR drop | pass, drop within 2.5% per rail | pass; 157.4 mW on the bench workload at TT, drop at most 1.60% of a rail (all figures in `runs/signoff.csv`) | run signoff-13 | met |
+| Rule compliance | full | 3,561 clock-trunk shapes below M5 outside via stacks at pins (3,258 on route-12); reserved tracks, south band and padding clean | own rule-compliance report on route-13 | open |
+| Scan shift, four-state reset | pass | all 16 chains shift (1,699 shift cycles); 20 of 20 outputs known after reset | own checks on route-13 | met |
+| Hand-off views | every view read by its consumer | all ten read-back sessions pass; every judged model arc within 7.8 ps of the block (`wr_ready` at FF 0.58 ps) | `make views views-readback` on route-13 | met |
+| Cells | about 50,000 (sign-off bar 150,000) | 114,907 after synthesis, 138,925 final (17,970 of them hold buffers) | route report on route-13 | estimate corrected, see below |
+| Outline | 2:1 at 50% starting utilisation | die 298.08 x 149.04 um held since RTL freeze (49.53% at the start on route-12); 54.28% at the start, 62.5% final | own utilisation check on route-13 | open |
+| SLVT share | at most 35% | 10.8% | own check on route-13 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS on route-13's final database (28 checks), built from an empty folder at 89bf7e7; release bars RELEASEBARS | runs signoff-13 and release-3 | met |
 
 The cell count is about twice the planned 50,000 at every path count. The completion ring alone is
-47,561 cells and the message table 22,980, against 16,000 and 6,000 in the size estimate. The size
-estimate is corrected rather than the function cut, and `NUM_PATHS` is 8, the value of 8 to 32 that
-comes nearest the estimate (110,299 cells at 16).
+58,649 cells (47,561 before its QP chains) and the message table 22,980, against 16,000 and 6,000
+in the size estimate. The size estimate is corrected rather than the function cut, and `NUM_PATHS`
+is 8, the value of 8 to 32 that comes nearest the estimate (110,299 cells at 16, on the RTL of
+045c2ff).
 
 ## Open items
 
-- Rule compliance: 3,258 clock-trunk shapes run on M2 to M4 outside via stacks at pins on
-  route-12. Three router-side attempts missed, so the class stays in `signoff/pending` and the
+- Rule compliance: 3,561 clock-trunk shapes run on M2 to M4 outside via stacks at pins on
+  route-13. Three router-side attempts missed, so the class stays in `signoff/pending` and the
   rule-compliance report does not show full compliance (`runs/route-10.rst`). A fourth attempt,
   via stacks laid at every trunk pin before routing (trial trunk-stacks-1), brought the count to 0
   but added 335 DRC violations and 10 shorts that the router's own count does not see and took
   core_clk skew to 80.9 ps at SS, so it is not in the flow (`runs/trunk-stacks-1.rst`).
-- ECO rounds: release 1.1 took two rounds (38 and 37 minutes), its first routed to -0.2 ps of
-  setup and -0.1 ps of hold at one endpoint each (`runs/route-12.rst`). The flow since e5d9d3b
-  reached one round on the same routed database (trial eco-fix-1); no clean build from an empty
-  folder has run it yet.
+- Starting utilisation: the RTL of 89bf7e7 starts at 54.3% of the outline held since RTL freeze,
+  against 50% +- 1. The locked limits hold the die area at 44,426 um2, and 70 steps of eight rows
+  (48,373 um2) would be needed for 50%, so the own utilisation check fails and the row stays in
+  `signoff/pending`. The placed-design check in CI holds the placement to the held outline and
+  prints the starting utilisation without judging it. The design routed at 62.5% final.
+- Stalled QPs together can still block every QP: 32 messages of theirs waiting to issue fill the
+  message table, and 256 open messages reach the in-flight limit, and then no request is taken, the
+  `QP_CONTROL` write included. Under the rule of fewer than 32 open messages per QP this needs at
+  least two stalled QPs with closed windows, or nine at the limit. A core reset is the recovery
+  there (integration notes, Open items).
 - The scan chains are still ordered by location alone. Ordering them by clock leaf (trial
   chain-order-1) took the global route's hold buffers from 848 to 3 but doubled the scan wiring and
-  ended global route at -21.1 ps, so it is not in the flow.
+  ended global route at -21.1 ps, so it is not in the flow. Route-13 carries 17,970 hold buffers,
+  3,523 of them from its ECO round, most on scan inputs of the completion entries.
 - One mutant survives, above the bars: `flush_request_q` read as 0 in the term `!flush_request_q`
   of `stopping_next` in the ACK queue. The acknowledge rises at least two core cycles after the
   restart falls and both cross in the same synchroniser, so no input sequence reaches it. Its
   equivalence proof does not finish within the mutants check's minute.
-- One QP that stops receiving ACKs holds the head of the completion ring, and the ring and the
-  message table can then fill and block every QP, including the `QP_CONTROL` write that would flush
-  it (design review R18). A core reset is the recovery, and the integration notes ask the
-  queue-fetch block to limit each QP's messages not yet completed.
-- The sign-off's RTL match is not a full proof: 53 of its 63,900 compare points (among them
-  `u_config.deferred_address_q`) rest on 20,000 random cycles (signoff-12's note).
-- The plan's aim of 30 ps between port registers and the mean clock arrival is missed (41.1 ps at
-  SS), though the sign-off's bar of 62.5 ps is met.
+- The sign-off's RTL match is not a full proof: 53 of its 71,565 compare points (among them
+  `u_config.deferred_address_q`) rest on 20,000 random cycles (signoff-13's note).
+- The plan's aim of 30 ps between port registers and the mean clock arrival is missed (49.7 ps
+  at SS), though the sign-off's bar of 62.5 ps is met.
 
 ## RTL freeze
 
