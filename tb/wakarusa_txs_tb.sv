@@ -2024,10 +2024,8 @@ module wakarusa_txs_tb;
     wait_idle(4000);
     audit(qps[0:3]);
 
-    // The oldest message waits for its ACK while younger ones fill the ring, which wraps into the group of the
-    // held entry, and those entries are released before it. Entries are taken in ring order, so single-packet
-    // messages ahead of it place the held message at the last entry of each group of 16, and the other 15
-    // entries of its group are each released as the youngest.
+    // The oldest message waits for its ACK while 255 younger ones are taken and released around it, sixteen
+    // times, each time after a different number of single-packet messages.
     receiver.set_delay(16, 0);
     receiver.jitter = 4;
     generate_from(qps[1:$]);
