@@ -90,6 +90,11 @@ is 8, the value of 8 to 32 that comes nearest the estimate (110,299 cells at 16,
   chain-order-1) took the global route's hold buffers from 848 to 3 but doubled the scan wiring and
   ended global route at -21.1 ps, so it is not in the flow. Route-13 carries 17,970 hold buffers,
   3,523 of them from its ECO round, most on scan inputs of the completion entries.
+- The held-message phase of `+test=inflight` was written when entries were taken in ring order.
+  Now that a message takes the lowest free entry, the held message should take the same entry in
+  each of its sixteen rounds, because the block is idle before each (found by reasoning, not
+  traced), so the phase no longer moves it around the ring. Line and branch coverage of the RTL
+  stay at 100% and the completion buffer's mutants are caught (signoff-13).
 - One mutant survives, above the bars: `flush_request_q` read as 0 in the term `!flush_request_q`
   of `stopping_next` in the ACK queue. The acknowledge rises at least two core cycles after the
   restart falls and both cross in the same synchroniser, so no input sequence reaches it. Its
