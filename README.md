@@ -94,7 +94,7 @@ is 8, the value of 8 to 32 that comes nearest the estimate (110,299 cells at 16,
   Now that a message takes the lowest free entry, the held message should take the same entry in
   each of its sixteen rounds, because the block is idle before each (found by reasoning, not
   traced), so the phase no longer moves it around the ring. Line and branch coverage of the RTL
-  stay at 100% and the completion buffer's mutants are caught (signoff-13).
+  stay at 100%, and the mutants check passes as before (signoff-13).
 - One mutant survives, above the bars: `flush_request_q` read as 0 in the term `!flush_request_q`
   of `stopping_next` in the ACK queue. The acknowledge rises at least two core cycles after the
   restart falls and both cross in the same synchroniser, so no input sequence reaches it. Its
