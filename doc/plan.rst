@@ -952,8 +952,9 @@ and its figures recorded. The own checks pass (scan shift of all 16 chains, four
 per domain at SS and FF, SLVT share, ACK to base latency) except the clock-trunk layer rule (3,561
 shapes) and the starting utilisation (54.3% against 50%: the locked die area holds the outline of
 RTL freeze). The hand-off views were built from the final database and every view was read back
-(``make views views-readback``: all ten sessions pass, every judged arc within 7.8 ps). The ECO
-closed the routed design in one round.
+(``make views views-readback``: all ten sessions pass, every judged arc within 7.8 ps). The release
+bars (``make release``, run release-3) gave SIGNOFF PASS with 29 checks passing; they do not read
+the project's own rows of ``signoff/pending``. The ECO closed the routed design in one round.
 
 Release 1.1
 -----------

@@ -126,3 +126,7 @@ clock slew of 56.2 ps stands close to its 60 ps limit, and the port skew's 49.7 
 the plan's aim of 30 ps than release 1.1's. The hold buffers nearly doubled, 3,523 of the added
 ones from the ECO round, most on scan inputs of the completion entries. These were read from the
 reports and not traced further in this run.
+
+The release bars (``make release``, run release-3) on the same GDS gave SIGNOFF PASS with 29 checks
+passing. They read only the command's rows of ``signoff/pending``, so the two project rows stay
+open beside the verdict.

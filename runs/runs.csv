@@ -74,3 +74,4 @@ release-2,045c2ff with the flow of e926770 (release 1.1),release bars on route-1
 eco-fix-1,045c2ff with the ECO of e5d9d3b (trial from route-12's routed database; changed nets estimated again after the SPEF; margins 20 and 10 ps),gds (one ECO round; second round changed nothing),0.0166,0.000,0.0073,0,0 router violations; SIGNOFF PASS (29 checks; not recorded),18316,56.7,eco-estimates.rst
 route-13,89bf7e7 (completion ring with QP chains; one make gds from an empty build folder in a clean clone; ECO of e5d9d3b in one round),final (route report at 3648b13),0.010,0.000,0.004,0,0 router violations in each stage; 0 deck markers judged in the draw of 90 windows; SIGNOFF PASS (signoff-13),20961.7,62.5,route-13.rst
 signoff-13,89bf7e7 (run of record of release 1.2: make signoff in route-13's folder at 3648b13; nothing rebuilt; --record),gds,0.0093,0.000,0.0033,0,0 router violations; 0 deck markers judged in the draw of 90 windows; SIGNOFF PASS (28 checks; record written),20962,62.5,route-13.rst
+release-3,89bf7e7 (release 1.2),release bars on route-13's GDS at 3648b13,0.0093,0.000,0.0033,0,0 router violations; SIGNOFF PASS (29 checks),20962,62.5,route-13.rst

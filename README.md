@@ -28,6 +28,9 @@ south row of context banks, and most of the east and west corners.
   four attempts, and the starting utilisation (54.3% against 50% +- 1), open because the locked
   die area holds the outline of RTL freeze (see RTL freeze). The hand-off views were built and
   every view was read back.
+- The release bars (`make release`, run release-3, on the same database) gave SIGNOFF PASS (29
+  checks passed). They judge the command's own checks only; the clock-trunk and utilisation rows
+  of `signoff/pending` are project rows that they do not read, so both stay open beside them.
 - The ECO closed the routed design in one round, the first clean build with the ECO of e5d9d3b.
 - Release 1.1 (route-12, commit e926770) is superseded; its figures are in `runs/route-12.rst`.
   What stays open is listed below.
@@ -60,7 +63,7 @@ record is `runs/route-13.rst`; weaknesses found and fixed in earlier runs are in
 | Cells | about 50,000 (sign-off bar 150,000) | 114,907 after synthesis, 138,925 final (17,970 of them hold buffers) | route report on route-13 | estimate corrected, see below |
 | Outline | 2:1 at 50% starting utilisation | die 298.08 x 149.04 um held since RTL freeze (49.53% at the start on route-12); 54.28% at the start, 62.5% final | own utilisation check on route-13 | open |
 | SLVT share | at most 35% | 10.8% | own check on route-13 | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS on route-13's final database (28 checks), built from an empty folder at 89bf7e7; release bars RELEASEBARS | runs signoff-13 and release-3 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS on route-13's final database (28 checks), built from an empty folder at 89bf7e7; release bars SIGNOFF PASS (29 checks) | runs signoff-13 and release-3 | met |
 
 The cell count is about twice the planned 50,000 at every path count. The completion ring alone is
 58,649 cells (47,561 before its QP chains) and the message table 22,980, against 16,000 and 6,000
