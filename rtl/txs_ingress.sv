@@ -1,10 +1,11 @@
 // West port and C1 decode of work requests.
-// Accepted requests wait in a three-entry buffer behind a registered wr_ready, which does not depend on
-// the decode. Every message is counted from its transfer to the transfer of its completion, so wr_ready
-// drops before a 257th message could be in flight, and the completion buffer, which frees an entry before
-// its completion leaves, always has an entry for a message already accepted. In C1 a message is admitted
-// into the message table once an entry is free, a request of kind 3 is counted and dropped, and a
-// configuration operation waits for the config unit to take it.
+// Accepted requests wait in a four-entry buffer behind a registered wr_ready, which does not depend on the
+// decode. Messages may take three entries and wait for the 256-message in-flight limit, so the fourth entry
+// and the in-flight count never hold back a configuration operation or a request of kind 3: one presented
+// while wr_ready is low raises wr_ready in the next cycle. In C1 the head message is admitted into the
+// message table once an entry is free. While the table is full, the first request that is not a message is
+// decoded ahead of the messages before it, and a QP_CONTROL write so decoded marks those of its QP to be
+// flushed on admission.
 module txs_ingress
   import txs_pkg::*;
 (
@@ -23,6 +24,7 @@ module txs_ingress
   input logic table_has_free,
   input logic [1:0] mtu,
   output logic admit,
+  output logic admit_flush,
   output logic [QP_WIDTH-1:0] admit_qp,
   output logic [3:0] admit_opcode,
   output logic [5:0] admit_flags,
@@ -34,6 +36,8 @@ module txs_ingress
   // configuration operations
   input logic config_busy,
   input logic config_take,
+  input logic mark_flush,
+  input logic [QP_WIDTH-1:0] mark_qp,
   output logic config_valid,
   output logic config_write,
   output logic [15:0] config_address,
@@ -42,19 +46,32 @@ module txs_ingress
   output logic bad_request
 );
 
-  localparam int SLOTS = 3;
+  localparam int SLOTS = 4;
+  localparam int MESSAGE_SLOTS = 3;
+  localparam int OPERATION_WIDTH = 2 + 16 + 25;
 
-  logic [REQUEST_WIDTH-1:0] slot_q [SLOTS];
-  logic [1:0] count_q;
-  logic [1:0] write_slot;
+  logic [REQUEST_WIDTH-1:0] slot_q [MESSAGE_SLOTS];
+  logic [OPERATION_WIDTH-1:0] last_slot_q;
+  logic [MESSAGE_SLOTS-1:0] flush_q;
+  logic [2:0] count_q;
+  logic [2:0] write_slot;
   logic ready_q;
   logic message_accepted_q;
   logic [8:0] in_flight_q;
   logic in_flight_room;
+  logic message_room;
+  logic operation_room;
+  logic operation_waiting;
   logic accept;
   logic pop;
-  logic head_valid;
-  logic head_config;
+  logic [1:0] remove_slot;
+  logic [SLOTS-1:0] occupied;
+  logic [MESSAGE_SLOTS-1:0] operation_slot;
+  logic head_blocked;
+  logic chosen_valid;
+  logic [1:0] chosen_slot;
+  logic [OPERATION_WIDTH-1:0] chosen;
+  logic [1:0] chosen_kind;
   message_request_t message;
   config_request_t operation;
   logic [23:0] length_minus_one;
@@ -63,22 +80,50 @@ module txs_ingress
   assign wr_ready = ready_q;
   assign accept = wr_valid & ready_q;
 
-  // skid buffer: the head always sits in slot 0, so the decode reads flops; with three slots, ready needs
-  // this cycle's transfer but not this cycle's decode
-  assign write_slot = count_q - 2'(pop);
+  // buffer: the head always sits in slot 0, so the decode reads flops; a request taken from slot n moves
+  // the slots above it down, and only operations reach the last slot
+  assign write_slot = count_q - 3'(pop);
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (accept & (write_slot == 2'(slot))) begin
+    for (int slot = 0; slot < MESSAGE_SLOTS; slot++) begin
+      if (accept & (write_slot == 3'(slot))) begin
         slot_q[slot] <= wr_data;
-      end else if (pop & (slot < SLOTS - 1)) begin
-        slot_q[slot] <= slot_q[(slot < SLOTS - 1) ? slot + 1 : slot];
+      end else if (pop & (2'(slot) >= remove_slot)) begin
+        if (slot < MESSAGE_SLOTS - 1) begin
+          slot_q[slot] <= slot_q[(slot < MESSAGE_SLOTS - 1) ? slot + 1 : slot];
+        end else begin
+          slot_q[slot][OPERATION_WIDTH-1:0] <= last_slot_q;
+        end
+      end
+    end
+    if (accept & (write_slot == 3'(MESSAGE_SLOTS))) begin
+      last_slot_q <= wr_data[OPERATION_WIDTH-1:0];
+    end
+  end
+
+  // messages passed by a QP_CONTROL write of their QP
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_q <= '0;
+    end else begin
+      for (int slot = 0; slot < MESSAGE_SLOTS; slot++) begin
+        if (accept & (write_slot == 3'(slot))) begin
+          flush_q[slot] <= 1'b0;
+        end else if (pop & (2'(slot) >= remove_slot)) begin
+          flush_q[slot] <= (slot < MESSAGE_SLOTS - 1) ? flush_q[(slot < MESSAGE_SLOTS - 1) ? slot + 1 : slot] : 1'b0;
+        end else if (mark_flush & (2'(slot) < remove_slot) & (slot_q[slot][11:2] == mark_qp)) begin
+          flush_q[slot] <= 1'b1;
+        end
       end
     end
   end
 
-  // messages between acceptance and completion; a transfer in this cycle is assumed whenever ready is high
+  // ready: messages need a free message slot and in-flight room, and an operation that waits at the port
+  // needs only a free slot. A transfer in this cycle is assumed whenever ready is high.
   assign in_flight_room = (in_flight_q + 9'(message_accepted_q) + 9'(ready_q)) < 9'd256;
+  assign message_room = (count_q < 3'd2) | ((count_q == 3'd2) & ~accept);
+  assign operation_room = (count_q < 3'd3) | ((count_q == 3'd3) & ~accept);
+  assign operation_waiting = wr_valid & ~ready_q & (wr_data[1:0] != KIND_MESSAGE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,26 +134,62 @@ module txs_ingress
     end else begin
       message_accepted_q <= accept & (wr_data[1:0] == KIND_MESSAGE);
       in_flight_q <= in_flight_q + 9'(message_accepted_q) - 9'(completion_sent);
-      count_q <= count_q + 2'(accept) - 2'(pop);
-      ready_q <= (~sweep_busy | sweep_last) & ((count_q < 2'd2) | ((count_q == 2'd2) & ~accept)) & in_flight_room;
+      count_q <= count_q + 3'(accept) - 3'(pop);
+      ready_q <= (~sweep_busy | sweep_last) & ((message_room & in_flight_room) | (operation_waiting & operation_room));
     end
   end
 
-  // C1 decode
-  assign head_valid = count_q != '0;
-  assign message = message_request_t'(slot_q[0]);
-  assign operation = config_request_t'(slot_q[0][$bits(config_request_t)-1:0]);
-  assign head_config = (message.kind == KIND_CONFIG_WRITE) | (message.kind == KIND_CONFIG_READ);
+  // C1 decode: the head, or the first request that is not a message while the head waits for the table
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      occupied[slot] = count_q > 3'(slot);
+    end
+    for (int slot = 0; slot < MESSAGE_SLOTS; slot++) begin
+      operation_slot[slot] = slot_q[slot][1:0] != KIND_MESSAGE;
+    end
+  end
 
-  assign admit = head_valid & ~config_busy & (message.kind == KIND_MESSAGE) & table_has_free;
-  assign bad_request = head_valid & ~config_busy & (message.kind == KIND_BAD);
-  assign config_valid = head_valid & head_config;
+  assign head_blocked = occupied[0] & ~operation_slot[0] & ~table_has_free;
+
+  always_comb begin
+    chosen_valid = 1'b1;
+    chosen_slot = 2'd0;
+    if (occupied[0] & operation_slot[0]) begin
+      chosen_slot = 2'd0;
+    end else if (head_blocked & occupied[1] & operation_slot[1]) begin
+      chosen_slot = 2'd1;
+    end else if (head_blocked & occupied[2] & operation_slot[2]) begin
+      chosen_slot = 2'd2;
+    end else if (head_blocked & occupied[3]) begin
+      chosen_slot = 2'd3;
+    end else begin
+      chosen_valid = 1'b0;
+    end
+  end
+
+  always_comb begin
+    unique case (chosen_slot)
+      2'd0: chosen = slot_q[0][OPERATION_WIDTH-1:0];
+      2'd1: chosen = slot_q[1][OPERATION_WIDTH-1:0];
+      2'd2: chosen = slot_q[2][OPERATION_WIDTH-1:0];
+      default: chosen = last_slot_q;
+    endcase
+  end
+
+  assign message = message_request_t'(slot_q[0]);
+  assign operation = config_request_t'(50'(chosen));
+  assign chosen_kind = chosen[1:0];
+
+  assign admit = occupied[0] & ~operation_slot[0] & ~config_busy & table_has_free;
+  assign admit_flush = flush_q[0];
+  assign bad_request = chosen_valid & ~config_busy & (chosen_kind == KIND_BAD);
+  assign config_valid = chosen_valid & ((chosen_kind == KIND_CONFIG_WRITE) | (chosen_kind == KIND_CONFIG_READ));
   assign pop = admit | bad_request | config_take;
+  assign remove_slot = admit ? 2'd0 : chosen_slot;
 
   assign config_write = operation.kind == KIND_CONFIG_WRITE;
   assign config_address = operation.address;
   assign config_data = operation.data[24:0];
-
   // segmentation: N = max(1, ceil(L / MTU)) packets, the last one carrying the rest
   assign length_minus_one = message.length - 24'd1;
 

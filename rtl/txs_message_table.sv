@@ -13,6 +13,7 @@ module txs_message_table
 
   // admission in C1
   input logic admit,
+  input logic admit_flush,
   input logic [QP_WIDTH-1:0] admit_qp,
   input logic [3:0] admit_opcode,
   input logic [5:0] admit_flags,
@@ -286,7 +287,7 @@ module txs_message_table
       check_match_q[entry] <= admit_one_hot[entry] ? admit_check_match : (qp_q[entry] == c3_qp);
       if (admit_one_hot[entry]) begin
         blocked_q[entry] <= 1'b0;
-        flush_pending_q[entry] <= 1'b0;
+        flush_pending_q[entry] <= admit_flush;
         tail_q[entry] <= 1'b1;
       end else begin
         if (park_block & failing[entry]) begin

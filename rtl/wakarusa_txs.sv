@@ -46,6 +46,7 @@ module wakarusa_txs
   // admission
   logic table_has_free;
   logic admit;
+  logic admit_flush;
   logic [QP_WIDTH-1:0] admit_qp;
   logic [3:0] admit_opcode;
   logic [5:0] admit_flags;
@@ -211,6 +212,7 @@ module wakarusa_txs
     .table_has_free(table_has_free),
     .mtu(mtu),
     .admit(admit),
+    .admit_flush(admit_flush),
     .admit_qp(admit_qp),
     .admit_opcode(admit_opcode),
     .admit_flags(admit_flags),
@@ -220,6 +222,8 @@ module wakarusa_txs
     .admit_last_length(admit_last_length),
     .config_busy(config_busy),
     .config_take(config_take),
+    .mark_flush(mark_flush),
+    .mark_qp(mark_qp),
     .config_valid(config_valid),
     .config_write(config_write),
     .config_address(config_address),
@@ -232,6 +236,7 @@ module wakarusa_txs
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .admit(admit),
+    .admit_flush(admit_flush),
     .admit_qp(admit_qp),
     .admit_opcode(admit_opcode),
     .admit_flags(admit_flags),
