@@ -316,8 +316,8 @@ type 1, even when the faulty ACK passed its last PSN.
 
 An ACK that finds the ACK queue empty leaves the synchroniser, the core side of the queue, at most
 8 core cycles after its transfer. With no bank conflict, a window check uses its new base and window
-at most 6 core cycles after that. The bounds in this paragraph hold when the ACK queue is empty, no
-ACK waits for a bank and no configuration operation is under way. A burst of ACKs that each wait
+at most 6 core cycles after that. The bounds in this paragraph hold at an ``rx_clk`` of 1.6 ns,
+when the ACK queue is empty, no ACK waits for a bank and no configuration operation is under way. A burst of ACKs that each wait
 for a bank, or a configuration operation that drains the pipelines, delays the later ACKs of the
 burst by a few cycles each. Seen at the ports, a QP that waits only for the window sends its next packet
 with ``desc_valid`` at most 17 core cycles after the transfer of the ACK that opens the window.
