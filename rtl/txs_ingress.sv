@@ -4,8 +4,8 @@
 // and the in-flight count never hold back a configuration operation or a request of kind 3: one presented
 // while wr_ready is low raises wr_ready in the next cycle. In C1 the head message is admitted into the
 // message table once an entry is free. While the table is full, the first request that is not a message is
-// decoded ahead of the messages before it, and a QP_CONTROL write so decoded marks those of its QP to be
-// flushed on admission.
+// decoded ahead of the messages before it. A QP_CONTROL write so decoded marks those of its QP to be flushed
+// on admission, and an MTU write leaves them the MTU they were accepted with.
 module txs_ingress
   import txs_pkg::*;
 (
@@ -53,6 +53,10 @@ module txs_ingress
   logic [REQUEST_WIDTH-1:0] slot_q [MESSAGE_SLOTS];
   logic [OPERATION_WIDTH-1:0] last_slot_q;
   logic [MESSAGE_SLOTS-1:0] flush_q;
+  logic [MESSAGE_SLOTS-1:0] mtu_kept_q;
+  logic [1:0] kept_mtu_q [MESSAGE_SLOTS];
+  logic mtu_write;
+  logic [1:0] message_mtu;
   logic [2:0] count_q;
   logic [2:0] write_slot;
   logic ready_q;
@@ -115,6 +119,38 @@ module txs_ingress
           flush_q[slot] <= 1'b1;
         end
       end
+    end
+  end
+
+  // messages passed by an MTU write keep the MTU of their acceptance
+  assign mtu_write = config_take & config_write & (config_address == ADDRESS_MTU);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mtu_kept_q <= '0;
+    end else begin
+      for (int slot = 0; slot < MESSAGE_SLOTS; slot++) begin
+        if (accept & (write_slot == 3'(slot))) begin
+          mtu_kept_q[slot] <= 1'b0;
+        end else if (pop & (2'(slot) >= remove_slot)) begin
+          mtu_kept_q[slot] <= (slot < MESSAGE_SLOTS - 1) ? mtu_kept_q[(slot < MESSAGE_SLOTS - 1) ? slot + 1 : slot] : 1'b0;
+        end else if (mtu_write & (2'(slot) < remove_slot)) begin
+          mtu_kept_q[slot] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < MESSAGE_SLOTS - 1; slot++) begin
+      if (pop & (2'(slot) >= remove_slot)) begin
+        kept_mtu_q[slot] <= kept_mtu_q[slot + 1];
+      end else if (mtu_write & (2'(slot) < remove_slot) & ~mtu_kept_q[slot]) begin
+        kept_mtu_q[slot] <= mtu;
+      end
+    end
+    if (mtu_write & (2'(MESSAGE_SLOTS - 1) < remove_slot) & ~mtu_kept_q[MESSAGE_SLOTS - 1]) begin
+      kept_mtu_q[MESSAGE_SLOTS - 1] <= mtu;
     end
   end
 
@@ -182,6 +218,7 @@ module txs_ingress
 
   assign admit = occupied[0] & ~operation_slot[0] & ~config_busy & table_has_free;
   assign admit_flush = flush_q[0];
+  assign message_mtu = mtu_kept_q[0] ? kept_mtu_q[0] : mtu;
   assign bad_request = chosen_valid & ~config_busy & (chosen_kind == KIND_BAD);
   assign config_valid = chosen_valid & ((chosen_kind == KIND_CONFIG_WRITE) | (chosen_kind == KIND_CONFIG_READ));
   assign pop = admit | bad_request | config_take;
@@ -194,7 +231,7 @@ module txs_ingress
   assign length_minus_one = message.length - 24'd1;
 
   always_comb begin
-    unique case (mtu)
+    unique case (message_mtu)
       2'd0: begin
         admit_last_index = 16'(length_minus_one[23:9]);
         remainder = 12'(length_minus_one[8:0]);
@@ -223,6 +260,6 @@ module txs_ingress
   assign admit_opcode = message.opcode;
   assign admit_flags = message.flags;
   assign admit_handle = message.handle;
-  assign admit_mtu = mtu;
+  assign admit_mtu = message_mtu;
 
 endmodule
