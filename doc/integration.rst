@@ -182,6 +182,13 @@ Any released completion entry is reused, so the bound applies to the average rou
 message whose ACK stops holds only its own entry. A longer round trip slows admission
 (``wr_ready`` low) and loses nothing.
 
+QPs whose ACKs have stopped can together fill the message table or hold all 256 messages in flight.
+Messages then wait, but configuration operations are still taken, so the queue-fetch block recovers
+by disabling the stalled QPs with ``QP_CONTROL`` writes. If it is presenting a message when it
+decides to, it replaces that message with the write, which the interface allows while ``wr_ready``
+is low. Each write flushes its QP's messages, messages that the write passed in the input buffer
+included, and the other QPs go on without a core reset.
+
 To re-enable a QP, write ``QP_CONTROL`` with a first PSN above the QP's old next PSN (modulo 2^24).
 A late ACK of the old connection then lies below the new base and is dropped. With a lower first PSN
 such an ACK can pass the new next PSN and put the QP in its error state.
@@ -436,16 +443,6 @@ Open items
 - The clock-trunk layer rule of the manufacturability rules is not met: 3,561 clock-trunk shapes
   run on M2 to M4 outside via stacks at pins (route-13). The reserved M7 tracks, the south M6 band
   and the cell padding are clean, so the chip's routing resources are as specified.
-- A QP that stops receiving ACKs holds only its own completion entries, and the ``QP_CONTROL``
-  write that flushes it is accepted while other QPs go on. Stalled QPs together can still block
-  every QP: with 32 messages of theirs waiting to issue they fill the message table, and with 256
-  open messages they reach the in-flight limit, so no request is taken, the ``QP_CONTROL`` write
-  included. With fewer than 32 open messages per QP (Completions in the interface specification)
-  that takes at least two stalled QPs whose windows are closed, or nine stalled QPs at the limit.
-  The recovery is then a core reset. Hold ``core_rst_n`` low as long as at power-up (8 rx_clk
-  cycles, both clocks running), wait the 128 cycles in which the block clears its macros
-  (``wr_ready`` rises then), and re-enable each QP with a ``QP_CONTROL`` write whose first PSN lies
-  above the QP's old next PSN. Descriptors, completions and ACKs in flight at the reset are lost.
 - Release 1.2 is signed off (signoff-13, SIGNOFF PASS). The timing models take each arc from the
   block within 7.8 ps, but the earliest clock-to-output of an output is up to 29.5 ps (SS) before
   the model's, as under Model accuracy.

@@ -12,8 +12,10 @@ Ports
 
 Every stream is valid/ready and transfers in a cycle where both are high. A source may raise
 valid in any cycle and must then hold valid and data unchanged until the transfer. The block
-follows the same rule on its outputs. Every input is captured in a flop and every output comes
-from a flop.
+follows the same rule on its outputs. On ``wr_*`` the sender may, while ``wr_ready`` is low,
+replace a message that it presents with a configuration operation or a request of kind 3, which it
+then holds until the transfer. The replaced message has not been accepted. Every input is captured
+in a flop and every output comes from a flop.
 
 .. list-table::
    :header-rows: 1
@@ -145,6 +147,13 @@ Bits ``[1:0]`` of ``wr_data`` give the kind. Bits not listed are ignored.
      - Write data, ignored by a read
 
 A work request of kind 3 is dropped and counts in ``BAD_REQUEST``.
+
+Accepted work requests wait in a four-entry input buffer. A message is taken while fewer than three
+requests wait there and fewer than 256 messages are in flight (Completions). A configuration
+operation or a request of kind 3 needs only a free entry. Presented while ``wr_ready`` is low, it
+raises ``wr_ready`` in the next cycle if an entry is free, and it transfers then. While the message
+at the head of the buffer waits for a free message-table entry, the requests behind it that are not
+messages are decoded ahead of it, in their own order (Configuration registers).
 
 A message of length ``L`` bytes at MTU ``M`` has ``N = max(1, ceil(L / M))`` packets. Every packet
 but the last carries ``M`` bytes, and the last carries ``L - (N - 1) * M`` bytes (0 for a message of
@@ -317,10 +326,11 @@ type 1, even when the faulty ACK passed its last PSN.
 An ACK that finds the ACK queue empty leaves the synchroniser, the core side of the queue, at most
 8 core cycles after its transfer. With no bank conflict, a window check uses its new base and window
 at most 6 core cycles after that. The bounds in this paragraph hold at an ``rx_clk`` of 1.6 ns,
-when the ACK queue is empty, no ACK waits for a bank and no configuration operation is under way. A burst of ACKs that each wait
-for a bank, or a configuration operation that drains the pipelines, delays the later ACKs of the
-burst by a few cycles each. Seen at the ports, a QP that waits only for the window sends its next packet
-with ``desc_valid`` at most 17 core cycles after the transfer of the ACK that opens the window.
+when the ACK queue is empty, no ACK waits for a bank and no configuration operation is under way.
+A burst of ACKs that each wait for a bank, or a configuration operation that drains the pipelines,
+delays the later ACKs of the burst by a few cycles each. Seen at the ports, a QP that waits only for
+the window sends its next packet with ``desc_valid`` at most 17 core cycles after the transfer of
+the ACK that opens the window.
 
 Completions
 -----------
@@ -328,16 +338,20 @@ Completions
 A message completes when the base of its QP passes its last PSN. Completions of one QP leave in
 MSN order. Completions of different QPs, and read-back responses relative to completions, may
 leave in any order. Read-back responses leave in the order of their reads. At most 256 messages
-lie between acceptance and the transfer of their completions, and ``wr_ready`` is low while 256
-are in flight or no ring entry is free. A message holds one of the 256 entries of the completion
-ring until its completion enters the completion output queue. Any released entry is reused, and
-the ring frees an entry before its completion leaves, so every message in flight finds one. A
-message that waits for its ACK therefore holds only its own entry, and the other QPs go on. A
-message whose packets wait for the window keeps its place.
+lie between acceptance and the transfer of their completions, so no message is taken while 256
+are in flight. A message holds one of the 256 entries of the completion ring until its completion
+enters the completion output queue. Any released entry is reused, and the ring frees an entry
+before its completion leaves, so every message in flight finds one. A message that waits for its
+ACK therefore holds only its own entry, and the other QPs go on. A message whose packets wait for
+the window keeps its place.
 
 Messages not yet issued wait in a message table of 32 entries. The queue-fetch block must keep the
 messages of each QP that are not yet completed (accepted on ``wr_*`` and not yet returned on
 ``cpl_*``) below 32, so that one QP whose packets wait for the window cannot fill the table.
+Several QPs whose ACKs have stopped can still fill the table, or hold 256 messages in flight
+together. New messages then wait, but a ``QP_CONTROL`` write that disables one of those QPs is
+still taken (Work request format). Its flush frees the QP's table entries and completes its
+messages, and the other QPs go on.
 
 A message of a QP that is disabled or in the error state is flushed: it sends no further
 descriptor and completes with type 1 in MSN order. Its completion transfers only after every
@@ -364,8 +378,11 @@ Configuration registers
 -----------------------
 
 Reads of an address that is not listed return 0, and writes to it are ignored. Every field not
-listed reads 0. A configuration operation takes effect after every work request accepted before
-it has been decoded and before any accepted after it. On an idle block an operation delays only a
+listed reads 0. A configuration operation takes effect before any work request accepted after it,
+and after every work request accepted before it, except messages that still wait in the input
+buffer for a free message-table entry when the operation is decoded. Those messages are decoded
+after the operation. Each keeps the MTU of its acceptance, and one that a ``QP_CONTROL`` write of
+its QP passed is flushed after the write (see below). On an idle block an operation delays only a
 message accepted in the very next cycle, whose first packet then has ``desc_valid`` in cycle
 ``t + 8`` instead of ``t + 7``. While packets wait, a run of n reads and writes back to back costs
 6 + n descriptor cycles, because it drains both pipelines first. A request of kind 3 delays
@@ -464,7 +481,9 @@ A ``QP_CONTROL`` write first flushes every message of the QP that has not comple
 order, as type 1 completions. It then sets the QP's next PSN and base to the first PSN, its MSN
 and packets left to 0, its error flag to 0, its congestion window to ``CWND_INIT``, its
 outstanding bits to 0 and its enable to bit 0. Messages accepted after the write see the new
-state. A write with enable 0 disables the QP, and the first PSN is still stored.
+state. A write with enable 0 disables the QP, and the first PSN is still stored. A message of the
+QP that the write passed in the input buffer is flushed as well, after the write has taken effect.
+It counts as a message after the write, so the first such message completes with type 1 and MSN 0.
 
 Requests that meet on one resource
 ----------------------------------
@@ -493,7 +512,10 @@ Requests that meet on one resource
    * - A read-back and completions
      - Order is free between them. Read-backs keep their own order.
    * - Work requests while 256 messages are in flight or the message table is full
-     - ``wr_ready`` stays low once the three-entry input buffer is full. Nothing is lost.
+     - Messages wait, and ``wr_ready`` stays low for them once three requests wait in the input
+       buffer. A configuration operation or a request of kind 3 is still taken while the buffer has
+       a free entry, and it is decoded ahead of the messages that wait for the table. Nothing is
+       lost.
    * - ``desc_ready`` or ``cpl_ready`` low for any time
      - Nothing is lost or duplicated. The block stops sending and resumes in order.
 

@@ -73,7 +73,7 @@ Units
      - Job
      - Main state
    * - ingress
-     - west port flops and three-entry buffer, decode of messages and configuration operations, MTU
+     - west port flops and four-entry buffer, decode of messages and configuration operations, MTU
        segmentation, admission
      - message table of 32 entries
    * - config
@@ -116,11 +116,12 @@ Counting from the cycle ``t`` in which a work request transfers on the west port
      - Work
    * - C0
      - t
-     - Transfer on the pins, captured at the end of the cycle into the three-entry input buffer.
+     - Transfer on the pins, captured at the end of the cycle into the four-entry input buffer.
    * - C1
      - t+1
      - The buffer head is decoded. A message is admitted into the message table once a table entry
-       is free. A configuration operation goes to the config unit.
+       is free. A configuration operation goes to the config unit. While the head message waits
+       for a table entry, the first request behind it that is not a message is decoded instead.
    * - pick
      - t+2
      - One packet is chosen round-robin from the eligible table entries. All inputs of the choice
@@ -292,7 +293,7 @@ stages ahead of C5 and A4, so both ports are granted together when C2 and A1 add
   wins and the window unit loses one issue slot.
 
 A configuration operation drains both pipelines before it goes down C2 to C5, so it never competes
-with an ACK for a port. When an operation reaches the head of the input buffer with C2 to C5 and A1
+with an ACK for a port. When an operation reaches decode with C2 to C5 and A1
 to A4 empty, and no packet is picked and no ACK loaded in that cycle, it is taken in the next cycle.
 Otherwise the pick and the ACK queue stop until both pipelines have drained. Configuration writes of
 a base word (``QP_CONTROL``) therefore never meet an ACK's base write in one cycle, and the QP
@@ -346,6 +347,23 @@ largest eligible credit, the lowest path on a tie, and that credit drops by one.
 are registered, so a changed weight or level reaches the choice one cycle later, which the interface
 specification allows ("at the next refill"). The ACK's path field moves only that path's level and
 delay estimate. When all weights are 0, all packets go to path 0.
+
+Input buffer
+------------
+
+The west port writes each accepted request into a four-entry buffer whose head sits in slot 0, so
+C1 decodes from flops. Messages may hold three entries, and only while the in-flight count allows
+another. The fourth entry is kept for configuration operations and requests of kind 3, because a
+``QP_CONTROL`` write must still reach the config unit when stalled QPs have filled the message
+table or the in-flight limit. ``wr_ready`` comes from a flop, so an operation that waits at the port
+while it is low raises it one cycle later. The interface lets the sender swap a waiting message for
+such an operation.
+
+While the head message waits for a table entry, C1 decodes the first request that is not a message,
+and the slots above the one taken move down. Operations keep their order, and so do messages. A
+``QP_CONTROL`` write decoded ahead of messages marks those of its QP, and the message table admits
+them as flushed. An MTU write decoded ahead of messages leaves each of them the MTU that was in
+force before it, so segmentation still follows the order of acceptance.
 
 Completion ring
 ---------------
