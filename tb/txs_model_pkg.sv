@@ -5,6 +5,7 @@ package txs_model_pkg;
   localparam int NUM_PATHS = 8;
   localparam int QPS = 1024;
   localparam int MAX_IN_FLIGHT = 256;
+  localparam int TABLE_ENTRIES = 32;
   // Ring entries plus the completion output queue
   localparam int MAX_HELD = 260;
   localparam int WINDOW_MAX = 64;
@@ -422,6 +423,15 @@ package txs_model_pkg;
       end
     endfunction
 
+    // A message that a QP_CONTROL write disabling its QP passed in the input buffer is decoded after the write,
+    // which has already flushed it, so it takes the QP's first MSN after the write
+    function void decode_after_write(int q);
+      txs_message m;
+      m = cpl_list[q][cpl_list[q].size() - 1];
+      m.msn = msn[q];
+      msn[q] = (msn[q] + 1) & 16'hFFFF;
+    endfunction
+
     function void qp_control(int q, bit enable, bit [23:0] first, longint now, longint ready_now);
       foreach (cpl_list[q][i]) begin
         cpl_list[q][i].flushed = 1;
@@ -825,11 +835,29 @@ package txs_model_pkg;
           pending_flag[q] = 0;
           pending_qps.delete(i);
           i--;
-        end else if (can_issue(q) && now - first_current(q).accepted >= DESC_LATENCY) begin
+        end else if (can_issue(q) && now - first_current(q).accepted >= DESC_LATENCY && !outside_table(first_current(q))) begin
           return q;
         end
       end
       return -1;
+    endfunction
+
+    // Messages enter the message table in the order accepted and hold their entry until sent or flushed, so a
+    // message with 32 older ones still there waits in the input buffer. A flushed message counts until its
+    // completion transfers, since its entry is freed at a time that the ports do not show.
+    function bit outside_table(txs_message m);
+      int older;
+      older = 0;
+      foreach (pending_qps[i]) begin
+        int q;
+        q = pending_qps[i];
+        foreach (send_list[q][j]) begin
+          txs_message other;
+          other = send_list[q][j];
+          if (other.id < m.id && (is_current(other) || other.completed_at < 0)) older++;
+        end
+      end
+      return older >= TABLE_ENTRIES;
     endfunction
 
     function bit idle();

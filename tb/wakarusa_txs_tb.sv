@@ -807,6 +807,14 @@ module wakarusa_txs_tb;
     core_rst_n = 1'b1;
   endtask
 
+  task automatic restart_block();
+    fork
+      core_reset(4);
+      rx_reset(3);
+    join
+    wait_ready_after_reset(400);
+  endtask
+
   // The first rx edge in reset comes offset + 1 edges after the transfer of the last directed ACK
   task automatic rx_reset_after_acks(int offset, int length);
     longint start;
@@ -2052,6 +2060,7 @@ module wakarusa_txs_tb;
     audit(qps[0:1]);
 
     disable_stalled_qp(qps[0], qps[1:19]);
+    in_flight_limit_control();
     pass();
   endtask
 
@@ -2127,6 +2136,176 @@ module wakarusa_txs_tb;
     wait_taken_or_fail(500, $sformatf("work requests of the other QPs not taken after qp %0d was disabled", stalled));
     wait_idle(2000);
     audit('{stalled, others[0]});
+  endtask
+
+  // Nine QPs whose ACKs never come hold all 256 messages in flight, so wr_ready is low when a QP_CONTROL write
+  // disables the first of them. The write must still be taken, and the room that its flush frees takes new work.
+  task automatic in_flight_limit_control();
+    localparam int CONTROL_BOUND = 2000;
+    int qps[$];
+    int stalled;
+    int count;
+    longint flushed;
+    longint start;
+    restart_block();
+    write_reg(REG_CWND_INIT, 64);
+    pick_qps(9, qps);
+    stalled = qps[0];
+    enable_all(qps);
+    foreach (qps[i]) receiver.stop_qp(qps[i]);
+    receiver.set_delay(5, 0);
+    receiver.jitter = 20;
+    wait_taken(200);
+    cycles(20);
+
+    // 256 single-packet messages, round robin
+    for (int i = 0; i < MAX_IN_FLIGHT; i++) message(qps[i % 9], rng.below(513));
+    wait_taken_or_fail(2000, "in-flight limit: the 256 messages were not all taken");
+    wait_all_sent(2000);
+    cycles(20);
+    if (model.in_flight != MAX_IN_FLIGHT || wr_ready)
+      fail($sformatf("in-flight limit: %0d messages in flight and wr_ready %0b before the QP_CONTROL write, 256 and 0 intended",
+                     model.in_flight, wr_ready));
+
+    // Disable with wr_ready low
+    count = model.cpl_list[stalled].size();
+    flushed = model.flushed_count;
+    disable_qp(stalled, 24'd0);
+    start = cycle;
+    while (requests.size() != 0 || wr_valid) begin
+      @(posedge core_clk);
+      if (cycle - start > CONTROL_BOUND)
+        fail($sformatf("in-flight limit: QP_CONTROL write disabling qp %0d not taken within %0d cycles, with 256 messages in flight and no ACK due",
+                       stalled, CONTROL_BOUND));
+    end
+    $display("inflight: QP_CONTROL write of qp %0d taken %0d cycles after it was presented with 256 messages in flight",
+             stalled, cycle - start);
+    wait_qp_completed(stalled, 1000, $sformatf("in-flight limit: the %0d messages of qp %0d not completed after the QP_CONTROL write that disabled it",
+                                               count, stalled));
+    if (model.flushed_count != flushed + count)
+      fail($sformatf("in-flight limit: %0d messages flushed by the QP_CONTROL write of qp %0d, %0d intended",
+                     model.flushed_count - flushed, stalled, count));
+
+    // Two more messages per QP fit in the room freed, with the ACKs still held
+    for (int i = 1; i < 9; i++) begin
+      message(qps[i], rng.below(513));
+      message(qps[i], rng.below(513));
+    end
+    wait_taken_or_fail(500, $sformatf("in-flight limit: messages not taken after the flush of qp %0d freed room", stalled));
+    wait_all_sent(500);
+
+    // ACKs released, then more traffic
+    for (int i = 1; i < 9; i++) begin
+      send_ack(qps[i], next_of(qps[i]));
+      receiver.start_qp(qps[i], next_of(qps[i]));
+    end
+    for (int i = 0; i < 96; i++) message(qps[1 + i % 8], rng.below(3 * mtu_now()));
+    wait_taken_or_fail(1000, "in-flight limit: messages not taken after the ACKs were released");
+    wait_idle(3000);
+    audit('{stalled, qps[1]});
+  endtask
+
+  // Two QPs whose ACKs never come fill the message table with messages behind their closed windows, while twelve
+  // others keep busy. Three more messages then wait in the input buffer, and a QP_CONTROL write that disables the
+  // first of the two must still be taken and pass them. With own_message set, the last of the three belongs to
+  // the disabled QP, so it is decoded after the write and flushed as the QP's first message after it.
+  task automatic table_full_control(bit own_message);
+    localparam int CONTROL_BOUND = 2000;
+    string phase;
+    int qps[$];
+    int others[$];
+    int stalled;
+    int partner;
+    int count;
+    longint flushed;
+    longint start;
+    phase = own_message ? "full table with a message of the disabled QP buffered" : "full table";
+    restart_block();
+    write_reg(REG_MTU, 0);
+    pick_qps(14, qps);
+    others = qps[0:11];
+    stalled = qps[12];
+    partner = qps[13];
+    enable_all(others);
+    enable_qp(stalled, random_first());
+    enable_qp(partner, random_first());
+    receiver.stop_qp(stalled);
+    receiver.stop_qp(partner);
+    receiver.auto_ack = 1'b1;
+    receiver.set_delay(5, 0);
+    receiver.jitter = 20;
+    receiver.coalesce = 0;
+    receiver.ack_every = 1;
+    wait_taken(200);
+    cycles(20);
+
+    // Busy QPs, with 20 messages of 4 packets for each stalled QP in between
+    generate_from(others);
+    single_permille = 300;
+    most_packets = 6;
+    small_bytes = 0;
+    generate_on = 1'b1;
+    cycles(500);
+    for (int i = 0; i < 40; i++) begin
+      if (i > 0) repeat (60) begin
+        @(posedge core_clk);
+        foreach (others[k])
+          if (model.cpl_list[others[k]].size() >= 32)
+            fail($sformatf("%s: qp %0d has %0d messages not yet completed, so the traffic breaks the host's limit of 31",
+                           phase, others[k], model.cpl_list[others[k]].size()));
+      end
+      message(i % 2 == 0 ? stalled : partner, 4 * 512);
+    end
+    // No generated message may follow the last one, or it would be left presented behind the full buffer
+    generate_on = 1'b0;
+
+    // Three messages wait in the input buffer behind the full table
+    message(others[0], 512);
+    message(others[1], 512);
+    message(own_message ? stalled : others[2], 4 * 512);
+    wait_taken_or_fail(1000, $sformatf("%s: messages ahead of the full table not taken", phase));
+    start = cycle;
+    while (model.in_flight != 43) begin
+      @(posedge core_clk);
+      if (cycle - start > 1000)
+        fail($sformatf("%s: %0d messages in flight before the QP_CONTROL write, 43 intended", phase, model.in_flight));
+    end
+    cycles(20);
+    if (model.unsent(stalled) != 64 + 4 * own_message || model.unsent(partner) != 64 || wr_ready)
+      fail($sformatf("%s: qps %0d and %0d have %0d and %0d packets waiting and wr_ready is %0b before the QP_CONTROL write, %0d, 64 and 0 intended",
+                     phase, stalled, partner, model.unsent(stalled), model.unsent(partner), wr_ready, 64 + 4 * own_message));
+
+    // Disable with the buffer full of messages
+    count = model.cpl_list[stalled].size();
+    flushed = model.flushed_count;
+    disable_qp(stalled, 24'd0);
+    start = cycle;
+    while (requests.size() != 0 || wr_valid) begin
+      @(posedge core_clk);
+      if (cycle - start > CONTROL_BOUND)
+        fail($sformatf("%s: QP_CONTROL write disabling qp %0d not taken within %0d cycles, with qps %0d and %0d holding the message table and three messages in the input buffer",
+                       phase, stalled, CONTROL_BOUND, stalled, partner));
+    end
+    $display("qp: %s, QP_CONTROL write of qp %0d taken %0d cycles after it was presented", phase, stalled, cycle - start);
+    if (own_message) model.decode_after_write(stalled);
+    wait_qp_completed(stalled, 1000, $sformatf("%s: the %0d messages of qp %0d not completed after the QP_CONTROL write that disabled it",
+                                               phase, count, stalled));
+    if (model.flushed_count != flushed + count)
+      fail($sformatf("%s: %0d messages flushed by the QP_CONTROL write of qp %0d, %0d intended",
+                     phase, model.flushed_count - flushed, stalled, count));
+
+    // Every other busy QP admitted again while the partner still waits
+    foreach (others[i]) message(others[i], rng.between(1, 6 * 512));
+    wait_taken_or_fail(500, $sformatf("%s: work requests of the other QPs not taken after qp %0d was disabled", phase, stalled));
+    foreach (others[i])
+      wait_qp_completed(others[i], 1000, $sformatf("%s: messages of qp %0d not completed after qp %0d was disabled",
+                                                   phase, others[i], stalled));
+
+    // Partner ACKed, and its 16 waiting messages go out
+    send_ack(partner, next_of(partner));
+    receiver.start_qp(partner, next_of(partner));
+    wait_idle(3000);
+    audit('{stalled, partner, others[0]});
   endtask
 
   // QP enable and disable, flushes, error state, PSN wrap
@@ -2282,6 +2461,9 @@ module wakarusa_txs_tb;
     read_reg(REG_QP_ERROR, 1'b1);
     read_reg(REG_FLUSHED, 1'b1);
     wait_reads(500);
+
+    table_full_control(1'b0);
+    table_full_control(1'b1);
     pass();
   endtask
 
