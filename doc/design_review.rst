@@ -138,11 +138,16 @@ runs are named by their plusarg, flow runs by their make target.
        port waits for no ring room, which the in-flight limit already keeps. The specification asks
        the queue-fetch block to keep each QP's messages not yet completed below 32, so one stalled
        QP cannot fill the message table. Several stalled QPs together can still fill the table
-       (32 messages waiting to issue) or the in-flight limit (256 open messages), and then only a
-       core reset frees the block.
-     - ``+test=inflight`` (last phase: one stalled message, over 512 later ones completed
-       behind it, the ``QP_CONTROL`` write accepted and the message flushed). It failed before
-       the fix.
+       (32 messages waiting to issue) or the in-flight limit (256 open messages). New messages then
+       wait, but the input buffer keeps a fourth entry for configuration operations, which need no
+       in-flight room and are decoded ahead of messages that wait for the table, so the
+       ``QP_CONTROL`` writes that disable the stalled QPs are still taken. A passed message of the
+       written QP is flushed after the write, and one passed by an MTU write keeps its MTU.
+     - ``+test=inflight`` (one stalled message, over 512 later ones completed behind it, the
+       ``QP_CONTROL`` write accepted and the message flushed; then nine stalled QPs with 256
+       messages in flight and the write taken) and ``+test=qp`` (two stalled QPs filling the
+       table, three messages in the input buffer, the write taken, once with a message of the
+       written QP among them). Each failed before its fix.
    * - R19
      - QPs 0 and 8 share a bitmap bank. While one issues, ACKs of the other conflict three cycles
        running and each costs a slot: ``k / (k + 1)``, 0.8 at one ACK per 4 packets.

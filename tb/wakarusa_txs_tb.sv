@@ -100,6 +100,9 @@ module wakarusa_txs_tb;
   longint last_accept_cycle = -1;
   longint previous_accept_cycle = -1;
   longint wr_blocked_full = 0;
+  // Set by a run so that the next queued request replaces a message still waiting at the port
+  bit replace_presented = 1'b0;
+  longint replaced_cycle = -1;
 
   // North ACKs
   ack_item_t directed_acks[$];
@@ -482,7 +485,15 @@ module wakarusa_txs_tb;
     generate_traffic();
 
     // Next west request
-    if (!wr_valid || wr_taken) begin
+    if (replace_presented && wr_valid && !wr_taken && requests.size() != 0) begin
+      // The sender may swap only a message that wr_ready holds back, and only for an operation or a request of kind 3
+      if (presented.data[1:0] != KIND_MESSAGE || requests[0].idle || requests[0].data[1:0] == KIND_MESSAGE)
+        fail("bench: a replacement on wr_* that the interface does not allow");
+      presented = requests.pop_front();
+      wr_data <= presented.data;
+      replace_presented = 1'b0;
+      replaced_cycle = cycle;
+    end else if (!wr_valid || wr_taken) begin
       if (requests.size() != 0) begin
         presented = requests.pop_front();
         wr_valid <= !presented.idle;
@@ -2209,17 +2220,27 @@ module wakarusa_txs_tb;
   // others keep busy. Three more messages then wait in the input buffer, and a QP_CONTROL write that disables the
   // first of the two must still be taken and pass them. With own_message set, the last of the three belongs to
   // the disabled QP, so it is decoded after the write and flushed as the QP's first message after it.
-  task automatic table_full_control(bit own_message);
+  // With replace_message set, an MTU write from 512 to 4096 bytes is taken behind the first two buffered messages
+  // and decoded ahead of them, so they keep 512 and the third takes 4096. A fourth message then waits at the port
+  // and is replaced there by the QP_CONTROL write. It is presented again after the flush.
+  task automatic table_full_control(bit own_message, bit replace_message = 1'b0);
     localparam int CONTROL_BOUND = 2000;
+    localparam int HOLD_CYCLES = 50;
+    localparam int REPLACE_BOUND = 20;
     string phase;
     int qps[$];
     int others[$];
     int stalled;
     int partner;
     int count;
+    int bound;
     longint flushed;
     longint start;
-    phase = own_message ? "full table with a message of the disabled QP buffered" : "full table";
+    longint taken;
+    bit [255:0] held;
+    txs_message buffered[$];
+    phase = own_message ? "full table with a message of the disabled QP buffered"
+                        : replace_message ? "full table with an MTU write and a replaced message" : "full table";
     restart_block();
     write_reg(REG_MTU, 0);
     pick_qps(14, qps);
@@ -2260,39 +2281,103 @@ module wakarusa_txs_tb;
     generate_on = 1'b0;
 
     // Three messages wait in the input buffer behind the full table
-    message(others[0], 512);
-    message(others[1], 512);
-    message(own_message ? stalled : others[2], 4 * 512);
-    wait_taken_or_fail(1000, $sformatf("%s: messages ahead of the full table not taken", phase));
-    start = cycle;
-    while (model.in_flight != 43) begin
-      @(posedge core_clk);
-      if (cycle - start > 1000)
-        fail($sformatf("%s: %0d messages in flight before the QP_CONTROL write, 43 intended", phase, model.in_flight));
+    if (replace_message) begin
+      message(others[0], 3 * 512 - 5);
+      message(others[1], 2 * 512 + 7);
+      wait_taken_or_fail(1000, $sformatf("%s: messages ahead of the full table not taken", phase));
+      wait_in_flight(42, phase);
+      cycles(20);
+      for (int i = 0; i < 2; i++) buffered.push_back(model.cpl_list[others[i]][$]);
+      if (buffered[0].sent != 0 || buffered[1].sent != 0)
+        fail($sformatf("%s: the first two buffered messages sent %0d and %0d packets, so the table was not full",
+                       phase, buffered[0].sent, buffered[1].sent));
+
+      // MTU write and its read-back, both decoded ahead of the two
+      write_reg(REG_MTU, 3);
+      read_reg(REG_MTU);
+    end else begin
+      message(others[0], 512);
+      message(others[1], 512);
     end
+    message(own_message ? stalled : others[2], replace_message ? 4096 + 1000 : 4 * 512);
+    wait_taken_or_fail(1000, $sformatf("%s: messages ahead of the full table not taken", phase));
+    wait_in_flight(43, phase);
     cycles(20);
     if (model.unsent(stalled) != 64 + 4 * own_message || model.unsent(partner) != 64 || wr_ready)
       fail($sformatf("%s: qps %0d and %0d have %0d and %0d packets waiting and wr_ready is %0b before the QP_CONTROL write, %0d, 64 and 0 intended",
                      phase, stalled, partner, model.unsent(stalled), model.unsent(partner), wr_ready, 64 + 4 * own_message));
 
+    // A fourth message held at the port
+    if (replace_message) begin
+      buffered.push_back(model.cpl_list[others[2]][$]);
+      start = cycle;
+      while (model.reads.size() != 0) begin
+        @(posedge core_clk);
+        if (cycle - start > 200) fail($sformatf("%s: no read-back of the MTU while three messages wait for the table", phase));
+      end
+      foreach (buffered[i])
+        if (buffered[i].sent != 0)
+          fail($sformatf("%s: buffered qp %0d msn %0d sent %0d packets before the QP_CONTROL write, with the table full",
+                         phase, buffered[i].qp, buffered[i].msn, buffered[i].sent));
+      $display("qp: %s, MTU read back at cycle %0d with the three buffered messages not yet sent", phase, cycle);
+      held = message_request(others[3], rng.below(16), rng.below(64), 4096 + 3 * 512, rng.next(), rng.filler());
+      push_request(held);
+      start = cycle;
+      while (!wr_valid || wr_data != held) begin
+        @(posedge core_clk);
+        if (cycle - start > 20) fail($sformatf("%s: the fourth message was not presented", phase));
+      end
+      taken = wr_count;
+      repeat (HOLD_CYCLES) begin
+        @(posedge core_clk);
+        if (wr_count != taken || wr_ready)
+          fail($sformatf("%s: a fourth message of qp %0d taken or wr_ready %0b with three messages in the input buffer",
+                         phase, others[3], wr_ready));
+      end
+    end
+
     // Disable with the buffer full of messages
     count = model.cpl_list[stalled].size();
     flushed = model.flushed_count;
     disable_qp(stalled, 24'd0);
+    bound = CONTROL_BOUND;
+    if (replace_message) begin
+      replace_presented = 1'b1;
+      bound = REPLACE_BOUND;
+    end
     start = cycle;
     while (requests.size() != 0 || wr_valid) begin
       @(posedge core_clk);
-      if (cycle - start > CONTROL_BOUND)
+      if (cycle - start > bound)
         fail($sformatf("%s: QP_CONTROL write disabling qp %0d not taken within %0d cycles, with qps %0d and %0d holding the message table and three messages in the input buffer",
-                       phase, stalled, CONTROL_BOUND, stalled, partner));
+                       phase, stalled, bound, stalled, partner));
     end
     $display("qp: %s, QP_CONTROL write of qp %0d taken %0d cycles after it was presented", phase, stalled, cycle - start);
+
+    // An operation that meets wr_ready low with an entry free raises it in the next cycle and transfers then
+    if (replace_message) begin
+      if (wr_count != taken + 1)
+        fail($sformatf("%s: %0d work requests taken since the fourth message was presented, only the QP_CONTROL write intended",
+                       phase, wr_count - taken));
+      if (last_accept_cycle != replaced_cycle + 2)
+        fail($sformatf("%s: QP_CONTROL write on the port from cycle %0d taken at cycle %0d, cycle %0d intended",
+                       phase, replaced_cycle + 1, last_accept_cycle, replaced_cycle + 2));
+      $display("qp: %s, message of qp %0d held %0d cycles with wr_ready low, then replaced by the write, which was taken at cycle %0d",
+               phase, others[3], HOLD_CYCLES, last_accept_cycle);
+    end
     if (own_message) model.decode_after_write(stalled);
     wait_qp_completed(stalled, 1000, $sformatf("%s: the %0d messages of qp %0d not completed after the QP_CONTROL write that disabled it",
                                                phase, count, stalled));
     if (model.flushed_count != flushed + count)
       fail($sformatf("%s: %0d messages flushed by the QP_CONTROL write of qp %0d, %0d intended",
                      phase, model.flushed_count - flushed, stalled, count));
+
+    // The replaced message again, taken at the new MTU
+    if (replace_message) begin
+      push_request(held);
+      wait_taken_or_fail(500, $sformatf("%s: the replaced message of qp %0d not taken when presented again", phase, others[3]));
+      buffered.push_back(model.cpl_list[others[3]][$]);
+    end
 
     // Every other busy QP admitted again while the partner still waits
     foreach (others[i]) message(others[i], rng.between(1, 6 * 512));
@@ -2301,11 +2386,35 @@ module wakarusa_txs_tb;
       wait_qp_completed(others[i], 1000, $sformatf("%s: messages of qp %0d not completed after qp %0d was disabled",
                                                    phase, others[i], stalled));
 
+    // Two messages passed by the MTU write, then two accepted after it
+    foreach (buffered[i]) begin
+      int intended;
+      int other;
+      intended = (i < 2) ? 512 : 4096;
+      other = (i < 2) ? 4096 : 512;
+      if (buffered[i].mtu != intended || buffered[i].sent != buffered[i].packets || buffered[i].completed_at < 0)
+        fail($sformatf("%s: qp %0d msn %0d at an MTU of %0d with %0d of %0d packets sent, %0d intended and every packet",
+                       phase, buffered[i].qp, buffered[i].msn, buffered[i].mtu, buffered[i].sent, buffered[i].packets, intended));
+      $display("qp: %s, qp %0d msn %0d of %0d bytes sent in %0d packets at an MTU of %0d, %0d at %0d",
+               phase, buffered[i].qp, buffered[i].msn, buffered[i].length, buffered[i].sent, buffered[i].mtu,
+               (buffered[i].length + other - 1) / other, other);
+    end
+
     // Partner ACKed, and its 16 waiting messages go out
     send_ack(partner, next_of(partner));
     receiver.start_qp(partner, next_of(partner));
     wait_idle(3000);
     audit('{stalled, partner, others[0]});
+  endtask
+
+  task automatic wait_in_flight(int count, string phase);
+    longint start;
+    start = cycle;
+    while (model.in_flight != count) begin
+      @(posedge core_clk);
+      if (cycle - start > 1000)
+        fail($sformatf("%s: %0d messages in flight before the QP_CONTROL write, %0d intended", phase, model.in_flight, count));
+    end
   endtask
 
   // QP enable and disable, flushes, error state, PSN wrap
@@ -2462,6 +2571,7 @@ module wakarusa_txs_tb;
     read_reg(REG_FLUSHED, 1'b1);
     wait_reads(500);
 
+    table_full_control(1'b0, 1'b1);
     table_full_control(1'b0);
     table_full_control(1'b1);
     pass();

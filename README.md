@@ -46,7 +46,7 @@ record is `runs/route-13.rst`; weaknesses found and fixed in earlier runs are in
 | Work request to descriptor | at most 9 cycles | 8 (worst of 480) | bench `+test=pipeline`, run signoff-13 | met |
 | ACK transfer to the next descriptor of a waiting QP | at most 17 cycles at the ports | 16 (worst of 118) | bench `+test=window`, run signoff-13 | met |
 | `QP_CONTROL` write for a QP whose ACKs stopped | taken, the QP's messages flushed in MSN order, other QPs admitted again | taken within the bench's 1,000 cycles, 1,191 later messages completed behind the stalled one | bench `+test=inflight` (last phase), run signoff-13 | met |
-| Descriptors of a flushed message | none after its completion | 8, 8 and 4 descriptors transfer before the type 1 completions (`QP_CONTROL` enable 0 and 1, error state); none after a completion in any run | bench `+test=qp` (last phase) and the scoreboard, run signoff-13 | met |
+| Descriptors of a flushed message | none after its completion | 8, 8 and 4 descriptors transfer before the type 1 completions (`QP_CONTROL` enable 0 and 1, error state); none after a completion in any run | bench `+test=qp` (flush paths with `desc_ready` low) and the scoreboard, run signoff-13 | met |
 | ACK out of the synchroniser to a window base visible to spraying | at most 6 core cycles | 5 (280 and 861 ACKs without a bank wait) | `make check-ack-base` in route-13's `make signoff` | met |
 | Bench, coverage, mutants | every run, 90% lines and branches, 85% and 70% of mutants | 16 of 16 runs, 100% lines and branches, 30 of 30 and 19 of 20 mutants caught | run signoff-13 | met |
 | Gate-level bench, equivalence, RTL match, structure, crossings | pass | pass on the final netlist (gate-level bench 24 of 24) | run signoff-13 | met |
