@@ -1,11 +1,10 @@
 // West port and C1 decode of work requests.
-// Accepted requests wait in a four-entry buffer behind a registered wr_ready, which does not depend on the
-// decode. Messages may take three entries and wait for the 256-message in-flight limit, so the fourth entry
-// and the in-flight count never hold back a configuration operation or a request of kind 3: one presented
-// while wr_ready is low raises wr_ready in the next cycle. In C1 the head message is admitted into the
-// message table once an entry is free. While the table is full, the first request that is not a message is
-// decoded ahead of the messages before it. A QP_CONTROL write so decoded marks those of its QP to be flushed
-// on admission, and an MTU write leaves them the MTU they were accepted with.
+// Accepted messages wait in three entries, and configuration operations and kind-3 requests in three of their own,
+// each noting how many older messages still wait. wr_ready is a flop: messages also need room under the
+// 256-message in-flight limit, and an operation that waits at the port raises wr_ready in the next cycle. In C1
+// the oldest request is decoded, except that the operation at the head passes the older messages while the head
+// message waits for a free table entry. A QP_CONTROL write marks the passed messages of its QP to be flushed on
+// admission, and an MTU write leaves the passed messages the MTU they were accepted with.
 module txs_ingress
   import txs_pkg::*;
 (
@@ -46,19 +45,18 @@ module txs_ingress
   output logic bad_request
 );
 
-  localparam int SLOTS = 4;
   localparam int MESSAGE_SLOTS = 3;
+  localparam int OPERATION_SLOTS = 3;
   localparam int OPERATION_WIDTH = 2 + 16 + 25;
 
-  logic [REQUEST_WIDTH-1:0] slot_q [MESSAGE_SLOTS];
-  logic [OPERATION_WIDTH-1:0] last_slot_q;
+  logic [REQUEST_WIDTH-1:0] message_q [MESSAGE_SLOTS];
   logic [MESSAGE_SLOTS-1:0] flush_q;
   logic [MESSAGE_SLOTS-1:0] mtu_kept_q;
   logic [1:0] kept_mtu_q [MESSAGE_SLOTS];
-  logic mtu_write;
-  logic [1:0] message_mtu;
-  logic [2:0] count_q;
-  logic [2:0] write_slot;
+  logic [1:0] message_count_q;
+  logic [OPERATION_WIDTH-1:0] operation_q [OPERATION_SLOTS];
+  logic [1:0] ahead_q [OPERATION_SLOTS];
+  logic [1:0] operation_count_q;
   logic ready_q;
   logic message_accepted_q;
   logic [8:0] in_flight_q;
@@ -67,15 +65,18 @@ module txs_ingress
   logic operation_room;
   logic operation_waiting;
   logic accept;
-  logic pop;
-  logic [1:0] remove_slot;
-  logic [SLOTS-1:0] occupied;
-  logic [MESSAGE_SLOTS-1:0] operation_slot;
-  logic head_blocked;
-  logic chosen_valid;
-  logic [1:0] chosen_slot;
-  logic [OPERATION_WIDTH-1:0] chosen;
-  logic [1:0] chosen_kind;
+  logic accept_message;
+  logic accept_operation;
+  logic [1:0] message_slot;
+  logic [1:0] operation_slot;
+  logic message_valid;
+  logic operation_valid;
+  logic operation_first;
+  logic operation_due;
+  logic operation_pop;
+  logic [MESSAGE_SLOTS-1:0] passed;
+  logic mtu_write;
+  logic [1:0] message_mtu;
   message_request_t message;
   config_request_t operation;
   logic [23:0] length_minus_one;
@@ -83,150 +84,124 @@ module txs_ingress
 
   assign wr_ready = ready_q;
   assign accept = wr_valid & ready_q;
+  assign accept_message = accept & (wr_data[1:0] == KIND_MESSAGE);
+  assign accept_operation = accept & (wr_data[1:0] != KIND_MESSAGE);
 
-  // buffer: the head always sits in slot 0, so the decode reads flops; a request taken from slot n moves
-  // the slots above it down, and only operations reach the last slot
-  assign write_slot = count_q - 3'(pop);
+  // message entries: the head always sits in slot 0, so the decode reads flops
+  assign message_slot = message_count_q - 2'(admit);
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < MESSAGE_SLOTS; slot++) begin
-      if (accept & (write_slot == 3'(slot))) begin
-        slot_q[slot] <= wr_data;
-      end else if (pop & (2'(slot) >= remove_slot)) begin
-        if (slot < MESSAGE_SLOTS - 1) begin
-          slot_q[slot] <= slot_q[(slot < MESSAGE_SLOTS - 1) ? slot + 1 : slot];
-        end else begin
-          slot_q[slot][OPERATION_WIDTH-1:0] <= last_slot_q;
-        end
-      end
-    end
-    if (accept & (write_slot == 3'(MESSAGE_SLOTS))) begin
-      last_slot_q <= wr_data[OPERATION_WIDTH-1:0];
-    end
-  end
-
-  // messages passed by a QP_CONTROL write of their QP
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flush_q <= '0;
-    end else begin
-      for (int slot = 0; slot < MESSAGE_SLOTS; slot++) begin
-        if (accept & (write_slot == 3'(slot))) begin
-          flush_q[slot] <= 1'b0;
-        end else if (pop & (2'(slot) >= remove_slot)) begin
-          flush_q[slot] <= (slot < MESSAGE_SLOTS - 1) ? flush_q[(slot < MESSAGE_SLOTS - 1) ? slot + 1 : slot] : 1'b0;
-        end else if (mark_flush & (2'(slot) < remove_slot) & (slot_q[slot][11:2] == mark_qp)) begin
-          flush_q[slot] <= 1'b1;
-        end
+      if (accept_message & (message_slot == 2'(slot))) begin
+        message_q[slot] <= wr_data;
+      end else if (admit & (slot < MESSAGE_SLOTS - 1)) begin
+        message_q[slot] <= message_q[(slot < MESSAGE_SLOTS - 1) ? slot + 1 : slot];
       end
     end
   end
 
-  // messages passed by an MTU write keep the MTU of their acceptance
+  // marks of messages that an operation passed
+  always_comb begin
+    for (int slot = 0; slot < MESSAGE_SLOTS; slot++) begin
+      passed[slot] = 2'(slot) < ahead_q[0];
+    end
+  end
+
   assign mtu_write = config_take & config_write & (config_address == ADDRESS_MTU);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      flush_q <= '0;
       mtu_kept_q <= '0;
     end else begin
       for (int slot = 0; slot < MESSAGE_SLOTS; slot++) begin
-        if (accept & (write_slot == 3'(slot))) begin
+        if (accept_message & (message_slot == 2'(slot))) begin
+          flush_q[slot] <= 1'b0;
           mtu_kept_q[slot] <= 1'b0;
-        end else if (pop & (2'(slot) >= remove_slot)) begin
+        end else if (admit) begin
+          flush_q[slot] <= (slot < MESSAGE_SLOTS - 1) ? flush_q[(slot < MESSAGE_SLOTS - 1) ? slot + 1 : slot] : 1'b0;
           mtu_kept_q[slot] <= (slot < MESSAGE_SLOTS - 1) ? mtu_kept_q[(slot < MESSAGE_SLOTS - 1) ? slot + 1 : slot] : 1'b0;
-        end else if (mtu_write & (2'(slot) < remove_slot)) begin
-          mtu_kept_q[slot] <= 1'b1;
+        end else begin
+          if (mark_flush & passed[slot] & (message_q[slot][11:2] == mark_qp)) begin
+            flush_q[slot] <= 1'b1;
+          end
+          if (mtu_write & passed[slot]) begin
+            mtu_kept_q[slot] <= 1'b1;
+          end
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < MESSAGE_SLOTS - 1; slot++) begin
-      if (pop & (2'(slot) >= remove_slot)) begin
-        kept_mtu_q[slot] <= kept_mtu_q[slot + 1];
-      end else if (mtu_write & (2'(slot) < remove_slot) & ~mtu_kept_q[slot]) begin
+    for (int slot = 0; slot < MESSAGE_SLOTS; slot++) begin
+      if (admit & (slot < MESSAGE_SLOTS - 1)) begin
+        kept_mtu_q[slot] <= kept_mtu_q[(slot < MESSAGE_SLOTS - 1) ? slot + 1 : slot];
+      end else if (mtu_write & passed[slot] & ~mtu_kept_q[slot]) begin
         kept_mtu_q[slot] <= mtu;
       end
     end
-    if (mtu_write & (2'(MESSAGE_SLOTS - 1) < remove_slot) & ~mtu_kept_q[MESSAGE_SLOTS - 1]) begin
-      kept_mtu_q[MESSAGE_SLOTS - 1] <= mtu;
+  end
+
+  // operation entries, each with the count of older messages still waiting
+  assign operation_slot = operation_count_q - 2'(operation_pop);
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < OPERATION_SLOTS; slot++) begin
+      if (accept_operation & (operation_slot == 2'(slot))) begin
+        operation_q[slot] <= wr_data[OPERATION_WIDTH-1:0];
+        ahead_q[slot] <= message_slot;
+      end else if (operation_pop & (slot < OPERATION_SLOTS - 1)) begin
+        operation_q[slot] <= operation_q[(slot < OPERATION_SLOTS - 1) ? slot + 1 : slot];
+        ahead_q[slot] <= ahead_q[(slot < OPERATION_SLOTS - 1) ? slot + 1 : slot];
+      end else if (admit & (ahead_q[slot] != 2'd0)) begin
+        ahead_q[slot] <= ahead_q[slot] - 2'd1;
+      end
     end
   end
 
-  // ready: messages need a free message slot and in-flight room, and an operation that waits at the port
-  // needs only a free slot. A transfer in this cycle is assumed whenever ready is high.
+  // ready: a message needs room of either kind and in-flight room, and an operation that waits at the port
+  // needs only an operation entry. A transfer in this cycle is assumed whenever ready is high.
   assign in_flight_room = (in_flight_q + 9'(message_accepted_q) + 9'(ready_q)) < 9'd256;
-  assign message_room = (count_q < 3'd2) | ((count_q == 3'd2) & ~accept);
-  assign operation_room = (count_q < 3'd3) | ((count_q == 3'd3) & ~accept);
+  assign message_room = (message_count_q < 2'd2) | ((message_count_q == 2'd2) & ~accept_message);
+  assign operation_room = (operation_count_q < 2'd2) | ((operation_count_q == 2'd2) & ~accept_operation);
   assign operation_waiting = wr_valid & ~ready_q & (wr_data[1:0] != KIND_MESSAGE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count_q <= '0;
+      message_count_q <= '0;
+      operation_count_q <= '0;
       ready_q <= 1'b0;
       message_accepted_q <= 1'b0;
       in_flight_q <= '0;
     end else begin
-      message_accepted_q <= accept & (wr_data[1:0] == KIND_MESSAGE);
+      message_accepted_q <= accept_message;
       in_flight_q <= in_flight_q + 9'(message_accepted_q) - 9'(completion_sent);
-      count_q <= count_q + 3'(accept) - 3'(pop);
-      ready_q <= (~sweep_busy | sweep_last) & ((message_room & in_flight_room) | (operation_waiting & operation_room));
+      message_count_q <= message_count_q + 2'(accept_message) - 2'(admit);
+      operation_count_q <= operation_count_q + 2'(accept_operation) - 2'(operation_pop);
+      ready_q <= (~sweep_busy | sweep_last)
+               & ((message_room & operation_room & in_flight_room) | (operation_waiting & operation_room));
     end
   end
 
-  // C1 decode: the head, or the first request that is not a message while the head waits for the table
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      occupied[slot] = count_q > 3'(slot);
-    end
-    for (int slot = 0; slot < MESSAGE_SLOTS; slot++) begin
-      operation_slot[slot] = slot_q[slot][1:0] != KIND_MESSAGE;
-    end
-  end
+  // C1 decode
+  assign message_valid = message_count_q != 2'd0;
+  assign operation_valid = operation_count_q != 2'd0;
+  assign operation_first = operation_valid & (ahead_q[0] == 2'd0);
+  assign operation_due = operation_first | (operation_valid & message_valid & ~table_has_free);
+  assign message = message_request_t'(message_q[0]);
+  assign operation = config_request_t'(50'(operation_q[0]));
 
-  assign head_blocked = occupied[0] & ~operation_slot[0] & ~table_has_free;
-
-  always_comb begin
-    chosen_valid = 1'b1;
-    chosen_slot = 2'd0;
-    if (occupied[0] & operation_slot[0]) begin
-      chosen_slot = 2'd0;
-    end else if (head_blocked & occupied[1] & operation_slot[1]) begin
-      chosen_slot = 2'd1;
-    end else if (head_blocked & occupied[2] & operation_slot[2]) begin
-      chosen_slot = 2'd2;
-    end else if (head_blocked & occupied[3]) begin
-      chosen_slot = 2'd3;
-    end else begin
-      chosen_valid = 1'b0;
-    end
-  end
-
-  always_comb begin
-    unique case (chosen_slot)
-      2'd0: chosen = slot_q[0][OPERATION_WIDTH-1:0];
-      2'd1: chosen = slot_q[1][OPERATION_WIDTH-1:0];
-      2'd2: chosen = slot_q[2][OPERATION_WIDTH-1:0];
-      default: chosen = last_slot_q;
-    endcase
-  end
-
-  assign message = message_request_t'(slot_q[0]);
-  assign operation = config_request_t'(50'(chosen));
-  assign chosen_kind = chosen[1:0];
-
-  assign admit = occupied[0] & ~operation_slot[0] & ~config_busy & table_has_free;
+  assign admit = message_valid & ~operation_first & ~config_busy & table_has_free;
   assign admit_flush = flush_q[0];
-  assign message_mtu = mtu_kept_q[0] ? kept_mtu_q[0] : mtu;
-  assign bad_request = chosen_valid & ~config_busy & (chosen_kind == KIND_BAD);
-  assign config_valid = chosen_valid & ((chosen_kind == KIND_CONFIG_WRITE) | (chosen_kind == KIND_CONFIG_READ));
-  assign pop = admit | bad_request | config_take;
-  assign remove_slot = admit ? 2'd0 : chosen_slot;
+  assign bad_request = operation_due & ~config_busy & (operation.kind == KIND_BAD);
+  assign config_valid = operation_due & ((operation.kind == KIND_CONFIG_WRITE) | (operation.kind == KIND_CONFIG_READ));
+  assign operation_pop = bad_request | config_take;
 
   assign config_write = operation.kind == KIND_CONFIG_WRITE;
   assign config_address = operation.address;
   assign config_data = operation.data[24:0];
+  assign message_mtu = mtu_kept_q[0] ? kept_mtu_q[0] : mtu;
   // segmentation: N = max(1, ceil(L / MTU)) packets, the last one carrying the rest
   assign length_minus_one = message.length - 24'd1;
 
