@@ -139,7 +139,7 @@ runs are named by their plusarg, flow runs by their make target.
        the queue-fetch block to keep each QP's messages not yet completed below 32, so one stalled
        QP cannot fill the message table. Several stalled QPs together can still fill the table
        (32 messages waiting to issue) or the in-flight limit (256 open messages). New messages then
-       wait, but the input buffer keeps a fourth entry for configuration operations, which need no
+       wait, but configuration operations have input-buffer entries of their own, need no
        in-flight room and are decoded ahead of messages that wait for the table, so the
        ``QP_CONTROL`` writes that disable the stalled QPs are still taken. A passed message of the
        written QP is flushed after the write, and one passed by an MTU write keeps its MTU.

@@ -148,12 +148,13 @@ Bits ``[1:0]`` of ``wr_data`` give the kind. Bits not listed are ignored.
 
 A work request of kind 3 is dropped and counts in ``BAD_REQUEST``.
 
-Accepted work requests wait in a four-entry input buffer. A message is taken while fewer than three
-requests wait there and fewer than 256 messages are in flight (Completions). A configuration
-operation or a request of kind 3 needs only a free entry. Presented while ``wr_ready`` is low, it
-raises ``wr_ready`` in the next cycle if an entry is free, and it transfers then. While the message
-at the head of the buffer waits for a free message-table entry, the requests behind it that are not
-messages are decoded ahead of it, in their own order (Configuration registers).
+Accepted work requests wait in the input buffer, messages in three entries and configuration
+operations and requests of kind 3 in three entries of their own. ``wr_ready`` is high while both
+kinds have a free entry and fewer than 256 messages are in flight (Completions). An operation needs
+no in-flight room. Presented while ``wr_ready`` is low, it raises ``wr_ready`` in the next cycle if
+an operation entry is free, and it transfers then. While the oldest message waits for a free
+message-table entry, the operations accepted after it are decoded ahead of it, in their own order
+(Configuration registers).
 
 A message of length ``L`` bytes at MTU ``M`` has ``N = max(1, ceil(L / M))`` packets. Every packet
 but the last carries ``M`` bytes, and the last carries ``L - (N - 1) * M`` bytes (0 for a message of
@@ -512,9 +513,9 @@ Requests that meet on one resource
    * - A read-back and completions
      - Order is free between them. Read-backs keep their own order.
    * - Work requests while 256 messages are in flight or the message table is full
-     - Messages wait, and ``wr_ready`` stays low for them once three requests wait in the input
-       buffer. A configuration operation or a request of kind 3 is still taken while the buffer has
-       a free entry, and it is decoded ahead of the messages that wait for the table. Nothing is
+     - Messages wait, and ``wr_ready`` stays low for them once three messages wait in the input
+       buffer. A configuration operation or a request of kind 3 is still taken while an operation
+       entry is free, and it is decoded ahead of the messages that wait for the table. Nothing is
        lost.
    * - ``desc_ready`` or ``cpl_ready`` low for any time
      - Nothing is lost or duplicated. The block stops sending and resumes in order.

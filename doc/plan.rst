@@ -73,7 +73,7 @@ Units
      - Job
      - Main state
    * - ingress
-     - west port flops and four-entry buffer, decode of messages and configuration operations, MTU
+     - west port flops and input buffer, decode of messages and configuration operations, MTU
        segmentation, admission
      - message table of 32 entries
    * - config
@@ -116,12 +116,12 @@ Counting from the cycle ``t`` in which a work request transfers on the west port
      - Work
    * - C0
      - t
-     - Transfer on the pins, captured at the end of the cycle into the four-entry input buffer.
+     - Transfer on the pins, captured at the end of the cycle into the input buffer.
    * - C1
      - t+1
-     - The buffer head is decoded. A message is admitted into the message table once a table entry
-       is free. A configuration operation goes to the config unit. While the head message waits
-       for a table entry, the first request behind it that is not a message is decoded instead.
+     - The oldest request is decoded. A message is admitted into the message table once a table
+       entry is free. A configuration operation goes to the config unit. While the oldest message
+       waits for a table entry, the oldest operation is decoded instead.
    * - pick
      - t+2
      - One packet is chosen round-robin from the eligible table entries. All inputs of the choice
@@ -351,19 +351,21 @@ delay estimate. When all weights are 0, all packets go to path 0.
 Input buffer
 ------------
 
-The west port writes each accepted request into a four-entry buffer whose head sits in slot 0, so
-C1 decodes from flops. Messages may hold three entries, and only while the in-flight count allows
-another. The fourth entry is kept for configuration operations and requests of kind 3, because a
-``QP_CONTROL`` write must still reach the config unit when stalled QPs have filled the message
-table or the in-flight limit. ``wr_ready`` comes from a flop, so an operation that waits at the port
-while it is low raises it one cycle later. The interface lets the sender swap a waiting message for
-such an operation.
+The west port writes each accepted message into one of three message entries and each configuration
+operation or request of kind 3 into one of three operation entries. Both queues keep their head in
+slot 0, so C1 decodes from flops. An operation entry also holds the number of older messages that
+still wait, which drops as messages are admitted, so C1 knows the oldest request. ``wr_ready`` comes
+from a flop and stays high while a request of either kind would find room, with in-flight room for
+a message. An operation needs no in-flight room, because a ``QP_CONTROL`` write must still reach
+the config unit when stalled QPs have filled the message table or the in-flight limit. One that
+waits at the port while ``wr_ready`` is low raises it a cycle later, and the interface lets the
+sender swap a waiting message for such an operation.
 
-While the head message waits for a table entry, C1 decodes the first request that is not a message,
-and the slots above the one taken move down. Operations keep their order, and so do messages. A
-``QP_CONTROL`` write decoded ahead of messages marks those of its QP, and the message table admits
-them as flushed. An MTU write decoded ahead of messages leaves each of them the MTU that was in
-force before it, so segmentation still follows the order of acceptance.
+While the oldest message waits for a table entry, C1 decodes the head operation ahead of the older
+messages. Operations keep their order, and so do messages. A ``QP_CONTROL`` write that passes
+messages marks those of its QP, and the message table admits them as flushed. An MTU write that
+passes messages leaves each of them the MTU that was in force before it, so segmentation still
+follows the order of acceptance.
 
 Completion ring
 ---------------
