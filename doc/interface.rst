@@ -149,10 +149,10 @@ Bits ``[1:0]`` of ``wr_data`` give the kind. Bits not listed are ignored.
 A work request of kind 3 is dropped and counts in ``BAD_REQUEST``.
 
 Accepted work requests wait in the input buffer, messages in three entries and configuration
-operations and requests of kind 3 in three entries of their own. ``wr_ready`` is high while both
-kinds have a free entry and fewer than 256 messages are in flight (Completions). An operation needs
-no in-flight room. Presented while ``wr_ready`` is low, it raises ``wr_ready`` in the next cycle if
-an operation entry is free, and it transfers then. While the oldest message waits for a free
+operations and requests of kind 3 in three entries of their own. A message is taken only while
+both kinds have a free entry and fewer than 256 messages are in flight (Completions). An operation
+needs no in-flight room and no message entry. Presented while ``wr_ready`` is low, it raises
+``wr_ready`` in the next cycle if an operation entry is free, and it transfers then. While the oldest message waits for a free
 message-table entry, the operations accepted after it are decoded ahead of it, in their own order
 (Configuration registers).
 
