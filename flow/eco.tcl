@@ -225,6 +225,7 @@ if {[violations] || $first_round} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
+    pin_access
     global_route -congestion_iterations $congestion_iterations
     set unguided [unguided_nets $block]
     if {[llength $unguided]} {
