@@ -3,7 +3,6 @@ source flow/settings.tcl
 source flow/kit.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
-source flow/settings/grt.tcl
 source flow/settings/eco.tcl
 source flow/corners.tcl
 set_thread_count $thread_count
@@ -161,9 +160,9 @@ set nets {}
 if {[violations] || $first_round} {
     set before [snapshot]
 
-    # The edits run without the incremental global route, which stopped a setup repair on the routed
-    # scan-enable tree with GRT-0703, and one global route after them gives every net its guide.
-    # eco_route.tcl routes every net again from the guides in any case.
+    # The incremental global route starts ahead of every change, the skew trim's included, so that
+    # it takes each net that a change makes or touches.
+    global_route -start_incremental
     if {$first_round && $mode eq "func" && $input eq $routed} {
         foreach port $clock_ports {
             trim_clock_skew $port $skew_trim_window $clock_delay_buffer $skew_trim_steps
@@ -221,12 +220,7 @@ if {[violations] || $first_round} {
         }
     }
 
-    foreach {layer adjustment} $layer_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
-    pin_access
-    global_route -congestion_iterations $congestion_iterations
+    global_route -end_incremental
     set unguided [unguided_nets $block]
     if {[llength $unguided]} {
         error "eco: [llength $unguided] nets without a guide after the global route: [lrange $unguided 0 4]"
