@@ -163,8 +163,23 @@ if {[violations] || $first_round} {
     # The incremental global route starts ahead of every change, the skew trim's included, so that
     # it takes each net that a change makes or touches.
     global_route -start_incremental
+    # Delaying gated trees cannot close the window while registers outside them lie below it, and
+    # the trim's buffers would only change leaf nets whose guides were cut back.
     if {$first_round && $mode eq "func" && $input eq $routed} {
         foreach port $clock_ports {
+            set arrivals [lsort -real -index 0 [sink_arrivals $port]]
+            set floor [expr {[lindex $arrivals end 0] - $skew_trim_window}]
+            set ungated_early 0
+            foreach entry $arrivals {
+                if {[lindex $entry 0] < $floor && [lindex $entry 1] eq ""} {
+                    incr ungated_early
+                }
+            }
+            if {$ungated_early} {
+                puts [format "skew trim: %s left as built, %d registers outside any gated tree before %.1f ps" \
+                    $port $ungated_early $floor]
+                continue
+            }
             trim_clock_skew $port $skew_trim_window $clock_delay_buffer $skew_trim_steps
         }
     }

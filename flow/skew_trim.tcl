@@ -93,10 +93,9 @@ proc trim_clock_skew {port window buffer_cell steps} {
             }
             dict set span $gate [list [lindex [dict get $span $gate] 0] $time]
         }
-        # Delaying gated trees cannot close the window while registers outside them lie below it.
         if {[dict exists $early ""]} {
-            puts "skew trim: registers outside any gated tree come before [format %.1f $floor] ps; the clock is left as built"
-            break
+            puts "skew trim: registers outside any gated tree come before [format %.1f $floor] ps; they are left as built"
+            dict unset early ""
         }
         # Room to the latest register, with a buffer's delay guessed as a fifth of the window
         set inserted 0
