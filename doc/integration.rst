@@ -183,11 +183,19 @@ message whose ACK stops holds only its own entry. A longer round trip slows admi
 (``wr_ready`` low) and loses nothing.
 
 QPs whose ACKs have stopped can together fill the message table or hold all 256 messages in flight.
-Messages then wait, but configuration operations are still taken, so the queue-fetch block recovers
-by disabling the stalled QPs with ``QP_CONTROL`` writes. If it is presenting a message when it
-decides to, it replaces that message with the write, which the interface allows while ``wr_ready``
-is low. Each write flushes its QP's messages, messages that the write passed in the input buffer
-included, and the other QPs go on without a core reset.
+From the RTL of commit 6beff01 on, messages then wait but configuration operations are still taken,
+so the queue-fetch block recovers by disabling the stalled QPs with ``QP_CONTROL`` writes. If it is
+presenting a message when it decides to, it replaces that message with the write, which the
+interface allows while ``wr_ready`` is low. Each write flushes its QP's messages, messages that the
+write passed in the input buffer included, and the other QPs go on without a core reset.
+
+That RTL has no signed-off layout yet, and the release 1.2 database predates it. In release 1.2 no
+request is taken in that state, the ``QP_CONTROL`` write included, and the recovery is a core reset:
+hold ``core_rst_n`` low as long as at power-up (8 rx_clk cycles, both clocks running), wait the 128
+cycles in which the block clears its macros (``wr_ready`` rises then), and re-enable each QP with a
+``QP_CONTROL`` write whose first PSN lies above the QP's old next PSN. Descriptors, completions and
+ACKs in flight at the reset are lost. With fewer than 32 open messages per QP it takes at least two
+stalled QPs whose windows are closed, or nine stalled QPs at the limit.
 
 To re-enable a QP, write ``QP_CONTROL`` with a first PSN above the QP's old next PSN (modulo 2^24).
 A late ACK of the old connection then lies below the new base and is dropped. With a lower first PSN

@@ -919,7 +919,12 @@ floorplan settings hold it as 67 steps of eight rows, and the locked limits hold
 Commit 89bf7e7 changed the RTL for two failing tests (design review R18 and S6). The completion
 ring's QP chains took the completion buffer from 47,561 to 58,649 cells and added 2,018 um2 of
 scan-inserted cells, so that netlist starts at 54.3% of the held outline, where 70 steps would give
-50%. The table gives the figures of both netlists.
+50%. Commit 6beff01 changed the RTL for the failing bench phases of design review R18's second
+part: configuration operations have input-buffer entries of their own and pass messages that wait
+for a full message table. It takes the ingress from 1,350 to 2,223 cells and the start to 54.6%
+(route-14). Route-14 reached a routed database but no final one (``runs/route-14.rst``), so
+release 1.2 below is still the signed-off layout and does not carry that change. The table gives
+the figures of the netlists.
 
 .. list-table::
    :header-rows: 1
@@ -934,7 +939,7 @@ scan-inserted cells, so that netlist starts at 54.3% of the held outline, where 
        spray 5,250, ACK queue 4,452, window 4,175, ack 2,921, config 2,818, ingress 1,656), run
        place-6. At 89bf7e7 114,907 (completion 58,649, message table 22,980, banks 7,128,
        descriptor queue 5,268, spray 5,191, ACK queue 4,465, window 4,046, ack 2,921, config
-       2,899, ingress 1,350), run route-13
+       2,899, ingress 1,350), run route-13. At 6beff01 116,064 (ingress 2,223), run route-14
    * - ``NUM_PATHS``
      - the value within 8 to 32 that comes nearest the planned cell count, provided the spray loop
        keeps positive slack (see One-cycle loops)
@@ -947,7 +952,7 @@ scan-inserted cells, so that netlist starts at 54.3% of the held outline, where 
      - die 298.08 x 149.04 um, core 293.76 x 144.72 um
    * - Starting utilisation
      - cell and macro area over the core area, 50% by construction at RTL freeze
-     - 49.6%; 54.3% at 89bf7e7 in the held outline (route-13)
+     - 49.6%; 54.3% at 89bf7e7 in the held outline (route-13); 54.6% at 6beff01 (route-14)
    * - Utilisation after placement, hold buffers, SLVT share
      - placed and routed design
      - 49.9% and 14.3% SLVT after placement (place-6); routed figures in the run table

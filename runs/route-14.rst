@@ -1,0 +1,155 @@
+Run route-14: operations pass messages that wait for a full message table
+==========================================================================
+
+Route-14 builds the RTL of commit 6beff01 from synthesis on, with one ``make -k -j2 gds`` in the
+build folder of route-13's machine, whose stamps rebuilt every stage from synthesis because the RTL
+changed. It started at 03:14 UTC. The RTL change mends the blocking left open in release 1.2:
+several QPs whose ACKs stop could fill the 32-entry message table, or hold all 256 messages in
+flight, and then no work request was taken, the ``QP_CONTROL`` write that would disable them
+included.
+
+- Configuration operations and kind-3 requests wait in three input-buffer entries of their own,
+  beside the three message entries, and need no in-flight room. One that waits at the port while
+  ``wr_ready`` is low raises ``wr_ready`` in the next cycle.
+- While the oldest message waits for a table entry, C1 decodes the head operation ahead of it. A
+  ``QP_CONTROL`` write that passes messages of its QP marks them, and the message table admits them
+  as flushed. An MTU write that passes messages leaves them the MTU of their acceptance.
+
+The new phases of ``+test=inflight`` (nine stalled QPs, 256 messages in flight) and ``+test=qp``
+(two stalled QPs filling the table, once with a message of the written QP in the buffer, once with
+an MTU write and a message replaced at the port) fail on b7d6842 and pass on 6beff01.
+
+First version
+-------------
+
+The first version of the mend (cd3ba10 and e8bb221) kept one shared four-entry buffer and chose the
+operation to decode through a slot mux driven by the counts, the kinds and the table's free flag.
+Its placement (stopped at the clock tree) read -57.6 ps of setup, against -0.3 ps for route-13,
+on a path from ``u_ingress/count_q[2]`` through that mux and the ``QP_CONTROL`` compare into
+``u_completion/done_q[46]``::
+
+    u_ingress/count_q[2]$_SDFF_PN0_/QN   76.8   76.8
+    u_ingress/_2554_/Y                   24.0  370.7    (slot mux, operation address)
+    u_config/_4927_/Y                    45.1  508.1    (take and QP_CONTROL decode)
+    u_completion/done_q[46] D                  1247.1   slack -57.6 ps
+
+Commit 6beff01 gives operations their own entries, so C1 reads the head operation from flops. At
+placement the same path then starts at ``u_ingress/operation_q[0][1]`` and has +8.7 ps.
+
+Stages
+------
+
+Synthesis gave 116,064 logic cells (ingress 2,223, against 1,350 on route-13), and the scan netlist
+starts at 54.6% of the held outline. Synthesis to the end of the clock-tree stage took 28 minutes,
+global route and its repair 19 minutes, and the detailed router 35 minutes on 12 threads, which
+left 0 violations (routed database at 04:36). A CI run and the sign-off's RTL checks shared the
+machine during placement and the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - route-13, setup and hold
+     - route-14, setup and hold
+   * - Placement
+     - -0.3 ps
+     - -48.7 ps (``scan_en`` into SE pins of the completion entries)
+   * - Clock tree, after repair
+     - +4.1 ps, -7.8 ps
+     - -12.4 ps, -13.8 ps
+   * - Global route, after repair
+     - -3.2 ps, +4.7 ps
+     - -42.0 ps, -0.9 ps (TNS -11.5 ns)
+   * - Routed design, ECO start
+     - -36.9 ps, -10.9 ps (150 and 55 endpoints)
+     - -85.6 ps, -13.4 ps (4,387 and 129 endpoints)
+
+The paths that fail at global route are those of route-13, into the completion entries'
+predecessor indices (``u_completion/g_entry[24].previous_q[6]``, -31.4 ps on a global route
+repeated at three threads). In the routed design most failing endpoints are SE pins of the
+completion entries, fed from ``scan_en`` through the tree that placement's repair built, whose
+input delay is half the cycle.
+
+ECO
+---
+
+The first functional edit stopped in ``repair_timing`` with GRT-0703 ("No segment was found in the
+routing that connects to the pin position") at its first move on the scan-enable tree. Commit
+dfb9824 runs the edits without the incremental global route, on the placement estimates and
+extracted wires as before, and routes globally once after them. ``eco_route.tcl`` destroys every
+wire and routes every net from the guides, as it did. The runs of route-9 had shown that a new
+global route of every net can move the guides of nets that timed well, so this is watched in the
+round that follows.
+
+The skew trim found 4,109 registers outside any gated tree below its floor, so it left the clock as
+built: core_clk spreads from 390.1 to 480.4 ps at SS (derated) over 22,164 sinks. The late end is
+202 sinks above 460 ps behind eleven completion entries' and six message-table fields' clock gates,
+whose trees are two levels deeper than the rest. The trim only delays early gated trees, so it
+cannot take the spread under its window here::
+
+    skew trim: core_clk step 1, 22164 sinks, 390.1 to 480.4 ps, skew 90.3 ps against a window of 72.0 ps
+    skew trim: registers outside any gated tree come before 408.4 ps; they are left as built
+
+Three ECO attempts
+------------------
+
+The ECO of release 1.2 and three changes of it were tried on route-14's routed database, each from
+``5_route.odb`` with the stamps rebuilding only the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - ECO
+     - Outcome
+   * - 6beff01
+     - release 1.2's: edits inside an incremental global route, skew trim first
+     - the trim put 111 delay buffers at clock gates and left the spread at 90.3 ps; the setup
+       repair then stopped at its first move with GRT-0703
+   * - dfb9824
+     - edits without the incremental global route, one full global route after each edit
+     - the edits closed functional setup to +5.5 ps and hold to +10.0 ps in the functional session
+       (1,199 hold buffers) and -7.4 ps was repaired in the check session, but the detailed route
+       stopped with DRT-0218 on 13 clock nets (``clknet_leaf_*_core_clk`` and the trim's
+       ``delaynet_*_core_clk``), whose guides no longer reached their pins after the trunk guides
+       were cut back
+   * - af28e30
+     - as dfb9824, with pin access ahead of the global route (run by hand on the check session's
+       database, then ``eco_route.tcl``)
+     - the same DRT-0218 on the same 13 nets
+   * - d1d9f3a
+     - release 1.2's, with the skew trim skipped where registers outside gated trees lie below its
+       window
+     - the trim was skipped (4,101 such registers), and the setup repair stopped at its first move
+       with GRT-0703 as on 6beff01, so the trim's buffers were not its cause
+
+A fifth attempt was started by mistake between the third and the fourth: the trim's guard was first
+written into ``skew_trim.tcl``, which the clock-tree stage's stamp also covers, so make began the
+clock tree again. It was stopped after the tree step (``4_2_tree.odb`` rewritten, ``4_cts.odb``
+and every later database untouched), the file was restored, and ``make stamps-adopt`` dated the
+stamps of the unchanged stages back before the ECO ran.
+
+Every attempt failed in the tools, not on timing. The functional edit of dfb9824 shows that the
+repair itself can close the routed design on its estimates: setup from -85.6 to +5.5 ps (389
+cells resized, 5 buffers inserted, 4 cells cloned, 3 buffers removed) and hold from -13.4 to
++10.0 ps with 1,199 buffers. Whether that holds once routed was not seen.
+Where GRT-0703 comes from was not found. The error names no net, and it came at the first setup
+move both with and without the trim's buffers. The shift edit of dfb9824 also found an empty list
+of functional nets to keep (``0 nets with less than 100 ps of setup slack``, against 9,797 on
+route-13), which suggests that the full global route left the timer without its parasitics. That
+was not traced either.
+
+Outcome
+-------
+
+Route-14 ends at the routed database, with 0 router violations, -85.6 ps of setup and -13.4 ps
+of hold on extracted wires. No final database, GDS, sign-off run or hand-off views were made from
+it, so release 1.2 (route-13) stays the signed-off layout, and the RTL of 6beff01 is not laid out
+to sign-off. Open on this run:
+
+- the ECO on this database (GRT-0703 in the incremental global route, DRT-0218 after a full one);
+- the core_clk spread of 90.3 ps (derated, SS) on the routed database, against the project's
+  80 ps, which the skew trim cannot reach because its late end lies in gated trees two levels deep;
+- the setup of the scan-enable paths into the completion entries' SE pins, which the repair at
+  placement left at -48.7 ps and which route-13 did not show;
+- no layout picture was made of this run, since the route report reads the final database.

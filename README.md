@@ -16,6 +16,15 @@ south row of context banks, and most of the east and west corners.
 
 ## Status
 
+- **The RTL at HEAD has no signed-off layout.** Commit **6beff01** changes the RTL once more, for
+  new bench phases that fail on release 1.2's RTL: configuration operations now have
+  input-buffer entries of their own, need no in-flight room and pass messages that wait for a full
+  message table, so several QPs whose ACKs stop no longer block the `QP_CONTROL` writes that
+  disable them (design review R18). All 12 bench runs pass on it. Its layout, run route-14, was
+  built from synthesis to a routed database with 0 router violations, but the ECO on that database
+  stopped in the tools in four attempts (GRT-0703 in the incremental global route, DRT-0218 after a
+  full one), so no final database, GDS or sign-off run exists for it (`runs/route-14.rst`). The
+  flow at HEAD is release 1.2's, with one change to the ECO's call of the skew trim (d1d9f3a).
 - **Release 1.2 is signed off.** It is the RTL of commit **89bf7e7**, which mends two defects of
   release 1.1 (a QP whose ACKs stop no longer blocks the `QP_CONTROL` write that flushes it, and a
   flushed message's completion no longer leaves ahead of its descriptors), built as run route-13:
@@ -23,7 +32,8 @@ south row of context banks, and most of the east and west corners.
   after the start), then, in the same folder at commit 3648b13, whose later changes touch no input
   of a stage's content stamp, `make -k -j2 signoff SIGNOFF_FLAGS=--record`, which rebuilt nothing
   and gave **SIGNOFF PASS** (signoff-13: 28 checks passed, figures recorded in `runs/signoff.csv`).
-  The figures below come from route-13 and signoff-13 unless a row names another run.
+  The figures below are release 1.2's, from route-13 and signoff-13, unless a row names another
+  run.
 - Own checks on that database pass but for the clock-trunk layer rule (3,561 shapes), open after
   four attempts, and the starting utilisation (54.3% against 50% +- 1), open because the locked
   die area holds the outline of RTL freeze (see RTL freeze). The hand-off views were built and
@@ -45,7 +55,8 @@ record is `runs/route-13.rst`; weaknesses found and fixed in earlier runs are in
 | Conflict-free rate | 1 per cycle | 1000 per 1000 | bench `+test=stream`, run signoff-13 | met |
 | Work request to descriptor | at most 9 cycles | 8 (worst of 480) | bench `+test=pipeline`, run signoff-13 | met |
 | ACK transfer to the next descriptor of a waiting QP | at most 17 cycles at the ports | 16 (worst of 118) | bench `+test=window`, run signoff-13 | met |
-| `QP_CONTROL` write for a QP whose ACKs stopped | taken, the QP's messages flushed in MSN order, other QPs admitted again | taken within the bench's 1,000 cycles, 1,191 later messages completed behind the stalled one | bench `+test=inflight` (last phase), run signoff-13 | met |
+| `QP_CONTROL` write for a QP whose ACKs stopped | taken, the QP's messages flushed in MSN order, other QPs admitted again | taken within the bench's 1,000 cycles, 1,191 later messages completed behind the stalled one | bench `+test=inflight` (single stalled QP), run signoff-13 | met |
+| `QP_CONTROL` write while stalled QPs fill the message table or hold 256 messages in flight | taken, the QP's messages flushed, other QPs admitted again | taken 3 cycles after it is presented in all four cases (nine QPs at 256 in flight; two QPs filling the table with three messages buffered, once with a message of the written QP among them, once with an MTU write passing them and a waiting message replaced at the port); fails on b7d6842 | bench `+test=inflight` and `+test=qp` on the RTL of 6beff01 (sign-off command's bench in CI dry run ci-3); no layout | met on the RTL, open in layout |
 | Descriptors of a flushed message | none after its completion | 8, 8 and 4 descriptors transfer before the type 1 completions (`QP_CONTROL` enable 0 and 1, error state); none after a completion in any run | bench `+test=qp` (flush paths with `desc_ready` low) and the scoreboard, run signoff-13 | met |
 | ACK out of the synchroniser to a window base visible to spraying | at most 6 core cycles | 5 (280 and 861 ACKs without a bank wait) | `make check-ack-base` in route-13's `make signoff` | met |
 | Bench, coverage, mutants | every run, 90% lines and branches, 85% and 70% of mutants | 16 of 16 runs, 100% lines and branches, 30 of 30 and 19 of 20 mutants caught | run signoff-13 | met |
@@ -73,6 +84,16 @@ is 8, the value of 8 to 32 that comes nearest the estimate (110,299 cells at 16,
 
 ## Open items
 
+- Layout of the RTL at HEAD (6beff01): route-14 reached a routed database (0 router
+  violations, -85.6 ps of setup and -13.4 ps of hold on extracted wires), and the ECO that closed
+  route-13 in one round stopped in the tools on it four times. Two attempts ended in GRT-0703 at
+  the setup repair's first move inside the incremental global route, with and without the skew
+  trim's buffers. Two ended in DRT-0218 on 13 clock nets after a full global route, with and
+  without pin access. The cause of GRT-0703 was not found. The same database also shows a core_clk
+  spread of 90.3 ps (derated, SS) that the skew trim cannot reach, and scan-enable setup paths that
+  route-13 did not have. Release 1.2 therefore stays the signed-off layout, and it does not carry
+  the mend of 6beff01: there, stalled QPs that fill the message table or the in-flight limit
+  still need a core reset (integration notes).
 - Rule compliance: 3,561 clock-trunk shapes run on M2 to M4 outside via stacks at pins on
   route-13. Three router-side attempts missed, so the class stays in `signoff/pending` and the
   rule-compliance report does not show full compliance (`runs/route-10.rst`). A fourth attempt,
@@ -84,11 +105,6 @@ is 8, the value of 8 to 32 that comes nearest the estimate (110,299 cells at 16,
   (48,373 um2) would be needed for 50%, so the own utilisation check fails and the row stays in
   `signoff/pending`. The placed-design check in CI holds the placement to the held outline and
   prints the starting utilisation without judging it. The design routed at 62.5% final.
-- Stalled QPs together can still block every QP: 32 messages of theirs waiting to issue fill the
-  message table, and 256 open messages reach the in-flight limit, and then no request is taken, the
-  `QP_CONTROL` write included. Under the rule of fewer than 32 open messages per QP this needs at
-  least two stalled QPs with closed windows, or nine at the limit. A core reset is the recovery
-  there (integration notes, Open items).
 - The scan chains are still ordered by location alone. Ordering them by clock leaf (trial
   chain-order-1) took the global route's hold buffers from 848 to 3 but doubled the scan wiring and
   ended global route at -21.1 ps, so it is not in the flow. Route-13 carries 17,970 hold buffers,
@@ -112,10 +128,11 @@ is 8, the value of 8 to 32 that comes nearest the estimate (110,299 cells at 16,
 The RTL was frozen at commit 045c2ff, with `NUM_PATHS` = 8, and the outline was solved for that
 netlist: die 298.08 x 149.04 um (44,425 um2), core 293.76 x 144.72 um, 2:1 with the long side
 east-west, at 49.5% starting utilisation. The locked limits hold the die area at 44,426 um2. Since
-then the RTL has changed once, at commit 89bf7e7, for two failing tests: the completion ring
-reuses any released entry, and a flushed message's completion waits for the descriptors queued
-ahead of it. That change added 2,018 um2 of cells, so the netlist now starts at 54.3% of the held
-outline (see Open items). A later RTL change needs a reason from a report, a review finding or a
+then the RTL has changed twice for failing tests. At commit 89bf7e7 the completion ring reuses any
+released entry, and a flushed message's completion waits for the descriptors queued ahead of it.
+That change added 2,018 um2 of cells, so the netlist starts at 54.3% of the held outline (see Open
+items). At commit 6beff01 configuration operations pass messages that wait for a full message
+table, which takes the ingress from 1,350 to 2,223 cells and the start to 54.6% (route-14). A later RTL change needs a reason from a report, a review finding or a
 failing test.
 
 ## Layout of the repository
