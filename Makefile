@@ -151,7 +151,7 @@ ECO_ROUND = MODE=func INPUT=$(1) ROUTED=$(1) OUTPUT=$(2)_func $(OPENROAD) -log $
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(call STAMP,eco,flow/eco.tcl flow/eco_route.tcl \
     flow/spef_drop.py flow/skew_trim.tcl flow/trunk_guides.tcl flow/rules.tcl \
-    $(CORNERS) $(SETTINGS)/cts.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/route.tcl $(SETTINGS)/rules.tcl \
+    $(CORNERS) $(SETTINGS)/cts.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl $(SETTINGS)/rules.tcl \
     flow/open_nets.tcl $(FLOW_COMMON))
 	$(call ECO_ROUND,5_route,5_3_eco,5_4_eco)
 	$(call ECO_ROUND,5_4_eco,5_5_eco,5_eco)

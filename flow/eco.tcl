@@ -3,6 +3,7 @@ source flow/settings.tcl
 source flow/kit.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
+source flow/settings/grt.tcl
 source flow/settings/eco.tcl
 source flow/corners.tcl
 set_thread_count $thread_count
@@ -160,26 +161,11 @@ set nets {}
 if {[violations] || $first_round} {
     set before [snapshot]
 
-    # The incremental global route starts ahead of every change, the skew trim's included, so that
-    # it takes each net that a change makes or touches.
-    global_route -start_incremental
-    # Delaying gated trees cannot close the window while registers outside them lie below it, and
-    # the trim's buffers would only change leaf nets whose guides were cut back.
+    # The edits run without the incremental global route, which stopped a setup repair on the routed
+    # scan-enable tree with GRT-0703, and one global route after them gives every net its guide.
+    # eco_route.tcl routes every net again from the guides in any case.
     if {$first_round && $mode eq "func" && $input eq $routed} {
         foreach port $clock_ports {
-            set arrivals [lsort -real -index 0 [sink_arrivals $port]]
-            set floor [expr {[lindex $arrivals end 0] - $skew_trim_window}]
-            set ungated_early 0
-            foreach entry $arrivals {
-                if {[lindex $entry 0] < $floor && [lindex $entry 1] eq ""} {
-                    incr ungated_early
-                }
-            }
-            if {$ungated_early} {
-                puts [format "skew trim: %s left as built, %d registers outside any gated tree before %.1f ps" \
-                    $port $ungated_early $floor]
-                continue
-            }
             trim_clock_skew $port $skew_trim_window $clock_delay_buffer $skew_trim_steps
         }
     }
@@ -235,7 +221,12 @@ if {[violations] || $first_round} {
         }
     }
 
-    global_route -end_incremental
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
+    pin_access
+    global_route -congestion_iterations $congestion_iterations
     set unguided [unguided_nets $block]
     if {[llength $unguided]} {
         error "eco: [llength $unguided] nets without a guide after the global route: [lrange $unguided 0 4]"

@@ -28,7 +28,6 @@ if {![llength $changed]} {
 read_kit_corners
 read_db $flow_dir/$input.odb
 source flow/rules.tcl
-source flow/trunk_guides.tcl
 source flow/open_nets.tcl
 set block [ord::get_db_block]
 
@@ -45,9 +44,9 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: all $destroyed routed nets routed again, [llength $changed] of them changed in the round"
-if {[trunk_guides $block [trunk_nets $block $clock_ports] [lindex $clock_trunk_layers 0]]} {
-    error "trunk guides left below [lindex $clock_trunk_layers 0] outside pin gcells"
-}
+# The trunk guides are not cut back here. After the edits' full global route, cut-back guides of
+# leaf and delay nets of the clock no longer reached their pins, and the router stopped with
+# DRT-0218 on 13 of them.
 set_thread_count $route_thread_count
 detailed_route -output_drc $report_dir/${output}_drc.rpt -verbose 1
 set_thread_count $thread_count
