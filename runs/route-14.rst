@@ -93,7 +93,7 @@ cannot take the spread under its window here::
 Three ECO attempts
 ------------------
 
-The ECO of release 1.2 and three changes of it were tried on route-14's routed database, each from
+The ECO of release 1.2 and four changes of it were tried on route-14's routed database, each from
 ``5_route.odb`` with the stamps rebuilding only the ECO:
 
 .. list-table::
@@ -122,6 +122,11 @@ The ECO of release 1.2 and three changes of it were tried on route-14's routed d
        window
      - the trim was skipped (4,101 such registers), and the setup repair stopped at its first move
        with GRT-0703 as on 6beff01, so the trim's buffers were not its cause
+   * - afa1080
+     - as af28e30, and ``eco_route.tcl`` no longer cuts the clock trunk's guides back (run by hand
+       on the check session's database of af28e30)
+     - routed with 0 violations, 43 minutes with extraction; -30.1 ps of setup at 61 endpoints and +5.6 ps of
+       hold on the round's extracted wires, so a second round is needed
 
 A fifth attempt was started by mistake between the third and the fourth: the trim's guard was first
 written into ``skew_trim.tcl``, which the clock-tree stage's stamp also covers, so make began the
@@ -139,15 +144,29 @@ of functional nets to keep (``0 nets with less than 100 ps of setup slack``, aga
 route-13), which suggests that the full global route left the timer without its parasitics. That
 was not traced either.
 
+A probe first showed that the router accepts the full global route's guides once the cut-back is
+left out: it passed the guide check that had stopped dfb9824 and af28e30, and was then stopped by
+its own time limit. The run of afa1080 routed the first round::
+
+    eco: all 135248 routed nets routed again, 11133 of them changed in the round
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: routed, worst setup -30.1 ps, worst hold 5.6 ps, 61 setup and 0 hold endpoints failing
+
+The functional edit had left +5.5 ps of setup on its estimates, so the routed wires of the new
+global route cost about 35 ps, as route-9 had found for a full global route. Without the cut-back
+the clock trunk also runs below M5 where the router chooses, which the rule report's trunk class
+will count. Neither was measured further.
+
 Outcome
 -------
 
-Route-14 ends at the routed database, with 0 router violations, -85.6 ps of setup and -13.4 ps
-of hold on extracted wires. No final database, GDS, sign-off run or hand-off views were made from
-it, so release 1.2 (route-13) stays the signed-off layout, and the RTL of 6beff01 is not laid out
-to sign-off. Open on this run:
+Route-14 ends at the first ECO round's routed database (``5_4_eco.odb``), with 0 router
+violations, -30.1 ps of setup and +5.6 ps of hold. The second round, the final database, the GDS,
+the sign-off run and the hand-off views were not run, because the session's time ran out, so
+release 1.2 (route-13) stays the signed-off layout, and the RTL of 6beff01 is not laid out to
+sign-off. The flow at afa1080 is the one that routed this round. Open on this run:
 
-- the ECO on this database (GRT-0703 in the incremental global route, DRT-0218 after a full one);
+- the second ECO round, or a way to keep the incremental global route without GRT-0703;
 - the core_clk spread of 90.3 ps (derated, SS) on the routed database, against the project's
   80 ps, which the skew trim cannot reach because its late end lies in gated trees two levels deep;
 - the setup of the scan-enable paths into the completion entries' SE pins, which the repair at

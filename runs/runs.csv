@@ -78,3 +78,4 @@ release-3,89bf7e7 (release 1.2),release bars on route-13's GDS at 3648b13,0.0093
 place-14a,cd3ba10 and e8bb221 (first version of the input buffer's operation pass; stopped during the clock tree),place,-0.0576,-4.774,not measured,0,not run,not measured,55,route-14.rst
 route-14,6beff01 (operations with input-buffer entries of their own; routed database; ECO stopped in the tools in four attempts up to d1d9f3a; no final database),route,-0.0856,not measured,-0.0134,0,0 router violations,not measured,not measured,route-14.rst
 ci-3,6beff01 (CI dry run on 0b819a4),place,-0.0487,-2.423,not measured,not measured,not run,not measured,55,ci-3.rst
+route-14-eco1,6beff01 with the ECO of afa1080 (first round; edits of dfb9824 and af28e30 run by hand; no trunk-guide cut-back),eco round 1 routed,-0.0301,not measured,0.0056,0,0 router violations,not measured,not measured,route-14.rst

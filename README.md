@@ -21,10 +21,12 @@ south row of context banks, and most of the east and west corners.
   input-buffer entries of their own, need no in-flight room and pass messages that wait for a full
   message table, so several QPs whose ACKs stop no longer block the `QP_CONTROL` writes that
   disable them (design review R18). All 12 bench runs pass on it. Its layout, run route-14, was
-  built from synthesis to a routed database with 0 router violations, but the ECO on that database
-  stopped in the tools in four attempts (GRT-0703 in the incremental global route, DRT-0218 after a
-  full one), so no final database, GDS or sign-off run exists for it (`runs/route-14.rst`). The
-  flow at HEAD is release 1.2's, with one change to the ECO's call of the skew trim (d1d9f3a).
+  built from synthesis to a routed database with 0 router violations. The ECO of release 1.2
+  stopped on it in the tools (GRT-0703 in the incremental global route, and DRT-0218 after a full
+  one). The ECO at HEAD (afa1080) edits outside the incremental global route and no longer cuts the
+  clock trunk's guides back. Its first round routed with 0 violations, -30.1 ps of setup and +5.6 ps
+  of hold, and the second round, the final database, the GDS and the sign-off run were not run in
+  the time left (`runs/route-14.rst`).
 - **Release 1.2 is signed off.** It is the RTL of commit **89bf7e7**, which mends two defects of
   release 1.1 (a QP whose ACKs stop no longer blocks the `QP_CONTROL` write that flushes it, and a
   flushed message's completion no longer leaves ahead of its descriptors), built as run route-13:
@@ -85,12 +87,14 @@ is 8, the value of 8 to 32 that comes nearest the estimate (110,299 cells at 16,
 ## Open items
 
 - Layout of the RTL at HEAD (6beff01): route-14 reached a routed database (0 router
-  violations, -85.6 ps of setup and -13.4 ps of hold on extracted wires), and the ECO that closed
+  violations, -85.6 ps of setup and -13.4 ps of hold on extracted wires). The ECO that closed
   route-13 in one round stopped in the tools on it four times. Two attempts ended in GRT-0703 at
   the setup repair's first move inside the incremental global route, with and without the skew
-  trim's buffers. Two ended in DRT-0218 on 13 clock nets after a full global route, with and
-  without pin access. The cause of GRT-0703 was not found. The same database also shows a core_clk
-  spread of 90.3 ps (derated, SS) that the skew trim cannot reach, and scan-enable setup paths that
+  trim's buffers, and the cause was not found. Two ended in DRT-0218 on 13 clock nets after a full
+  global route, with and without pin access. Without the trunk-guide cut-back (afa1080) the first
+  round routed, at -30.1 ps of setup. The second round and sign-off are open, and so is the
+  trunk class of that routing, which was not counted. The same database shows a core_clk spread
+  of 90.3 ps (derated, SS) that the skew trim cannot reach, and scan-enable setup paths that
   route-13 did not have. Release 1.2 therefore stays the signed-off layout, and it does not carry
   the mend of 6beff01: there, stalled QPs that fill the message table or the in-flight limit
   still need a core reset (integration notes).
