@@ -143,18 +143,19 @@ $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef &: $(FLOW_DIR)/5_grt.odb $(call
 eco: $(FLOW_DIR)/5_eco.odb
 
 # A round edits the functional mode, then the shift mode, then checks the functional mode again,
-# and routes once. The second round changes and routes nothing when the first has left no violation.
+# and routes once. A later round changes and routes nothing when the one before has left no violation.
 ECO_ROUND = MODE=func INPUT=$(1) ROUTED=$(1) OUTPUT=$(2)_func $(OPENROAD) -log $(FLOW_LOGS)/$(2)_func.log flow/eco.tcl && \
     MODE=shift INPUT=$(2)_func ROUTED=$(1) OUTPUT=$(2)_shift $(OPENROAD) -log $(FLOW_LOGS)/$(2)_shift.log flow/eco.tcl && \
     MODE=func INPUT=$(2)_shift ROUTED=$(1) OUTPUT=$(2)_check $(OPENROAD) -log $(FLOW_LOGS)/$(2)_check.log flow/eco.tcl && \
     INPUT=$(2)_check ROUTED=$(1) OUTPUT=$(3) $(OPENROAD) -log $(FLOW_LOGS)/$(2)_route.log flow/eco_route.tcl
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(call STAMP,eco,flow/eco.tcl flow/eco_route.tcl \
-    flow/spef_drop.py flow/skew_trim.tcl flow/trunk_guides.tcl flow/rules.tcl \
+    flow/spef_drop.py flow/skew_trim.tcl flow/skew_advance.tcl flow/trunk_guides.tcl flow/rules.tcl \
     $(CORNERS) $(SETTINGS)/cts.tcl $(SETTINGS)/eco.tcl $(SETTINGS)/grt.tcl $(SETTINGS)/route.tcl $(SETTINGS)/rules.tcl \
     flow/open_nets.tcl $(FLOW_COMMON))
 	$(call ECO_ROUND,5_route,5_3_eco,5_4_eco)
-	$(call ECO_ROUND,5_4_eco,5_5_eco,5_eco)
+	$(call ECO_ROUND,5_4_eco,5_5_eco,5_6_eco)
+	$(call ECO_ROUND,5_6_eco,5_7_eco,5_eco)
 
 # Filler and the final database, DEF, netlist and SDC
 final: $(FLOW_DIR)/6_final.odb

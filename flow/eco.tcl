@@ -23,6 +23,7 @@ source flow/rules.tcl
 source flow/trunk_guides.tcl
 source flow/open_nets.tcl
 source flow/skew_trim.tcl
+source flow/skew_advance.tcl
 
 set block [ord::get_db_block]
 
@@ -155,17 +156,56 @@ if {$mode eq "shift"} {
     close $file
 }
 
+# Nets that functional setup needs, kept out of the shift edit
+# The shift mode times no functional path, so its hold repair could lengthen a net that a
+# functional path shares with a scan path. The functional edit lists every net whose driver has less
+# setup slack than the margin, and the shift edit does not touch them. The list is taken before the
+# global route: after it the timer read no slack under the margin at all (an empty list on route-14,
+# against 9,797 nets on route-13).
+proc write_setup_critical {} {
+    global eco_shift_setup_margin
+    set critical {}
+    foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $eco_shift_setup_margin} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {[llength $net]} {
+                lappend critical [[sta::sta_to_db_net $net] getName]
+            }
+        }
+    }
+    if {![llength $critical]} {
+        error "eco: no net with less than $eco_shift_setup_margin ps of setup slack, the timer has lost its paths"
+    }
+    puts "eco: [llength [lsort -unique $critical]] nets with less than $eco_shift_setup_margin ps of setup slack kept from the shift edit"
+    set file [open $::flow_dir/$::output\_setup_critical.txt w]
+    puts -nonewline $file [join [lsort -unique $critical] \n]
+    close $file
+}
+
 # The first round always repairs to its margins, a later one only what fails.
 set first_round [expr {$routed eq "5_route"}]
 set nets {}
+set critical_written 0
 if {[violations] || $first_round} {
     set before [snapshot]
 
-    # The edits run without the incremental global route, which stopped a setup repair on the routed
-    # scan-enable tree with GRT-0703, and one global route after them gives every net its guide.
-    # eco_route.tcl routes every net again from the guides in any case.
+    # The first round's edits run without the incremental global route, and one global route after
+    # them gives every net its guide. On route-14's routed database, whose clock trunk guides the
+    # route stage had cut back to the pins' gcells, the incremental global route stopped the first
+    # setup move on the scan-enable tree with GRT-0703. A later round starts from the first round's
+    # uncut guides, where the incremental global route took a repair of 16 resized cells and 227
+    # hold buffers on route-14 and keeps the guides of every net that the round leaves alone: a
+    # new global route of every net moved guides of nets that timed well and cost about 35 ps of
+    # setup on route-14's first round. eco_route.tcl routes every net again from the guides in
+    # either case.
+    set incremental [expr {!$first_round}]
+    if {$incremental} {
+        global_route -start_incremental
+    }
     if {$first_round && $mode eq "func" && $input eq $routed} {
         foreach port $clock_ports {
+            advance_late_gates $port $skew_trim_window $skew_trim_steps
             trim_clock_skew $port $skew_trim_window $clock_delay_buffer $skew_trim_steps
         }
     }
@@ -221,12 +261,20 @@ if {[violations] || $first_round} {
         }
     }
 
-    foreach {layer adjustment} $layer_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
+    if {$mode eq "func"} {
+        write_setup_critical
+        set critical_written 1
     }
-    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
-    pin_access
-    global_route -congestion_iterations $congestion_iterations
+    if {$incremental} {
+        global_route -end_incremental
+    } else {
+        foreach {layer adjustment} $layer_adjustments {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+        set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
+        pin_access
+        global_route -congestion_iterations $congestion_iterations
+    }
     set unguided [unguided_nets $block]
     if {[llength $unguided]} {
         error "eco: [llength $unguided] nets without a guide after the global route: [lrange $unguided 0 4]"
@@ -234,28 +282,10 @@ if {[violations] || $first_round} {
     check_placement -verbose
 }
 
-# Nets that functional setup needs, kept out of the shift edit
-# The shift mode times no functional path, so its hold repair could lengthen a net that a
-# functional path shares with a scan path. The functional edit lists every net whose driver has less
-# setup slack than the margin, and the shift edit does not touch them.
-set critical_file $flow_dir/${output}_setup_critical.txt
-if {$mode eq "func"} {
-    set critical {}
-    foreach pin [get_pins -hierarchical -filter "direction == output" *] {
-        set slack [get_property $pin slack_max]
-        if {[string is double -strict $slack] && $slack < $eco_shift_setup_margin} {
-            set net [get_nets -quiet -of_objects $pin]
-            if {[llength $net]} {
-                lappend critical [[sta::sta_to_db_net $net] getName]
-            }
-        }
-    }
-    puts "eco: [llength $critical] nets with less than $eco_shift_setup_margin ps of setup slack kept from the shift edit"
-    set file [open $critical_file w]
-    puts -nonewline $file [join [lsort -unique $critical] \n]
-    close $file
-} else {
-    file copy -force $flow_dir/${input}_setup_critical.txt $critical_file
+if {$mode eq "func" && !$critical_written} {
+    write_setup_critical
+} elseif {$mode eq "shift"} {
+    file copy -force $flow_dir/${input}_setup_critical.txt $flow_dir/${output}_setup_critical.txt
 }
 
 foreach net $kept_nets {
