@@ -123,7 +123,10 @@ if {$input ne $routed} {
 read_spef $spef
 # read_spef drops every estimate made before it, so the nets that the kept SPEF leaves out, those
 # changed earlier in the round, get their placement estimates again.
-if {[llength $changed]} {
+proc estimate_changed {changed} {
+    if {![llength $changed]} {
+        return
+    }
     set wanted [dict create]
     foreach name $changed {
         dict set wanted $name 1
@@ -137,6 +140,24 @@ if {[llength $changed]} {
         }
     }
     puts "eco: $estimated changed nets estimated again after the SPEF"
+}
+estimate_changed $changed
+
+# Parasitics again after database edits made outside the repair commands: placement estimates for
+# every net, then the extracted wires of the nets that neither the round nor these edits changed
+proc reload_parasitics {edited} {
+    global flow_dir routed output changed
+    set names [lsort -unique [concat $changed $edited]]
+    set listing $flow_dir/${output}_reload.txt
+    set file [open $listing w]
+    puts -nonewline $file [join $names \n]
+    close $file
+    set kept $flow_dir/${output}_reload.spef
+    puts [exec python3 flow/spef_drop.py $flow_dir/$routed.spef $listing $kept]
+    estimate_parasitics -placement
+    read_spef $kept
+    estimate_changed $names
+    file delete $listing $kept
 }
 set ::clock_tree_built 1
 read_mode $mode
@@ -205,7 +226,7 @@ if {[violations] || $first_round} {
     }
     if {$first_round && $mode eq "func" && $input eq $routed} {
         foreach port $clock_ports {
-            advance_late_gates $port $skew_trim_window $skew_trim_steps
+            advance_late_gates $port $skew_trim_window $skew_trim_steps reload_parasitics
             trim_clock_skew $port $skew_trim_window $clock_delay_buffer $skew_trim_steps
         }
     }

@@ -9,11 +9,16 @@
 # earliest sink. Only buffers are passed, never an inverter or another clock gate, so the clock's
 # sense is kept. Each step times the design again, so a move's gain is measured, not guessed. The
 # two nets that a move changes are timed on placement estimates until they are routed.
+# A pin moved in the database leaves the estimator with nets that it has not re-estimated, and the
+# next repair then stopped with EST-0104 ("inconsistent parasitics state"). After each step's moves
+# the command named by reload is called with every net changed so far: it must estimate the whole
+# design again and read back the extracted wires of the nets that no move changed.
 # Needs skew_trim.tcl for sink_arrivals.
 
-proc advance_late_gates {port window steps} {
+proc advance_late_gates {port window steps reload} {
     set block [ord::get_db_block]
     set moved 0
+    set changed {}
     for {set step 1} {$step <= $steps} {incr step} {
         set arrivals [lsort -real -index 0 [sink_arrivals $port]]
         set earliest [lindex $arrivals 0 0]
@@ -45,7 +50,7 @@ proc advance_late_gates {port window steps} {
             puts [format "skew advance: %d registers outside any gated tree come after %.1f ps; they are left as built" \
                 $late_ungated $ceiling]
         }
-        set changed {}
+        set step_moves 0
         foreach gate [dict keys $span] {
             lassign [dict get $span $gate] first last
             if {$last <= $ceiling} {
@@ -91,13 +96,12 @@ proc advance_late_gates {port window steps} {
             dict set changed [$old_net getName] 1
             dict set changed [$new_net getName] 1
             incr moved
+            incr step_moves
         }
-        if {![dict size $changed]} {
+        if {!$step_moves} {
             break
         }
-        foreach name [dict keys $changed] {
-            est::estimate_parasitic_net [get_nets $name]
-        }
+        $reload [dict keys $changed]
     }
     return $moved
 }
