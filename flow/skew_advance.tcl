@@ -101,6 +101,31 @@ proc advance_late_gates {port window steps reload} {
         if {!$step_moves} {
             break
         }
+        # A buffer whose every load has moved up drives nothing, and its one-pin net stopped the
+        # router (DRT-0222, no guide visits the driver): both go.
+        foreach name [dict keys $changed] {
+            set db_net [$block findNet $name]
+            if {$db_net eq "NULL"} {
+                continue
+            }
+            set loads 0
+            set drivers {}
+            foreach iterm [$db_net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                } elseif {[$iterm isOutputSignal]} {
+                    lappend drivers [$iterm getInst]
+                }
+            }
+            if {$loads || [llength [$db_net getBTerms]]} {
+                continue
+            }
+            foreach inst $drivers {
+                puts "skew advance: [$inst getName] ([[$inst getMaster] getName]) drives nothing now and is removed"
+                odb::dbInst_destroy $inst
+            }
+            odb::dbNet_destroy $db_net
+        }
         $reload [dict keys $changed]
     }
     return $moved
