@@ -9,7 +9,7 @@ source flow/open_nets.tcl
 set_thread_count $thread_count
 
 read_kit_corners
-read_db $flow_dir/5_eco.odb
+read_db $flow_dir/5_vt.odb
 set ::clock_tree_built 1
 read_mode func
 set block [ord::get_db_block]
