@@ -922,8 +922,9 @@ scan-inserted cells, so that netlist starts at 54.3% of the held outline, where 
 50%. Commit 6beff01 changed the RTL for the failing bench phases of design review R18's second
 part: configuration operations have input-buffer entries of their own and pass messages that wait
 for a full message table. It takes the ingress from 1,350 to 2,223 cells and the start to 54.6%
-(route-14). Route-14 reached a routed database but no final one (``runs/route-14.rst``), so
-release 1.2 below is still the signed-off layout and does not carry that change. The table gives
+(route-14). Route-14 reached a final database and GDS with the flow of c8f9a93
+(``runs/route-14.rst``), but has no sign-off result yet, so release 1.2 below is still the
+signed-off layout and does not carry that change. The table gives
 the figures of the netlists.
 
 .. list-table::

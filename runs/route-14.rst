@@ -157,18 +157,86 @@ global route cost about 35 ps, as route-9 had found for a full global route. Wit
 the clock trunk also runs below M5 where the router chooses, which the rule report's trunk class
 will count. Neither was measured further.
 
+ECO at cf6fa1d to c8f9a93
+------------------------
+
+The run of afa1080 was the first to route, and it left four things open: its second round, the
+core_clk spread, the functional nets that the shift edit should leave alone (the list came out
+empty after the full global route), and setup that moved by about 35 ps between the estimates and
+the routed wires. The flow of c8f9a93 answers each of them, and ``make -k -j2 gds`` ran it from
+``5_route.odb`` (the earlier stages' stamps unchanged):
+
+- ``flow/skew_advance.tcl`` (cf6fa1d, 65b435f, 5e3ea00). In the first functional edit every gated
+  tree whose latest register lies more than 72 ps (derated) after the earliest sink has its clock
+  gate's clock pin moved one buffer up the tree. Three steps moved 13 completion-entry gates by
+  29 to 37 ps each and removed six clock buffers whose every load had moved up (five trim buffers
+  of the clock-tree stage and ``clkbuf_leaf_40_core_clk``)::
+
+      skew advance: core_clk step 1, 22164 sinks, 390.1 to 480.4 ps, skew 90.3 ps against a window of 72.0 ps
+      skew trim: core_clk step 1, 22164 sinks, 390.1 to 462.2 ps, skew 72.0 ps against a window of 72.0 ps
+
+  Two faults of the first version were found by the run itself: the moved pins left the estimator
+  inconsistent, and ``repair_design`` stopped with EST-0104 (65b435f reads the parasitics again
+  after each step), and six buffers left driving nothing stopped the router with DRT-0222 (5e3ea00
+  removes them).
+- The list of setup-critical nets is taken before the global route and an empty list stops the
+  session: 8,776 nets in the first functional edit.
+- Later rounds edit inside an incremental global route, which keeps the guides of every net that
+  they leave alone. GRT-0703 did not recur on the first round's uncut guides.
+- A third round, and after it the threshold-swap stage ``5_vt.odb`` (c8f9a93): each round routes
+  every net again from the guides, which moved setup by 25 to 50 ps from the estimates it was
+  repaired on, while a swap between the kit's flavours keeps outline and pins, so the routed wires
+  and their SPEF stay valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Edits
+     - On estimates after the edits
+     - Routed (0 router violations each)
+   * - 1 (full global route)
+     - 13 gates advanced, 546 resized, 11 inserted, 10 cloned, 1,735 hold buffers; shift and check
+       edits 50 and 52 nets
+     - setup +6.6 ps, hold +9.0 ps
+     - setup -42.7 ps (52 endpoints), hold +5.8 ps
+   * - 2 (incremental)
+     - 41 resized, 1 inserted, 239 hold buffers (674 nets)
+     - setup +17.2 ps, hold +8.7 ps
+     - setup -8.5 ps (11 endpoints, ``u_completion/g_entry[7].previous_q[1]`` worst), hold +5.8 ps
+   * - 3 (incremental)
+     - 23 resized, 4 inserted, 1 removed, 104 hold buffers (329 nets)
+     - setup +13.6 ps, hold +5.8 ps
+     - setup -0.3 ps (3 endpoints), hold +7.6 ps
+
+The threshold-swap stage then read the third round's routed database on its own SPEF and swapped
+one cell, with no wire changed::
+
+    vt swap: worst setup -0.3 ps at the start, 3 endpoints failing
+    vt swap: 1 cells swapped, worst setup 10.5 ps, worst hold 7.6 ps in func
+
+A probe of the same stage on the second round's database (-8.5 ps) swapped three cells and read
++8.4 ps of setup and +5.8 ps of hold. The core_clk spread on the first round's routed database,
+from the project's skew check at SS without derate, was 67.3 ps (371.6 to 438.9 ps), and rx_clk's
+57.3 ps, both under the 80 ps limit; the check was not yet run on the final database.
+
+The failing paths of every round are the completion entries' predecessor indices, from the window's
+QP register across the core through a chain of OR gates; their longest nets drive over 30 fF each,
+so a different detailed route of the same guide moves them most.
+
 Outcome
 -------
 
-Route-14 ends at the first ECO round's routed database (``5_4_eco.odb``), with 0 router
-violations, -30.1 ps of setup and +5.6 ps of hold. The second round, the final database, the GDS,
-the sign-off run and the hand-off views were not run, because the session's time ran out, so
-release 1.2 (route-13) stays the signed-off layout, and the RTL of 6beff01 is not laid out to
-sign-off. The flow at afa1080 is the one that routed this round. Open on this run:
+The ECO's third round of c8f9a93 and its threshold-swap stage left the routed design of 6beff01
+at +10.5 ps of setup and +7.6 ps of hold on the flow's own timing, with 0 router violations, and
+``make -k -j2 gds`` went on to the final database and the GDS. The session's time ran short after
+that: the sign-off run of this database, its own checks, the release bars and the hand-off views
+were started or left for the next session, and none of them has a result in this record.
+Release 1.2 (route-13) therefore stays the signed-off layout. Open on this run:
 
-- the second ECO round, or a way to keep the incremental global route without GRT-0703;
-- the core_clk spread of 90.3 ps (derated, SS) on the routed database, against the project's
-  80 ps, which the skew trim cannot reach because its late end lies in gated trees two levels deep;
-- the setup of the scan-enable paths into the completion entries' SE pins, which the repair at
-  placement left at -48.7 ps and which route-13 did not show;
+- ``make -k -j2 signoff SIGNOFF_FLAGS=--record``, ``make release`` and ``make views
+  views-readback`` on the final database of c8f9a93;
+- the trunk class of the uncut routing, which the rule report counts on the final database;
+- the guard of the threshold-swap stage (a cell added, removed or changed in outline) was not yet
+  seen to fail on a bad input;
 - no layout picture was made of this run, since the route report reads the final database.

@@ -16,17 +16,16 @@ south row of context banks, and most of the east and west corners.
 
 ## Status
 
-- **The RTL at HEAD has no signed-off layout.** Commit **6beff01** changes the RTL once more, for
-  new bench phases that fail on release 1.2's RTL: configuration operations now have
+- **The RTL at HEAD has no signed-off layout yet.** Commit **6beff01** changes the RTL once more,
+  for new bench phases that fail on release 1.2's RTL: configuration operations now have
   input-buffer entries of their own, need no in-flight room and pass messages that wait for a full
   message table, so several QPs whose ACKs stop no longer block the `QP_CONTROL` writes that
   disable them (design review R18). All 12 bench runs pass on it. Its layout, run route-14, was
-  built from synthesis to a routed database with 0 router violations. The ECO of release 1.2
-  stopped on it in the tools (GRT-0703 in the incremental global route, and DRT-0218 after a full
-  one). The ECO at HEAD (afa1080) edits outside the incremental global route and no longer cuts the
-  clock trunk's guides back. Its first round routed with 0 violations, -30.1 ps of setup and +5.6 ps
-  of hold, and the second round, the final database, the GDS and the sign-off run were not run in
-  the time left (`runs/route-14.rst`).
+  built from synthesis with the flow of c8f9a93: three ECO rounds, the first with a skew advance
+  of late gated trees, and a threshold-swap stage left the routed design at +10.5 ps of setup and
+  +7.6 ps of hold on the flow's own timing with 0 router violations, and the final database and
+  GDS were built. Its sign-off run, own checks, release bars and views have no result yet
+  (`runs/route-14.rst`).
 - **Release 1.2 is signed off.** It is the RTL of commit **89bf7e7**, which mends two defects of
   release 1.1 (a QP whose ACKs stop no longer blocks the `QP_CONTROL` write that flushes it, and a
   flushed message's completion no longer leaves ahead of its descriptors), built as run route-13:
@@ -58,7 +57,7 @@ record is `runs/route-13.rst`; weaknesses found and fixed in earlier runs are in
 | Work request to descriptor | at most 9 cycles | 8 (worst of 480) | bench `+test=pipeline`, run signoff-13 | met |
 | ACK transfer to the next descriptor of a waiting QP | at most 17 cycles at the ports | 16 (worst of 118) | bench `+test=window`, run signoff-13 | met |
 | `QP_CONTROL` write for a QP whose ACKs stopped | taken, the QP's messages flushed in MSN order, other QPs admitted again | taken within the bench's 1,000 cycles, 1,191 later messages completed behind the stalled one | bench `+test=inflight` (single stalled QP), run signoff-13 | met |
-| `QP_CONTROL` write while stalled QPs fill the message table or hold 256 messages in flight | taken, the QP's messages flushed, other QPs admitted again | taken 3 cycles after it is presented in all four cases (nine QPs at 256 in flight; two QPs filling the table with three messages buffered, once with a message of the written QP among them, once with an MTU write passing them and a waiting message replaced at the port); fails on b7d6842 | bench `+test=inflight` and `+test=qp` on the RTL of 6beff01 (sign-off command's bench in CI dry run ci-3); no layout | met on the RTL, open in layout |
+| `QP_CONTROL` write while stalled QPs fill the message table or hold 256 messages in flight | taken, the QP's messages flushed, other QPs admitted again | taken 3 cycles after it is presented in all four cases (nine QPs at 256 in flight; two QPs filling the table with three messages buffered, once with a message of the written QP among them, once with an MTU write passing them and a waiting message replaced at the port); fails on b7d6842 | bench `+test=inflight` and `+test=qp` on the RTL of 6beff01 (sign-off command's bench in CI dry runs ci-3 and ci-4); its layout (route-14) is built, not yet signed off | met on the RTL, open in layout |
 | Descriptors of a flushed message | none after its completion | 8, 8 and 4 descriptors transfer before the type 1 completions (`QP_CONTROL` enable 0 and 1, error state); none after a completion in any run | bench `+test=qp` (flush paths with `desc_ready` low) and the scoreboard, run signoff-13 | met |
 | ACK out of the synchroniser to a window base visible to spraying | at most 6 core cycles | 5 (280 and 861 ACKs without a bank wait) | `make check-ack-base` in route-13's `make signoff` | met |
 | Bench, coverage, mutants | every run, 90% lines and branches, 85% and 70% of mutants | 16 of 16 runs, 100% lines and branches, 30 of 30 and 19 of 20 mutants caught | run signoff-13 | met |
@@ -86,18 +85,14 @@ is 8, the value of 8 to 32 that comes nearest the estimate (110,299 cells at 16,
 
 ## Open items
 
-- Layout of the RTL at HEAD (6beff01): route-14 reached a routed database (0 router
-  violations, -85.6 ps of setup and -13.4 ps of hold on extracted wires). The ECO that closed
-  route-13 in one round stopped in the tools on it four times. Two attempts ended in GRT-0703 at
-  the setup repair's first move inside the incremental global route, with and without the skew
-  trim's buffers, and the cause was not found. Two ended in DRT-0218 on 13 clock nets after a full
-  global route, with and without pin access. Without the trunk-guide cut-back (afa1080) the first
-  round routed, at -30.1 ps of setup. The second round and sign-off are open, and so is the
-  trunk class of that routing, which was not counted. The same database shows a core_clk spread
-  of 90.3 ps (derated, SS) that the skew trim cannot reach, and scan-enable setup paths that
-  route-13 did not have. Release 1.2 therefore stays the signed-off layout, and it does not carry
-  the mend of 6beff01: there, stalled QPs that fill the message table or the in-flight limit
-  still need a core reset (integration notes).
+- Sign-off of the RTL at HEAD (6beff01): route-14's final database (flow of c8f9a93, +10.5 ps of
+  setup and +7.6 ps of hold on the flow's timing, 0 router violations) has not yet been through
+  `make -k -j2 signoff SIGNOFF_FLAGS=--record`, `make release` and `make views views-readback`.
+  Until it passes, release 1.2 stays the signed-off layout, and it does not carry the mend of
+  6beff01: there, stalled QPs that fill the message table or the in-flight limit still need a core
+  reset (integration notes). The core_clk skew of route-14 was 67.3 ps at SS on its first ECO
+  round's routed database (own check), after the ECO's skew advance took the late gated trees one
+  buffer up; the trunk class of its routing is not yet counted.
 - Rule compliance: 3,561 clock-trunk shapes run on M2 to M4 outside via stacks at pins on
   route-13. Three router-side attempts missed, so the class stays in `signoff/pending` and the
   rule-compliance report does not show full compliance (`runs/route-10.rst`). A fourth attempt,
