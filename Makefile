@@ -162,6 +162,7 @@ vt: $(FLOW_DIR)/5_vt.odb
 
 $(FLOW_DIR)/5_vt.odb: $(FLOW_DIR)/5_eco.odb $(call STAMP,vt,flow/eco_vt.tcl $(CORNERS) $(SETTINGS)/cts.tcl $(FLOW_COMMON))
 	INPUT=5_eco OUTPUT=5_vt $(OPENROAD) -log $(FLOW_LOGS)/eco_vt.log flow/eco_vt.tcl
+	PHASE=apply INPUT=5_eco OUTPUT=5_vt $(OPENROAD) -log $(FLOW_LOGS)/eco_vt_apply.log flow/eco_vt.tcl
 
 # Filler and the final database, DEF, netlist and SDC
 final: $(FLOW_DIR)/6_final.odb

@@ -16,6 +16,55 @@ set output $::env(OUTPUT)
 
 read_kit_corners
 read_db $flow_dir/$input.odb
+set block [ord::get_db_block]
+source flow/open_nets.tcl
+
+# Second session: the swaps that the first chose, with every wire kept
+# A swap inside the repair took the wires of the swapped cells' nets (two nets of route-14 left
+# open, found by the final stage), so the first session only chooses and times the swaps. Here each
+# net of a swapped cell has its wire detached across the swap and attached again. The global
+# router's callbacks follow every swap and crashed on the first without an incremental session
+# open; the session is never ended, since ending it routes the changed nets again.
+if {[info exists ::env(PHASE)] && $::env(PHASE) eq "apply"} {
+    global_route -start_incremental
+    set file [open $flow_dir/${output}_swaps.txt]
+    set swaps [split [string trim [read $file]] \n]
+    close $file
+    set applied 0
+    foreach line $swaps {
+        if {$line eq ""} {
+            continue
+        }
+        lassign $line name master_name
+        set inst [$block findInst $name]
+        set master [[ord::get_db] findMaster $master_name]
+        if {$inst eq "NULL" || $master eq "NULL"} {
+            error "vt swap: no cell $name or master $master_name"
+        }
+        set kept {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                set wire [$net getWire]
+                $wire detach
+                lappend kept [list $wire $net]
+            }
+        }
+        $inst swapMaster $master
+        foreach entry $kept {
+            lassign $entry wire net
+            $wire attach $net
+        }
+        incr applied
+    }
+    set open [unrouted_nets $block]
+    if {[llength $open]} {
+        error "vt swap: [llength $open] nets lost their wires: [lrange $open 0 4]"
+    }
+    puts "vt swap: $applied swaps applied, every net keeps its wire"
+    write_db $flow_dir/$output.odb
+    exit
+}
 source $rc_tcl
 source flow/settings/cts.tcl
 # Placement estimates first, so that the repair re-estimates the nets of a swapped cell rather than
@@ -24,7 +73,6 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 read_spef $flow_dir/$input.spef
 set ::clock_tree_built 1
-set block [ord::get_db_block]
 
 proc outline {master} {
     set pins {}
@@ -47,10 +95,9 @@ foreach inst [$block getInsts] {
 }
 if {$setup < 0} {
     # The global router's callbacks follow every swap, and without an incremental session open
-    # the first swap crashed them. The wires stay as they are.
+    # the first swap crashed them.
     global_route -start_incremental
     repair_timing -setup -sequence vt_swap -setup_margin $vt_swap_setup_margin
-    global_route -end_incremental
 }
 # The wires are as routed, so every net's extracted parasitics hold again after the swaps.
 estimate_parasitics -placement
@@ -79,5 +126,11 @@ if {$setup < 0 || $hold < 0} {
     error "vt swap: timing still fails after the swaps"
 }
 # Only the functional mode is timed here: the swaps make cells faster on functional setup paths,
-# and the sign-off times hold in both modes.
-write_db $flow_dir/$output.odb
+# and the sign-off times hold in both modes. This session writes the swaps, not the database.
+set file [open $flow_dir/${output}_swaps.txt w]
+foreach inst [$block getInsts] {
+    if {[dict get $before [$inst getName]] ne [$inst getMaster]} {
+        puts $file [list [$inst getName] [[$inst getMaster] getName]]
+    }
+}
+close $file

@@ -209,11 +209,19 @@ the routed wires. The flow of c8f9a93 answers each of them, and ``make -k -j2 gd
      - setup +13.6 ps, hold +5.8 ps
      - setup -0.3 ps (3 endpoints), hold +7.6 ps
 
-The threshold-swap stage then read the third round's routed database on its own SPEF and swapped
-one cell, with no wire changed::
+The threshold-swap stage then read the third round's routed database on its own SPEF and chose
+one swap::
 
     vt swap: worst setup -0.3 ps at the start, 3 endpoints failing
     vt swap: 1 cells swapped, worst setup 10.5 ps, worst hold 7.6 ps in func
+
+Its first version swapped inside the repair and wrote that database. The final stage then found
+two nets without a wire (``net15188`` and ``net15250``, the nets of the swapped buffer
+``place15188``): the global router's callbacks had taken their wires at the swap, and the final
+stage began to route every net again, which was stopped. The stage's new check of open nets then
+failed on the same swap (``vt swap: 2 nets lost their wires: net15188 net15250``). The stage now
+chooses and times the swaps in one session and applies them in a second, with each net's wire
+detached across the swap and attached again.
 
 A probe of the same stage on the second round's database (-8.5 ps) swapped three cells and read
 +8.4 ps of setup and +5.8 ps of hold. The core_clk spread on the first round's routed database,
