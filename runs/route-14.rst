@@ -235,15 +235,16 @@ so a different detailed route of the same guide moves them most.
 Outcome
 -------
 
-The ECO's third round of c8f9a93 and its threshold-swap stage left the routed design of 6beff01
+The ECO's third round and the threshold-swap stage of 5b85327 left the routed design of 6beff01
 at +10.5 ps of setup and +7.6 ps of hold on the flow's own timing, with 0 router violations, and
-``make -k -j2 gds`` went on to the final database and the GDS. The session's time ran short after
-that: the sign-off run of this database, its own checks, the release bars and the hand-off views
-were started or left for the next session, and none of them has a result in this record.
+``make -k -j2 gds`` built the final database (no net open, nothing routed again) and the GDS by
+15:01 UTC. The session's time ran short after that: the sign-off run of this database and its own
+checks were started, and the release bars and the hand-off views were left for the next session.
+None of them has a result in this record.
 Release 1.2 (route-13) therefore stays the signed-off layout. Open on this run:
 
 - ``make -k -j2 signoff SIGNOFF_FLAGS=--record``, ``make release`` and ``make views
-  views-readback`` on the final database of c8f9a93;
+  views-readback`` on the final database of 5b85327;
 - the trunk class of the uncut routing, which the rule report counts on the final database;
 - the guard of the threshold-swap stage (a cell added, removed or changed in outline) was not yet
   seen to fail on a bad input;

@@ -21,7 +21,7 @@ south row of context banks, and most of the east and west corners.
   input-buffer entries of their own, need no in-flight room and pass messages that wait for a full
   message table, so several QPs whose ACKs stop no longer block the `QP_CONTROL` writes that
   disable them (design review R18). All 12 bench runs pass on it. Its layout, run route-14, was
-  built from synthesis with the flow of c8f9a93: three ECO rounds, the first with a skew advance
+  built from synthesis with the flow of 5b85327: three ECO rounds, the first with a skew advance
   of late gated trees, and a threshold-swap stage left the routed design at +10.5 ps of setup and
   +7.6 ps of hold on the flow's own timing with 0 router violations, and the final database and
   GDS were built. Its sign-off run, own checks, release bars and views have no result yet
@@ -85,7 +85,7 @@ is 8, the value of 8 to 32 that comes nearest the estimate (110,299 cells at 16,
 
 ## Open items
 
-- Sign-off of the RTL at HEAD (6beff01): route-14's final database (flow of c8f9a93, +10.5 ps of
+- Sign-off of the RTL at HEAD (6beff01): route-14's final database (flow of 5b85327, +10.5 ps of
   setup and +7.6 ps of hold on the flow's timing, 0 router violations) has not yet been through
   `make -k -j2 signoff SIGNOFF_FLAGS=--record`, `make release` and `make views views-readback`.
   Until it passes, release 1.2 stays the signed-off layout, and it does not carry the mend of
