@@ -157,13 +157,13 @@ global route cost about 35 ps, as route-9 had found for a full global route. Wit
 the clock trunk also runs below M5 where the router chooses, which the rule report's trunk class
 will count. Neither was measured further.
 
-ECO at cf6fa1d to c8f9a93
-------------------------
+ECO at cf6fa1d to 5b85327
+-------------------------
 
 The run of afa1080 was the first to route, and it left four things open: its second round, the
 core_clk spread, the functional nets that the shift edit should leave alone (the list came out
 empty after the full global route), and setup that moved by about 35 ps between the estimates and
-the routed wires. The flow of c8f9a93 answers each of them, and ``make -k -j2 gds`` ran it from
+the routed wires. The flow of 5b85327 answers each of them, and ``make -k -j2 gds`` ran it from
 ``5_route.odb`` (the earlier stages' stamps unchanged):
 
 - ``flow/skew_advance.tcl`` (cf6fa1d, 65b435f, 5e3ea00). In the first functional edit every gated
@@ -183,7 +183,7 @@ the routed wires. The flow of c8f9a93 answers each of them, and ``make -k -j2 gd
   session: 8,776 nets in the first functional edit.
 - Later rounds edit inside an incremental global route, which keeps the guides of every net that
   they leave alone. GRT-0703 did not recur on the first round's uncut guides.
-- A third round, and after it the threshold-swap stage ``5_vt.odb`` (c8f9a93): each round routes
+- A third round, and after it the threshold-swap stage ``5_vt.odb`` (c8f9a93, 5b85327): each round routes
   every net again from the guides, which moved setup by 25 to 50 ps from the estimates it was
   repaired on, while a swap between the kit's flavours keeps outline and pins, so the routed wires
   and their SPEF stay valid.
@@ -240,12 +240,20 @@ at +10.5 ps of setup and +7.6 ps of hold on the flow's own timing, with 0 router
 ``make -k -j2 gds`` built the final database (no net open, nothing routed again) and the GDS by
 15:01 UTC. The session's time ran short after that: the sign-off run of this database and its own
 checks were started, and the release bars and the hand-off views were left for the next session.
-None of them has a result in this record.
+The route report and the own checks that had finished on the final database read::
+
+    cells 139,917 (17,619 hold buffers), cell area 21,117.8 um2, utilisation 62.9%, SLVT 11.2%
+    setup +0.010 ns, hold +0.008 ns (flow's timing, 0 violations)
+    clock_skew core_clk SS: insertion 371.9 to 437.5 ps, skew 65.5 ps; FF: 223.8 to 280.8 ps, skew 57.0 ps
+    clock_skew rx_clk SS: skew 55.4 ps; FF: skew 52.2 ps (limit 80 ps)
+
+The layout picture of the final database is ``runs/route-14.png``. The sign-off run had no verdict
+when this record was written.
 Release 1.2 (route-13) therefore stays the signed-off layout. Open on this run:
 
 - ``make -k -j2 signoff SIGNOFF_FLAGS=--record``, ``make release`` and ``make views
   views-readback`` on the final database of 5b85327;
-- the trunk class of the uncut routing, which the rule report counts on the final database;
 - the guard of the threshold-swap stage (a cell added, removed or changed in outline) was not yet
   seen to fail on a bad input;
-- no layout picture was made of this run, since the route report reads the final database.
+- the trunk class of the rule report, the scan shift and four-state checks and the utilisation
+  check on this database.

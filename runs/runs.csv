@@ -81,3 +81,4 @@ ci-3,6beff01 (CI dry run on 0b819a4),place,-0.0487,-2.423,not measured,not measu
 route-14-eco1,6beff01 with the ECO of afa1080 (first round; edits of dfb9824 and af28e30 run by hand; no trunk-guide cut-back),eco round 1 routed,-0.0301,not measured,0.0056,0,0 router violations,not measured,not measured,route-14.rst
 route-14-eco3,6beff01 with the flow of c8f9a93 (make -k -j2 gds from 5_route.odb; skew advance; three ECO rounds; threshold-swap stage),routed after the threshold-swap stage,0.0105,0.000,0.0076,0,0 router violations in each round,not measured,not measured,route-14.rst
 ci-4,6beff01 (CI dry run on c8f9a93),place,not measured,not measured,not measured,not measured,not run,not measured,not measured,ci-4.rst
+route-14-final,6beff01 with the flow of 5b85327 (final database and GDS after three ECO rounds and the threshold-swap stage),final (route report),0.010,0.000,0.008,0,0 router violations; sign-off run without a verdict in the session,21117.8,62.9,route-14.rst

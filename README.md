@@ -90,9 +90,10 @@ is 8, the value of 8 to 32 that comes nearest the estimate (110,299 cells at 16,
   `make -k -j2 signoff SIGNOFF_FLAGS=--record`, `make release` and `make views views-readback`.
   Until it passes, release 1.2 stays the signed-off layout, and it does not carry the mend of
   6beff01: there, stalled QPs that fill the message table or the in-flight limit still need a core
-  reset (integration notes). The core_clk skew of route-14 was 67.3 ps at SS on its first ECO
-  round's routed database (own check), after the ECO's skew advance took the late gated trees one
-  buffer up; the trunk class of its routing is not yet counted.
+  reset (integration notes). On route-14's final database the own skew check reads core_clk
+  65.5 ps at SS and 57.0 ps at FF (rx_clk 55.4 and 52.2 ps), after the ECO's skew advance took the
+  late gated trees one buffer up, and the route report 139,917 cells (17,619 hold buffers), 62.9%
+  final utilisation and 11.2% SLVT; the trunk class of its routing is not yet counted.
 - Rule compliance: 3,561 clock-trunk shapes run on M2 to M4 outside via stacks at pins on
   route-13. Three router-side attempts missed, so the class stays in `signoff/pending` and the
   rule-compliance report does not show full compliance (`runs/route-10.rst`). A fourth attempt,
