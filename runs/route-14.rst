@@ -247,13 +247,20 @@ The route report and the own checks that had finished on the final database read
     clock_skew core_clk SS: insertion 371.9 to 437.5 ps, skew 65.5 ps; FF: 223.8 to 280.8 ps, skew 57.0 ps
     clock_skew rx_clk SS: skew 55.4 ps; FF: skew 52.2 ps (limit 80 ps)
 
-The layout picture of the final database is ``runs/route-14.png``. The sign-off run had no verdict
-when this record was written.
+The layout picture of the final database is ``runs/route-14.png``.
+
+``make -k -j2 signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` started at 15:01 UTC. By 15:30 the
+sign-off command had passed lock, size, design, structure, bench, placement, coverage, equiv,
+crossings, grid, gatesim, mutants, lvs, drc, macros, rtl, power, electrical, parasitics, slack (36
+of 36 items), corners and ir, with routing and its remaining checks still running and no verdict
+yet. The own checks read: scan shift of all 16 chains in 1,710 shift cycles, 20 of 20 outputs
+known after reset, SLVT 11.2%, the skew figures above, and two known failures, the clock-trunk
+class (3,771 shapes, against 3,561 on route-13; reserved tracks, south band and padding 0) and the
+starting utilisation (54.64% against 50% +- 1, 62.9% final).
 Release 1.2 (route-13) therefore stays the signed-off layout. Open on this run:
 
 - ``make -k -j2 signoff SIGNOFF_FLAGS=--record``, ``make release`` and ``make views
   views-readback`` on the final database of 5b85327;
 - the guard of the threshold-swap stage (a cell added, removed or changed in outline) was not yet
   seen to fail on a bad input;
-- the trunk class of the rule report, the scan shift and four-state checks and the utilisation
-  check on this database.
+- the clock-trunk class, 3,771 shapes on this database, open as on route-13.

@@ -93,7 +93,7 @@ is 8, the value of 8 to 32 that comes nearest the estimate (110,299 cells at 16,
   reset (integration notes). On route-14's final database the own skew check reads core_clk
   65.5 ps at SS and 57.0 ps at FF (rx_clk 55.4 and 52.2 ps), after the ECO's skew advance took the
   late gated trees one buffer up, and the route report 139,917 cells (17,619 hold buffers), 62.9%
-  final utilisation and 11.2% SLVT; the trunk class of its routing is not yet counted.
+  final utilisation and 11.2% SLVT; the rule report counts 3,771 clock-trunk shapes below M5.
 - Rule compliance: 3,561 clock-trunk shapes run on M2 to M4 outside via stacks at pins on
   route-13. Three router-side attempts missed, so the class stays in `signoff/pending` and the
   rule-compliance report does not show full compliance (`runs/route-10.rst`). A fourth attempt,
