@@ -252,8 +252,10 @@ The layout picture of the final database is ``runs/route-14.png``.
 ``make -k -j2 signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` started at 15:01 UTC. By 15:30 the
 sign-off command had passed lock, size, design, structure, bench, placement, coverage, equiv,
 crossings, grid, gatesim, mutants, lvs, drc, macros, rtl, power, electrical, parasitics, slack (36
-of 36 items), corners and ir, with routing and its remaining checks still running and no verdict
-yet. The own checks read: scan shift of all 16 chains in 1,710 shift cycles, 20 of 20 outputs
+of 36 items), corners and ir, and sdc, with routing still running at 15:50. The clocks check **failed**
+(14 of 16 items): the clock slew at TT reads 73.3 ps against 60 ps at
+``u_ack_fifo/storage_q[5][7]$_DFFE_PP_/CLK``, 9 of 22,943 clock pins over, in both modes, so this
+database cannot reach SIGNOFF PASS as it stands. The cause was not traced in the session. The own checks read: scan shift of all 16 chains in 1,710 shift cycles, 20 of 20 outputs
 known after reset, SLVT 11.2%, the skew figures above, and two known failures, the clock-trunk
 class (3,771 shapes, against 3,561 on route-13; reserved tracks, south band and padding 0) and the
 starting utilisation (54.64% against 50% +- 1, 62.9% final).
@@ -263,4 +265,5 @@ Release 1.2 (route-13) therefore stays the signed-off layout. Open on this run:
   views-readback`` on the final database of 5b85327;
 - the guard of the threshold-swap stage (a cell added, removed or changed in outline) was not yet
   seen to fail on a bad input;
+- the clock slew miss at TT (73.3 ps, 9 pins of the ACK queue's storage, rx_clk side);
 - the clock-trunk class, 3,771 shapes on this database, open as on route-13.

@@ -24,8 +24,9 @@ south row of context banks, and most of the east and west corners.
   built from synthesis with the flow of 5b85327: three ECO rounds, the first with a skew advance
   of late gated trees, and a threshold-swap stage left the routed design at +10.5 ps of setup and
   +7.6 ps of hold on the flow's own timing with 0 router violations, and the final database and
-  GDS were built. Its sign-off run, own checks, release bars and views have no result yet
-  (`runs/route-14.rst`).
+  GDS were built. Its sign-off run fails the clocks check: clock slew at TT reaches 73.3 ps
+  against 60 ps at 9 clock pins of the ACK queue's storage; every other check that finished
+  passed (slack 36 of 36). Release bars and views are not run (`runs/route-14.rst`).
 - **Release 1.2 is signed off.** It is the RTL of commit **89bf7e7**, which mends two defects of
   release 1.1 (a QP whose ACKs stop no longer blocks the `QP_CONTROL` write that flushes it, and a
   flushed message's completion no longer leaves ahead of its descriptors), built as run route-13:
@@ -86,8 +87,9 @@ is 8, the value of 8 to 32 that comes nearest the estimate (110,299 cells at 16,
 ## Open items
 
 - Sign-off of the RTL at HEAD (6beff01): route-14's final database (flow of 5b85327, +10.5 ps of
-  setup and +7.6 ps of hold on the flow's timing, 0 router violations) has not yet been through
-  `make -k -j2 signoff SIGNOFF_FLAGS=--record`, `make release` and `make views views-readback`.
+  setup and +7.6 ps of hold on the flow's timing, 0 router violations) fails the sign-off's clocks
+  check on clock slew at TT (73.3 ps against 60 ps, 9 pins of `u_ack_fifo/storage_q`), cause not
+  traced; `make release` and `make views views-readback` were not run.
   Until it passes, release 1.2 stays the signed-off layout, and it does not carry the mend of
   6beff01: there, stalled QPs that fill the message table or the in-flight limit still need a core
   reset (integration notes). On route-14's final database the own skew check reads core_clk
